@@ -1,0 +1,73 @@
+// clk_axi gate, reset synchronizers, scan bypass of the resets and the bank reset pipeline.
+// The gate passes a clk edge when axi_phase was high in the cycle before and the gate did not pass
+// the previous edge, so clk_axi edges are never closer than two clk cycles. Both resets are
+// synchronized on clk. In scan_mode the synchronized resets are replaced by their pins.
+module sf_clock_reset (
+  input  logic clk,
+  input  logic axi_phase,
+  input  logic rst_n,
+  input  logic rst_axi_n,
+  input  logic scan_en,
+  input  logic scan_mode,
+  output logic clk_axi,
+  output logic main_rst_n,
+  output logic bank_rst_n,
+  output logic axi_rst_n
+);
+
+  logic gate_enable;
+  logic gate_enable_q;
+  logic main_sync;
+  logic axi_sync;
+  logic axi_reset_source;
+  logic bank_reset_stage;
+
+  // clk_axi gate
+  // The previous enable has no reset, because it clears in the first cycle with axi_phase low.
+  assign gate_enable = axi_phase && !gate_enable_q;
+
+  always_ff @(posedge clk) begin
+    gate_enable_q <= gate_enable;
+  end
+
+  sf_clock_gate u_axi_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_axi)
+  );
+
+  // Synchronizers and scan bypass
+  sf_sync u_main_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (main_sync)
+  );
+
+  sf_sync u_axi_sync (
+    .clk (clk),
+    .d   (rst_axi_n),
+    .q   (axi_sync)
+  );
+
+  assign main_rst_n = scan_mode ? rst_n : main_sync;
+  assign axi_reset_source = scan_mode ? rst_axi_n : axi_sync;
+
+  // Bank reset pipeline
+  always_ff @(posedge clk) begin
+    bank_reset_stage <= main_rst_n;
+    bank_rst_n <= bank_reset_stage;
+  end
+
+  // AXI reset on clk_axi
+  always_ff @(posedge clk_axi) begin
+    axi_rst_n <= axi_reset_source;
+  end
+
+`ifndef SYNTHESIS
+  // Never two gated edges in a row in functional mode
+  assert property (@(posedge clk) !scan_en |-> !(gate_enable && gate_enable_q))
+    else $error("clk_axi gate enabled in two cycles in a row");
+`endif
+
+endmodule
