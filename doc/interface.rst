@@ -444,6 +444,7 @@ SLVERR returns zero data. Unused bits read as zero and are ignored on writes.
      - RO
      - 0
      - 0 ``INIT_DONE`` (all banks swept), 14:8 free recall indexes, 21:16 snoop credits held
+       (0 while ``ENABLE`` is clear)
    * - 0x00C
      - ``SLICE_ID``
      - RW while disabled
@@ -521,8 +522,9 @@ A counter wraps at 2\ :sup:`32` and a write sets it to the value written. A coun
 events that took effect before the clock edge at which the read is sampled in the main domain, so
 a read while traffic flows returns a value between the counts before and after the read. The error
 capture records the first error while ``VALID`` is clear and sets ``VALID``. Later errors are
-counted but not captured until software clears ``VALID``. When errors of two kinds arrive in one
-cycle, the parity error is captured.
+counted but not captured until software clears ``VALID``, and an error in the cycle of the
+clearing write is not captured either. When errors of two kinds arrive in one cycle, the parity
+error is captured.
 
 ``SLICE_ID``, ``NODE_ID`` and ``SNOOP_CREDITS`` are fixed from the first setting of ``ENABLE``
 until ``rst_n``, because the lines tracked in the banks were entered under them. A change in

@@ -231,7 +231,7 @@ top combines the eight banks' returns with an OR along the spine.
      - a victim is recalled
    * - ``rt_vic_tag``
      - 26
-     - victim tag
+     - victim tag, or the bad way's tag as read on a tag parity error
    * - ``rt_vic_sharers``
      - 32
      - snoop targets: the victim's sharers, or all ones for a parity recall

@@ -126,6 +126,7 @@ module sf_bank_reduce
   // Entry written on a hit or a parity error
   logic [ENTRY_WIDTH-1:0] hit_entry;
   logic [ENTRY_WIDTH-1:0] row_entry;
+  logic [ENTRY_WIDTH-1:0] tag_entry;
   logic [CORES-1:0] old_sharers;
   logic [1:0] old_state;
   logic [CORES-1:0] new_sharers;
@@ -135,9 +136,11 @@ module sf_bank_reduce
   always_comb begin
     hit_entry = '0;
     row_entry = '0;
+    tag_entry = '0;
     for (int w = 0; w < WAYS; w++) begin
       hit_entry = hit_entry | ({ENTRY_WIDTH{hit_way[w]}} & entry[w]);
       row_entry = row_entry | ({ENTRY_WIDTH{row_way[w]}} & entry[w]);
+      tag_entry = tag_entry | ({ENTRY_WIDTH{tag_way[w]}} & entry[w]);
     end
   end
 
@@ -277,7 +280,9 @@ module sf_bank_reduce
   assign ret_err_row = pick_row;
   assign ret_way = ({4{pick_alloc}} & fill_index) | early_index;
   assign ret_vic_valid = recall;
-  assign ret_vic_tag = victim_entry[TAG_LSB +: TAG_BITS];
+  // A tag parity error sends the bad way's tag, as read, for the error capture
+  assign ret_vic_tag = victim_entry[TAG_LSB +: TAG_BITS]
+                     | ({TAG_BITS{pick_tag}} & tag_entry[TAG_LSB +: TAG_BITS]);
   assign ret_vic_sharers = {CORES{pick_row}} | victim_entry[SHARERS_LSB +: CORES];
 
   // A victim in state 3, which is never written, is recalled as possibly dirty.

@@ -123,6 +123,7 @@ module sf_bank_unit_tb;
     if (bad_tag >= 0) begin
       r.err_tag = 1'b1;
       r.way = 4'(bad_tag);
+      r.vic_tag = model[set][bad_tag][25:0];
       model[set][bad_tag] = '0;
       seen_err_tag++;
       return r;
