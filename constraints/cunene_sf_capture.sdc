@@ -1,0 +1,3 @@
+# Top level, capture mode
+set sdc_mode capture
+source [file join [file dirname [info script]] cunene_sf.sdc]

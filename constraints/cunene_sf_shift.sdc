@@ -1,0 +1,3 @@
+# Top level, shift mode
+set sdc_mode shift
+source [file join [file dirname [info script]] cunene_sf.sdc]

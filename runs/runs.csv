@@ -1,0 +1,11 @@
+run,date,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,cell_area_um2,cells,util_pct,note
+bank_synth_1,2026-12-23,sf_bank,synth,,,,,,978,7585,61.4,"first synthesis at 16 ways; 1,529 registers; 12,214 um2 with macros sized the die at 214.056 x 92.88 um"
+bank_place_1,2026-12-23,sf_bank,place,-52.4,-1859.4,10.1,,,1469.9,9564,64.3,"rst_n at 450 ps misses into the B3 and sweep resets; FAx1 parity trees in B1 to B2 and B2 to B3; SLVT 20.4%"
+bank_synth_2,2026-12-23,sf_bank,synth,,,,,,1086,8448,62.0,"FAx1 barred; rst_n budget 200 ps"
+bank_place_2,2026-12-23,sf_bank,place,-58.2,-958.7,9.8,,,1583.2,10567,64.9,"worst: B2 sharer keys to the B3 write row, then the B0 tag broadcast to the B2 compares; SLVT 13.7%"
+bank_cts_2,2026-12-23,sf_bank,cts,0.9,0.0,10.3,,,1638.5,11058,65.2,"repair after the tree against the re-read budgets; wires estimated from placement; SLVT 21.5%"
+bank_route_2,2026-12-23,sf_bank,route,29.0,0.0,9.6,891,0,1720.4,11638,65.6,"extracted; SLVT 29.7% breaks the 28% limit, from the repair's Vt swaps"
+bank_synth_3,2026-12-23,sf_bank,synth,,,,,,1098,8469,62.0,"LVT and RVT only"
+bank_place_3,2026-12-23,sf_bank,place,-81.9,-2306.8,10.8,,,1583.8,10184,64.9,"worst: B2 slice flags and keys to the B3 write row (94 ends), B1 read to B2 keys, B0 tag broadcast"
+bank_cts_3,2026-12-23,sf_bank,cts,-4.2,-28.4,10.1,,,1661.5,11204,65.3,"wires estimated from placement; SLVT 0%"
+bank_route_3,2026-12-23,sf_bank,route,17.3,0.0,10.2,687,0,1783.8,11982,65.9,"extracted, all three modes; hold buffers 1.29% of cell area; SLVT 0%"
