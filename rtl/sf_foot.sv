@@ -1,0 +1,573 @@
+// Foot of Cunene-SF: request port, in-flight table, check, recalls, scheduler and results
+//
+// Every accepted request takes a table entry and is checked in the next cycle against the
+// entries whose lookups have not returned and the victims under recall. A request that
+// conflicts waits on its predecessor and replays through the port register. One that passes
+// takes a recall index, is queued for its bank and is issued when the slot scheduler picks it.
+// The fixed bank latency gives each issue its own return slot, where the result is built and
+// a victim's recall starts.
+module sf_foot import sf_pkg::*; (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                   scan_en,
+  // verilator lint_on UNUSEDSIGNAL
+
+  input  logic                   req_valid,
+  output logic                   req_ready,
+  input  logic [47:0]            req_addr,
+  input  logic [7:0]             req_opcode,
+  input  logic [7:0]             req_core,
+  input  logic [15:0]            req_txn,
+
+  output logic                   rsp_valid,
+  output logic [15:0]            rsp_txn,
+  output logic [7:0]             rsp_core,
+  output logic [7:0]             rsp_status,
+  output logic [31:0]            rsp_sharers,
+
+  input  logic                   cfg_enable,
+  input  logic [4:0]             cfg_slice_id,
+  input  logic [5:0]             cfg_reserve,
+  input  logic [1:0]             cfg_inject,
+  output logic                   inject_taken,
+  input  logic                   banks_ready,
+  output logic [6:0]             status_free_recalls,
+
+  output logic [7:0]             lk_valid,
+  output logic [7:0]             lk_set,
+  output logic [25:0]            lk_tag,
+  output logic [1:0]             lk_op,
+  output logic [4:0]             lk_core,
+  output logic [1:0]             lk_inject,
+
+  input  logic                   rt_valid,
+  input  logic                   rt_hit,
+  input  logic                   rt_alloc,
+  input  logic [31:0]            rt_sharers,
+  input  logic                   rt_err_tag,
+  input  logic                   rt_err_row,
+  input  logic [3:0]             rt_way,
+  input  logic                   rt_vic_valid,
+  input  logic [25:0]            rt_vic_tag,
+  input  logic [31:0]            rt_vic_sharers,
+  input  logic [1:0]             rt_vic_opcode,
+
+  output logic                   rc_valid,
+  output logic [5:0]             rc_index,
+  output logic [41:0]            rc_line,
+  output logic [31:0]            rc_targets,
+  output logic [1:0]             rc_opcode,
+  output logic [4:0]             rc_entry,
+
+  input  logic                   cp_valid,
+  input  logic [5:0]             cp_index,
+
+  output logic                   ev_request,
+  output logic                   ev_hit,
+  output logic                   ev_recall,
+  output logic                   ev_replay,
+  output logic                   ev_request_error,
+  output logic                   ev_parity_error,
+  output logic [1:0]             ev_parity_kind,
+  output logic [2:0]             ev_parity_bank,
+  output logic [7:0]             ev_parity_set,
+  output logic [3:0]             ev_parity_way,
+  output logic [25:0]            ev_parity_tag
+);
+
+  localparam int KEY_BITS = TAG_BITS + SET_BITS + BANK_BITS;
+  localparam int PLACE_BITS = SET_BITS + BANK_BITS;
+  localparam int KEY_COPIES = 4;
+  localparam int PLACE_COPIES = 2;
+
+  // Port register
+  logic                                   accept;
+  logic [ENTRIES-1:0]                     free_pick;
+  logic [ENTRIES-1:0]                     allocate;
+  logic                                   port_valid;
+  logic                                   port_replay;
+  logic [ENTRIES-1:0]                     port_entry;
+  logic [KEY_BITS-1:0]                    port_key;
+  logic [KEY_COPIES-1:0][KEY_BITS-1:0]    port_key_copy;
+  logic [PLACE_COPIES-1:0][PLACE_BITS-1:0] port_place_copy;
+  logic [1:0]          port_op;
+  logic [7:0]          port_core;
+  logic [15:0]         port_txn;
+  logic [1:0]          port_error;
+
+  // Table
+  logic [ENTRIES-1:0]                  busy;
+  logic [ENTRIES-1:0]                  busy_next;
+  logic [ENTRIES-1:0]                  waiting;
+  logic [ENTRIES-1:0]                  ready;
+  logic                                ready_any;
+  logic                                ready_any_next;
+  logic [ENTRIES-1:0]                  queued;
+  logic [ENTRIES-1:0]                  inflight;
+  logic [ENTRIES-1:0]                  malformed;
+  logic [ENTRIES-1:0][BANKS-1:0]       entry_banks;
+  logic [ENTRIES-1:0][KEY_BITS-1:0]    entry_key;
+  logic [ENTRIES-1:0][PLACE_BITS-1:0]  entry_place;
+  logic [ENTRIES-1:0][1:0]             entry_op;
+  logic [ENTRIES-1:0][7:0]             entry_core;
+  logic [ENTRIES-1:0][CORE_BITS-1:0]   entry_lookup_core;
+  logic [ENTRIES-1:0][15:0]            entry_txn;
+  logic [ENTRIES-1:0][1:0]             entry_error;
+  logic [ENTRIES-1:0][RECALL_BITS-1:0] entry_index;
+  logic [ENTRIES-1:0]                  entry_pred_recall;
+  logic [ENTRIES-1:0][RECALL_BITS-1:0] entry_pred_id;
+  logic [ENTRIES-1:0][ENTRIES-1:0]     older;
+  logic [ENTRIES-1:0][ENTRIES-1:0]     younger;
+
+  // Check
+  logic                   check_queue;
+  logic                   check_take;
+  logic                   check_wait;
+  logic                   check_ready;
+  logic                   pred_recall;
+  logic [RECALL_BITS-1:0] pred_id;
+  logic [RECALLS-1:0]     cam_match;
+  logic                   victim_match;
+
+  // Replays
+  logic                replay_go;
+  logic [ENTRIES-1:0]  replay_pick;
+  logic [KEY_BITS-1:0] replay_key;
+
+  // Recall indexes and CAM
+  logic [RECALL_BITS-1:0]           take_index;
+  logic                             index_any;
+  logic                             index_spare;
+  logic                             replay_room;
+  logic                             recall_room;
+  logic                             room_idle_next;
+  logic                             room_busy_next;
+  logic                             one_recall_next;
+  logic                             two_recalls_next;
+  logic [RECALLS-1:0]               recall_free;
+  logic [RECALLS-1:0]               cam_valid;
+  logic [RECALLS-1:0][KEY_BITS-1:0] cam_key;
+
+  // Issue and return
+  logic                   issue_go;
+  logic [ENTRIES-1:0]     issue_pick;
+  logic                   delay_valid;
+  logic [ENTRY_BITS-1:0]  delay_entry;
+  logic [1:0]             delay_error;
+  logic [SET_BITS-1:0]    delay_set;
+  logic [BANK_BITS-1:0]   delay_bank;
+  logic                   return_valid;
+  logic                   return_lookup;
+  logic [ENTRIES-1:0]     return_entry;
+  logic [ENTRY_BITS-1:0]  return_number;
+  logic                   return_result;
+  logic                   return_recall;
+  logic [RECALL_BITS-1:0] return_index;
+  logic [RECALLS-1:0]     return_index_hot;
+  logic [KEY_BITS-1:0]    victim_key;
+  logic                   release_valid;
+  logic                   bus_valid;
+  logic [ENTRIES-1:0]     returning;
+  logic [ENTRIES-1:0]     returning_younger;
+
+  // Completion register. The completion bus comes down the whole spine, so it is taken into
+  // a register before it reaches the check, the CAM and the recall indexes.
+  logic                   completion_valid;
+  logic [RECALL_BITS-1:0] completion_index;
+  logic [RECALLS-1:0]     completion_hot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      completion_valid <= 1'b0;
+    end else begin
+      completion_valid <= cp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    completion_index <= cp_index;
+  end
+
+  assign completion_hot = RECALLS'(1) << completion_index;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
+    assign entry_place[i] = entry_key[i][PLACE_BITS-1:0];
+    assign entry_lookup_core[i] = entry_core[i][CORE_BITS-1:0];
+  end
+
+  sf_foot_port #(
+    .KEY_COPIES   (KEY_COPIES),
+    .PLACE_COPIES (PLACE_COPIES)
+  ) u_port (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req_valid    (req_valid),
+    .req_ready    (req_ready),
+    .req_addr     (req_addr),
+    .req_opcode   (req_opcode),
+    .req_core     (req_core),
+    .req_txn      (req_txn),
+    .cfg_enable   (cfg_enable),
+    .cfg_slice_id (cfg_slice_id),
+    .banks_ready  (banks_ready),
+    .busy         (busy),
+    .busy_next    (busy_next),
+    .ready_any_next   (ready_any_next),
+    .room_idle_next   (room_idle_next),
+    .room_busy_next   (room_busy_next),
+    .one_recall_next  (one_recall_next),
+    .two_recalls_next (two_recalls_next),
+    .recall_room      (recall_room),
+    .replay_go    (replay_go),
+    .replay_pick  (replay_pick),
+    .replay_key   (replay_key),
+    .accept       (accept),
+    .free_pick    (free_pick),
+    .allocate     (allocate),
+    .port_valid   (port_valid),
+    .port_replay  (port_replay),
+    .port_entry   (port_entry),
+    .port_key     (port_key),
+    .port_key_copy   (port_key_copy),
+    .port_place_copy (port_place_copy),
+    .port_op      (port_op),
+    .port_core    (port_core),
+    .port_txn     (port_txn),
+    .port_error   (port_error),
+    .ev_request   (ev_request),
+    .ev_replay    (ev_replay)
+  );
+
+  // Oldest replay-ready entry, taken while a recall index is left for it
+  sf_foot_pick u_replay_pick (
+    .candidates (ready),
+    .ahead      (older),
+    .pick       (replay_pick)
+  );
+
+  assign replay_go = ready_any & replay_room;
+
+  sf_foot_select #(.WIDTH(KEY_BITS)) u_replay_key (
+    .select (replay_pick),
+    .data   (entry_key),
+    .result (replay_key)
+  );
+
+  sf_foot_age u_age (
+    .clk      (clk),
+    .allocate (allocate),
+    .older    (older),
+    .younger  (younger)
+  );
+
+  assign returning = (return_valid && return_result) ? return_entry : '0;
+
+  // Row of the age matrix for the returning entry, ready ahead of the check
+  sf_foot_select #(.WIDTH(ENTRIES)) u_returning_younger (
+    .select (return_entry),
+    .data   (younger),
+    .result (returning_younger)
+  );
+
+  sf_foot_check #(
+    .KEY_COPIES   (KEY_COPIES),
+    .PLACE_COPIES (PLACE_COPIES)
+  ) u_check (
+    .port_valid     (port_valid),
+    .port_replay    (port_replay),
+    .port_error     (port_error),
+    .port_key_copy   (port_key_copy),
+    .port_place_copy (port_place_copy),
+    .compare_new    ((waiting | ready | queued | inflight) & ~malformed),
+    .compare_replay ((queued | inflight) & ~malformed),
+    .entry_place    (entry_place),
+    .younger        (younger),
+    .returning      (returning),
+    .returning_younger (returning_younger),
+    .cam_valid      (cam_valid),
+    .cam_key        (cam_key),
+    .victim_valid   (return_recall),
+    .victim_key     (victim_key),
+    .victim_index   (return_index),
+    .cp_valid       (completion_valid),
+    .cp_index       (completion_hot),
+    .index_any      (index_any),
+    .index_spare    (index_spare),
+    .check_queue    (check_queue),
+    .check_take     (check_take),
+    .check_wait     (check_wait),
+    .check_ready    (check_ready),
+    .pred_recall    (pred_recall),
+    .pred_id        (pred_id),
+    .cam_match      (cam_match),
+    .victim_match   (victim_match)
+  );
+
+  sf_foot_table u_table (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .allocate          (allocate),
+    .port_valid        (port_valid),
+    .port_replay       (port_replay),
+    .port_entry        (port_entry),
+    .port_key          (port_key),
+    .port_op           (port_op),
+    .port_core         (port_core),
+    .port_txn          (port_txn),
+    .port_error        (port_error),
+    .check_queue       (check_queue),
+    .check_wait        (check_wait),
+    .check_ready       (check_ready),
+    .pred_recall       (pred_recall),
+    .pred_id           (pred_id),
+    .take_index        (take_index),
+    .replay_go         (replay_go),
+    .replay_pick       (replay_pick),
+    .issue_go          (issue_go),
+    .issue_pick        (issue_pick),
+    .return_valid      (return_valid),
+    .return_entry      (return_entry),
+    .return_number     (return_number),
+    .return_result     (return_result),
+    .return_index      (return_index),
+    .cp_valid          (completion_valid),
+    .cp_index          (completion_index),
+    .busy              (busy),
+    .busy_next         (busy_next),
+    .waiting           (waiting),
+    .ready             (ready),
+    .ready_any         (ready_any),
+    .ready_any_next    (ready_any_next),
+    .queued            (queued),
+    .inflight          (inflight),
+    .malformed         (malformed),
+    .entry_banks       (entry_banks),
+    .entry_key         (entry_key),
+    .entry_op          (entry_op),
+    .entry_core        (entry_core),
+    .entry_txn         (entry_txn),
+    .entry_error       (entry_error),
+    .entry_index       (entry_index),
+    .entry_pred_recall (entry_pred_recall),
+    .entry_pred_id     (entry_pred_id)
+  );
+
+  sf_foot_recall u_recall (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_reserve     (cfg_reserve),
+    .take            (check_take),
+    .take_index      (take_index),
+    .release_valid   (release_valid),
+    .release_index   (return_index_hot),
+    .cp_valid        (completion_valid),
+    .cp_index        (completion_hot),
+    .port_valid_next (accept | replay_go),
+    .index_any       (index_any),
+    .index_spare     (index_spare),
+    .replay_room     (replay_room),
+    .recall_room     (recall_room),
+    .room_idle_next  (room_idle_next),
+    .room_busy_next  (room_busy_next),
+    .one_free_next   (one_recall_next),
+    .two_free_next   (two_recalls_next),
+    .free            (recall_free),
+    .free_count      (status_free_recalls)
+  );
+
+  sf_foot_cam u_cam (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .write       (return_recall),
+    .write_index (return_index_hot),
+    .write_key   (victim_key),
+    .cp_valid    (completion_valid),
+    .cp_index    (completion_hot),
+    .valid       (cam_valid),
+    .key         (cam_key)
+  );
+
+  sf_foot_sched u_sched (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cfg_inject   (cfg_inject),
+    .inject_taken (inject_taken),
+    .queued       (queued),
+    .malformed    (malformed),
+    .entry_banks  (entry_banks),
+    .entry_key    (entry_key),
+    .entry_op     (entry_op),
+    .entry_core   (entry_lookup_core),
+    .entry_error  (entry_error),
+    .older        (older),
+    .issue_go     (issue_go),
+    .issue_pick   (issue_pick),
+    .lk_valid     (lk_valid),
+    .lk_set       (lk_set),
+    .lk_tag       (lk_tag),
+    .lk_op        (lk_op),
+    .lk_core      (lk_core),
+    .lk_inject    (lk_inject),
+    .delay_valid  (delay_valid),
+    .delay_entry  (delay_entry),
+    .delay_error  (delay_error),
+    .delay_set    (delay_set),
+    .delay_bank   (delay_bank)
+  );
+
+  sf_foot_result u_result (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_slice_id     (cfg_slice_id),
+    .delay_valid      (delay_valid),
+    .delay_entry      (delay_entry),
+    .delay_error      (delay_error),
+    .delay_set        (delay_set),
+    .delay_bank       (delay_bank),
+    .entry_core       (entry_core),
+    .entry_txn        (entry_txn),
+    .entry_index      (entry_index),
+    .rt_valid         (rt_valid),
+    .rt_hit           (rt_hit),
+    .rt_alloc         (rt_alloc),
+    .rt_sharers       (rt_sharers),
+    .rt_err_tag       (rt_err_tag),
+    .rt_err_row       (rt_err_row),
+    .rt_way           (rt_way),
+    .rt_vic_valid     (rt_vic_valid),
+    .rt_vic_tag       (rt_vic_tag),
+    .rt_vic_sharers   (rt_vic_sharers),
+    .rt_vic_opcode    (rt_vic_opcode),
+    .return_valid     (return_valid),
+    .return_lookup    (return_lookup),
+    .return_entry     (return_entry),
+    .return_number    (return_number),
+    .return_result    (return_result),
+    .return_recall    (return_recall),
+    .return_index     (return_index),
+    .return_index_hot (return_index_hot),
+    .victim_key       (victim_key),
+    .release_valid    (release_valid),
+    .bus_valid        (bus_valid),
+    .rsp_valid        (rsp_valid),
+    .rsp_txn          (rsp_txn),
+    .rsp_core         (rsp_core),
+    .rsp_status       (rsp_status),
+    .rsp_sharers      (rsp_sharers),
+    .rc_valid         (rc_valid),
+    .rc_index         (rc_index),
+    .rc_line          (rc_line),
+    .rc_targets       (rc_targets),
+    .rc_opcode        (rc_opcode),
+    .rc_entry         (rc_entry),
+    .ev_hit           (ev_hit),
+    .ev_recall        (ev_recall),
+    .ev_request_error (ev_request_error),
+    .ev_parity_error  (ev_parity_error),
+    .ev_parity_kind   (ev_parity_kind),
+    .ev_parity_bank   (ev_parity_bank),
+    .ev_parity_set    (ev_parity_set),
+    .ev_parity_way    (ev_parity_way),
+    .ev_parity_tag    (ev_parity_tag)
+  );
+
+`ifndef SYNTHESIS
+
+  // Lookups past the check that share a bank and set, and holders of each recall index
+  logic               place_clash;
+  logic [RECALLS-1:0] index_shared;
+  logic [RECALLS-1:0] index_lost;
+
+  always_comb begin
+    logic [ENTRIES-1:0] issued;
+    issued = (queued | inflight) & ~malformed;
+    place_clash = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (issued[i] && issued[j] && entry_place[i] == entry_place[j]) begin
+          place_clash = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    logic [ENTRIES-1:0] holds;
+    int holders;
+    holds = (queued | inflight) & ~malformed;
+    for (int k = 0; k < RECALLS; k++) begin
+      holders = int'(recall_free[k]) + int'(cam_valid[k]);
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (holds[i] && entry_index[i] == RECALL_BITS'(k)) begin
+          holders++;
+        end
+      end
+      index_shared[k] = holders > 1;
+      index_lost[k] = holders == 0;
+    end
+  end
+
+  default clocking @(posedge clk); endclocking
+  default disable iff (!rst_n);
+
+  // An accepted request is checked at the next edge, and its entry is written at the one after
+  a_check_follows: assert property (accept |=> port_valid && !port_replay && port_entry == $past(free_pick));
+  a_check_one_cycle: assert property (port_valid |=> |($past(port_entry) & (waiting | ready | queued)));
+
+  a_bank_spacing: assert property ((lk_valid & ($past(lk_valid, 1) | $past(lk_valid, 3))) == '0);
+  a_lookup_one_hot: assert property ($onehot0(lk_valid));
+  a_place_single: assert property (!place_clash);
+
+  // Each result frees exactly one entry, and nothing else frees one
+  a_one_result: assert property ($countones($past(busy) & ~busy) == int'(rsp_valid));
+
+  a_index_single: assert property (index_shared == '0);
+  a_index_held: assert property (index_lost == '0);
+  a_free_count: assert property (int'(status_free_recalls) == $countones(recall_free));
+
+  // A bank lookup has its return in its slot, and malformed entries never reach a bank
+  a_return_slot: assert property (return_lookup |-> bus_valid);
+  a_return_entry: assert property (return_valid |-> |(return_entry & inflight));
+  a_no_stray_return: assert property (!return_lookup |-> !bus_valid);
+  a_recall_row: assert property (return_lookup && bus_valid && u_result.bus_err_row |-> u_result.bus_vic_valid);
+  a_recall_tag: assert property (return_lookup && bus_valid && u_result.bus_err_tag |-> !u_result.bus_vic_valid);
+
+  // A line is under at most one recall
+  a_recall_match: assert property (port_valid |-> $onehot0({cam_match, victim_match}));
+
+  // Waiting entries name a predecessor that is still busy, or a recall that is active
+  for (genvar i = 0; i < ENTRIES; i++) begin : gen_waiting
+    a_predecessor: assert property (waiting[i] |->
+      (entry_pred_recall[i] ? cam_valid[entry_pred_id[i]] : busy[entry_pred_id[i][ENTRY_BITS-1:0]]));
+  end
+
+  // req_ready against its plain form. A configuration that opens the port counts a cycle late.
+  logic                 reset_last;
+  logic [7:0]           config_last;
+  logic                 config_steady;
+  logic [RECALL_BITS:0] recall_available;
+  logic                 ready_plain;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst_n;
+    config_last <= {cfg_enable, banks_ready, cfg_reserve};
+  end
+
+  assign config_steady = reset_last && config_last == {cfg_enable, banks_ready, cfg_reserve};
+  assign recall_available = status_free_recalls - (RECALL_BITS+1)'(port_valid && status_free_recalls != '0);
+  assign ready_plain = cfg_enable && banks_ready && |(~busy & ~allocate)
+                    && recall_available > {1'b0, cfg_reserve} && !(|ready && recall_available != '0);
+
+  a_ready_safe: assert property (req_ready |-> ready_plain);
+  a_ready_form: assert property (config_steady |-> req_ready == ready_plain);
+  a_ready_any: assert property (ready_any == |ready);
+
+  // Every busy entry is in at most one state
+  a_states: assert property (((waiting & ready) | (waiting & queued) | (waiting & inflight) | (ready & queued)
+                              | (ready & inflight) | (queued & inflight)
+                              | ((waiting | ready | queued | inflight) & ~busy)) == '0);
+
+`endif
+
+endmodule
