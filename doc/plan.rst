@@ -116,19 +116,23 @@ for issue, in flight (issued, lookup not yet returned), or answered at the foot.
 
 The check of one request per cycle compares:
 
-- its line with the line of every valid entry that was not answered at the foot;
-- its bank and set with every entry whose lookup has not yet returned (waiting, replay-ready,
-  queued or in flight);
-- its line with every valid CAM entry (victims under recall), and with the victim in the foot
-  return register in that cycle.
+- its bank and set with every entry whose lookup has not yet returned with a result (waiting,
+  replay-ready, queued or in flight, the one in the return register included);
+- its line with every valid CAM entry (victims under recall).
+
+Two requests to one line always share a bank and set, so the bank-and-set compare covers the line
+compare too, and the foot compares table entries by bank and set alone. The CAM holds the tag, set
+and bank of each victim (37 bits), because every line that reaches it carries this slice's
+number.
 
 A new request is compared with every entry. A replay is compared only with entries that are
 queued or in flight, and with the CAM, never with entries that are waiting or replay-ready, so
 waiting requests can't block each other. If anything matches, the request waits. It records the
 youngest older matching entry as its predecessor, or, if no entry matches, the recall that
 matched. A waiting entry becomes replay-ready when its predecessor entry's lookup returns with a
-result, or when its predecessor recall completes. An age matrix over the 32 entries gives
-"youngest". A request whose predecessor returns with a result, or completes, in the very cycle of
+result, or when its predecessor recall completes. The completion bus is registered at the foot's
+input, so a completion wakes its waiters one cycle after it leaves the head. An age matrix over the
+32 entries gives "youngest". A request whose predecessor returns with a result, or completes, in the very cycle of
 its check goes straight to replay-ready, so no wake-up is lost.
 
 Replay-ready entries go to the check ahead of the port register, oldest first. A replay that
@@ -334,6 +338,17 @@ input. The synchronized AXI reset is registered once more on ``clk_axi`` for the
 Sizes
 -----
 
-The requirements give about 260,000 cells for the slice at 16 ways and 165,000 at 8 ways, so one
-way costs about 1,500 cells, one bank about 27,000 and the top about 44,000. The first synthesis
-count and the choice of ``WAYS`` are recorded in the runs table.
+The requirements gave about 260,000 cells for the slice at 16 ways and 165,000 at 8 ways, which
+is about 1,500 cells a way, 27,000 a bank and 44,000 for the top. The first synthesis at 16 ways
+(run ``bank_synth_1`` in the runs table) counted 7,585 cells in a bank, 8,469 once the slow
+three-input full adder was barred from the parity trees (``bank_synth_3``), and a trial synthesis
+of the top counted about 44,000. The slice is therefore about 112,000 cells before scan, clock
+tree and repair, and the bank is a third of the planned size because its state sits in the
+macros and not in flip-flops. ``WAYS`` takes the even value within 8 to 16 nearest to the planned
+260,000 cells, which is 16, and the planned size is corrected to the count rather than grown to
+meet it.
+
+The bank's outline follows from its macros. Eight macros of 16.72 um with four pair channels
+fill the width of 214.056 um. At 62% utilization (cells and macros over the core, as the layout
+tool reports it), the height is 92.88 um: the 84 um macro row and a band of 8.88 um along the
+south edge, in place of the 110 um and 26 um first planned.
