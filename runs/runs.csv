@@ -9,3 +9,9 @@ bank_synth_3,2026-12-23,sf_bank,synth,,,,,,1098,8469,62.0,"LVT and RVT only"
 bank_place_3,2026-12-23,sf_bank,place,-81.9,-2306.8,10.8,,,1583.8,10184,64.9,"worst: B2 slice flags and keys to the B3 write row (94 ends), B1 read to B2 keys, B0 tag broadcast"
 bank_cts_3,2026-12-23,sf_bank,cts,-4.2,-28.4,10.1,,,1661.5,11204,65.3,"wires estimated from placement; SLVT 0%"
 bank_route_3,2026-12-23,sf_bank,route,17.3,0.0,10.2,687,0,1783.8,11982,65.9,"extracted, all three modes; hold buffers 1.29% of cell area; SLVT 0%"
+top_synth_1,2026-12-23,cunene_sf,synth,,,,,,9419,44178,,"banks and register files as cells; 10,224 registers; synthesis estimate -543.7 ps"
+top_place_1,2026-12-23,cunene_sf,place,-389.9,-113428.3,7.3,,,7619.8,51064,83.2,"no head region: head over the whole spine, acknowledge registers 557 um from their pins; bank views from the placed bank; SLVT 9.8%"
+top_place_2,2026-12-23,cunene_sf,place,-260.3,-67820.9,8.9,,,7914.8,49248,83.3,"head region to the north pair; rst_n bound through the reset bypass dominates; SLVT 9.4%"
+top_place_3,2026-12-23,cunene_sf,place,-360.3,-47240.7,7.3,,,7930.2,49301,83.3,"head region at 0.5; head spread, scan_out -239.8 ps; SLVT 8.4%"
+top_place_4,2026-12-23,cunene_sf,place,-252.4,-52821.5,7.4,,,7900.4,49346,83.3,"head region at 0.7; foot scheduler -125.7 ps; SLVT 9.7%"
+top_place_5,2026-12-23,cunene_sf,place,-287.5,-70538.4,6.1,,,7998.1,49442,83.4,"as top_place_4 with the cells to avoid set for the floorplan repair; without the rst_n bound -151.7 ps (scan_out in func), foot -81.6 ps; early sign-off PARTIAL; SLVT 11.9%"

@@ -1,0 +1,210 @@
+Floorplan
+=========
+
+The top of Cunene-SF holds the eight filter banks in four pairs, one pair above the other, on
+both sides of a narrow spine. The foot sits in a band across the south edge, the head at the
+north end of the spine, and a plain channel along the north edge takes the snoop and acknowledge
+buses across the east column to the mesh stop's pins. This document derives the sizes of that
+arrangement from the bank's outline and from the top's own cells. The bank's figures are those of
+the bank flow (its floorplan and first placement), and the top's are those of the first placement
+of the top (see the runs table).
+
+Outline
+-------
+
+.. list-table:: Regions of the die, in um from the southwest corner
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - region
+     - x
+     - y
+   * - foot band
+     - 0 to 464.076
+     - 0 to 49.92
+   * - west column, banks 0, 2, 4, 6 (R0)
+     - 0 to 214.056
+     - 49.92 to 421.44
+   * - spine
+     - 214.056 to 250.02
+     - 49.92 to 421.44
+   * - east column, banks 1, 3, 5, 7 (MY)
+     - 250.02 to 464.076
+     - 49.92 to 421.44
+   * - north channel
+     - 0 to 464.076
+     - 421.44 to 433.35
+
+Bank *b* sits in pair *b*/2, counted from the south, and vertically adjacent banks abut. The east
+bank of each pair is the mirror image of its west partner, so both have their pins on the edge
+that faces the spine. The core is the whole die, because the top has no ring: the banks lie flush
+with the west and east edges, and the supplies come down from bumps.
+
+Width
+-----
+
+The bank is 214.056 um wide, set by its eight macros and four pair channels. The spine between
+the columns is planned at 36 um for three reasons:
+
+- The head's two register files (8.36 um wide each) stand against the banks on either side, with
+  their pins facing each other. With the 2 um row halo around each, 15.2 um of rows are left
+  between them, above the 14 um below which a row would need taps of its own.
+- The spine buses (lookup about 58 bits, return 110, recall 88, completion 7) need about 263
+  vertical wires. The spine has 999 tracks on M3, 749 on M5 and 562 on M7, so the buses use about
+  a tenth of them, and the rest is left for the head, the stations and the return bus OR.
+- The placed spine holds about 4,900 um2 of cells in its 13,360 um2.
+
+Two banks and the spine make 464.112 um, which is cut to 8,594 whole sites of 0.054 um. The die is
+therefore 464.076 um wide and the spine 35.964 um.
+
+Height
+------
+
+The foot, with the configuration registers and the AXI4-Lite slave, takes about A = 5,000 um2 of
+cells once placed. At the placement density d = 0.6 in a band of height F, it spreads over a
+width of A / (d F), so its farthest cell lies about A / (2 d F) + F from the spine foot. That
+distance is least at F = sqrt(A / (2 d)) = 65 um, where it is 129 um. The band is 49.92 um high,
+which gives 133 um, only 3% more, for 15 um less die height. 49.92 um is also 260 periods of
+0.192 um, the common period of the M4 (0.048 um) and M6 (0.064 um) tracks, so the lowest pair's
+pins lie on the top's tracks.
+
+The four pairs take 4 x 92.88 = 371.52 um. The north channel may be 12 um at most. It carries the
+131 snoop and acknowledge wires on M4 and M6, which have about 410 free horizontal tracks in
+12 um once the M6 straps are taken off, so the buses need about a third of them and the rest is
+left for their repeaters' connections. The sum of 433.44 um is cut to 1,605 whole rows of 0.27 um,
+so the die is 433.35 um high and the channel 11.91 um.
+
+The bank's height of 92.88 um is 483.75 track periods, so the pins of the upper three pairs lie
+16, 32 and 48 nm off the top's M6 tracks (330 of the 1,232 bank pins), and the router reaches
+them off grid. A bank height that is a multiple of 8.64 um, the common period of tracks and rows
+(86.4 or 95.04 um), would put them on the tracks.
+
+Head
+----
+
+The register files stand at the north end of the spine, with their top edges at the top of the
+north pair (421.44 um), the west one mirrored against bank 6 and the east one upright against
+bank 7. The head's cells are kept in a region of the spine from the die's north edge down to
+326.69 um. The region takes the head's cells by name and the logic cells whose loads or drivers
+all lie in the head, 11,295 cells of 1,951 um2 after synthesis, and its height gives them a
+density of 0.7 beside the rows that the register files and their halos take. The placed head
+fills about 80% of its rows.
+
+Without the region the placer spread the head over the whole spine and sometimes into the foot
+band, up to 550 um from the east pins, and the snoop outputs and acknowledge inputs missed their
+budgets by up to 390 ps. A region for the foot, built the same way, spread the foot along the
+whole band and lost about 850 ps, so the foot is left to the placer.
+
+Pins
+----
+
+.. list-table:: Pin placement
+   :header-rows: 1
+   :widths: 34 10 18 24 14
+
+   * - ports
+     - count
+     - edge
+     - range (um)
+     - layers
+   * - ``clk``
+     - 1
+     - west
+     - 0.3 to 1.0
+     - M4, M6
+   * - ``req_*``, ``rsp_*``
+     - 147
+     - south
+     - 214.06 to 250.02
+     - M5
+   * - ``snp_*``, ``ack_*``
+     - 131
+     - east
+     - 422.44 to 432.35
+     - M4, M6
+   * - ``axi_*``, ``rst_n``, ``rst_axi_n``, ``scan_*``
+     - 127
+     - west
+     - 2.0 to 48.92
+     - M4, M6
+
+The request and result pins span exactly the spine's foot. The pins on the west and east edges
+keep 1 um clear of the corners and of the banks beside them, and all pins keep 2 tracks apart.
+
+Power grid
+----------
+
+.. list-table:: Supply straps, VDD and VSS alike
+   :header-rows: 1
+   :widths: 12 14 14 16 44
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - spacing (um)
+     - where
+   * - M1, M2
+     - 0.018
+     - rows
+     -
+     - on the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - 0.072
+     - over the top's rows and the register files
+   * - M6
+     - 0.288
+     - 5.4
+     - 0.096
+     - over the top's rows, stopping 1 um short of the banks
+   * - M7
+     - 0.544
+     - 10.8
+     - 0.128
+     - over the whole die, across the banks' M6 stripes
+   * - M8
+     - 1.6
+     - 10.8
+     - 3.8
+     - over the whole die
+   * - M9
+     - 1.6
+     - 10.8
+     - 3.8
+     - over the whole die, under the bumps
+
+The banks' supply pins are M6 stripes across their full width, and the M7 straps reach them
+through V6 arrays. The register files' supply bars are on M4 and are crossed by the M5 straps. The
+V6 and V8 arrays are spread to cut pitches of 0.078 and 0.114 um, because the default arrays break
+the cut spacing rules of the kit. M8 and M9 carry no signal.
+
+The grid is fed from bump pads on M9. Each rail's bumps stand on a square array of 43.2 um, and
+the other rail's array is offset by half a pitch in both directions, so every bump has four of
+the other rail 30.5 um away. A bump sits on the nearest M9 strap of its own net and feeds it at
+its centre and 6 um to either side, under its 16 um pad. That gives 110 VDD and 100 VSS bumps,
+whose feed points are written into the sign-off configuration by ``flow/cunene_sf/bumps.tcl``
+(``make top-bumps``). The drop at the top has not been analysed yet, because it needs the routed
+top.
+
+Scan chains
+-----------
+
+Every flip-flop of the top but the four stages of the two reset synchronizers is a scan flop.
+Each of the eight chains runs from its ``scan_in`` pin through about 1,278 of the top's flops,
+stitched by location after the first global placement, into the two chains of its bank, and
+leaves on ``scan_out``. Chain *c* takes the *c*-th slice of the top's flops by height, so the
+chains of the north banks take the head's flops. The 153 flops on ``clk_axi`` lead chain 0,
+because ``clk_axi`` lags ``clk`` by its gate in shift and a chain may pass from the later clock to
+the earlier one but not back.
+
+Utilization
+-----------
+
+The banks and register files cover 159,520 um2 of the 201,107 um2 core. The top's own cells take
+8,000 um2 after placement, which brings cells, taps and macros to 83.4% of the core and the top's
+cells to about a fifth of the rows that the macros leave free. The top is therefore not sized by
+its utilization but by the banks, the foot's spread and the channel.
+
+These figures rest on views of the placed bank written for the top's trial (ideal clocks inside
+the bank), so they are estimates until the bank's own abstract is used.

@@ -1,0 +1,218 @@
+# Top floorplan: eight banks in two columns beside the spine, the head's register files at its north end
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lsort -dictionary -index 0 $found]
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc place_fixed {name inst x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "floorplan: %-36s %-3s at (%.3f, %.3f) to (%.3f, %.3f)" $name $orientation \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Banks by master, in the order of their names
+set banks [instances_of $block sf_bank]
+set count [llength $banks]
+if {$count == 0 || $count % 2} {
+  error "floorplan: expected an even number of sf_bank, found $count"
+}
+set pairs [expr {$count / 2}]
+lassign [size_of [lindex $banks 0 1]] bank_width bank_height
+
+# The die is two columns and the spine wide, and the foot band, the pairs and
+# the north channel tall, each cut to whole sites and rows.
+set spine [expr {$die_width - 2 * $bank_width}]
+set foot $::env(TOP_FOOT_HEIGHT)
+set channel [expr {$die_height - $foot - $pairs * $bank_height}]
+if {abs($spine - $::env(TOP_SPINE_WIDTH)) > 0.054} {
+  error [format "floorplan: spine of %.3f um, planned %s um" $spine $::env(TOP_SPINE_WIDTH)]
+}
+if {$channel < 0.0 || $channel > $::env(TOP_CHANNEL_HEIGHT)} {
+  error [format "floorplan: north channel of %.3f um is outside 0 to %s um" $channel $::env(TOP_CHANNEL_HEIGHT)]
+}
+
+# The foot band is a whole number of M4 and M6 track periods, so that the
+# lowest pair's pins lie on the top's tracks.
+set track_period 0.192
+if {abs($foot / $track_period - round($foot / $track_period)) > 1e-6} {
+  error "floorplan: foot band of $foot um is not a multiple of the $track_period um track period"
+}
+
+# Bank b in pair b/2 from the south. Even banks in the west column upright,
+# odd ones in the east column mirrored, so that both face the spine with their pins.
+set index 0
+foreach entry $banks {
+  lassign $entry name inst
+  set y [expr {$foot + ($index / 2) * $bank_height}]
+  if {$index % 2 == 0} {
+    place_fixed $name $inst 0.0 $y R0
+  } else {
+    place_fixed $name $inst [expr {$bank_width + $spine}] $y MY
+  }
+  incr index
+}
+
+# Bank pins off the top's tracks need off-grid access by the router. A bank
+# whose height is not a whole number of track periods puts the pins of the
+# upper pairs off the tracks.
+set off_track 0
+set pins 0
+foreach entry $banks {
+  set inst [lindex $entry 1]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr pins
+    if {[lsearch -sorted -integer [$grid getGridY] $y] < 0} {
+      incr off_track
+    }
+  }
+}
+puts "floorplan: $off_track of $pins bank pins lie off the top's tracks"
+
+# Head register files at the north end of the spine, against the banks on
+# either side, with their pins (on the west edge of the macro) facing the
+# logic between them.
+set regfiles [instances_of $block fakeregfile_64x64]
+if {[llength $regfiles] != 2} {
+  error "floorplan: expected two fakeregfile_64x64, found [llength $regfiles]"
+}
+set spine_top [expr {$foot + $pairs * $bank_height}]
+lassign [size_of [lindex $regfiles 0 1]] regfile_width regfile_height
+set regfile_y [expr {$spine_top - $regfile_height}]
+lassign [lindex $regfiles 0] name inst
+place_fixed $name $inst $bank_width $regfile_y MY
+lassign [lindex $regfiles 1] name inst
+place_fixed $name $inst [expr {$bank_width + $spine - $regfile_width}] $regfile_y R0
+
+set between [expr {$spine - 2 * $regfile_width - 2 * $::env(MACRO_ROWS_HALO_X)}]
+if {$between < 14.0} {
+  error [format "floorplan: rows between the register files are %.2f um wide, under 14 um" $between]
+}
+
+# Head region at the north end of the spine. Most logic cells lost their
+# module's name in synthesis, so the region takes the head's cells by name and
+# then, round by round, every logic cell whose loads all lie in the region or
+# at the snoop and acknowledge ports, or whose drivers all do. The placer keeps
+# other cells out of a region. A region for the foot in the same way spread
+# the foot along the whole band and lost about 850 ps, so the foot is left free.
+proc net_side_inside {net side members ports} {
+  foreach iterm [$net getITerms] {
+    if {$side eq "loads" && ![$iterm isInputSignal]} continue
+    if {$side eq "drivers" && ![$iterm isOutputSignal]} continue
+    if {![dict exists $members [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {![dict exists $ports [$bterm getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set members [dict create]
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[string match u_head.* [$inst getName]]} {
+    dict set members [$inst getName] 1
+  } elseif {![$master isSequential]} {
+    lappend candidates $inst
+  }
+}
+set named [dict size $members]
+if {$named == 0} {
+  error "floorplan: no cell of u_head"
+}
+set head_ports [dict create]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(snp|ack)_} [$bterm getName]]} {
+    dict set head_ports [$bterm getName] 1
+  }
+}
+
+set changed 1
+while {$changed} {
+  set changed 0
+  set rest {}
+  foreach inst $candidates {
+    set loads_inside 1
+    set drivers_inside 1
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[$iterm isOutputSignal]} {
+        set drives 1
+        if {![net_side_inside $net loads $members $head_ports]} {
+          set loads_inside 0
+        }
+      } elseif {![net_side_inside $net drivers $members $head_ports]} {
+        set drivers_inside 0
+      }
+    }
+    if {$drives && ($loads_inside || $drivers_inside)} {
+      dict set members [$inst getName] 1
+      set changed 1
+    } else {
+      lappend rest $inst
+    }
+  }
+  set candidates $rest
+}
+
+# The region is as tall as the head's cells need at TOP_HEAD_DENSITY, beside
+# the rows that the register files and their halos take, and starts no higher
+# than the north pair.
+set head_area 0.0
+foreach member [dict keys $members] {
+  set master [[$block findInst $member] getMaster]
+  set head_area [expr {$head_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set halo $::env(MACRO_ROWS_HALO_X)
+set row_width [expr {$spine - 2 * $halo}]
+set regfile_rows [expr {2 * ($regfile_width + $halo) * ($regfile_height + $halo)}]
+set head_height [expr {($head_area / $::env(TOP_HEAD_DENSITY) + $regfile_rows) / $row_width}]
+set north_pair [expr {$foot + ($pairs - 1) * $bank_height}]
+set head_bottom [expr {min($north_pair, $die_height - $head_height)}]
+set head_box [list $bank_width $head_bottom [expr {$bank_width + $spine}] $die_height]
+set region [odb::dbRegion_create $block head]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $head_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region head]
+foreach member [dict keys $members] {
+  $group addInst [$block findInst $member]
+}
+puts [format "floorplan: head region from (%.2f, %.2f) to (%.2f, %.2f) holds %d cells of %.0f um2, %d of them by name" \
+  {*}$head_box [dict size $members] $head_area $named]
+
+puts [format "floorplan: die %.2f x %.2f um, foot band %.2f um, %d pairs of %.2f x %.2f um, spine %.2f um, north channel %.2f um" \
+  $die_width $die_height $foot $pairs $bank_width $bank_height $spine $channel]

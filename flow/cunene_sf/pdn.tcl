@@ -1,0 +1,35 @@
+# Top power grid: M1 and M2 rails, M5 and M6 straps, M7 straps over everything, then M8 and M9 under the bumps
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cell grid. The M6 straps stop short of the banks, and the grid
+# reaches the banks' M6 stripes only through M7.
+define_pdn_grid -name top
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default via arrays from M6 up break the cut spacing of V6 and V8, so
+# those cuts are spread to the pitches that the rule deck passes.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Banks: their supply pins are M6 stripes across the full width, which the M7 straps cross.
+define_pdn_grid -name banks -macro -cells sf_bank -halo {1 1 1 1}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Register files: M4 supply bars, crossed by the M5 straps
+define_pdn_grid -name regfiles -macro -cells fakeregfile_64x64 -halo {2 2 2 2}
+add_pdn_connect -grid regfiles -layers {M4 M5}

@@ -1,0 +1,74 @@
+# Top pins: request and result at the spine foot, snoop and acknowledge beside the north channel,
+# configuration, reset and scan beside the foot band, the clock at the southwest corner
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+
+# Column and pair edges from the placed banks
+set spine_west 0.0
+set spine_east $die_width
+set bank_south $die_height
+set bank_north 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sf_bank"} continue
+  set box [$inst getBBox]
+  set x_min [expr {double([$box xMin]) / $dbu}]
+  set x_max [expr {double([$box xMax]) / $dbu}]
+  if {$x_min == 0.0} {
+    set spine_west [expr {max($spine_west, $x_max)}]
+  } else {
+    set spine_east [expr {min($spine_east, $x_min)}]
+  }
+  set bank_south [expr {min($bank_south, double([$box yMin]) / $dbu)}]
+  set bank_north [expr {max($bank_north, double([$box yMax]) / $dbu)}]
+}
+if {$spine_west == 0.0 || $spine_east == $die_width} {
+  error "pins: no bank columns found"
+}
+
+proc ports_matching {block pattern} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[regexp $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc constrain {names side low high} {
+  if {![llength $names]} {
+    error "pins: no ports for $side $low-$high"
+  }
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $low $high]
+  puts [format "pins: %3d ports on the %s edge from %.2f to %.2f um" [llength $names] $side $low $high]
+}
+
+# Pins keep this far from corners and from the bank edges beside them.
+set clearance 1.0
+
+# The clock comes in at the lowest place on the west edge, with the trunk's
+# start at the southwest corner.
+constrain [ports_matching $block {^clk$}] left 0.3 $clearance
+
+constrain [ports_matching $block {^(req|rsp)_}] bottom $spine_west $spine_east
+
+constrain [ports_matching $block {^(snp|ack)_}] right [expr {$bank_north + $clearance}] [expr {$die_height - $clearance}]
+
+constrain [ports_matching $block {^(axi_|rst_|scan_)}] left [expr {2 * $clearance}] [expr {$bank_south - $clearance}]
+
+# Every port must have a side.
+set placed [concat [ports_matching $block {^clk$}] [ports_matching $block {^(req|rsp|snp|ack|axi|rst|scan)_}]]
+set all [ports_matching $block {.}]
+if {[llength $placed] != [llength $all]} {
+  set missing {}
+  foreach name $all {
+    if {$name ni $placed} {
+      lappend missing $name
+    }
+  }
+  error "pins: no side for [join $missing {, }]"
+}

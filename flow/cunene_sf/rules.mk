@@ -1,0 +1,104 @@
+# Layout of the slice top, included from the top Makefile after flow/flow.mk
+
+TOP_DIR := build/cunene_sf
+TOP_CONFIG := flow/cunene_sf/config.mk
+TOP_ORFS_DIR := $(TOP_DIR)/orfs
+TOP_RESULTS := $(TOP_ORFS_DIR)/results/asap7/cunene_sf/base
+TOP_SDC ?= constraints/cunene_sf.sdc
+TOP_DESIGN ?= designs/cunene_sf.json
+
+# Bank views, from the bank flow
+TOP_BANK_LEF ?= $(BANK_DIR)/sf_bank.lef
+TOP_BANK_SLOW_LIB ?= $(BANK_DIR)/sf_bank_slow.lib
+TOP_BANK_FAST_LIB ?= $(BANK_DIR)/sf_bank_fast.lib
+TOP_BANK_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB)
+
+# RTL: the top's hierarchy without the bank's own modules, which come in as
+# cells. sf_pkg and sf_clock_gate serve both levels.
+TOP_ALL_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
+TOP_RTL := $(filter-out $(filter-out rtl/sf_pkg.sv rtl/sf_clock_gate.sv,$(BANK_RTL)),$(TOP_ALL_RTL))
+
+# Libraries, macros last
+TOP_VT := $(shell sed -n 's/^export ASAP7_USE_VT = //p' $(TOP_CONFIG))
+TOP_REGFILE_LIB := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+TOP_SLOW_LIBS := $(foreach vt,$(TOP_VT),$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+                 $(TOP_BANK_SLOW_LIB) $(TOP_REGFILE_LIB)
+TOP_FAST_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,$(TOP_VT),$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))) \
+                 $(TOP_BANK_FAST_LIB) $(TOP_REGFILE_LIB)
+TOP_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(TOP_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+            $(TOP_BANK_LEF) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_ORFS_DIR) -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_ORFS_DIR)) \
+           NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+           TOP_SDC=$(abspath $(TOP_SDC)) TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
+           TOP_BANK_SLOW_LIB=$(abspath $(TOP_BANK_SLOW_LIB)) TOP_BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB))
+
+.PHONY: top-synth top-floorplan top-place top-bumps top-early
+
+# The bank's views come from the bank flow, and nothing here rebuilds them.
+$(TOP_BANK_VIEWS):
+	@echo "$@ is missing: the bank flow writes the bank's views"; exit 1
+
+# Synthesis, with the banks and register files as cells
+$(eval $(call content_stamp,$(TOP_DIR)/synth.hash,$(TOP_RTL) $(TOP_DESIGN) tools/synth.tcl tools/flow.mk $(TOP_SDC) $(TOP_BANK_SLOW_LIB),$(TOP_SLOW_LIBS)))
+
+top-synth: $(TOP_DIR)/synth.v
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
+	@test -n "$(TOP_RTL)" || { echo "$(TOP_DESIGN) names no RTL"; exit 1; }
+	SYNTH_TOP=cunene_sf SYNTH_OUT_DIR=$(TOP_DIR) SYNTH_THREADS=$(FLOW_THREADS) SDC_MODE=impl \
+	SYNTH_LIBS='$(TOP_SLOW_LIBS)' SYNTH_DONT_USE='$(FLOW_DONT_USE)' \
+	SYNTH_FILES='$(TOP_RTL)' SYNTH_SDC=$(TOP_SDC) \
+	$(SYNTH_CMD) tools/synth.tcl > $(TOP_DIR)/synth.log 2>&1 || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst" $(TOP_DIR)/synth_results.txt
+
+# Floorplan: die, scan flops, banks and register files, taps and grid
+$(eval $(call content_stamp,$(TOP_DIR)/floorplan.hash,$(TOP_DIR)/synth.v $(TOP_CONFIG) flow/cunene_sf/dont_use.tcl flow/cunene_sf/floorplan.tcl flow/cunene_sf/pdn.tcl flow/scan_swap.tcl $(TOP_SDC) $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
+
+top-floorplan: $(TOP_DIR)/floorplan.odb
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
+	rm -rf $(TOP_ORFS_DIR)/results $(TOP_ORFS_DIR)/logs $(TOP_ORFS_DIR)/reports $(TOP_ORFS_DIR)/objects
+	mkdir -p $(TOP_ORFS_DIR)
+	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/floorplan.sdc
+	ODB_IN=$@ DEF_OUT=$(TOP_DIR)/floorplan.def $(PNR_CMD) flow/write_def.tcl > $(TOP_DIR)/floorplan_def.log 2>&1
+
+# Placement: chains, pins, global and detailed placement
+$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/scan_stitch.tcl,$(FLOW_DONT_USE)))
+
+top-place: $(TOP_DIR)/placed_report.txt $(TOP_DIR)/placed.png
+
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/place.hash
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_DIR)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+	cp $(TOP_DIR)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
+	$(TOP_ORFS) do-place
+	cp $(TOP_RESULTS)/3_place.odb $@
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/placed.sdc
+	ODB_IN=$@ DEF_OUT=$(TOP_DIR)/placed.def $(PNR_CMD) flow/write_def.tcl > $(TOP_DIR)/placed_def.log 2>&1
+
+# Timing at both corners, utilization and Vt share of the placed top, and a picture of it
+$(TOP_DIR)/placed_report.txt: $(TOP_DIR)/placed.odb
+	SDC_MODE=func SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' \
+	ODB_IN=$(TOP_DIR)/placed.odb SDC_IN=$(TOP_SDC) REPORT_OUT=$@ \
+	$(PNR_CMD) flow/report_stage.tcl > $(TOP_DIR)/placed_report.log 2>&1 || { tail -20 $(TOP_DIR)/placed_report.log; exit 1; }
+	@sed -n '/^summary/,/^end summary/p' $@
+
+$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb
+	QT_QPA_PLATFORM=offscreen LEFS='$(TOP_LEFS)' DEF_IN=$(TOP_DIR)/placed.def IMAGE_OUT=$@ \
+	$(IMAGE_CMD) flow/cunene_sf/image.tcl > $(TOP_DIR)/image.log 2>&1
+
+# Bump feed points on the M9 straps, into the sign-off configuration
+TOP_BUMP_PITCH = 43.2
+
+top-bumps: $(TOP_DIR)/floorplan.odb
+	ODB_IN=$< BUMP_PITCH=$(TOP_BUMP_PITCH) TOML=signoff/cunene_sf.toml $(PNR_CMD) flow/cunene_sf/bumps.tcl
+
+# Constraints and taps of the placed top, ahead of routing, on the bank views in use
+top-early: $(TOP_DIR)/placed.odb
+	taskset -c 0-$$(($(FLOW_THREADS) - 1)) signoff run signoff/cunene_sf.toml --early $(TOP_DIR)/placed.def \
+	  -D bank=$(patsubst %/,%,$(dir $(TOP_BANK_LEF)))
