@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working
+concrete cases through it. Each row below is a case that broke the plan as first written, with
+the fix that the plan now carries and the test or run that covers it. A later reading of the
+plan added the rows marked R2. Where the covering test does not exist yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Lookup A to bank 2 issues in cycle 2, so it reads at edge 4 and writes at edge 7. Lookup C
+       to the same bank issues in cycle 5 and reads at edge 7. The single-port macro gets a read
+       and a write in one cycle.
+     - serious
+     - The scheduler never issues to a bank that took a lookup one or three cycles earlier. The
+       bank asserts that no read falls in a write cycle.
+     - pipeline model (gap rule switched off fails); bank and foot assertions; bench run
+       ``conflicts`` with issue gaps of 1 to 4 cycles
+   * - 2
+     - R1 to line V waits on V's recall and R2 to V waits on R1. When the recall ends, R1 replays,
+       matches R2 and waits again, and nothing wakes either. Three lines in one set hang the same
+       way.
+     - serious
+     - A waiting request records the youngest older entry or recall that it matched and wakes
+       only when that one clears. Replays are compared only with entries past the check and with
+       the CAM.
+     - pipeline model (predecessor rule switched off fails); bench run ``conflicts`` with three
+       waiters on one line and on one set
+   * - 3
+     - The top's tree reaches the pair taps at about 230 ps and the bank registers at about
+       430 ps, while the foot and head were balanced to the taps. Skew across the levels is 150
+       to 200 ps against 120 ps.
+     - serious
+     - Every top register is balanced to the bank registers' arrival, with each bank clock pin's
+       insertion given to the tree builder as a sink delay, and LVT clock buffers. Budget: 280 ps
+       to the far tap and 250 ps in the bank, 530 ps against 650 ps.
+     - flat timing across both levels (open: clock trees are not built yet)
+   * - 4
+     - Each bank has about 1,100 macro inputs that need 50 ps of hold, at about five buffers
+       each, 12% of the bank's cell area against 7%.
+     - serious
+     - The macros hang on an early branch of the bank's tree, about 60 ps ahead of the registers
+       that drive them.
+     - hold-buffer share of each routed level and sign-off hold slack (open: not routed yet)
+   * - 5
+     - A lookup meets a sharer parity error while it also evicts a victim, or a non-allocating
+       lookup meets one, and there is one recall index or none. A flipped tag bit recalls a line
+       that no core holds and drops the real sharers.
+     - serious
+     - Every lookup holds a recall index. A lookup makes at most one recall. A way with bad state
+       or sharers becomes the victim, is recalled from every core and is written invalid. The tag
+       has its own parity bit, and a tag error is reported as uncorrectable with no recall.
+     - bench run ``parity`` (tag error, sharer error, two bad ways in one row, error during an
+       eviction)
+   * - 6
+     - The main reset alone, with 5 of 8 credits out. The counter resets to 8, the mesh stop
+       returns 5 more, and 13 snoops can be sent into 8 buffers. Acknowledges for snoops sent
+       before the reset can complete a reused recall.
+     - serious
+     - The mesh stop's snoop port shares the main reset, and ``snp_credit`` and ``ack_valid``
+       are ignored from the reset until the sweep ends. An acknowledge for an inactive recall is
+       counted as an error and dropped.
+     - message model (shared reset switched off fails); bench run ``resets`` (main reset with
+       credits out, acknowledges during and after it)
+   * - 7
+     - Software changes ``SLICE_ID`` from 5 to 6 in traffic, and later victims are rebuilt at a
+       line that nobody holds. A ``NODE_ID`` change drops acknowledges in flight, and a credit
+       write over-credits the mesh stop.
+     - serious
+     - ``SLICE_ID``, ``NODE_ID`` and the credit count can be written only while ``ENABLE`` is
+       clear, and the reserve is range-checked (see also row R2-2).
+     - bench run ``axi`` (writes while enabled get SLVERR and change nothing)
+   * - 8
+     - A malformed request needs a result cycle, but under full traffic every return cycle is
+       taken by lookups.
+     - minor
+     - A malformed request takes an issue slot to no bank, which gives it a return slot.
+     - bench runs ``errors`` and ``workload`` (malformed requests mixed into traffic)
+   * - 9
+     - With ``rst_n`` low and ``rst_axi_n`` high, an AXI write is accepted and lost.
+     - minor
+     - The AXI port accepts nothing while the main domain is in reset.
+     - bench run ``resets`` (main reset alone with AXI traffic)
+   * - 10
+     - ``axi_phase`` high in two cycles in a row gives ``clk_axi`` edges 833 ps apart, and with
+       ``axi_phase`` stuck during a reset the AXI domain never resets.
+     - minor
+     - The gate's enable is ``axi_phase`` and not the previous cycle's enable. ``axi_phase`` must
+       toggle during both resets.
+     - bench assertion on the gate and a directed step in run ``resets``
+   * - 11
+     - The bank's clock pin can't sit at the middle of its spine edge, because the outer macro
+       covers M1 to M4 above the band.
+     - minor
+     - Every bank pin, the clock pin too, sits at the band's spine end on M4 and M6.
+     - the project's floorplan check (pin sides and layers)
+   * - 12
+     - The bank's ``scan_mode`` input and the low bits of the AXI address would be unread
+       inputs.
+     - minor
+     - ``scan_mode`` is not a bank port. Misaligned AXI addresses get SLVERR.
+     - sign-off structure check; bench run ``axi``
+   * - 13
+     - ``WAYS`` nearest to 260,000 cells could come out odd, which breaks two ways per macro.
+     - minor
+     - ``WAYS`` takes even values only, and the bank outline follows it.
+     - first synthesis count in the runs table
+   * - 14
+     - The AXI pins can't sit anywhere along the west edge beside a bank, because only M7
+       crosses a bank, and 131 snoop and acknowledge pins need two layers in 12 um.
+     - minor
+     - AXI, reset and scan pins sit beside the foot band. Snoop and acknowledge pins use M4 and
+       M6.
+     - the project's floorplan check
+   * - 15
+     - Replays take the check from new requests, and a model of the check gives about 997
+       requests per 1,000 cycles, not 1,000.
+     - minor
+     - The plan expects about 997, and the floor for the throughput figure is 990.
+     - bench run ``workload`` (``requests_per_kcycle``)
+   * - 16
+     - The die figures did not add up (470 by 500 um).
+     - minor
+     - 464 by 502 um before core margins.
+     - top floorplan script
+   * - R2-1
+     - Core 5 misses on X, which takes the last way of a full set. Request B to another line of
+       the set then evicts X, and the snoop reaches core 5 before its fill. Core 5 acknowledges,
+       the recall completes, and the fill arrives afterwards, so core 5 holds X untracked.
+     - serious
+     - A core snooped while its own fill is outstanding acknowledges at once with "not held",
+       drops that fill and asks again. The home node keeps the data until a fill is accepted.
+       This is a rule for the cores and the home node, in the interface document.
+     - message model (rule switched off fails)
+   * - R2-2
+     - With eight snoops in the mesh stop's buffers, software clears ``ENABLE`` and rewrites the
+       credits as 8, so the next snoops overflow the buffers. A ``SLICE_ID`` change after
+       draining still rebuilds old victims at the wrong line, and lines granted while disabled
+       are missing later.
+     - serious
+     - ``ENABLE`` is set only, until ``rst_n``. ``SLICE_ID``, ``NODE_ID`` and the credits are
+       then fixed from the first enable until a reset that also clears the banks.
+     - bench run ``axi`` (clearing ``ENABLE`` gets SLVERR)
+   * - R2-3
+     - A full set with a sharer parity error in way 9. Core 3 misses on X, way 9 becomes the
+       victim and is written invalid, and X is not recorded although its result returns. A hit on
+       the bad way answers from corrupt sharers.
+     - serious
+     - Such a lookup gets no result. It writes only the bad way invalid, starts its recall and
+       waits on it, and is then replayed. Requests that waited on it keep waiting.
+     - pipeline model; bench run ``parity`` (result only after recall and replay)
+   * - R2-4
+     - At the top each bank is one abstract, so an IR run that knows only the top's own macros
+       sees 3 mW of macro power and misses the banks' 192 mW of SRAMs and their logic.
+     - serious
+     - The sign-off tool's power check gives each hardened bank instance its own run's power,
+       SRAMs included, so the top's drop analysis carries the banks' current.
+     - sign-off ``ir`` at the top (open: the top is not routed yet, and this is confirmed only
+       once that run shows the banks' power)
+   * - R2-5
+     - Top registers sit about 530 ps after the ``clk`` pin. If output budgets counted from the
+       pin, a result would be due before its register is clocked. Added I/O latency makes sign-off
+       pass without binding the neighbours.
+     - serious
+     - Port budgets count from the mean clock arrival at the slice's port registers, and the
+       integration notes require the cache pipeline's and mesh stop's registers to be clocked at
+       that arrival, per corner.
+     - sign-off ``sdc`` and ``clocks`` (port registers near the mean); integration notes
