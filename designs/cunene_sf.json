@@ -59,14 +59,25 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=latency",
+      "+test=sharers",
+      "+test=conflicts",
+      "+test=reserve",
+      "+test=errors",
+      "+test=parity",
+      "+test=resets",
+      "+test=axi",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/sf_ref_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "sf_bank"
   ],
   "platform": "asap7",
   "flow": {

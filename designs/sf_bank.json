@@ -52,7 +52,17 @@
     "inc": [],
     "instance": "dut.u_bank6",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=sharers",
+      "+test=conflicts",
+      "+test=reserve",
+      "+test=errors",
+      "+test=parity",
+      "+test=resets",
+      "+test=axi",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

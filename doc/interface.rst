@@ -191,8 +191,8 @@ cache pipeline may change or drop a request that has not been accepted.
 Every accepted request gets exactly one result, unless ``rst_n`` asserts before the result
 leaves. A result is one cycle of ``rsp_valid``, and at most one result leaves in each cycle.
 
-A request is first checked at the foot. It is answered there, without a lookup, if it is
-malformed:
+A request is first checked at the foot. It is answered there, without a lookup and without
+waiting on any other request or recall, if it is malformed:
 
 .. list-table:: Checks, in priority order
    :header-rows: 1
@@ -283,8 +283,9 @@ Parity
 
 Each 64-bit entry holds the tag (bits 25:0), the state (27:26), the sharers (59:28) and four even
 parity bits: bit 60 over the tag, 61 over the state, 62 over sharers 15:0 and 63 over sharers
-31:16. Every lookup checks all ways of the set, valid or not, and acts on at most one bad way, the
-lowest-numbered one, in this order:
+31:16. Every lookup checks all ways of the set, valid or not, and acts on at most one bad way. A
+tag error goes before a state or sharer error, and among ways with the same kind of error the
+lowest-numbered one is taken:
 
 1. A way whose tag parity fails has lost its line's identity. The way is written invalid and
    nothing else changes. The result has error code 4 and no other bits set, and no recall is made.
@@ -437,12 +438,12 @@ SLVERR returns zero data. Unused bits read as zero and are ignored on writes.
      - ``CTRL``
      - RW
      - 0
-     - 0 ``ENABLE``. Set only: writing 0 while it is 1 gets SLVERR. It is cleared only by
-       ``rst_n``.
+     - 0 ``ENABLE``. Set only: writing 0 while it is 1 gets SLVERR, and writing 1 while it is 1
+       changes nothing. It is cleared only by ``rst_n``.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - 0x0000_4000
      - 0 ``INIT_DONE`` (all banks swept), 14:8 free recall indexes, 21:16 snoop credits held
        (0 while ``ENABLE`` is clear)
    * - 0x00C
@@ -510,7 +511,8 @@ SLVERR returns zero data. Unused bits read as zero and are ignored on writes.
      - RW
      - 0
      - 0 ``VALID``, 2:1 kind (1 tag parity, 2 state or sharer parity, 3 acknowledge), 6:4 bank,
-       15:8 set, 19:16 way. Writing 1 to bit 0 clears ``VALID``; other bits are read-only.
+       15:8 set, 19:16 way (bank, set and way are 0 for an acknowledge error). Writing 1 to bit
+       0 clears ``VALID``; other bits are read-only.
    * - 0x044
      - ``ERROR_INFO``
      - RO
