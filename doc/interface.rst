@@ -398,8 +398,12 @@ each case is:
      - the request is looked up after the completion; the outcome does not depend on the cycle
    * - a register write in traffic
      - only ``CTRL`` (to set ``ENABLE``), ``RECALL_RESERVE``, ``PARITY_INJECT``, the counters and
-       ``ERROR_STATUS`` may be written while ``ENABLE`` is set. A new ``RECALL_RESERVE`` applies
-       from the next request checked. Other writes get SLVERR and change nothing.
+       ``ERROR_STATUS`` may be written while ``ENABLE`` is set. A new ``RECALL_RESERVE`` counts
+       for ``req_ready`` from the second rising edge of ``clk`` after the edge that writes it in
+       the main domain, and for the check of every request accepted from the first such edge. A
+       request accepted at that first edge was let in under the old value, and if no more than the
+       new ``RECALL_RESERVE`` indexes are free at its check, it waits and goes round as a replay,
+       which may take any free index. Other writes get SLVERR and change nothing.
 
 Without contention, a request's result is sampled by the cache pipeline 9 cycles after the
 request was accepted (the specification's bound is 12). The farthest bank takes no longer than the

@@ -51,17 +51,33 @@ module sf_config
 
   localparam int COUNTERS = 7;
   localparam int FIELD_BITS = 6;
+  localparam int SLOTS = 18;
+  localparam int BYTES = 4;
   localparam logic [1:0] KIND_ACK = 2'd3;
 
+  // Register slots, by word address
+  localparam int SLOT_ID = int'(REG_ID[11:2]);
+  localparam int SLOT_CTRL = int'(REG_CTRL[11:2]);
+  localparam int SLOT_STATUS = int'(REG_STATUS[11:2]);
+  localparam int SLOT_SLICE_ID = int'(REG_SLICE_ID[11:2]);
+  localparam int SLOT_NODE_ID = int'(REG_NODE_ID[11:2]);
+  localparam int SLOT_RECALL_RESERVE = int'(REG_RECALL_RESERVE[11:2]);
+  localparam int SLOT_SNOOP_CREDITS = int'(REG_SNOOP_CREDITS[11:2]);
+  localparam int SLOT_PARITY_INJECT = int'(REG_PARITY_INJECT[11:2]);
+  localparam int SLOT_COUNTERS = int'(REG_COUNT_REQUESTS[11:2]);
+  localparam int SLOT_ERROR_STATUS = int'(REG_ERROR_STATUS[11:2]);
+  localparam int SLOT_ERROR_INFO = int'(REG_ERROR_INFO[11:2]);
+  localparam int SLOT_HOLE = SLOT_COUNTERS + COUNTERS;
+
   logic                  access;
+  logic [SLOTS-1:0]      hit;
   logic                  known;
   logic                  read_only;
   logic                  forbidden;
+  logic                  full_strobe;
   logic                  write_error;
-  logic                  read_error;
-  logic                  write_ok;
-  logic                  counter_hit;
-  logic [2:0]            counter_select;
+  logic                  write_go;
+  logic [SLOTS-1:0]      write_slot;
   logic [31:0]           read_value;
 
   logic [FIELD_BITS-1:0] written_field;
@@ -87,72 +103,77 @@ module sf_config
   logic                  error_clear;
   logic                  unused_wdata;
 
-  // Access decode
-  assign access = (access_toggle != reply_toggle);
-  assign counter_select = access_addr[4:2];
-  assign written_field = access_wdata[FIELD_BITS-1:0];
+  // Access decode, one select for each register. Every known address is a word within the
+  // first 0x48 bytes, and the word after the counters is the one hole there.
+  logic in_map;
 
-  always_comb begin
-    known = 1'b1;
-    read_only = 1'b0;
-    forbidden = 1'b0;
-    counter_hit = 1'b0;
-    read_value = '0;
-    case (access_addr)
-      REG_ID: begin
-        read_only = 1'b1;
-        read_value = ID_VALUE;
-      end
-      REG_CTRL: begin
-        forbidden = cfg_enable && !access_wdata[0];
-        read_value = {31'd0, cfg_enable};
-      end
-      REG_STATUS: begin
-        read_only = 1'b1;
-        read_value = {10'd0, status_credits, 1'b0, status_free_recalls, 7'd0, banks_ready};
-      end
-      REG_SLICE_ID: begin
-        forbidden = cfg_enable;
-        read_value = {27'd0, cfg_slice_id};
-      end
-      REG_NODE_ID: begin
-        forbidden = cfg_enable;
-        read_value = {24'd0, cfg_node_id};
-      end
-      REG_RECALL_RESERVE: begin
-        forbidden = (written_field > 6'(RESERVE_MAX));
-        read_value = {26'd0, cfg_reserve};
-      end
-      REG_SNOOP_CREDITS: begin
-        forbidden = cfg_enable || (written_field == '0) || (written_field > 6'(CREDITS_MAX));
-        read_value = {26'd0, cfg_credits};
-      end
-      REG_PARITY_INJECT: begin
-        forbidden = (access_wdata[1:0] == 2'd3);
-        read_value = {30'd0, cfg_inject};
-      end
-      REG_ERROR_STATUS: begin
-        read_value = {12'd0, error_way, error_set, 1'b0, error_bank, 1'b0, error_kind, error_valid};
-      end
-      REG_ERROR_INFO: begin
-        read_only = 1'b1;
-        read_value = error_info;
-      end
-      REG_COUNT_REQUESTS, REG_COUNT_HITS, REG_COUNT_RECALLS, REG_COUNT_REPLAYS, REG_COUNT_REQUEST_ERRORS,
-      REG_COUNT_ACK_ERRORS, REG_COUNT_PARITY_ERRORS: begin
-        counter_hit = 1'b1;
-        read_value = counters[counter_select];
-      end
-      default: begin
-        known = 1'b0;
-      end
-    endcase
+  assign access = (access_toggle != reply_toggle);
+  assign written_field = access_wdata[FIELD_BITS-1:0];
+  assign in_map = (access_addr[11:7] == '0) && (access_addr[1:0] == 2'd0);
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_hit
+    if (slot == SLOT_HOLE) begin : gen_hole
+      assign hit[slot] = 1'b0;
+    end else begin : gen_word
+      assign hit[slot] = in_map && access_addr[6:2] == 5'(slot);
+    end
   end
 
-  assign write_error = !known || read_only || (access_wstrb != 4'hF) || forbidden;
-  assign read_error = !known;
-  assign write_ok = access && access_write && !write_error;
+  assign known = |hit;
+  assign read_only = hit[SLOT_ID] | hit[SLOT_STATUS] | hit[SLOT_ERROR_INFO];
+  assign full_strobe = &access_wstrb;
+
+  always_comb begin
+    forbidden = 1'b0;
+    if (hit[SLOT_CTRL] && cfg_enable && !access_wdata[0]) begin
+      forbidden = 1'b1;
+    end
+    if ((hit[SLOT_SLICE_ID] || hit[SLOT_NODE_ID]) && cfg_enable) begin
+      forbidden = 1'b1;
+    end
+    if (hit[SLOT_RECALL_RESERVE] && written_field > 6'(RESERVE_MAX)) begin
+      forbidden = 1'b1;
+    end
+    if (hit[SLOT_SNOOP_CREDITS]
+        && (cfg_enable || written_field == '0 || written_field > 6'(CREDITS_MAX))) begin
+      forbidden = 1'b1;
+    end
+    if (hit[SLOT_PARITY_INJECT] && access_wdata[1:0] == 2'd3) begin
+      forbidden = 1'b1;
+    end
+  end
+
+  assign write_error = !known || read_only || !full_strobe || forbidden;
+  assign write_go = access && access_write && full_strobe && !forbidden;
+  assign write_slot = write_go ? hit : '0;
   assign unused_wdata = ^access_wdata[31:FIELD_BITS];
+
+  // Read data, zero for writes and unknown addresses
+  logic [SLOTS-1:0][31:0] slot_value;
+
+  always_comb begin
+    slot_value = '0;
+    slot_value[SLOT_ID] = ID_VALUE;
+    slot_value[SLOT_CTRL] = {31'd0, cfg_enable};
+    slot_value[SLOT_STATUS] = {10'd0, status_credits, 1'b0, status_free_recalls, 7'd0, banks_ready};
+    slot_value[SLOT_SLICE_ID] = {27'd0, cfg_slice_id};
+    slot_value[SLOT_NODE_ID] = {24'd0, cfg_node_id};
+    slot_value[SLOT_RECALL_RESERVE] = {26'd0, cfg_reserve};
+    slot_value[SLOT_SNOOP_CREDITS] = {26'd0, cfg_credits};
+    slot_value[SLOT_PARITY_INJECT] = {30'd0, cfg_inject};
+    for (int i = 0; i < COUNTERS; i++) begin
+      slot_value[SLOT_COUNTERS + i] = counters[i];
+    end
+    slot_value[SLOT_ERROR_STATUS] = {12'd0, error_way, error_set, 1'b0, error_bank, 1'b0, error_kind, error_valid};
+    slot_value[SLOT_ERROR_INFO] = error_info;
+  end
+
+  always_comb begin
+    read_value = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      read_value = read_value | (hit[slot] ? slot_value[slot] : '0);
+    end
+  end
 
   // Reply
   always_ff @(posedge clk) begin
@@ -165,8 +186,8 @@ module sf_config
 
   always_ff @(posedge clk) begin
     if (access) begin
-      reply_error <= access_write ? write_error : read_error;
-      reply_rdata <= (access_write || read_error) ? '0 : read_value;
+      reply_error <= access_write ? write_error : !known;
+      reply_rdata <= access_write ? '0 : read_value;
     end
   end
 
@@ -178,15 +199,22 @@ module sf_config
       cfg_node_id <= '0;
       cfg_reserve <= 6'(RESERVE_RESET);
       cfg_credits <= 6'(CREDITS_RESET);
-    end else if (write_ok) begin
-      case (access_addr)
-        REG_CTRL: cfg_enable <= cfg_enable || access_wdata[0];
-        REG_SLICE_ID: cfg_slice_id <= access_wdata[SLICE_BITS-1:0];
-        REG_NODE_ID: cfg_node_id <= access_wdata[7:0];
-        REG_RECALL_RESERVE: cfg_reserve <= written_field;
-        REG_SNOOP_CREDITS: cfg_credits <= written_field;
-        default: ;
-      endcase
+    end else begin
+      if (write_slot[SLOT_CTRL]) begin
+        cfg_enable <= cfg_enable || access_wdata[0];
+      end
+      if (write_slot[SLOT_SLICE_ID]) begin
+        cfg_slice_id <= access_wdata[SLICE_BITS-1:0];
+      end
+      if (write_slot[SLOT_NODE_ID]) begin
+        cfg_node_id <= access_wdata[7:0];
+      end
+      if (write_slot[SLOT_RECALL_RESERVE]) begin
+        cfg_reserve <= written_field;
+      end
+      if (write_slot[SLOT_SNOOP_CREDITS]) begin
+        cfg_credits <= written_field;
+      end
     end
   end
 
@@ -194,7 +222,7 @@ module sf_config
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_inject <= INJECT_NONE;
-    end else if (write_ok && access_addr == REG_PARITY_INJECT) begin
+    end else if (write_slot[SLOT_PARITY_INJECT]) begin
       cfg_inject <= access_wdata[1:0];
     end else if (inject_taken) begin
       cfg_inject <= INJECT_NONE;
@@ -223,21 +251,42 @@ module sf_config
     ack_info <= ev_ack_info;
   end
 
-  // Counters, a write wins over the event of its cycle
+  // Counters, a write wins over the event of its cycle. Each counter counts in bytes, and a
+  // byte steps when the event comes and every byte below it is all ones. Those all-ones flags
+  // are registered along with the bytes, so the carry is never longer than a byte and the
+  // counter always holds the exact count.
+  logic [COUNTERS-1:0][BYTES-2:0] ones;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (!rst_n) begin
-        counters[i] <= '0;
-      end else if (write_ok && counter_hit && counter_select == 3'(i)) begin
-        counters[i] <= access_wdata;
-      end else if (count_events[i]) begin
-        counters[i] <= counters[i] + 1'b1;
+      for (int k = 0; k < BYTES; k++) begin
+        logic step;
+        step = count_events[i];
+        for (int j = 0; j < k; j++) begin
+          step = step & ones[i][j];
+        end
+        if (!rst_n) begin
+          counters[i][8*k +: 8] <= '0;
+          if (k < BYTES - 1) begin
+            ones[i][k] <= 1'b0;
+          end
+        end else if (write_slot[SLOT_COUNTERS + i]) begin
+          counters[i][8*k +: 8] <= access_wdata[8*k +: 8];
+          if (k < BYTES - 1) begin
+            ones[i][k] <= &access_wdata[8*k +: 8];
+          end
+        end else if (step) begin
+          counters[i][8*k +: 8] <= counters[i][8*k +: 8] + 8'd1;
+          if (k < BYTES - 1) begin
+            ones[i][k] <= counters[i][8*k +: 8] == 8'hFE;
+          end
+        end
       end
     end
   end
 
   // Error capture, parity ahead of acknowledges
-  assign error_clear = write_ok && access_addr == REG_ERROR_STATUS && access_wdata[0];
+  assign error_clear = write_slot[SLOT_ERROR_STATUS] && access_wdata[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

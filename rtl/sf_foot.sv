@@ -98,7 +98,7 @@ module sf_foot import sf_pkg::*; (
 
   // Table
   logic [ENTRIES-1:0]                  busy;
-  logic [ENTRIES-1:0]                  busy_next;
+  logic [ENTRIES-1:0]                  leaving;
   logic [ENTRIES-1:0]                  waiting;
   logic [ENTRIES-1:0]                  ready;
   logic                                ready_any;
@@ -107,6 +107,7 @@ module sf_foot import sf_pkg::*; (
   logic [ENTRIES-1:0]                  inflight;
   logic [ENTRIES-1:0]                  malformed;
   logic [ENTRIES-1:0][BANKS-1:0]       entry_banks;
+  logic [ENTRIES-1:0][BANKS-1:0]       entry_banks_next;
   logic [ENTRIES-1:0][KEY_BITS-1:0]    entry_key;
   logic [ENTRIES-1:0][PLACE_BITS-1:0]  entry_place;
   logic [ENTRIES-1:0][1:0]             entry_op;
@@ -125,8 +126,9 @@ module sf_foot import sf_pkg::*; (
   logic                   check_take;
   logic                   check_wait;
   logic                   check_ready;
-  logic                   pred_recall;
-  logic [RECALL_BITS-1:0] pred_id;
+  logic                   entry_hit;
+  logic [ENTRIES-1:0]     entry_match;
+  logic [RECALL_BITS-1:0] recall_id;
   logic [RECALLS-1:0]     cam_match;
   logic                   victim_match;
 
@@ -140,11 +142,7 @@ module sf_foot import sf_pkg::*; (
   logic                             index_any;
   logic                             index_spare;
   logic                             replay_room;
-  logic                             recall_room;
-  logic                             room_idle_next;
-  logic                             room_busy_next;
-  logic                             one_recall_next;
-  logic                             two_recalls_next;
+  logic                             room_next;
   logic [RECALLS-1:0]               recall_free;
   logic [RECALLS-1:0]               cam_valid;
   logic [RECALLS-1:0][KEY_BITS-1:0] cam_key;
@@ -191,6 +189,14 @@ module sf_foot import sf_pkg::*; (
 
   assign completion_hot = RECALLS'(1) << completion_index;
 
+  // Local copy of SLICE_ID, which is fixed while requests are let in. It keeps the
+  // configuration register off the recall bus, which the head registers.
+  logic [SLICE_BITS-1:0] slice_id;
+
+  always_ff @(posedge clk) begin
+    slice_id <= cfg_slice_id;
+  end
+
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
     assign entry_place[i] = entry_key[i][PLACE_BITS-1:0];
     assign entry_lookup_core[i] = entry_core[i][CORE_BITS-1:0];
@@ -209,16 +215,12 @@ module sf_foot import sf_pkg::*; (
     .req_core     (req_core),
     .req_txn      (req_txn),
     .cfg_enable   (cfg_enable),
-    .cfg_slice_id (cfg_slice_id),
+    .cfg_slice_id (slice_id),
     .banks_ready  (banks_ready),
     .busy         (busy),
-    .busy_next    (busy_next),
-    .ready_any_next   (ready_any_next),
-    .room_idle_next   (room_idle_next),
-    .room_busy_next   (room_busy_next),
-    .one_recall_next  (one_recall_next),
-    .two_recalls_next (two_recalls_next),
-    .recall_room      (recall_room),
+    .leaving      (leaving),
+    .ready_any_next (ready_any_next),
+    .room_next    (room_next),
     .replay_go    (replay_go),
     .replay_pick  (replay_pick),
     .replay_key   (replay_key),
@@ -240,12 +242,6 @@ module sf_foot import sf_pkg::*; (
   );
 
   // Oldest replay-ready entry, taken while a recall index is left for it
-  sf_foot_pick u_replay_pick (
-    .candidates (ready),
-    .ahead      (older),
-    .pick       (replay_pick)
-  );
-
   assign replay_go = ready_any & replay_room;
 
   sf_foot_select #(.WIDTH(KEY_BITS)) u_replay_key (
@@ -282,7 +278,6 @@ module sf_foot import sf_pkg::*; (
     .compare_new    ((waiting | ready | queued | inflight) & ~malformed),
     .compare_replay ((queued | inflight) & ~malformed),
     .entry_place    (entry_place),
-    .younger        (younger),
     .returning      (returning),
     .returning_younger (returning_younger),
     .cam_valid      (cam_valid),
@@ -298,8 +293,9 @@ module sf_foot import sf_pkg::*; (
     .check_take     (check_take),
     .check_wait     (check_wait),
     .check_ready    (check_ready),
-    .pred_recall    (pred_recall),
-    .pred_id        (pred_id),
+    .entry_hit      (entry_hit),
+    .entry_match    (entry_match),
+    .recall_id      (recall_id),
     .cam_match      (cam_match),
     .victim_match   (victim_match)
   );
@@ -319,11 +315,15 @@ module sf_foot import sf_pkg::*; (
     .check_queue       (check_queue),
     .check_wait        (check_wait),
     .check_ready       (check_ready),
-    .pred_recall       (pred_recall),
-    .pred_id           (pred_id),
+    .entry_hit         (entry_hit),
+    .entry_match       (entry_match),
+    .recall_id         (recall_id),
     .take_index        (take_index),
+    .older             (older),
+    .younger           (younger),
+    .returning         (returning),
+    .returning_younger (returning_younger),
     .replay_go         (replay_go),
-    .replay_pick       (replay_pick),
     .issue_go          (issue_go),
     .issue_pick        (issue_pick),
     .return_valid      (return_valid),
@@ -334,15 +334,17 @@ module sf_foot import sf_pkg::*; (
     .cp_valid          (completion_valid),
     .cp_index          (completion_index),
     .busy              (busy),
-    .busy_next         (busy_next),
+    .leaving           (leaving),
     .waiting           (waiting),
     .ready             (ready),
     .ready_any         (ready_any),
     .ready_any_next    (ready_any_next),
+    .replay_pick       (replay_pick),
     .queued            (queued),
     .inflight          (inflight),
     .malformed         (malformed),
     .entry_banks       (entry_banks),
+    .entry_banks_next  (entry_banks_next),
     .entry_key         (entry_key),
     .entry_op          (entry_op),
     .entry_core        (entry_core),
@@ -367,11 +369,7 @@ module sf_foot import sf_pkg::*; (
     .index_any       (index_any),
     .index_spare     (index_spare),
     .replay_room     (replay_room),
-    .recall_room     (recall_room),
-    .room_idle_next  (room_idle_next),
-    .room_busy_next  (room_busy_next),
-    .one_free_next   (one_recall_next),
-    .two_free_next   (two_recalls_next),
+    .room_next       (room_next),
     .free            (recall_free),
     .free_count      (status_free_recalls)
   );
@@ -396,6 +394,7 @@ module sf_foot import sf_pkg::*; (
     .queued       (queued),
     .malformed    (malformed),
     .entry_banks  (entry_banks),
+    .entry_banks_next (entry_banks_next),
     .entry_key    (entry_key),
     .entry_op     (entry_op),
     .entry_core   (entry_lookup_core),
@@ -419,7 +418,7 @@ module sf_foot import sf_pkg::*; (
   sf_foot_result u_result (
     .clk              (clk),
     .rst_n            (rst_n),
-    .cfg_slice_id     (cfg_slice_id),
+    .cfg_slice_id     (slice_id),
     .delay_valid      (delay_valid),
     .delay_entry      (delay_entry),
     .delay_error      (delay_error),
@@ -508,8 +507,30 @@ module sf_foot import sf_pkg::*; (
     end
   end
 
+  // Assertions hold once the reset has been low for four edges in a row. A random start state
+  // can give the synchronized reset a single low edge first, which clears nothing that comes
+  // from the banks.
+  logic [2:0] reset_edges;
+  logic       reset_seen;
+
+  initial begin
+    reset_edges = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   default clocking @(posedge clk); endclocking
-  default disable iff (!rst_n);
+  default disable iff (!rst_n || !reset_seen);
 
   // An accepted request is checked at the next edge, and its entry is written at the one after
   a_check_follows: assert property (accept |=> port_valid && !port_replay && port_entry == $past(free_pick));
@@ -536,31 +557,51 @@ module sf_foot import sf_pkg::*; (
   // A line is under at most one recall
   a_recall_match: assert property (port_valid |-> $onehot0({cam_match, victim_match}));
 
-  // Waiting entries name a predecessor that is still busy, or a recall that is active
+  // Waiting entries name a predecessor that is still busy, or a recall that is active, from
+  // the edge after their check
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_waiting
-    a_predecessor: assert property (waiting[i] |->
+    a_predecessor: assert property (waiting[i] && !u_table.staged_here[i] |->
       (entry_pred_recall[i] ? cam_valid[entry_pred_id[i]] : busy[entry_pred_id[i][ENTRY_BITS-1:0]]));
   end
 
-  // req_ready against its plain form. A configuration that opens the port counts a cycle late.
+  // Registered picks against the plain forms
+  logic [ENTRIES-1:0]  plain_replay;
+  logic [ENTRIES-1:0]  bank_blocked;
+
+  sf_foot_pick u_plain_replay (
+    .candidates (ready),
+    .ahead      (older),
+    .pick       (plain_replay)
+  );
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : gen_blocked
+    assign bank_blocked[i] = |(entry_banks[i] & (lk_valid | $past(lk_valid, 2)));
+  end
+
+  a_replay_pick: assert property (replay_pick == plain_replay);
+  a_bank_free: assert property ((queued & (u_sched.bank_free ^ ~bank_blocked)) == '0);
+  a_port_single: assert property (!(accept && replay_go));
+
+  // req_ready against its plain form, with the configuration of the cycle before
   logic                 reset_last;
-  logic [7:0]           config_last;
-  logic                 config_steady;
+  logic                 enable_last;
+  logic                 banks_last;
+  logic [5:0]           reserve_last;
   logic [RECALL_BITS:0] recall_available;
   logic                 ready_plain;
 
   always_ff @(posedge clk) begin
     reset_last <= rst_n;
-    config_last <= {cfg_enable, banks_ready, cfg_reserve};
+    enable_last <= cfg_enable;
+    banks_last <= banks_ready;
+    reserve_last <= cfg_reserve;
   end
 
-  assign config_steady = reset_last && config_last == {cfg_enable, banks_ready, cfg_reserve};
   assign recall_available = status_free_recalls - (RECALL_BITS+1)'(port_valid && status_free_recalls != '0);
-  assign ready_plain = cfg_enable && banks_ready && |(~busy & ~allocate)
-                    && recall_available > {1'b0, cfg_reserve} && !(|ready && recall_available != '0);
+  assign ready_plain = enable_last && banks_last && |(~busy & ~allocate)
+                    && recall_available > {1'b0, reserve_last} && !(|ready && recall_available != '0);
 
-  a_ready_safe: assert property (req_ready |-> ready_plain);
-  a_ready_form: assert property (config_steady |-> req_ready == ready_plain);
+  a_ready_form: assert property (reset_last |-> req_ready == ready_plain);
   a_ready_any: assert property (ready_any == |ready);
 
   // Every busy entry is in at most one state

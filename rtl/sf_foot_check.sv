@@ -3,9 +3,9 @@
 // A new request is compared with every entry whose lookup has not returned, a replay only with
 // queued and issued ones, and both with every victim under recall and the victim in the return
 // register. Entries are compared on bank and set alone, which covers the line compare, because
-// equal lines always have equal banks and sets. A conflict records the youngest matching entry,
-// or the recall when no entry matched, and goes straight to replay-ready when that one returns
-// or completes in this cycle.
+// equal lines always have equal banks and sets. A conflict goes straight to replay-ready when
+// its predecessor, the youngest matching entry or else the matching recall, returns or
+// completes in this cycle. The table picks that predecessor from the compares in the next one.
 module sf_foot_check import sf_pkg::*; #(
   parameter int KEY_BITS = TAG_BITS + SET_BITS + BANK_BITS,
   parameter int PLACE_BITS = SET_BITS + BANK_BITS,
@@ -21,7 +21,6 @@ module sf_foot_check import sf_pkg::*; #(
   input  logic [ENTRIES-1:0]               compare_new,
   input  logic [ENTRIES-1:0]               compare_replay,
   input  logic [ENTRIES-1:0][PLACE_BITS-1:0] entry_place,
-  input  logic [ENTRIES-1:0][ENTRIES-1:0]  younger,
   input  logic [ENTRIES-1:0]               returning,
   input  logic [ENTRIES-1:0]               returning_younger,
 
@@ -40,8 +39,9 @@ module sf_foot_check import sf_pkg::*; #(
   output logic                             check_take,
   output logic                             check_wait,
   output logic                             check_ready,
-  output logic                             pred_recall,
-  output logic [RECALL_BITS-1:0]           pred_id,
+  output logic                             entry_hit,
+  output logic [ENTRIES-1:0]               entry_match,
+  output logic [RECALL_BITS-1:0]           recall_id,
   output logic [RECALLS-1:0]               cam_match,
   output logic                             victim_match
 );
@@ -49,7 +49,6 @@ module sf_foot_check import sf_pkg::*; #(
   // Entry compares, a group of entries on each copy of the set and bank
   logic [ENTRIES-1:0] compare;
   logic [ENTRIES-1:0] place_equal;
-  logic [ENTRIES-1:0] entry_match;
 
   assign compare = port_replay ? compare_replay : compare_new;
 
@@ -66,28 +65,7 @@ module sf_foot_check import sf_pkg::*; #(
 
   assign victim_match = victim_valid & (victim_key == port_key_copy[KEY_COPIES-1]);
 
-  // Youngest matching entry
-  logic [ENTRIES-1:0] youngest;
-  logic [ENTRY_BITS-1:0] youngest_number;
-
-  sf_foot_pick u_youngest (
-    .candidates (entry_match),
-    .ahead      (younger),
-    .pick       (youngest)
-  );
-
-  always_comb begin
-    youngest_number = '0;
-    for (int b = 0; b < ENTRY_BITS; b++) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (i[b]) begin
-          youngest_number[b] = youngest_number[b] | youngest[i];
-        end
-      end
-    end
-  end
-
-  // Matching recall
+  // Number of the matching recall
   logic [RECALL_BITS-1:0] cam_number;
 
   always_comb begin
@@ -101,8 +79,7 @@ module sf_foot_check import sf_pkg::*; #(
     end
   end
 
-  // Predecessor and same-cycle wake-up
-  logic               entry_hit;
+  // Matching recall and same-cycle wake-up
   logic               recall_hit;
   logic [RECALLS-1:0] cp_hot;
   logic               woken;
@@ -110,18 +87,7 @@ module sf_foot_check import sf_pkg::*; #(
   assign entry_hit = |entry_match;
   assign recall_hit = (|cam_match) | victim_match;
   assign cp_hot = cp_valid ? cp_index : '0;
-
-  assign pred_recall = ~entry_hit;
-
-  always_comb begin
-    if (entry_hit) begin
-      pred_id = {1'b0, youngest_number};
-    end else if (victim_match) begin
-      pred_id = victim_index;
-    end else begin
-      pred_id = cam_number;
-    end
-  end
+  assign recall_id = victim_match ? victim_index : cam_number;
 
   // The youngest match returns now if it is the returning entry and nothing younger matched
   logic entry_woken;

@@ -1,11 +1,11 @@
 // Request port register, shared with replays, and the request handshake
 //
-// A new request gets the lowest free table entry when it is accepted and takes it at the next
-// edge, with its check. Its bank, set, lookup opcode and error code are worked out on the way
-// in, so that the check starts from flip-flops. req_ready is low whenever a replay is loaded
-// instead, and most of it comes from a flip-flop loaded from the next state, where the late
-// handshake and check outcome only select among terms formed ahead of them. The enable and
-// the reserve compare are applied as they are now, so that a change of either counts at once.
+// A new request gets a free table entry when it is accepted and takes it at the next edge, with
+// its check. Its bank, set, lookup opcode and error code are worked out on the way
+// in, so that the check starts from flip-flops. req_ready is a flip-flop loaded from the next
+// state: the port is open, an entry and a recall index above the reserve are left, and no
+// replay-ready entry will take the check. The late handshake and check outcome only select
+// among terms formed ahead of them, so a change of the configuration counts one cycle later.
 module sf_foot_port import sf_pkg::*; #(
   parameter int KEY_BITS = TAG_BITS + SET_BITS + BANK_BITS,
   parameter int PLACE_BITS = SET_BITS + BANK_BITS,
@@ -29,13 +29,9 @@ module sf_foot_port import sf_pkg::*; #(
   input  logic                    banks_ready,
 
   input  logic [ENTRIES-1:0]      busy,
-  input  logic [ENTRIES-1:0]      busy_next,
+  input  logic [ENTRIES-1:0]      leaving,
   input  logic                    ready_any_next,
-  input  logic                    room_idle_next,
-  input  logic                    room_busy_next,
-  input  logic                    one_recall_next,
-  input  logic                    two_recalls_next,
-  input  logic                    recall_room,
+  input  logic                    room_next,
   input  logic                    replay_go,
   input  logic [ENTRIES-1:0]      replay_pick,
   input  logic [KEY_BITS-1:0]     replay_key,
@@ -58,72 +54,101 @@ module sf_foot_port import sf_pkg::*; #(
   output logic                    ev_replay
 );
 
-  // Lowest free entry, past the one that the port register holds
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < ENTRIES; i++) begin
+      below[i] = below[i-1] | vector[i-1];
+    end
+    return vector & ~below;
+  endfunction
+
+  // Entry of a new request, registered. After an accept the next one is the entry that leaves
+  // in this cycle, or else the lowest free entry past the one taken. The entry that leaves is
+  // preferred so that the search runs on registers alone.
   logic [ENTRIES-1:0] free;
-  logic [ENTRIES-1:0] lower_free;
   logic               port_new;
+  logic               leave_any;
 
   assign port_new = port_valid & ~port_replay;
   assign allocate = port_new ? port_entry : '0;
   assign free = ~busy & ~allocate;
-
-  assign lower_free[0] = 1'b0;
-
-  for (genvar i = 1; i < ENTRIES; i++) begin : gen_lower
-    assign lower_free[i] = |free[i-1:0];
-  end
-
-  assign free_pick = free & ~lower_free;
-
-  // Next state of the free entries
-  logic [ENTRIES-1:0] free_next;
-  logic [ENTRIES-1:0] lower_free_next;
-
-  assign free_next = ~busy_next;
-  assign lower_free_next[0] = 1'b0;
-
-  for (genvar i = 1; i < ENTRIES; i++) begin : gen_lower_next
-    assign lower_free_next[i] = |free_next[i-1:0];
-  end
-
-  // req_ready at the next edge, worked out for each outcome of the handshake and of the
-  // check, which both come late. A replay-ready entry at the next edge holds req_ready low
-  // while a recall index is left for it.
-  logic open;
-  logic room_after_accept;
-  logic room_after_replay;
-  logic room_after_idle;
-  logic ready_next;
-
-  assign open = cfg_enable & banks_ready;
-  assign room_after_accept = open & (|(free_next & lower_free_next)) & room_busy_next;
-  assign room_after_replay = open & (|free_next) & room_busy_next;
-  assign room_after_idle = open & (|free_next) & room_idle_next;
-
-  assign accept = req_valid & req_ready;
-
-  always_comb begin
-    if (accept) begin
-      ready_next = room_after_accept & ~(ready_any_next & two_recalls_next);
-    end else if (replay_go) begin
-      ready_next = room_after_replay & ~(ready_any_next & two_recalls_next);
-    end else begin
-      ready_next = room_after_idle & ~(ready_any_next & one_recall_next);
-    end
-  end
-
-  // Handshake
-  logic ready_registered;
+  assign leave_any = |leaving;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_registered <= 1'b0;
-    end else begin
-      ready_registered <= ready_next;
+      free_pick <= ENTRIES'(1);
+    end else if (accept) begin
+      free_pick <= leave_any ? leaving : lowest(free & ~free_pick);
+    end else if (free_pick == '0) begin
+      free_pick <= leaving;
     end
   end
 
-  assign req_ready = ready_registered & open & recall_room;
+  // Count of free entries, for req_ready
+  localparam int COUNT_BITS = ENTRY_BITS + 1;
+
+  logic [COUNT_BITS-1:0] free_count;
+  logic [COUNT_BITS-1:0] free_count_next;
+
+  assign free_count_next = free_count + COUNT_BITS'(leave_any) - COUNT_BITS'(port_new);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= COUNT_BITS'(ENTRIES);
+    end else begin
+      free_count <= free_count_next;
+    end
+  end
+
+  // req_ready at the next edge. After an accept the next request needs a second free entry.
+  logic open;
+  logic entries_next;
+  logic ready_next;
+
+  assign open = cfg_enable & banks_ready;
+  assign entries_next = free_count_next >= (accept ? COUNT_BITS'(2) : COUNT_BITS'(1));
+  assign ready_next = open & entries_next & room_next & ~ready_any_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= ready_next;
+    end
+  end
+
+  assign accept = req_valid & req_ready;
+
+`ifndef SYNTHESIS
+  // Assertions hold once the reset has been low for four edges in a row. A random start state
+  // can give the synchronized reset a single low edge first, which clears nothing that comes
+  // from the banks.
+  logic [2:0] reset_edges;
+  logic       reset_seen;
+
+  initial begin
+    reset_edges = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  default clocking @(posedge clk); endclocking
+  default disable iff (!rst_n || !reset_seen);
+
+  a_free_pick: assert property ($onehot0(free_pick) && (free_pick & ~free) == '0 && (free == '0 || free_pick != '0));
+  a_free_count: assert property (int'(free_count) == $countones(~busy));
+`endif
 
   // Address fields and checks of a new request
   logic [LINE_BITS-1:0]  line;

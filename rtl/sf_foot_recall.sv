@@ -1,11 +1,10 @@
 // Recall indexes: free set, count and the reserve
 //
-// A lookup takes the lowest free index when it passes the check, and gives it back with its
-// result unless it made a recall, in which case the index is freed by the completion. New
-// requests and replays are let in against the free count less one for a check in progress,
-// so an accepted request still finds its index when it is checked. That count is registered
-// for req_ready, and the compares that req_ready registers are also given for the next cycle,
-// with and without a check.
+// A lookup takes the registered pick when it passes the check, and gives its index back with
+// its result unless it made a recall, in which case the completion frees it. Every flag that the
+// port and the check read about the count is registered, formed from the next count and the
+// reserve as it is now. The take and the next port register come late, so they only select
+// among compares made ahead of them, and cfg_reserve meets nothing but those compares.
 module sf_foot_recall import sf_pkg::*; (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -22,11 +21,7 @@ module sf_foot_recall import sf_pkg::*; (
   output logic                   index_any,
   output logic                   index_spare,
   output logic                   replay_room,
-  output logic                   recall_room,
-  output logic                   room_idle_next,
-  output logic                   room_busy_next,
-  output logic                   one_free_next,
-  output logic                   two_free_next,
+  output logic                   room_next,
   output logic [RECALLS-1:0]     free,
   output logic [RECALL_BITS:0]   free_count
 );
@@ -69,122 +64,135 @@ module sf_foot_recall import sf_pkg::*; (
     return result;
   endfunction
 
-  // Free set and the lowest free index. The pick is registered, and its next value is formed
-  // both with and without the current take, which arrives late. An index that is released or
-  // completed in this cycle was not free, so it is never the one taken.
-  logic [RECALLS-1:0] pick;
-  logic [RECALLS-1:0] free_kept;
-  logic [RECALLS-1:0] pick_kept;
-  logic [RECALLS-1:0] pick_taken;
-  logic [RECALLS-1:0] release_hot;
-  logic [RECALLS-1:0] cp_hot;
+  // Next pick. An index freed in this cycle is preferred to a search of the free set, so that
+  // the search runs on registers alone. The freed index was not free, so it is never the one
+  // taken now.
+  logic [RECALLS-1:0]     pick;
+  logic [RECALLS-1:0]     release_hot;
+  logic [RECALLS-1:0]     cp_hot;
+  logic [RECALLS-1:0]     second;
+  logic [RECALLS-1:0]     freed_hot;
+  logic                   freed_any;
+  logic [RECALLS-1:0]     pick_taken;
+  logic [RECALLS-1:0]     pick_kept;
 
   assign release_hot = release_valid ? release_index : '0;
   assign cp_hot = cp_valid ? cp_index : '0;
-  assign free_kept = free | release_hot | cp_hot;
-  assign pick_kept = lowest(free_kept);
-  assign pick_taken = lowest(free_kept & ~pick);
+  assign second = lowest(free & ~pick);
+
+  assign freed_any = release_valid | cp_valid;
+  assign freed_hot = release_valid ? release_index : cp_hot;
+
+  assign pick_taken = freed_any ? freed_hot : second;
+  assign pick_kept = index_any ? pick : freed_hot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= '1;
       pick <= RECALLS'(1);
-      take_index <= '0;
-    end else if (take) begin
-      free <= free_kept & ~pick;
-      pick <= pick_taken;
-      take_index <= number(pick_taken);
     end else begin
-      free <= free_kept;
-      pick <= pick_kept;
-      take_index <= number(pick_kept);
+      free <= (free | release_hot | cp_hot) & ~(take ? pick : '0);
+      pick <= take ? pick_taken : pick_kept;
     end
   end
 
-  // Counts. The take arrives late, so each sum and compare is formed ahead of it.
-  logic [COUNT_BITS-1:0] base;
-  logic [COUNT_BITS-1:0] base_minus;
-  logic [COUNT_BITS-1:0] base_minus_two;
-  logic [COUNT_BITS-1:0] reserve;
-  logic [COUNT_BITS-1:0] free_count_next;
-  logic [COUNT_BITS-1:0] available_next;
-  logic [COUNT_BITS-1:0] available;
+  assign take_index = number(pick);
 
-  assign base = free_count + COUNT_BITS'(release_valid);
-  assign base_minus = (base == '0) ? '0 : base - COUNT_BITS'(1);
-  assign base_minus_two = (base <= COUNT_BITS'(1)) ? '0 : base - COUNT_BITS'(2);
-  assign reserve = {1'b0, cfg_reserve};
+  // Count without the take, and the compares with the reserve ahead of it. With m indexes freed
+  // in this cycle, the next count less k is above the reserve when free_count + m - k - 1 is at
+  // least cfg_reserve, which is above[m - k + 2]. The count is kept with the five offsets that
+  // these compares need, so that cfg_reserve meets nothing but a magnitude compare.
+  localparam int OFFSETS = 5;
 
-  // Free count less the check in the next cycle, never below zero. The next port register is
-  // known last, so it selects between the two counts.
-  logic [COUNT_BITS-1:0] available_checked;
-  logic [COUNT_BITS-1:0] available_idle;
+  logic [1:0]                          freed;
+  logic [COUNT_BITS-1:0]               count_kept;
+  logic [COUNT_BITS-1:0]               count_taken;
+  logic [OFFSETS-1:0][COUNT_BITS:0]    offset_count;
+  logic [OFFSETS-1:0]                  above;
+  logic [2:0]                          beyond;
 
-  always_comb begin
-    case ({cp_valid, take})
-      2'b10: begin
-        available_checked = base;
-        available_idle = base + COUNT_BITS'(1);
+  assign freed = 2'(release_valid) + 2'(cp_valid);
+  assign count_kept = free_count + COUNT_BITS'(freed);
+  assign count_taken = count_kept - COUNT_BITS'(1);
+
+  // offset_count[q] is free_count + q - 3, with its sign bit on top
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < OFFSETS; q++) begin
+      if (!rst_n) begin
+        offset_count[q] <= (COUNT_BITS+1)'(RECALLS + q - 3);
+      end else begin
+        offset_count[q] <= take ? (COUNT_BITS+1)'(count_taken) + (COUNT_BITS+1)'(q - 3)
+                                : (COUNT_BITS+1)'(count_kept) + (COUNT_BITS+1)'(q - 3);
       end
-      2'b01: begin
-        available_checked = base_minus_two;
-        available_idle = base_minus;
-      end
-      default: begin
-        available_checked = base_minus;
-        available_idle = base;
-      end
-    endcase
+    end
   end
 
-  assign available_next = port_valid_next ? available_checked : available_idle;
+  for (genvar q = 0; q < OFFSETS; q++) begin : gen_above
+    assign above[q] = !offset_count[q][COUNT_BITS] && offset_count[q][COUNT_BITS-1:0] >= {1'b0, cfg_reserve};
+  end
 
   always_comb begin
-    case ({cp_valid, take})
-      2'b10: begin
-        free_count_next = base + COUNT_BITS'(1);
-        room_idle_next = base >= reserve;
-        room_busy_next = base > reserve;
-        one_free_next = 1'b1;
-        two_free_next = base >= COUNT_BITS'(1);
-      end
-      2'b01: begin
-        free_count_next = base - COUNT_BITS'(1);
-        room_idle_next = base > reserve + COUNT_BITS'(1);
-        room_busy_next = base > reserve + COUNT_BITS'(2);
-        one_free_next = base >= COUNT_BITS'(2);
-        two_free_next = base >= COUNT_BITS'(3);
-      end
-      default: begin
-        free_count_next = base;
-        room_idle_next = base > reserve;
-        room_busy_next = base > reserve + COUNT_BITS'(1);
-        one_free_next = base >= COUNT_BITS'(1);
-        two_free_next = base >= COUNT_BITS'(2);
-      end
-    endcase
+    for (int k = 0; k < 3; k++) begin
+      beyond[k] = above[int'(freed) + 2 - k];
+    end
   end
+
+  // left[k]: the next count without the take is at least k
+  logic [3:0] left;
+
+  assign left = {count_kept >= COUNT_BITS'(3), count_kept >= COUNT_BITS'(2), count_kept >= COUNT_BITS'(1), 1'b1};
+
+  // Late selects
+  logic [1:0] late;
+
+  assign late = 2'(take) + 2'(port_valid_next);
+  assign room_next = beyond[late];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= COUNT_BITS'(RECALLS);
-      available <= COUNT_BITS'(RECALLS);
+      index_any <= 1'b1;
+      index_spare <= 1'b1;
+      replay_room <= 1'b1;
     end else begin
-      free_count <= free_count_next;
-      available <= available_next;
+      free_count <= take ? count_taken : count_kept;
+      index_any <= left[1 + int'(take)];
+      index_spare <= beyond[int'(take)];
+      replay_room <= left[1 + int'(late)];
     end
   end
 
-  // At the check
-  assign index_any = free_count != '0;
-  assign index_spare = free_count > reserve;
-
-  // For the port and the replay pick, with the reserve as it is now
-  assign recall_room = available > reserve;
-  assign replay_room = available != '0;
-
 `ifndef SYNTHESIS
-  a_pick_lowest: assert property (@(posedge clk) disable iff (!rst_n) pick == lowest(free));
+  // Assertions hold once the reset has been low for four edges in a row. A random start state
+  // can give the synchronized reset a single low edge first, which clears nothing that comes
+  // from the banks.
+  logic [2:0] reset_edges;
+  logic       reset_seen;
+
+  initial begin
+    reset_edges = '0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  default clocking @(posedge clk); endclocking
+  default disable iff (!rst_n || !reset_seen);
+
+  a_pick_free: assert property ($onehot0(pick) && (pick & ~free) == '0 && (free == '0 || pick != '0));
+  a_index_any: assert property (index_any == (free_count != '0));
+  for (genvar q = 0; q < OFFSETS; q++) begin : gen_offset
+    a_offset: assert property (int'($signed(offset_count[q])) == int'(free_count) + q - 3);
+  end
 `endif
 
 endmodule

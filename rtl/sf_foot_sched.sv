@@ -2,9 +2,10 @@
 //
 // Each cycle the oldest queued entry whose bank is eligible is issued. A bank that took a
 // lookup one or three cycles earlier is not eligible, because the bank reads its macros one
-// cycle after the lookup arrives and writes them three cycles after that. Malformed entries
-// are always eligible and issue to no bank. The delay line follows each issue to its return
-// slot, five edges after the issue register.
+// cycle after the lookup arrives and writes them three cycles after that. Whether an entry's
+// bank is free is registered from the banks blocked at the next edge, so the pick starts from
+// flip-flops. Malformed entries are always eligible and issue to no bank. The delay line follows
+// each issue to its return slot, five edges after the issue register.
 module sf_foot_sched import sf_pkg::*; #(
   parameter int KEY_BITS = TAG_BITS + SET_BITS + BANK_BITS
 ) (
@@ -16,6 +17,7 @@ module sf_foot_sched import sf_pkg::*; #(
   input  logic [ENTRIES-1:0]                queued,
   input  logic [ENTRIES-1:0]                malformed,
   input  logic [ENTRIES-1:0][BANKS-1:0]     entry_banks,
+  input  logic [ENTRIES-1:0][BANKS-1:0]     entry_banks_next,
   input  logic [ENTRIES-1:0][KEY_BITS-1:0]  entry_key,
   input  logic [ENTRIES-1:0][1:0]           entry_op,
   input  logic [ENTRIES-1:0][CORE_BITS-1:0] entry_core,
@@ -47,17 +49,24 @@ module sf_foot_sched import sf_pkg::*; #(
   logic [4:0][1:0]                 stage_error;
   logic [4:0][SET_BITS-1:0]        stage_set;
   logic [4:0][BANK_BITS-1:0]       stage_bank;
-  logic [2:1][BANKS-1:0]           stage_banks;
+  logic [BANKS-1:0]                stage_banks;
 
-  // Eligible entries
-  logic [BANKS-1:0]   blocked;
+  // Eligible entries. The banks blocked at the next edge are the one picked now and the one
+  // that the issue register held a cycle ago.
+  logic [BANKS-1:0]   blocked_next;
+  logic [ENTRIES-1:0] bank_free;
   logic [ENTRIES-1:0] eligible;
+  logic [BANKS-1:0]   issue_banks;
 
-  assign blocked = lk_valid | stage_banks[2];
+  assign blocked_next = issue_banks | stage_banks;
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
-    assign eligible[i] = queued[i] & ~|(entry_banks[i] & blocked);
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      bank_free[i] <= ~|(entry_banks_next[i] & blocked_next);
+    end
   end
+
+  assign eligible = queued & bank_free;
 
   // Oldest eligible entry
   sf_foot_pick u_oldest (
@@ -71,7 +80,6 @@ module sf_foot_sched import sf_pkg::*; #(
   // Fields of the picked entry
   logic [ENTRIES-1:0][FIELD_BITS-1:0] entry_fields;
   logic [FIELD_BITS-1:0]              fields;
-  logic [BANKS-1:0]                   issue_banks;
   logic                               issue_lookup;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_fields
@@ -138,8 +146,7 @@ module sf_foot_sched import sf_pkg::*; #(
       stage_banks <= '0;
     end else begin
       stage_valid[4:1] <= stage_valid[3:0];
-      stage_banks[1] <= lk_valid;
-      stage_banks[2] <= stage_banks[1];
+      stage_banks <= lk_valid;
     end
   end
 

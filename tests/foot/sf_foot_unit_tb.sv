@@ -702,21 +702,23 @@ module sf_foot_unit_tb;
     end
   end
 
-  // Rules checked every cycle
-  int count_ready_low_reserve = 0;
+  // Rules checked every cycle. req_ready is formed with the reserve of the cycle before.
+  int         count_ready_low_reserve = 0;
+  logic [5:0] reserve_before = 6'd4;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (req_ready && int'(status_free_recalls) <= int'(cfg_reserve)) begin
+      if (req_ready && int'(status_free_recalls) <= int'(reserve_before)) begin
         fail("req_ready high with no more than RECALL_RESERVE free recall indexes");
       end
-      if (!req_ready && cfg_enable && int'(status_free_recalls) <= int'(cfg_reserve)) begin
+      if (!req_ready && cfg_enable && int'(status_free_recalls) <= int'(reserve_before)) begin
         count_ready_low_reserve++;
       end
       if (int'(status_free_recalls) > RECALLS) begin
         fail("free recall count above 64");
       end
     end
+    reserve_before <= cfg_reserve;
   end
 
   // Event counts
@@ -765,14 +767,14 @@ module sf_foot_unit_tb;
   always @(posedge clk) begin
     if (rst_n && dut.port_valid) begin
       if (dut.check_ready && dut.u_check.conflict) begin
-        if (dut.pred_recall) begin
+        if (!dut.entry_hit) begin
           cover_woken_recall++;
         end else begin
           cover_woken_entry++;
         end
       end
       if (dut.check_wait) begin
-        if (dut.pred_recall) begin
+        if (!dut.entry_hit) begin
           cover_wait_recall++;
         end else begin
           cover_wait_entry++;
@@ -984,6 +986,7 @@ module sf_foot_unit_tb;
     int replay_txn;
     int blocked_txn;
     int late_txn;
+    int raise_edge;
     int no_index_before;
     bit accepted;
     int first_index;
@@ -1016,11 +1019,22 @@ module sf_foot_unit_tb;
         second_index = k;
       end
     end
-    // A reserve raised during the check sends a new request round as a replay
+    // A reserve raised at an edge still lets in a request at the next edge. That request is
+    // checked under the new value and goes round as a replay, and req_ready is low after it.
     no_index_before = cover_no_index;
+    if (!req_ready) begin
+      fail("req_ready low before the reserve is raised");
+    end
+    raise_edge = cycle;
+    cfg_reserve = 6'd63;
     send(address_of(26'h06030, 8'd153, 3'd3), OPCODE_READ_SHARED, 8'd6, 0);
     late_txn = next_txn - 1;
-    cfg_reserve = 6'd63;
+    if (book[late_txn].accepted != raise_edge) begin
+      fail("request not accepted at the first edge after the reserve was raised");
+    end
+    if (req_ready) begin
+      fail("req_ready high from the second edge after the reserve was raised");
+    end
     step(20);
     if (cover_no_index != no_index_before + 1 || result_edge(late_txn) < 0) begin
       fail("request checked under a raised reserve not answered through a replay");
