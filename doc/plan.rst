@@ -331,9 +331,10 @@ shift the ``clk_axi`` gate is open, so every register shifts on ``clk``.
 
 ``rst_n`` and ``rst_axi_n`` are each synchronized by an ``sf_sync`` on ``clk`` near the west edge.
 The synchronized main reset is the synchronous reset of the top's main-domain registers and
-reaches each bank through a two-stage reset pipeline, so the bank's ``rst_n`` port is a synchronous
-input. The synchronized AXI reset is registered once more on ``clk_axi`` for the slave. In
-``scan_mode`` both synchronized resets are replaced by their pins.
+reaches each bank through a two-stage reset pipeline, whose first stage is shared and whose second
+has one flip-flop for each bank, placed beside that bank's ``rst_n`` pin, so the bank's ``rst_n``
+port is a synchronous input. The synchronized AXI reset is registered once more on ``clk_axi`` for
+the slave. In ``scan_mode`` both synchronized resets are replaced by their pins.
 
 Sizes
 -----

@@ -198,11 +198,10 @@ not check the bank, set and way fields of ``ERROR_STATUS`` for an acknowledge er
 index field of ``STATUS`` before ``ENABLE`` is set, because the interface document does not give
 them.
 
-Known misses
+Random start
 ------------
 
-The resets run from a random start (``tb/run.sh`` only, not in the sign-off run list) fails: the
-design's own assertions (``a_no_stray_return`` in the foot, ``a_read_in_write_cycle`` in the bank)
-fire at 0 to 1 ns on the random power-up state while both resets are held. The same run passes
-with the assertions compiled out, and so does every other test from random and all-ones starts.
-The assertions must be disabled until the synchronized reset has acted.
+The resets run from a random start (``tb/run.sh`` only, not in the sign-off run list) first failed
+on the design's own assertions, which fired on the random power-up state while both resets were
+held: a random state can pulse the reset pipeline for a single edge. The assertions of the foot
+and the top now wait until the reset has been held for four edges in a row, and the run passes.

@@ -65,7 +65,7 @@ module cunene_sf
   // Clocks and resets
   logic                   clk_axi;
   logic                   main_rst_n;
-  logic                   bank_rst_n;
+  logic [BANKS-1:0]       bank_rst_n;
   logic                   axi_rst_n;
 
   // Register access
@@ -329,7 +329,7 @@ module cunene_sf
   // Banks, each with its two scan chains in series
   sf_bank u_bank0 (
     .clk            (clk),
-    .rst_n          (bank_rst_n),
+    .rst_n          (bank_rst_n[0]),
     .init_done      (init_done[0]),
     .lk_valid       (lk_valid[0]),
     .lk_set         (lk_set),
@@ -355,7 +355,7 @@ module cunene_sf
 
   sf_bank u_bank1 (
     .clk            (clk),
-    .rst_n          (bank_rst_n),
+    .rst_n          (bank_rst_n[1]),
     .init_done      (init_done[1]),
     .lk_valid       (lk_valid[1]),
     .lk_set         (lk_set),
@@ -381,7 +381,7 @@ module cunene_sf
 
   sf_bank u_bank2 (
     .clk            (clk),
-    .rst_n          (bank_rst_n),
+    .rst_n          (bank_rst_n[2]),
     .init_done      (init_done[2]),
     .lk_valid       (lk_valid[2]),
     .lk_set         (lk_set),
@@ -407,7 +407,7 @@ module cunene_sf
 
   sf_bank u_bank3 (
     .clk            (clk),
-    .rst_n          (bank_rst_n),
+    .rst_n          (bank_rst_n[3]),
     .init_done      (init_done[3]),
     .lk_valid       (lk_valid[3]),
     .lk_set         (lk_set),
@@ -433,7 +433,7 @@ module cunene_sf
 
   sf_bank u_bank4 (
     .clk            (clk),
-    .rst_n          (bank_rst_n),
+    .rst_n          (bank_rst_n[4]),
     .init_done      (init_done[4]),
     .lk_valid       (lk_valid[4]),
     .lk_set         (lk_set),
@@ -459,7 +459,7 @@ module cunene_sf
 
   sf_bank u_bank5 (
     .clk            (clk),
-    .rst_n          (bank_rst_n),
+    .rst_n          (bank_rst_n[5]),
     .init_done      (init_done[5]),
     .lk_valid       (lk_valid[5]),
     .lk_set         (lk_set),
@@ -485,7 +485,7 @@ module cunene_sf
 
   sf_bank u_bank6 (
     .clk            (clk),
-    .rst_n          (bank_rst_n),
+    .rst_n          (bank_rst_n[6]),
     .init_done      (init_done[6]),
     .lk_valid       (lk_valid[6]),
     .lk_set         (lk_set),
@@ -511,7 +511,7 @@ module cunene_sf
 
   sf_bank u_bank7 (
     .clk            (clk),
-    .rst_n          (bank_rst_n),
+    .rst_n          (bank_rst_n[7]),
     .init_done      (init_done[7]),
     .lk_valid       (lk_valid[7]),
     .lk_set         (lk_set),
@@ -554,8 +554,27 @@ module cunene_sf
           rt_vic_tag, rt_vic_sharers, rt_vic_opcode} = spine_return[0];
 
 `ifndef SYNTHESIS
-  // One driver a cycle on the return bus
-  assert property (@(posedge clk) disable iff (!main_rst_n) $onehot0(bank_rt_valid))
+  // One driver a cycle on the return bus, once every bank has been held in reset for four edges
+  // in a row, because a random power-up state can pulse the reset pipeline for a single edge
+  logic [2:0] reset_edges;
+  logic reset_seen;
+
+  initial begin
+    reset_edges = '0;
+  end
+
+  always @(posedge clk) begin
+    if (bank_rst_n != '0) begin
+      reset_edges <= reset_seen ? reset_edges : '0;
+    end
+    else if (!reset_seen) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
+  assign reset_seen = reset_edges >= 3'd4;
+
+  assert property (@(posedge clk) disable iff (!main_rst_n || !reset_seen) $onehot0(bank_rt_valid))
     else $error("two banks return in one cycle");
 `endif
 

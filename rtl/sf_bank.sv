@@ -1,9 +1,10 @@
 // The filter bank keeps 256 sets of WAYS ways, two ways to a row in each of WAYS/2 single-port
 // macros. A lookup is registered at the pins (B0), reads its set's row in every macro (B1), is
 // checked way by way in the macro slices (B2) and reduced in B3, whose registers drive the return
-// bus and write the chosen macro's merged row in the next cycle (B4). Lookups come at least two
-// cycles apart and never three, so we write between reads and B0 still holds a lookup while its
-// row is read. After reset the bank writes zero to every row before it raises init_done.
+// bus and hold the chosen way and its new entry. In the next cycle (B4) the chosen macro's slice
+// merges that entry into the row it still holds and writes it. Lookups come at least two cycles
+// apart and never three, so we write between reads and B0 still holds a lookup while its row is
+// read. After reset the bank writes zero to every row before it raises init_done.
 module sf_bank
   import sf_pkg::*;
 (
@@ -109,7 +110,8 @@ module sf_bank
   // Macro slices
   logic [MACROS-1:0] wr_enable;
   logic [SET_BITS-1:0] wr_set;
-  logic [2*ENTRY_WIDTH-1:0] wr_data;
+  logic [WAYS-1:0][3:0] wr_way;
+  logic [ENTRY_WIDTH-1:0] wr_entry;
   logic [MACROS-1:0][2*ENTRY_WIDTH-1:0] slice_row;
   logic [WAYS-1:0] slice_tag_error;
   logic [WAYS-1:0] slice_row_error;
@@ -119,41 +121,42 @@ module sf_bank
 
   for (genvar m = 0; m < MACROS; m++) begin : g_slice
     sf_bank_slice u_slice (
-      .clk        (clk),
-      .scan_en    (scan_en),
-      .read       (b0_valid),
-      .read_set   (b0_set),
-      .write      (wr_enable[m]),
-      .write_set  (wr_set),
-      .write_row  (wr_data),
-      .capture    (b1_valid),
-      .lookup_tag (b0_tag),
-      .row        (slice_row[m]),
-      .tag_error  (slice_tag_error[2*m +: 2]),
-      .row_error  (slice_row_error[2*m +: 2]),
-      .valid      (slice_valid[2*m +: 2]),
-      .hit        (slice_hit[2*m +: 2]),
-      .key        (slice_key[2*m +: 2])
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .read        (b0_valid),
+      .read_set    (b0_set),
+      .write       (wr_enable[m]),
+      .write_set   (wr_set),
+      .write_way   (wr_way[2*m +: 2]),
+      .write_entry (wr_entry),
+      .lookup_tag  (b0_tag),
+      .row         (slice_row[m]),
+      .tag_error   (slice_tag_error[2*m +: 2]),
+      .row_error   (slice_row_error[2*m +: 2]),
+      .valid       (slice_valid[2*m +: 2]),
+      .hit         (slice_hit[2*m +: 2]),
+      .key         (slice_key[2*m +: 2])
     );
   end
 
-  // B3 reduction
-  logic [MACROS-1:0] next_write_macro;
-  logic [2*ENTRY_WIDTH-1:0] next_write_row;
-  logic next_hit;
-  logic next_alloc;
-  logic [CORES-1:0] next_sharers;
-  logic next_err_tag;
-  logic next_err_row;
-  logic [3:0] next_way;
-  logic next_vic_valid;
-  logic [TAG_BITS-1:0] next_vic_tag;
-  logic [CORES-1:0] next_vic_sharers;
-  logic [1:0] next_vic_opcode;
+  // B3 reduction. Its outputs are kept as nets, so that synthesis applies the reset of the
+  // return registers at their inputs and does not fold rst_n, which comes late, into the picks.
+  (* keep *) logic [MACROS-1:0] next_write_macro;
+  (* keep *) logic [WAYS-1:0] next_write_way;
+  (* keep *) logic [ENTRY_WIDTH-1:0] next_write_entry;
+  (* keep *) logic next_hit;
+  (* keep *) logic next_alloc;
+  (* keep *) logic [CORES-1:0] next_sharers;
+  (* keep *) logic next_err_tag;
+  (* keep *) logic next_err_row;
+  (* keep *) logic [3:0] next_way;
+  (* keep *) logic next_vic_valid;
+  (* keep *) logic [TAG_BITS-1:0] next_vic_tag;
+  (* keep *) logic [CORES-1:0] next_vic_sharers;
+  (* keep *) logic [1:0] next_vic_opcode;
 
-  // Gating valid with the reset zeroes the return from the first reset edge.
   sf_bank_reduce u_reduce (
-    .valid           (b2_valid && rst_n),
+    .valid           (b2_valid),
     .op              (b2_op),
     .core            (b2_core),
     .inject          (b2_inject),
@@ -165,7 +168,8 @@ module sf_bank
     .hit             (slice_hit),
     .key             (slice_key),
     .write_macro     (next_write_macro),
-    .write_row       (next_write_row),
+    .write_way       (next_write_way),
+    .write_entry     (next_write_entry),
     .ret_hit         (next_hit),
     .ret_alloc       (next_alloc),
     .ret_sharers     (next_sharers),
@@ -178,31 +182,39 @@ module sf_bank
     .ret_vic_opcode  (next_vic_opcode)
   );
 
-  // B3 return registers
+  // B3 return registers. They clear from the first reset edge, so a lookup in flight at the reset
+  // never leaves a return on the bus with rt_valid low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rt_valid <= 1'b0;
+      rt_hit <= 1'b0;
+      rt_alloc <= 1'b0;
+      rt_sharers <= '0;
+      rt_err_tag <= 1'b0;
+      rt_err_row <= 1'b0;
+      rt_way <= '0;
+      rt_vic_valid <= 1'b0;
+      rt_vic_tag <= '0;
+      rt_vic_sharers <= '0;
+      rt_vic_opcode <= '0;
     end
     else begin
       rt_valid <= b2_valid;
+      rt_hit <= next_hit;
+      rt_alloc <= next_alloc;
+      rt_sharers <= next_sharers;
+      rt_err_tag <= next_err_tag;
+      rt_err_row <= next_err_row;
+      rt_way <= next_way;
+      rt_vic_valid <= next_vic_valid;
+      rt_vic_tag <= next_vic_tag;
+      rt_vic_sharers <= next_vic_sharers;
+      rt_vic_opcode <= next_vic_opcode;
     end
   end
 
-  always_ff @(posedge clk) begin
-    rt_hit <= next_hit;
-    rt_alloc <= next_alloc;
-    rt_sharers <= next_sharers;
-    rt_err_tag <= next_err_tag;
-    rt_err_row <= next_err_row;
-    rt_way <= next_way;
-    rt_vic_valid <= next_vic_valid;
-    rt_vic_tag <= next_vic_tag;
-    rt_vic_sharers <= next_vic_sharers;
-    rt_vic_opcode <= next_vic_opcode;
-  end
-
   // B3 write registers, shared with the sweep
-  logic wr_data_clk;
+  logic wr_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,28 +233,45 @@ module sf_bank
     .clk         (clk),
     .enable      (b2_valid || sweep_active),
     .test_enable (scan_en),
-    .gated_clk   (wr_data_clk)
+    .gated_clk   (wr_clk)
   );
 
-  always_ff @(posedge wr_data_clk) begin
-    wr_data <= sweep_active ? '0 : next_write_row;
+  // Each way's select has a copy for every quarter of the entry, so none drives more than 16
+  // of the merge's multiplexers. The sweep writes zero into both ways of every macro.
+  always_ff @(posedge wr_clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      wr_way[w] <= {4{sweep_active || next_write_way[w]}};
+    end
+    wr_entry <= sweep_active ? '0 : next_write_entry;
   end
 
 `ifndef SYNTHESIS
-  // Lookup rules
-  a_lookup_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  // Lookup rules, from the first reset on, because the state before it is undefined
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_lookup_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     lk_valid |-> !b0_valid)
     else $error("lookup one cycle after the previous one");
 
-  a_lookup_after_sweep: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lookup_after_sweep: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     lk_valid |-> init_done)
     else $error("lookup before the sweep is done");
 
-  a_read_in_write_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_in_write_cycle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     b0_valid |-> wr_enable == '0)
     else $error("macro read in a write cycle");
 
-  a_read_pending_set: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_pending_set: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     b0_valid && b2_valid |-> b0_set != b2_set)
     else $error("lookup reads set %0d while its write is pending", b0_set);
 `endif

@@ -1,8 +1,8 @@
 // B3 reduction of the bank. We pick the way that a lookup acts on, in the order tag parity error,
-// state or sharer parity error, hit and fill, and build its new entry, the chosen macro's merged
-// row and the return. A fill takes the way with the smallest key from a balanced tree of four-way
-// picks, and each group of the tree carries its winner's merged row and entry along, so only a
-// four-way select follows the root.
+// state or sharer parity error, hit and fill, and build its new entry and the return. A fill takes
+// the lowest invalid way, or, in a full set, the way with the fewest sharers from a balanced tree
+// of four-way picks, whose groups carry their winner's entry along for the victim. Only the chosen
+// way and the new entry leave here for the write, and the slices merge them into the row in B4.
 module sf_bank_reduce
   import sf_pkg::*;
 (
@@ -18,7 +18,8 @@ module sf_bank_reduce
   input  logic [WAYS-1:0]                     hit,
   input  logic [WAYS-1:0][5:0]                key,
   output logic [MACROS-1:0]                   write_macro,
-  output logic [2*ENTRY_WIDTH-1:0]            write_row,
+  output logic [WAYS-1:0]                     write_way,
+  output logic [ENTRY_WIDTH-1:0]              write_entry,
   output logic                                ret_hit,
   output logic                                ret_alloc,
   output logic [CORES-1:0]                    ret_sharers,
@@ -181,38 +182,46 @@ module sf_bank_reduce
     end
   end
 
-  // Merged row, macro and way for a hit or a parity error
-  logic [2*ENTRY_WIDTH-1:0] early_row;
+  // Macro and way index for a hit or a parity error
   logic [MACROS-1:0] early_macro;
   logic [3:0] early_index;
 
   always_comb begin
-    early_row = '0;
     early_index = '0;
     for (int m = 0; m < MACROS; m++) begin
       early_macro[m] = early_way[2*m] || early_way[2*m+1];
-      early_row[0 +: ENTRY_WIDTH] = early_row[0 +: ENTRY_WIDTH]
-                                  | ({ENTRY_WIDTH{early_way[2*m]}} & early_entry)
-                                  | ({ENTRY_WIDTH{early_way[2*m+1]}} & entry[2*m]);
-      early_row[ENTRY_WIDTH +: ENTRY_WIDTH] = early_row[ENTRY_WIDTH +: ENTRY_WIDTH]
-                                            | ({ENTRY_WIDTH{early_way[2*m+1]}} & early_entry)
-                                            | ({ENTRY_WIDTH{early_way[2*m]}} & entry[2*m+1]);
     end
     for (int w = 0; w < WAYS; w++) begin
       early_index = early_index | ({4{early_way[w]}} & 4'(w));
     end
   end
 
-  // Fewest-sharers tree
+  // Lowest invalid way
+  logic any_invalid;
+  logic [WAYS-1:0] invalid_way;
+  logic [MACROS-1:0] invalid_macro;
+  logic [3:0] invalid_index;
+
+  assign any_invalid = !(&way_valid);
+  assign invalid_way = lowest(~way_valid);
+
+  always_comb begin
+    invalid_index = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      invalid_macro[m] = invalid_way[2*m] || invalid_way[2*m+1];
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      invalid_index = invalid_index | ({4{invalid_way[w]}} & 4'(w));
+    end
+  end
+
+  // Fewest-sharers tree, whose winner counts only in a full set
   logic [4*GROUPS-1:0][5:0] leaf_key;
   logic [4*GROUPS-1:0][ENTRY_WIDTH-1:0] leaf_entry;
   logic [GROUPS-1:0][3:0] leaf_win;
   logic [3:0][5:0] group_key;
   logic [GROUPS-1:0][ENTRY_WIDTH-1:0] group_victim;
-  logic [GROUPS-1:0][2*ENTRY_WIDTH-1:0] group_row;
   logic [GROUPS-1:0][1:0] group_index;
-  logic [GROUPS-1:0] group_fill_even;
-  logic [GROUPS-1:0] group_fill_odd;
   logic [3:0] group_win;
 
   always_comb begin
@@ -231,42 +240,43 @@ module sf_bank_reduce
         group_victim[g] = group_victim[g] | ({ENTRY_WIDTH{leaf_win[g][i]}} & leaf_entry[4*g+i]);
         group_index[g] = group_index[g] | ({2{leaf_win[g][i]}} & 2'(i));
       end
-      // Fill in the even or odd way of the group's first or second macro
-      group_fill_even[g] = leaf_win[g][0] || leaf_win[g][2];
-      group_fill_odd[g] = leaf_win[g][1] || leaf_win[g][3];
-      group_row[g][0 +: ENTRY_WIDTH] = ({ENTRY_WIDTH{group_fill_even[g]}} & fill_entry)
-                                     | ({ENTRY_WIDTH{leaf_win[g][1]}} & leaf_entry[4*g])
-                                     | ({ENTRY_WIDTH{leaf_win[g][3]}} & leaf_entry[4*g+2]);
-      group_row[g][ENTRY_WIDTH +: ENTRY_WIDTH] = ({ENTRY_WIDTH{group_fill_odd[g]}} & fill_entry)
-                                               | ({ENTRY_WIDTH{leaf_win[g][0]}} & leaf_entry[4*g+1])
-                                               | ({ENTRY_WIDTH{leaf_win[g][2]}} & leaf_entry[4*g+3]);
     end
     group_win = smallest(group_key);
   end
 
-  // Merged row, macro, way and victim for a fill
-  logic [2*ENTRY_WIDTH-1:0] fill_row;
-  logic [MACROS-1:0] fill_macro;
-  logic [3:0] fill_index;
+  logic [WAYS-1:0] fewest_way;
+  logic [MACROS-1:0] fewest_macro;
+  logic [3:0] fewest_index;
   logic [ENTRY_WIDTH-1:0] fill_victim;
 
   always_comb begin
-    fill_row = '0;
     fill_victim = '0;
-    fill_index = '0;
+    fewest_index = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      fewest_way[w] = group_win[w/4] && leaf_win[w/4][w%4];
+    end
     for (int g = 0; g < GROUPS; g++) begin
-      fill_row = fill_row | ({2*ENTRY_WIDTH{group_win[g]}} & group_row[g]);
       fill_victim = fill_victim | ({ENTRY_WIDTH{group_win[g]}} & group_victim[g]);
-      fill_index = fill_index | ({4{group_win[g]}} & {2'(g), group_index[g]});
+      fewest_index = fewest_index | ({4{group_win[g]}} & {2'(g), group_index[g]});
     end
     for (int m = 0; m < MACROS; m++) begin
-      fill_macro[m] = group_win[m/2] && (leaf_win[m/2][2*(m%2)] || leaf_win[m/2][2*(m%2)+1]);
+      fewest_macro[m] = group_win[m/2] && (leaf_win[m/2][2*(m%2)] || leaf_win[m/2][2*(m%2)+1]);
     end
   end
 
+  // Way, macro and index for a fill
+  logic [WAYS-1:0] fill_way;
+  logic [MACROS-1:0] fill_macro;
+  logic [3:0] fill_index;
+
+  assign fill_way = any_invalid ? invalid_way : fewest_way;
+  assign fill_macro = any_invalid ? invalid_macro : fewest_macro;
+  assign fill_index = any_invalid ? invalid_index : fewest_index;
+
   // Write
-  assign write_row = ({2*ENTRY_WIDTH{pick_alloc}} & fill_row) | early_row;
+  assign write_way = ({WAYS{pick_alloc}} & fill_way) | ({WAYS{early_writes}} & early_way);
   assign write_macro = ({MACROS{pick_alloc}} & fill_macro) | ({MACROS{early_writes}} & early_macro);
+  assign write_entry = ({ENTRY_WIDTH{pick_alloc}} & fill_entry) | early_entry;
 
   // Return
   logic [ENTRY_WIDTH-1:0] victim_entry;

@@ -2,17 +2,19 @@
 // The gate passes a clk edge when axi_phase was high in the cycle before and the gate did not pass
 // the previous edge, so clk_axi edges are never closer than two clk cycles. Both resets are
 // synchronized on clk. In scan_mode the synchronized resets are replaced by their pins.
-module sf_clock_reset (
-  input  logic clk,
-  input  logic axi_phase,
-  input  logic rst_n,
-  input  logic rst_axi_n,
-  input  logic scan_en,
-  input  logic scan_mode,
-  output logic clk_axi,
-  output logic main_rst_n,
-  output logic bank_rst_n,
-  output logic axi_rst_n
+module sf_clock_reset
+  import sf_pkg::*;
+(
+  input  logic             clk,
+  input  logic             axi_phase,
+  input  logic             rst_n,
+  input  logic             rst_axi_n,
+  input  logic             scan_en,
+  input  logic             scan_mode,
+  output logic             clk_axi,
+  output logic             main_rst_n,
+  output logic [BANKS-1:0] bank_rst_n,
+  output logic             axi_rst_n
 );
 
   logic gate_enable;
@@ -53,10 +55,11 @@ module sf_clock_reset (
   assign main_rst_n = scan_mode ? rst_n : main_sync;
   assign axi_reset_source = scan_mode ? rst_axi_n : axi_sync;
 
-  // Bank reset pipeline
+  // Bank reset pipeline. The last stage has one flip-flop for each bank, to be placed beside
+  // that bank's rst_n pin, because the bank leaves only 200 ps of the cycle to the wire outside.
   always_ff @(posedge clk) begin
     bank_reset_stage <= main_rst_n;
-    bank_rst_n <= bank_reset_stage;
+    bank_rst_n <= {BANKS{bank_reset_stage}};
   end
 
   // AXI reset on clk_axi

@@ -246,12 +246,19 @@ module sf_bank_unit_tb;
 
   // Backdoor views of the macros
   event scan_macros;
+  event load_set;
+  int load_set_index;
   int dirty_rows [MACROS];
   int stale_rows [MACROS];
   int sweep_writes [MACROS];
   bit sweeping = 1'b0;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    always @(load_set) begin
+      dut.g_slice[m].u_slice.u_sram.u_macro.mem[load_set_index] =
+        {model[load_set_index][2*m+1], model[load_set_index][2*m]};
+    end
+
     always @(scan_macros) begin
       dirty_rows[m] = 0;
       stale_rows[m] = 0;
@@ -464,6 +471,31 @@ module sf_bank_unit_tb;
     lookup(set, 26'h0bee, LOOKUP_QUERY, 3, INJECT_NONE, 2);
     r = expected[$];
     expect_last("dropped injections leave no error", r == '0);
+
+    // Ways damaged in two bits of one parity group, which parity cannot see, loaded behind the
+    // bank. The lowest invalid way is taken even if it still has sharers, and in a full set a
+    // valid way with no sharers is the victim.
+    set = 33;
+    for (int w = 0; w < WAYS; w++) begin
+      model[set][w] = make_entry(26'h300 + 26'(w), 2'd1, 32'h3 << w);
+    end
+    model[set][6] = make_entry(26'h306, 2'd1, 32'h0);
+    model[set][2] = make_entry(26'h302, 2'd0, 32'h3);
+    model[set][5] = '0;
+    load_set_index = set;
+    -> load_set;
+    #0.1;
+    lookup(set, 26'h3a0, LOOKUP_READ_SHARED, 9, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("invalid way with sharers taken first", r.alloc && r.way == 2 && !r.vic_valid);
+    lookup(set, 26'h3a1, LOOKUP_READ_SHARED, 9, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("next invalid way taken", r.alloc && r.way == 5 && !r.vic_valid);
+    lookup(set, 26'h3a2, LOOKUP_READ_UNIQUE, 9, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("valid way with no sharers is the victim, ahead of the new lines with one",
+                r.alloc && r.way == 6 && r.vic_valid && r.vic_tag == 26'h306 && r.vic_sharers == '0 &&
+                r.vic_opcode == 1);
     drain();
   endtask
 

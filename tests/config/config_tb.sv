@@ -33,7 +33,7 @@ module config_tb;
 
   logic        clk_axi;
   logic        main_rst_n;
-  logic        bank_rst_n;
+  logic [BANKS-1:0] bank_rst_n;
   logic        axi_rst_n;
   logic        access_toggle;
   logic        access_write;
@@ -162,6 +162,22 @@ module config_tb;
       $display("FAIL: clk_axi edges %0d clk cycles apart", clk_edges - last_axi_edge);
     end
     last_axi_edge <= clk_edges;
+  end
+
+  // Every bank's reset follows the main reset by exactly two clk edges
+  logic [1:0] main_reset_history;
+  int bank_reset_checks = 0;
+
+  always @(posedge clk) begin
+    main_reset_history <= {main_reset_history[0], main_rst_n};
+    if (clk_edges > 4) begin
+      bank_reset_checks++;
+      if (bank_rst_n !== {BANKS{main_reset_history[1]}}) begin
+        failures++;
+        $display("FAIL at %0t: bank resets %b, main reset two edges before %b", $time, bank_rst_n,
+                 main_reset_history[1]);
+      end
+    end
   end
 
   task automatic fail(input string message);
@@ -396,6 +412,25 @@ module config_tb;
     read(REG_COUNT_RECALLS, 32'h1, OKAY);
   endtask
 
+  // Carries across byte boundaries, with events in consecutive cycles
+  task automatic test_carries();
+    logic [31:0] starts [6] = '{32'h0000_00FD, 32'h0000_FFFE, 32'h00FF_FFFB, 32'h0FFF_FFFF,
+                                32'h1234_56FF, 32'hFFFF_FFFD};
+    for (int n = 0; n < 6; n++) begin
+      int i;
+      int run;
+      i = n % 7;
+      run = 1 + n;
+      write(REG_COUNT_REQUESTS + 12'(4 * i), starts[n], OKAY);
+      @(negedge clk);
+      ev_bus[i] = 1'b1;
+      repeat (run) @(negedge clk);
+      ev_bus[i] = 1'b0;
+      repeat (4) @(negedge clk);
+      read(REG_COUNT_REQUESTS + 12'(4 * i), starts[n] + 32'(run), OKAY);
+    end
+  endtask
+
   // Error capture
   task automatic test_capture();
     // The counter test left an acknowledge error captured, with zero fields
@@ -482,15 +517,16 @@ module config_tb;
     fork
       write_raw(REG_NODE_ID, 32'h77, 4'hF, 0);
       begin
+        // The readies are clk_axi registers, so they are checked where a master samples them
         wait (axi_awvalid);
         rst_n = 1'b0;
         edges = 0;
-        repeat (12) begin
-          @(posedge clk);
+        repeat (6) begin
+          @(posedge clk_axi);
           edges++;
           checks++;
           if (edges >= 3 && (axi_awready || axi_wready || axi_arready)) begin
-            fail($sformatf("ready high %0d edges into the main reset", edges));
+            fail($sformatf("ready high %0d clk_axi edges into the main reset", edges));
           end
         end
         @(negedge clk);
@@ -563,6 +599,7 @@ module config_tb;
     test_errors();
     test_enable();
     test_counters();
+    test_carries();
     test_capture();
     test_ordering();
     test_main_reset(1'b0);
@@ -572,6 +609,10 @@ module config_tb;
     checks++;
     if (axi_edges < 100) begin
       fail("too few clk_axi edges");
+    end
+    checks++;
+    if (bank_reset_checks < 1000) begin
+      fail("bank resets not checked");
     end
     $display("%0d passed, %0d failed", (checks > failures) ? checks - failures : 0, failures);
     if (failures == 0) begin

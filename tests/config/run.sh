@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/config_unit"
+build=${BUILD_DIR:-$root/build/config_unit}
 rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$build"
 
