@@ -574,7 +574,10 @@ stop's snoop port shares ``rst_n``. From the third rising edge of ``clk`` after 
 accepted before gets its response, but its effect is not defined. After ``rst_n`` rises, every bank
 writes its 256 sets to invalid, one set a cycle, and ``STATUS.INIT_DONE`` is set when all eight are
 done, about 262 cycles after the release. ``snp_credit`` and ``ack_valid`` are ignored until then.
-Software then writes the configuration and sets ``ENABLE``.
+Software then writes the configuration and sets ``ENABLE``. Every acknowledge and ``snp_credit``
+for a snoop sent before ``rst_n`` fell must reach the slice before ``STATUS.INIT_DONE`` is set, and
+the mesh stop drops those that it holds when it is reset. Otherwise a late acknowledge could be
+taken by a new recall that reuses its ``snp_id``.
 
 A reset of the AXI4-Lite interface alone (``rst_axi_n``) clears only that interface: transfers in
 progress are dropped without a response, and ``axi_bvalid`` and ``axi_rvalid`` are low from the

@@ -117,7 +117,8 @@ for issue, in flight (issued, lookup not yet returned), or answered at the foot.
 The check of one request per cycle compares:
 
 - its bank and set with every entry whose lookup has not yet returned with a result (waiting,
-  replay-ready, queued or in flight, the one in the return register included);
+  replay-ready, queued, in flight, or in the return register with or without a result; a lookup
+  that found a state or sharer parity error stays in this compare while it goes back to waiting);
 - its line with every valid CAM entry (victims under recall).
 
 Two requests to one line always share a bank and set, so the bank-and-set compare covers the line
