@@ -7,3 +7,6 @@ SYNTH_CMD ?= gatesyn
 export OPENROAD_EXE ?= $(shell command -v laypnr)
 export PNR_TOOL = laypnr
 PNR_CMD = $(OPENROAD_EXE) -exit -no_splash -threads $(FLOW_THREADS)
+
+# Stage reports: the layout tool's report of failing paths by register
+export FAILING_PATHS_TCL = $(abspath tools/failing_paths.tcl)
