@@ -48,6 +48,12 @@ load_ff = 4.0
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# Not in the bank, but the top's bench that drives the bank's power run builds
+# the head's register files.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

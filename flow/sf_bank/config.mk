@@ -43,12 +43,22 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SF_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(SF_ROOT)/flow/sf_bank/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-export PLACE_DENSITY = 0.60
+# The B2 to B3 victim select spans all four channels, and its slack at global
+# route swings with the density, from -149 ps at 0.60 to -25 ps at 0.70 (see
+# the runs table). Sweep it again when the RTL changes.
+export PLACE_DENSITY = 0.70
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
-# Clock tree
+# Clock tree: the registers' tree first, then the macros on an early branch of
+# it, MACRO_CLOCK_LEAD ps ahead of the registers' mean at the slow corner. Its
+# buffers are given in LVT, and each stage may take RVT to trim the lead. An
+# all-RVT branch from the same tap came to only about 30 ps ahead at the slow
+# corner and under 10 ps at the fast one.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SF_ROOT)/flow/post_cts.tcl
+export PRE_CTS_TCL = $(SF_ROOT)/flow/sf_bank/macro_clock_detach.tcl
+export POST_CTS_TCL = $(SF_ROOT)/flow/sf_bank/post_cts.tcl
+export MACRO_CLOCK_LEAD = 60
+export MACRO_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # Routing
 export MIN_ROUTING_LAYER = M2
