@@ -108,13 +108,67 @@ set_input_delay {*}$main_outside -min 0 [get_ports {scan_en scan_mode scan_in*}]
 set_output_delay {*}$main_outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$main_outside -min 0 [get_ports scan_out*]
 
+# In impl scan_en is left free, so that the repair sees the shift paths for
+# hold. It changes only between shift cycles at 10 ns, which the shift mode
+# times, so its paths are not timed for setup at the functional period.
+if {$sdc_mode eq "impl"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Resets
-# Both resets are asynchronous at the pins and go only into their synchronizers
-# in func. The bound keeps the wire to the first stage short; hold means nothing
-# for an asynchronous pin.
+# Each reset pin reaches the first stage of its synchronizer and, through the
+# scan bypass, the reset register behind the synchronizer, which takes the pin
+# in scan_mode. Both are found from the synchronizers' flops, and the pin must
+# reach nothing else, or the paths to the rest would go untimed.
+proc reset_endpoints {port_name sync_flops} {
+  set sync_names {}
+  foreach flop $sync_flops {
+    lappend sync_names [get_full_name $flop]
+  }
+  set first {}
+  set others {}
+  foreach pin [get_fanout -from [get_ports $port_name] -endpoints_only -flat -trace_arcs all] {
+    if {[get_full_name [get_cells -of_objects $pin]] in $sync_names} {
+      lappend first $pin
+    } else {
+      lappend others $pin
+    }
+  }
+  if {[llength $first] != 1} {
+    error "cunene_sf.sdc: $port_name reaches [llength $first] synchronizer flops, expected one"
+  }
+
+  # Walk the synchronizer to its last stage, then take what that stage drives.
+  set stage [get_cells -of_objects [lindex $first 0]]
+  while 1 {
+    set outputs [get_pins -of_objects $stage -filter "direction == output"]
+    set next [get_fanout -from $outputs -endpoints_only -flat -trace_arcs all]
+    set cells [get_cells -of_objects $next]
+    if {[llength $next] != 1 || [get_full_name $cells] ni $sync_names} break
+    set stage $cells
+  }
+  if {[llength $next] != 1 || [llength $others] != 1 || [get_full_name [lindex $others 0]] ne [get_full_name [lindex $next 0]]} {
+    error "cunene_sf.sdc: $port_name reaches [llength $others] endpoints besides its synchronizer, and the synchronizer [llength $next]; expected the one reset register for both"
+  }
+  return [list [lindex $first 0] [lindex $next 0]]
+}
+
 if {$sdc_mode in {func impl}} {
-  set_max_delay -ignore_clock_latency 400 -from [get_ports {rst_n rst_axi_n}]
-  set_false_path -hold -from [get_ports {rst_n rst_axi_n}]
+  set sync_flops {}
+  foreach register [all_registers -cells] {
+    if {[string match *_sync* [get_full_name $register]]} {
+      lappend sync_flops $register
+    }
+  }
+  set reset_ports [get_ports {rst_n rst_axi_n}]
+  set reset_ends [concat [reset_endpoints rst_n $sync_flops] [reset_endpoints rst_axi_n $sync_flops]]
+
+  # The pins are asynchronous, so these paths have no clock at either end. The
+  # bound keeps each pin's wire to its synchronizer and reset register short.
+  set_max_delay -ignore_clock_latency 400 -from $reset_ports -to $reset_ends
+
+  # Hold means nothing for an asynchronous pin.
+  set_false_path -hold -from $reset_ports -to $reset_ends
 }
 
 # Design rules

@@ -84,16 +84,50 @@ Head
 
 The register files stand at the north end of the spine, with their top edges at the top of the
 north pair (421.44 um), the west one mirrored against bank 6 and the east one upright against
-bank 7. The head's cells are kept in a region of the spine from the die's north edge down to
-326.69 um. The region takes the head's cells by name and the logic cells whose loads or drivers
-all lie in the head, 11,295 cells of 1,951 um2 after synthesis, and its height gives them a
-density of 0.7 beside the rows that the register files and their halos take. The placed head
-fills about 80% of its rows.
+bank 7. The head's cells are kept in a region of the spine from the die's north edge down to the
+top of pair 2 (328.56 um). The region takes the head's cells by name and the logic cells whose
+loads or drivers all lie in the head, and its height gives them a density of 0.7 beside the rows
+that the register files and their halos take. The head's port registers are left out of it (see
+below).
 
 Without the region the placer spread the head over the whole spine and sometimes into the foot
 band, up to 550 um from the east pins, and the snoop outputs and acknowledge inputs missed their
 budgets by up to 390 ps. A region for the foot, built the same way, spread the foot along the
 whole band and lost about 850 ps, so the foot is left to the placer.
+
+Port registers
+--------------
+
+Two groups of registers are fenced beside their pins, because the wire from the logic that they
+serve to the pins would take too much of their port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - region
+     - registers
+     - box
+   * - ``mesh``
+     - the head's snoop output registers, its acknowledge and credit input registers, and the
+       inverters and gates between them and the pins (131 registers)
+     - the north channel's rows against the east edge, as wide as the cells need at a density of
+       0.5 (about 11 um)
+   * - ``axi_outputs``
+     - the AXI slave's output registers, the readies included (41 registers)
+     - two flops wide (3 um) against the west edge, over the west pins' span (2 to 48.92 um)
+
+Both groups are found from the ports. A register that drives an output is found back from the pin
+through buffers and inverters, and the registers that an input drives are found forward through
+at most two gates, which join the region with them.
+
+The snoop and acknowledge budgets are 420 ps of the cycle, and the head's registers lie about
+200 um from the east pins. The paths that the ``mesh`` region lengthens instead are the snoop
+registers' inputs from the recall register and the context register files, and the acknowledge
+registers' outputs into the recall state, which now cross the north channel from the spine. The
+acknowledge and credit registers also take ``banks_ready``, which comes from the banks'
+``init_done`` pins at the spine edge of each pair. The AXI paths run on ``clk_axi`` and have
+twice the period, so the AXI output registers lose nothing by standing at the west edge.
 
 Pins
 ----
@@ -130,6 +164,8 @@ Pins
 
 The request and result pins span exactly the spine's foot. The pins on the west and east edges
 keep 1 um clear of the corners and of the banks beside them, and all pins keep 2 tracks apart.
+The scan outputs are placed on M4 level with their chains' last flops (see `Scan chains`_), at
+least 4 tracks apart, and the placer places the other pins within their ranges.
 
 Power grid
 ----------
@@ -191,12 +227,26 @@ Scan chains
 -----------
 
 Every flip-flop of the top but the four stages of the two reset synchronizers is a scan flop.
-Each of the eight chains runs from its ``scan_in`` pin through about 1,278 of the top's flops,
-stitched by location after the first global placement, into the two chains of its bank, and
-leaves on ``scan_out``. Chain *c* takes the *c*-th slice of the top's flops by height, so the
-chains of the north banks take the head's flops. The 153 flops on ``clk_axi`` lead chain 0,
-because ``clk_axi`` lags ``clk`` by its gate in shift and a chain may pass from the later clock to
-the earlier one but not back.
+Chain *n* runs from ``scan_in[n]`` through the two chains of bank *n*, which the RTL joins, and
+then through about 1,300 of the top's flops to ``scan_out[n]``, in the order that the interface
+document gives (section Test): the flops on ``clk`` first, then those on ``clk_axi``. The top's
+flops are stitched by location after the first global placement.
+
+A flop's distance from the scan pins is taken along the way a wire would run, down the spine and
+then west along the foot band. The chains whose banks lie farthest from the pins take the farthest
+flops, so every chain runs from its bank's scan output towards the pins, and the two north chains
+take the head. Within its share a chain walks bands 4 um deep, across one way and back the other.
+The ``clk_axi`` flops are shared out in the same way and follow each chain's ``clk`` flops.
+
+Each chain ends on one of the AXI output registers, which stand against the west edge. The
+stitching fixes these eight flops against the edge, each in a free row near where it was placed,
+and the pin step places ``scan_out[n]`` level with its chain's last flop, so that the two lie
+about 0.8 um apart. ``make top-place`` fails if any chain ends more than 5 um from its pin, on a
+bank or on a synchronizer stage. Left free, the last flops drifted up to 9 um along the edge in
+the second global placement.
+
+Every chain steps once from ``clk`` to ``clk_axi``. In shift ``clk_axi`` lags ``clk`` by its gate,
+so that step is a hold path, which the hold repair after the clock tree covers.
 
 Utilization
 -----------

@@ -115,7 +115,7 @@ model = ["tb/models/fakeregfile_64x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the top's flops are stitched by location after global placement in front of each bank's chains"
+reason = "scan flops replace the plain ones after the floorplan, and the top's flops are stitched by location after global placement behind each bank's chains, ending beside the scan outputs"
 
 [[mode]]
 name = "func"

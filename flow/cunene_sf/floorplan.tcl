@@ -115,13 +115,158 @@ if {$between < 14.0} {
   error [format "floorplan: rows between the register files are %.2f um wide, under 14 um" $between]
 }
 
+# Port registers. A register that drives an output is found back from the
+# port through buffers and inverters, and the registers that an input drives
+# forward through at most two gates, which go with them.
+proc single_input {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
+proc registers_behind {net path levels found_name} {
+  upvar $found_name found
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$master isSequential]} {
+      foreach member [concat $path [list $inst]] {
+        dict set found [$member getName] 1
+      }
+    } elseif {$levels > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          registers_behind [$output getNet] [concat $path [list $inst]] [expr {$levels - 1}] found
+        }
+      }
+    }
+  }
+}
+
+proc port_registers {block pattern directions} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set direction [$bterm getIoType]
+    if {![regexp $pattern [$bterm getName]] || $direction ni $directions || [$bterm getNet] eq "NULL"} continue
+    if {$direction eq "INPUT"} {
+      registers_behind [$bterm getNet] {} 2 found
+      continue
+    }
+    set net [$bterm getNet]
+    set path {}
+    while {$net ne "NULL" && [llength $path] < 4} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || [[$driver getMaster] isBlock]} break
+      lappend path $driver
+      if {[[$driver getMaster] isSequential]} {
+        foreach member $path {
+          dict set found [$member getName] 1
+        }
+        break
+      }
+      if {![single_input $driver]} break
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A fence for the given cells: the placer keeps them in the box and all other
+# cells out of it.
+proc fence {block name box members} {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  set registers 0
+  set area 0.0
+  foreach member [dict keys $members] {
+    set inst [$block findInst $member]
+    $group addInst $inst
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      incr registers
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  if {$registers == 0} {
+    error "floorplan: no register for the $name region"
+  }
+  puts [format "floorplan: %s region from (%.2f, %.2f) to (%.2f, %.2f) holds %d registers and %d other cells of %.0f um2" \
+    $name {*}$box $registers [expr {[dict size $members] - $registers}] $area]
+}
+
+proc area_of {block members} {
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach member [dict keys $members] {
+    set master [[$block findInst $member] getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# The snoop output registers and the acknowledge and credit input registers
+# stand in the north channel against the east edge, beside their pins, because
+# the 420 ps port budgets leave too little for the 200 um from the head. The
+# region spans the channel's rows and is as wide as its cells need at half
+# density.
+set mesh [port_registers $block {^(snp|ack)_} {INPUT OUTPUT}]
+set bank_north [expr {$foot + $pairs * $bank_height}]
+set channel_rows [expr {$die_height - $bank_north - $::env(MACRO_ROWS_HALO_Y)}]
+set mesh_width [expr {ceil([area_of $block $mesh] / 0.5 / $channel_rows)}]
+fence $block mesh [list [expr {$die_width - $mesh_width}] $bank_north $die_width $die_height] $mesh
+
+# The AXI output registers stand against the west edge beside their pins, and
+# every scan chain ends on one of them, so that each scan_out pin lies beside
+# its chain's last flop. The region spans the west pins and is two flops wide.
+set axi_outputs [port_registers $block {^axi_} {OUTPUT}]
+set widest 0.0
+foreach member [dict keys $axi_outputs] {
+  set widest [expr {max($widest, double([[[$block findInst $member] getMaster] getWidth]) / $dbu)}]
+}
+set axi_east [expr {ceil(2 * $widest)}]
+fence $block axi_outputs [list 0.0 2.0 $axi_east [expr {$foot - 1.0}]] $axi_outputs
+
+# The reset pins' first registers, the synchronizers' first stages and the
+# reset registers behind them, stand beside the AXI output registers. Their
+# 400 ps bound from the pins would otherwise be spent on a wire to the middle
+# of the main reset's fan-out.
+set resets [port_registers $block {^rst_} {INPUT}]
+set reset_registers 0
+foreach member [dict keys $resets] {
+  if {[[[$block findInst $member] getMaster] isSequential]} {
+    incr reset_registers
+  }
+}
+if {$reset_registers > 4} {
+  error "floorplan: the reset pins reach $reset_registers registers within two gates, expected two synchronizer stages and two reset registers"
+}
+fence $block resets [list $axi_east 2.0 [expr {$axi_east + ceil(2 * $widest)}] [expr {$foot - 1.0}]] $resets
+
 # Head region at the north end of the spine. Most logic cells lost their
 # module's name in synthesis, so the region takes the head's cells by name and
-# then, round by round, every logic cell whose loads all lie in the region or
-# at the snoop and acknowledge ports, or whose drivers all do. The placer keeps
+# then, round by round, every logic cell whose loads all lie in the region, or
+# whose drivers all do. The mesh port registers and their gates stay out. The placer keeps
 # other cells out of a region. A region for the foot in the same way spread
 # the foot along the whole band and lost about 850 ps, so the foot is left free.
-proc net_side_inside {net side members ports} {
+proc net_side_inside {net side members} {
   foreach iterm [$net getITerms] {
     if {$side eq "loads" && ![$iterm isInputSignal]} continue
     if {$side eq "drivers" && ![$iterm isOutputSignal]} continue
@@ -129,19 +274,16 @@ proc net_side_inside {net side members ports} {
       return 0
     }
   }
-  foreach bterm [$net getBTerms] {
-    if {![dict exists $ports [$bterm getName]]} {
-      return 0
-    }
-  }
-  return 1
+  return [expr {[llength [$net getBTerms]] == 0}]
 }
 
 set members [dict create]
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$inst getName]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[dict exists $mesh $name] || [dict exists $axi_outputs $name] || [dict exists $resets $name]} continue
   if {[string match u_head.* [$inst getName]]} {
     dict set members [$inst getName] 1
   } elseif {![$master isSequential]} {
@@ -152,13 +294,6 @@ set named [dict size $members]
 if {$named == 0} {
   error "floorplan: no cell of u_head"
 }
-set head_ports [dict create]
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(snp|ack)_} [$bterm getName]]} {
-    dict set head_ports [$bterm getName] 1
-  }
-}
-
 set changed 1
 while {$changed} {
   set changed 0
@@ -172,10 +307,10 @@ while {$changed} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       if {[$iterm isOutputSignal]} {
         set drives 1
-        if {![net_side_inside $net loads $members $head_ports]} {
+        if {![net_side_inside $net loads $members]} {
           set loads_inside 0
         }
-      } elseif {![net_side_inside $net drivers $members $head_ports]} {
+      } elseif {![net_side_inside $net drivers $members]} {
         set drivers_inside 0
       }
     }

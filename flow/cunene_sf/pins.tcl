@@ -58,7 +58,36 @@ constrain [ports_matching $block {^(req|rsp)_}] bottom $spine_west $spine_east
 
 constrain [ports_matching $block {^(snp|ack)_}] right [expr {$bank_north + $clearance}] [expr {$die_height - $clearance}]
 
-constrain [ports_matching $block {^(axi_|rst_|scan_)}] left [expr {2 * $clearance}] [expr {$bank_south - $clearance}]
+set west_low [expr {2 * $clearance}]
+set west_high [expr {$bank_south - $clearance}]
+constrain [ports_matching $block {^(axi_|rst_|scan_en|scan_mode|scan_in)}] left $west_low $west_high
+
+# Each scan output goes level with its chain's last flop, which the scan
+# stitching chose among the AXI output registers against the west edge. Pins
+# that would fall closer than four M4 tracks are moved apart.
+set levels {}
+foreach name [ports_matching $block {^scan_out}] {
+  set driver NULL
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "pins: $name has no driver"
+  }
+  set box [$driver getBBox]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $west_low), $west_high)}]
+  lappend levels [list $y $name [$driver getName]]
+}
+set previous -1.0
+foreach level [lsort -real -index 0 $levels] {
+  lassign $level y name driver
+  set y [expr {max($y, $previous + 0.192)}]
+  place_pin -pin_name $name -layer M4 -location [list 0.0 $y] -force_to_die_boundary
+  puts [format "pins: %s at y %.3f, beside %s" $name $y $driver]
+  set previous $y
+}
 
 # Every port must have a side.
 set placed [concat [ports_matching $block {^clk$}] [ports_matching $block {^(req|rsp|snp|ack|axi|rst|scan)_}]]

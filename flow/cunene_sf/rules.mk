@@ -7,11 +7,12 @@ TOP_RESULTS := $(TOP_ORFS_DIR)/results/asap7/cunene_sf/base
 TOP_SDC ?= constraints/cunene_sf.sdc
 TOP_DESIGN ?= designs/cunene_sf.json
 
-# Bank views, from the bank flow
-TOP_BANK_LEF ?= $(BANK_DIR)/sf_bank.lef
-TOP_BANK_SLOW_LIB ?= $(BANK_DIR)/sf_bank_slow.lib
-TOP_BANK_FAST_LIB ?= $(BANK_DIR)/sf_bank_fast.lib
-TOP_BANK_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB)
+# Bank views, from the bank flow. They are named by absolute paths, so that
+# make never reaches the bank flow's own rules for them and rebuilds the bank.
+TOP_BANK_LEF ?= $(abspath $(BANK_DIR)/sf_bank.lef)
+TOP_BANK_SLOW_LIB ?= $(abspath $(BANK_DIR)/sf_bank_slow.lib)
+TOP_BANK_FAST_LIB ?= $(abspath $(BANK_DIR)/sf_bank_fast.lib)
+TOP_BANK_VIEWS := $(abspath $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB))
 
 # RTL: the top's hierarchy without the bank's own modules, which come in as
 # cells. sf_pkg and sf_clock_gate serve both levels.
@@ -68,9 +69,9 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
 	ODB_IN=$@ DEF_OUT=$(TOP_DIR)/floorplan.def $(PNR_CMD) flow/write_def.tcl > $(TOP_DIR)/floorplan_def.log 2>&1
 
 # Placement: chains, pins, global and detailed placement
-$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/scan_stitch.tcl,$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/scan_stitch.tcl flow/cunene_sf/place_repair.tcl,$(FLOW_DONT_USE)))
 
-top-place: $(TOP_DIR)/placed_report.txt $(TOP_DIR)/placed.png
+top-place: $(TOP_DIR)/placed_report.txt $(TOP_DIR)/scan_ends.txt $(TOP_DIR)/placed.png
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.hash
 	mkdir -p $(TOP_RESULTS)
@@ -88,6 +89,14 @@ $(TOP_DIR)/placed_report.txt: $(TOP_DIR)/placed.odb
 	$(PNR_CMD) flow/report_stage.tcl > $(TOP_DIR)/placed_report.log 2>&1 || { tail -20 $(TOP_DIR)/placed_report.log; exit 1; }
 	@sed -n '/^summary/,/^end summary/p' $@
 
+# Each chain's last flop within a few microns of its scan_out pin
+TOP_SCAN_END_LIMIT = 5
+
+$(TOP_DIR)/scan_ends.txt: $(TOP_DIR)/placed.odb flow/cunene_sf/scan_ends.tcl
+	ODB_IN=$< SCAN_END_LIMIT=$(TOP_SCAN_END_LIMIT) REPORT_OUT=$@ \
+	$(PNR_CMD) flow/cunene_sf/scan_ends.tcl > $(TOP_DIR)/scan_ends.log 2>&1 || { cat $@; exit 1; }
+	@cat $@
+
 $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb
 	QT_QPA_PLATFORM=offscreen LEFS='$(TOP_LEFS)' DEF_IN=$(TOP_DIR)/placed.def IMAGE_OUT=$@ \
 	$(IMAGE_CMD) flow/cunene_sf/image.tcl > $(TOP_DIR)/image.log 2>&1
@@ -101,4 +110,4 @@ top-bumps: $(TOP_DIR)/floorplan.odb
 # Constraints and taps of the placed top, ahead of routing, on the bank views in use
 top-early: $(TOP_DIR)/placed.odb
 	taskset -c 0-$$(($(FLOW_THREADS) - 1)) signoff run signoff/cunene_sf.toml --early $(TOP_DIR)/placed.def \
-	  -D bank=$(patsubst %/,%,$(dir $(TOP_BANK_LEF)))
+	  -D bank=$(patsubst $(CURDIR)/%,%,$(patsubst %/,%,$(dir $(abspath $(TOP_BANK_LEF)))))
