@@ -548,7 +548,7 @@ therefore still gives ``clk_axi`` edges two ``clk`` cycles apart. The home node 
 synchronously on ``clk_axi``.
 
 Both resets are asynchronous at the pins and are synchronized inside the slice with two flip-flops
-each. Their minimum lengths are:
+each, followed by a reset register. Their minimum lengths are:
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +558,8 @@ each. Their minimum lengths are:
      - what must be cleared
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - 2 synchronizer stages, 2 stages of the reset pipeline to the banks and the one-edge
-       synchronous reset of every register, with margin
+     - 2 synchronizer stages, the reset register behind them, 2 stages of the reset pipeline to
+       the banks and the one-edge synchronous reset of every register, with margin
    * - ``rst_axi_n``
      - 8 ``clk`` cycles (4 ``clk_axi`` cycles)
      - 2 synchronizer stages on ``clk`` and the synchronous reset of the AXI4-Lite interface on
@@ -568,7 +568,7 @@ each. Their minimum lengths are:
 A reset of the main domain alone (``rst_n``) clears the table, the CAM, the queues, the recall
 buffer, the credit count and every register, ``CTRL.ENABLE`` included. Requests in flight get no
 result, recalls in flight are dropped, and acknowledges and ``snp_credit`` are ignored. The mesh
-stop's snoop port shares ``rst_n``. From the third rising edge of ``clk`` after ``rst_n`` falls,
+stop's snoop port shares ``rst_n``. From the fourth rising edge of ``clk`` after ``rst_n`` falls,
 ``req_ready``, ``rsp_valid`` and ``snp_valid`` are low, and ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` are low until the main domain has left reset. A transfer that the AXI4-Lite slave
 accepted before gets its response, but its effect is not defined. After ``rst_n`` rises, every bank
@@ -589,7 +589,7 @@ Test
 ----
 
 Every flip-flop except the synchronizers' is a scan flip-flop. With ``scan_mode`` high, the
-synchronized resets are replaced by the ``rst_n`` and ``rst_axi_n`` pins, and with ``scan_en``
+reset registers behind the synchronizers take the ``rst_n`` and ``rst_axi_n`` pins, and with ``scan_en``
 high the ``clk_axi`` gate and every other clock gate are open. Chain *n* runs from ``scan_in[n]``
 through the two chains of bank *n* and then through a share of the top's flip-flops, those on
 ``clk`` ahead of those on ``clk_axi``, to ``scan_out[n]``. Shift runs at 100 MHz.

@@ -335,7 +335,7 @@ The synchronized main reset is the synchronous reset of the top's main-domain re
 reaches each bank through a two-stage reset pipeline, whose first stage is shared and whose second
 has one flip-flop for each bank, placed beside that bank's ``rst_n`` pin, so the bank's ``rst_n``
 port is a synchronous input. The synchronized AXI reset is registered once more on ``clk_axi`` for
-the slave. In ``scan_mode`` both synchronized resets are replaced by their pins.
+the slave. In ``scan_mode`` the reset registers behind the synchronizers take the pins instead, so the pins reach only those flip-flops and the synchronizers' first stages.
 
 Sizes
 -----

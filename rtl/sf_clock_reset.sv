@@ -1,7 +1,7 @@
 // clk_axi gate, reset synchronizers, scan bypass of the resets and the bank reset pipeline.
 // The gate passes a clk edge when axi_phase was high in the cycle before and the gate did not pass
 // the previous edge, so clk_axi edges are never closer than two clk cycles. Both resets are
-// synchronized on clk. In scan_mode the synchronized resets are replaced by their pins.
+// synchronized on clk. In scan_mode the reset registers behind the synchronizers take the pins.
 module sf_clock_reset
   import sf_pkg::*;
 (
@@ -20,6 +20,7 @@ module sf_clock_reset
   logic gate_enable;
   logic gate_enable_q;
   logic main_sync;
+  logic main_reset_q;
   logic axi_sync;
   logic axi_reset_source;
   logic bank_reset_stage;
@@ -52,7 +53,13 @@ module sf_clock_reset
     .q   (axi_sync)
   );
 
-  assign main_rst_n = scan_mode ? rst_n : main_sync;
+  // The scan bypass is registered, so the reset pins reach only the synchronizers' first stages
+  // and this one flip-flop, and the main-domain reset tree starts from a flip-flop.
+  always_ff @(posedge clk) begin
+    main_reset_q <= scan_mode ? rst_n : main_sync;
+  end
+
+  assign main_rst_n = main_reset_q;
   assign axi_reset_source = scan_mode ? rst_axi_n : axi_sync;
 
   // Bank reset pipeline. The last stage has one flip-flop for each bank, to be placed beside
