@@ -15,3 +15,13 @@ top_place_2,2026-12-23,cunene_sf,place,-260.3,-67820.9,8.9,,,7914.8,49248,83.3,"
 top_place_3,2026-12-23,cunene_sf,place,-360.3,-47240.7,7.3,,,7930.2,49301,83.3,"head region at 0.5; head spread, scan_out -239.8 ps; SLVT 8.4%"
 top_place_4,2026-12-23,cunene_sf,place,-252.4,-52821.5,7.4,,,7900.4,49346,83.3,"head region at 0.7; foot scheduler -125.7 ps; SLVT 9.7%"
 top_place_5,2026-12-23,cunene_sf,place,-287.5,-70538.4,6.1,,,7998.1,49442,83.4,"as top_place_4 with the cells to avoid set for the floorplan repair; without the rst_n bound -151.7 ps (scan_out in func), foot -81.6 ps; early sign-off PARTIAL; SLVT 11.9%"
+bank_synth_4,2026-12-23,sf_bank,synth,,,,,,1125,9330,62.2,"a tag copy in each slice and the shorter B2 to B3 path; 1,745 registers; synthesis estimate -30.0 ps"
+bank_grt_4,2026-12-23,sf_bank,grt,-148.5,-13913.6,4.5,229,,,,,"density 0.60, macros on the early clock branch; worst: B2 slice keys to the B3 victim registers"
+bank_grt_5,2026-12-23,sf_bank,grt,-39.7,-805.3,11.4,24,,,,,"density 0.50; worst: scan_en to the write clock gate's SE (flow's own mode only)"
+bank_grt_6,2026-12-23,sf_bank,grt,-104.2,-15915.3,11.3,105,,,,,"density 0.55; worst: B2 keys to B3 victim tag"
+bank_grt_7,2026-12-23,sf_bank,grt,-127.7,-9014.0,10.7,37,,,,,"density 0.65; worst: B2 keys to B3 victim sharers"
+bank_grt_8,2026-12-23,sf_bank,grt,-24.7,-203.0,10.4,500,,,,,"density 0.70, kept; worst: scan_en to the write clock gate's SE (flow's own mode only)"
+bank_grt_9,2026-12-23,sf_bank,grt,-53.5,-3041.7,9.2,4,,,,,"density 0.75; worst: scan_en to a capture clock gate's SE"
+bank_grt_10,2026-12-23,sf_bank,grt,-22.4,-188.7,12.4,688,,,,,"density 0.80; worst: scan_en to the write clock gate's SE; most overflow"
+bank_route_4,2026-12-23,sf_bank,route,-4.8,-9.9,4.7,473,0,1810.9,12996,66.0,"placement of bank_grt_8 with the stock tree, macros in it: 9.8 ps ahead of the registers' mean at the slow corner, 0.9 at the fast; hold buffers 6.59% of cell area"
+bank_route_5,2026-12-23,sf_bank,route,15.8,0.0,11.4,500,0,1760.2,12194,65.8,"macros on the early branch, 64.6 ps ahead at the slow corner and 24.6 at the fast; hold buffers 2.37%; sign-off timing, layout and decks pass (setup +31.5 ps, hold +11.4 ps, IR drop 0.39%)"
