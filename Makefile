@@ -1,0 +1,64 @@
+# Cunene-SF: RTL checks, layout of both levels, hand-off views and sign-off
+SHELL := /bin/bash
+
+include flow/flow.mk
+include flow/cunene_sf/rules.mk
+include tools/equiv.mk
+
+SIGNOFF ?= signoff
+BANK_SIGNOFF := signoff/sf_bank.toml
+TOP_SIGNOFF := signoff/cunene_sf.toml
+
+.PHONY: help model bench units check-floorplan early quick ci signoff
+
+help:
+	@echo "make bench            top-level testbench, every run"
+	@echo "make units            unit benches of bank, foot, head and registers"
+	@echo "make model            protocol models (outside CI)"
+	@echo "make synth|floorplan|place|cts|route|final|views   the bank"
+	@echo "make top-synth|top-floorplan|top-place              the top, from the bank's views"
+	@echo "make equiv            netlists of both levels against the RTL"
+	@echo "make check-floorplan  floorplan and pin rules of both placed levels"
+	@echo "make early            sign-off constraint checks on both placed levels"
+	@echo "make ci               what CI runs"
+	@echo "make signoff          every level from a clean build to GDS, then sign-off"
+
+# Protocol models
+model:
+	model/run_models.sh
+
+# Simulation
+bench:
+	tb/run.sh
+
+units:
+	tests/bank/run.sh
+	tests/foot/run.sh
+	tests/head/run.sh
+	tests/config/run.sh
+
+# Floorplan rules of the placed levels
+check-floorplan: $(BANK_DIR)/placed.def $(TOP_DIR)/placed_report.txt
+	FP_LEVEL=sf_bank FP_STAGE=placed FP_DEF=$(BANK_DIR)/placed.def FP_LEFS='$(BANK_LEFS)' \
+	FP_MAX_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(BANK_CONFIG)) \
+	FP_REPORT=$(BANK_DIR)/floorplan_check.txt $(IMAGE_CMD) scripts/check_floorplan.tcl
+	FP_LEVEL=cunene_sf FP_STAGE=placed FP_DEF=$(TOP_DIR)/placed.def FP_LEFS='$(TOP_LEFS)' \
+	FP_MAX_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_CONFIG)) \
+	FP_REPORT=$(TOP_DIR)/floorplan_check.txt $(IMAGE_CMD) scripts/check_floorplan.tcl
+
+# Constraint checks before routing
+early: $(BANK_DIR)/placed.def $(TOP_DIR)/placed_report.txt
+	$(SIGNOFF) run $(BANK_SIGNOFF) --early $(BANK_DIR)/placed.def
+	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_DIR)/placed.def
+
+# Lock, design description, bench and mutants of both levels
+quick:
+	$(SIGNOFF) run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out build/signoff_quick_top
+	$(SIGNOFF) run $(BANK_SIGNOFF) --only lock,design,bench,mutants --out build/signoff_quick_bank
+
+# The top is not routed yet, so CI takes it as far as placement
+ci: quick units route views top-place early check-floorplan equiv
+
+signoff: final views top-place
+	$(SIGNOFF) run $(BANK_SIGNOFF)
+	$(SIGNOFF) run $(TOP_SIGNOFF)
