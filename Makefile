@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 BANK_SIGNOFF := signoff/sf_bank.toml
 TOP_SIGNOFF := signoff/cunene_sf.toml
 
-.PHONY: help model bench units check-floorplan early quick ci signoff
+.PHONY: help model bench units check-floorplan early quick ci signoff print-bank-lefs
 
 help:
 	@echo "make bench            top-level testbench, every run"
@@ -45,6 +45,7 @@ check-floorplan: $(BANK_DIR)/placed.def $(TOP_DIR)/placed_report.txt
 	FP_LEVEL=cunene_sf FP_STAGE=placed FP_DEF=$(TOP_DIR)/placed.def FP_LEFS='$(TOP_LEFS)' \
 	FP_MAX_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_CONFIG)) \
 	FP_REPORT=$(TOP_DIR)/floorplan_check.txt $(IMAGE_CMD) scripts/check_floorplan.tcl
+	tests/floorplan/run.sh
 
 # Constraint checks before routing
 early: $(BANK_DIR)/placed.def $(TOP_DIR)/placed_report.txt
@@ -62,3 +63,6 @@ ci: quick units route views top-place early check-floorplan equiv
 signoff: final views top-place
 	$(SIGNOFF) run $(BANK_SIGNOFF)
 	$(SIGNOFF) run $(TOP_SIGNOFF)
+
+print-bank-lefs:
+	@echo $(BANK_LEFS)

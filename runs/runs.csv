@@ -25,3 +25,4 @@ bank_grt_9,2026-12-23,sf_bank,grt,-53.5,-3041.7,9.2,4,,,,,"density 0.75; worst: 
 bank_grt_10,2026-12-23,sf_bank,grt,-22.4,-188.7,12.4,688,,,,,"density 0.80; worst: scan_en to the write clock gate's SE; most overflow"
 bank_route_4,2026-12-23,sf_bank,route,-4.8,-9.9,4.7,473,0,1810.9,12996,66.0,"placement of bank_grt_8 with the stock tree, macros in it: 9.8 ps ahead of the registers' mean at the slow corner, 0.9 at the fast; hold buffers 6.59% of cell area"
 bank_route_5,2026-12-23,sf_bank,route,15.8,0.0,11.4,500,0,1760.2,12194,65.8,"macros on the early branch, 64.6 ps ahead at the slow corner and 24.6 at the fast; hold buffers 2.37%; sign-off timing, layout and decks pass (setup +31.5 ps, hold +11.4 ps, IR drop 0.39%)"
+top_place_6,2026-12-23,cunene_sf,place,-32.9,-95.8,8.9,,,7857.3,51937,83.3,"registered reset bypass, foot and counter fixes, real bank views; only misses are axi_wready, axi_awready and axi_arready from the main reset register (-32.9 ps); SLVT 9.3%"

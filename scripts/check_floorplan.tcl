@@ -131,8 +131,8 @@ if {$level eq "sf_bank"} {
     incr position
   }
   if {[llength $macros]} {
-    set west_gap [expr {[um [[lindex $macros 0] getBBox] xMin] - $die_x0}]
-    set east_gap [expr {$die_x1 - [um [[lindex $macros end] getBBox] xMax]}]
+    set west_gap [expr {[um [[[lindex $macros 0] getBBox] xMin]] - $die_x0}]
+    set east_gap [expr {$die_x1 - [um [[[lindex $macros end] getBBox] xMax]]}]
     finding [expr {$west_gap < 0.5 && $east_gap < 0.5}] "outer macros flush with the edges, west gap [format %.2f $west_gap] um, east gap [format %.2f $east_gap] um"
   }
 
