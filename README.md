@@ -14,10 +14,10 @@ north edge, the slices in the pair channels and the reduction and pins in the ba
 edge, pins at the east end.*
 
 **Status: not signed off.** The bank is routed and passes the sign-off tool's timing, layout and
-deck checks; its bench-based checks run at the top. The top is placed but not yet routed, and its
-placed timing was last measured before the latest RTL and constraint fixes (run `top_place_5`,
--287.5 ps). RTL freeze has not been declared. What is open is listed below and in
-`signoff/pending`. The placed top is in `doc/images/cunene_sf_placed.png`.
+deck checks; its bench-based checks run at the top. The top is placed at -32.9 ps (run
+`top_place_6`, commit `6c0e9a6`), within 5% of the period, with only the three AXI4-Lite readies
+failing, and is not yet routed. RTL freeze has not been declared. What is open is listed below and in
+`signoff/pending`. The placed top is in `doc/images/cunene_sf_placed.png` (`top_place_6`).
 
 ## Targets and results
 
@@ -27,18 +27,19 @@ which is the project's sign-off; only SIGNOFF PASS counts as signed off.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bank setup, SS 0.63 V 100 C, 25 ps uncertainty, 5% OCV, func/shift/capture | >= 0 | +31.5 ps | sign-off `slack`, bank, timing, layout and decks only (PARTIAL) |
+| bank setup, SS 0.63 V 100 C, 25 ps uncertainty, 5% OCV, func/shift/capture | >= 0 | +31.5 ps | sign-off `slack` on `bank_route_5`, timing, layout and decks only (PARTIAL), `runs/bank_handoff.rst` |
 | bank hold, FF, 8 ps uncertainty | >= 0 | +11.4 ps | same run |
 | bank routing, DRC, LVS, grid, IR drop (1.0% share) | clean, <= 1.0% | pass | same run (`routing`, `drc`, `lvs`, `grid`, `ir`) |
-| top setup, placed, slow corner | about -42 ps at placement | -287.5 ps | `top_place_5`, before the reset and foot fixes (open) |
+| top setup, placed, slow corner | about -42 ps at placement | -32.9 ps (TNS -95.8 ps) | `top_place_6`, `runs/top_place_6.rst` |
+| top hold, placed, fast corner | >= 0 | +8.9 ps | `top_place_6` |
 | request latency, farthest bank, no contention | <= 12 cycles | 9 | bench `test=latency` |
 | recall latency, victim to first snoop | <= 8 cycles | 4 | bench `test=latency` |
 | throughput at uniform addresses | >= 990 per 1,000 cycles | 995 | bench `test=workload` |
 | in-flight check in one cycle | 1 cycle | 1 | RTL pipeline and foot assertion; bench latency check |
-| SLVT share of cells | <= 28% | bank 0%, top 11.9% (placed) | `bank_route_5`, `top_place_5` |
+| SLVT share of cells | <= 28% | bank 0%, top 9.3% (placed) | `bank_route_5`, `top_place_6` |
 | hold buffers, share of cell area | < 7% | bank 2.37% | `bank_route_5` |
 | bank utilization at the floorplan | 62% | 62.0% (cells and macros over the core) | `bank_synth_3` floorplan |
-| top plain channel | <= 12 um | 11.91 um north channel | `scripts/check_floorplan.tcl` on `top_place_5` |
+| top plain channel | <= 12 um | 11.91 um north channel | `scripts/check_floorplan.tcl` on `top_place_6` |
 | bank routing layers / top layers | M1-M6 / M1-M7, M8-M9 power | M1-M6 bank | bank sign-off `routing`; top not routed |
 | clock insertion and skew across both levels | <= 650 ps, <= 120 ps | bank registers 260-280 ps alone; flat timing not built | open |
 | top IR drop (2.0% share) | <= 2.0% | not run | open |
@@ -47,10 +48,10 @@ which is the project's sign-off; only SIGNOFF PASS counts as signed off.
 
 ## Open
 
-- Top: clock tree, routing, GDS and sign-off; placed timing after the latest fixes not measured.
+- Top: clock tree, routing, GDS and sign-off.
 - Flat timing across both levels (insertion, skew, per-segment bus slack) and the bus plan.
 - The AXI4-Lite readies are driven from a main-domain reset signal through gates, which missed the
-  750 ps output budget by 64 ps at placement (`top_place_5`). A version driven from clk_axi
+  750 ps output budget by 32.9 ps at placement (`top_place_6`). A version driven from clk_axi
   flip-flops let a transfer in while the main domain was entering reset and failed the bench, so
   it was not taken.
 - Scan shift simulation, four-state reset simulation, coverage and RTL freeze.
