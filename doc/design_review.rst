@@ -58,8 +58,8 @@ plan added the rows marked R2. Where the covering test does not exist yet, the r
      - Every lookup holds a recall index. A lookup makes at most one recall. A way with bad state
        or sharers becomes the victim, is recalled from every core and is written invalid. The tag
        has its own parity bit, and a tag error is reported as uncorrectable with no recall.
-     - bench run ``parity`` (tag error, sharer error, two bad ways in one row, error during an
-       eviction)
+     - bench run ``parity`` (tag error, sharer error, error during an eviction, hit on the bad
+       way). Two bad ways in one row can't be made at the ports and has no test yet (open).
    * - 6
      - The main reset alone, with 5 of 8 credits out. The counter resets to 8, the mesh stop
        returns 5 more, and 13 snoops can be sent into 8 buffers. Acknowledges for snoops sent
