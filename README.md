@@ -32,6 +32,7 @@ which is the project's sign-off; only SIGNOFF PASS counts as signed off.
 | bank routing, DRC, LVS, grid, IR drop (1.0% share) | clean, <= 1.0% | pass | same run (`routing`, `drc`, `lvs`, `grid`, `ir`) |
 | top setup, placed, slow corner | about -42 ps at placement | -32.9 ps (TNS -95.8 ps) | `top_place_6`, `runs/top_place_6.rst` |
 | top hold, placed, fast corner | >= 0 | +8.9 ps | `top_place_6` |
+| top constraints before routing (SDC, exceptions, taps) | pass | pass (PARTIAL by design) | `signoff run --early` on `top_place_6` |
 | request latency, farthest bank, no contention | <= 12 cycles | 9 | bench `test=latency` |
 | recall latency, victim to first snoop | <= 8 cycles | 4 | bench `test=latency` |
 | throughput at uniform addresses | >= 990 per 1,000 cycles | 995 | bench `test=workload` |
