@@ -205,3 +205,11 @@ The resets run from a random start (``tb/run.sh`` only, not in the sign-off run 
 on the design's own assertions, which fired on the random power-up state while both resets were
 held: a random state can pulse the reset pipeline for a single edge. The assertions of the foot
 and the top now wait until the reset has been held for four edges in a row, and the run passes.
+
+Mutants
+-------
+
+``signoff run signoff/cunene_sf.toml --only mutants`` on the RTL of commit ``6c0e9a6`` passed both
+bars (318 s). Three mutants survived and still need better tests: bit 5 of a CAM key stuck at 1
+(``sf_foot_cam.sv``), the access's write flag inverted on a read issue (``sf_axi_slave.sv``), and
+a reset condition of the scheduler's stage-valid stuck at 1 (``sf_foot_sched.sv``).

@@ -44,6 +44,7 @@ which is the project's sign-off; only SIGNOFF PASS counts as signed off.
 | bank routing layers / top layers | M1-M6 / M1-M7, M8-M9 power | M1-M6 bank | bank sign-off `routing`; top not routed |
 | clock insertion and skew across both levels | <= 650 ps, <= 120 ps | bank registers 260-280 ps alone; flat timing not built | open |
 | top IR drop (2.0% share) | <= 2.0% | not run | open |
+| mutants | 26 of 30, 14 of 20 control | pass; 3 survivors, listed in `doc/verification.rst` | `signoff run --only mutants` on commit `6c0e9a6` |
 | equivalence with the RTL | proved | bank synth and routed, top synth: equivalent | `make equiv` (see `tools/logs/`) |
 | protocol models | pass | both pass, 10 failing variants seen | `make model`, `doc/models.rst` |
 
