@@ -88,9 +88,9 @@ in cycles from the edge at which the request was accepted.
      - per-macro parity, two tag compares, two sharer counts; the row is held
    * - 6
      - B3, reduction registers, drive the return bus (bank)
-     - hit, first invalid way or fewest sharers, bad way; new row and victim
+     - hit, first invalid way or fewest sharers, bad way; new entry, chosen way and victim
    * - 7
-     - foot return register; B4 row write in the bank
+     - foot return register; B4 row write in the bank, merged from the held B2 row
      - return bus down the spine
    * - 8
      - result register, drives ``rsp_*``; CAM entry; head recall register
@@ -171,7 +171,9 @@ The B2 slice of each macro checks the parity of both ways, compares both tags an
 ways' sharers, and holds the row in clock-gated registers for the merge. The B3 reduction picks, in
 this order, the lowest way with a tag parity error, the lowest with a state or sharer parity error,
 the hitting way, the lowest invalid way, and the way with the fewest sharers (lowest index on a
-tie), and builds the new entry, the merged row and the return.
+tie), and registers the new entry, the chosen way and the return. Each slice keeps its own copy
+of the lookup's tag, registered at B1, so the compares start from local flip-flops, and in the B4
+cycle it merges the new entry into its held row in front of the macro's write data.
 
 Spine buses
 -----------
