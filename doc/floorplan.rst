@@ -98,8 +98,8 @@ whole band and lost about 850 ps, so the foot is left to the placer.
 Port registers
 --------------
 
-Two groups of registers are fenced beside their pins, because the wire from the logic that they
-serve to the pins would take too much of their port budgets.
+Three groups of registers are fenced beside their pins, because the wire from the logic that they
+serve to the pins would take too much of their port budgets or bounds.
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +114,14 @@ serve to the pins would take too much of their port budgets.
      - the north channel's rows against the east edge, as wide as the cells need at a density of
        0.5 (about 11 um)
    * - ``axi_outputs``
-     - the AXI slave's output registers, the readies included (41 registers)
+     - the AXI slave's output registers (38 registers)
      - two flops wide (3 um) against the west edge, over the west pins' span (2 to 48.92 um)
+   * - ``resets``
+     - the synchronizers' first stages and the reset register behind each synchronizer, with the
+       scan bypass gate (4 registers)
+     - two flops wide (3 um) beside ``axi_outputs``, over the same span
 
-Both groups are found from the ports. A register that drives an output is found back from the pin
+All three groups are found from the ports. A register that drives an output is found back from the pin
 through buffers and inverters, and the registers that an input drives are found forward through
 at most two gates, which join the region with them.
 
@@ -127,7 +131,9 @@ registers' inputs from the recall register and the context register files, and t
 registers' outputs into the recall state, which now cross the north channel from the spine. The
 acknowledge and credit registers also take ``banks_ready``, which comes from the banks'
 ``init_done`` pins at the spine edge of each pair. The AXI paths run on ``clk_axi`` and have
-twice the period, so the AXI output registers lose nothing by standing at the west edge.
+twice the period, so the AXI output registers lose nothing by standing at the west edge. The
+reset pins are bounded to 400 ps, and left free the main reset register stood 271 um from
+``rst_n``, at the middle of the main reset's fan-out.
 
 Pins
 ----
@@ -252,9 +258,8 @@ Utilization
 -----------
 
 The banks and register files cover 159,520 um2 of the 201,107 um2 core. The top's own cells take
-8,000 um2 after placement, which brings cells, taps and macros to 83.4% of the core and the top's
-cells to about a fifth of the rows that the macros leave free. The top is therefore not sized by
-its utilization but by the banks, the foot's spread and the channel.
+7,857 um2 after placement (``top_place_6``), which brings cells, taps and macros to 83.3% of the
+core and the top's cells to about a fifth of the rows that the macros leave free. The top is
+therefore not sized by its utilization but by the banks, the foot's spread and the channel.
 
-These figures rest on views of the placed bank written for the top's trial (ideal clocks inside
-the bank), so they are estimates until the bank's own abstract is used.
+These figures use the bank's routed views (``bank_route_5``).

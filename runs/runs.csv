@@ -26,3 +26,9 @@ bank_grt_10,2026-12-23,sf_bank,grt,-22.4,-188.7,12.4,688,,,,,"density 0.80; wors
 bank_route_4,2026-12-23,sf_bank,route,-4.8,-9.9,4.7,473,0,1810.9,12996,66.0,"placement of bank_grt_8 with the stock tree, macros in it: 9.8 ps ahead of the registers' mean at the slow corner, 0.9 at the fast; hold buffers 6.59% of cell area"
 bank_route_5,2026-12-23,sf_bank,route,15.8,0.0,11.4,500,0,1760.2,12194,65.8,"macros on the early branch, 64.6 ps ahead at the slow corner and 24.6 at the fast; hold buffers 2.37%; sign-off timing, layout and decks pass (setup +31.5 ps, hold +11.4 ps, IR drop 0.39%)"
 top_place_6,2026-12-23,cunene_sf,place,-32.9,-95.8,8.9,,,7857.3,51937,83.3,"registered reset bypass, foot and counter fixes, real bank views; only misses are axi_wready, axi_awready and axi_arready from the main reset register (-32.9 ps); SLVT 9.3%"
+top_trial_1,2026-12-23,cunene_sf,place,-142.1,-12383.8,6.3,,,7988.0,50938,83.4,"RTL of top_place_5 with the reset bypass registered in a copy; reset bound at the synchronizers, mesh and AXI output fences, chains ending at the west edge; SLVT 9.1%"
+top_trial_2,2026-12-23,cunene_sf,place,-147.7,-12178.0,6.3,,,7988.0,50938,83.4,"as top_trial_1 with setup repair after detailed placement, taken back: scan_en to the scan flops' SE at -298 ps in impl"
+top_trial_3,2026-12-23,cunene_sf,place,-22.4,-66.9,9.8,,,7618.0,50819,83.2,"as top_trial_2 with scan_en untimed for setup in impl; only the three AXI readies miss; SLVT 7.3%"
+top_trial_4,2026-12-23,cunene_sf,place,19.7,0.0,7.4,,,7939.4,52111,83.4,"foot, counter and ready fixes from a working copy, bypass registered in a copy; two chain ends 6.6 and 9.3 um from their pins; SLVT 7.6%"
+top_trial_5,2026-12-23,cunene_sf,place,-8.3,-8.3,9.5,,,7871.6,51656,83.3,"as top_trial_4 with the chain ends fixed at the west edge, 0.8 um from their pins; worst rst_n to the reset register 271 um away; SLVT 11.1%"
+top_trial_6,2026-12-23,cunene_sf,place,5.8,0.0,7.5,,,7947.8,52286,83.4,"as top_trial_5 with the resets fence; no misses, with readies from clk_axi flip-flops that the RTL did not keep; SLVT 8.2%"
