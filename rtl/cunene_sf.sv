@@ -65,6 +65,7 @@ module cunene_sf
   // Clocks and resets
   logic                   clk_axi;
   logic                   main_rst_n;
+  logic                   main_open_axi;
   logic [BANKS-1:0]       bank_rst_n;
   logic                   axi_rst_n;
 
@@ -161,6 +162,7 @@ module cunene_sf
     .scan_mode  (scan_mode),
     .clk_axi    (clk_axi),
     .main_rst_n (main_rst_n),
+    .main_open_axi (main_open_axi),
     .bank_rst_n (bank_rst_n),
     .axi_rst_n  (axi_rst_n)
   );
@@ -169,6 +171,7 @@ module cunene_sf
     .clk_axi       (clk_axi),
     .rst_n         (axi_rst_n),
     .main_rst_n    (main_rst_n),
+    .main_open     (main_open_axi),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),

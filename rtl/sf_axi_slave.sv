@@ -8,6 +8,7 @@ module sf_axi_slave (
   input  logic        clk_axi,
   input  logic        rst_n,
   input  logic        main_rst_n,
+  input  logic        main_open,
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -61,7 +62,7 @@ module sf_axi_slave (
   logic        finish_error;
 
   // Ready while both domains are out of reset
-  assign accepting = rst_n && main_rst_n;
+  assign accepting = rst_n && main_open;
   assign axi_awready = accepting && !aw_full;
   assign axi_wready = accepting && !w_full;
   assign axi_arready = accepting && !ar_full;

@@ -13,6 +13,7 @@ module sf_clock_reset
   input  logic             scan_mode,
   output logic             clk_axi,
   output logic             main_rst_n,
+  output logic             main_open_axi,
   output logic [BANKS-1:0] bank_rst_n,
   output logic             axi_rst_n
 );
@@ -20,6 +21,7 @@ module sf_clock_reset
   logic gate_enable;
   logic gate_enable_q;
   logic main_sync;
+  logic main_reset_next;
   logic main_reset_q;
   logic axi_sync;
   logic axi_reset_source;
@@ -55,11 +57,21 @@ module sf_clock_reset
 
   // The scan bypass is registered, so the reset pins reach only the synchronizers' first stages
   // and this one flip-flop, and the main-domain reset tree starts from a flip-flop.
+  assign main_reset_next = scan_mode ? rst_n : main_sync;
+
   always_ff @(posedge clk) begin
-    main_reset_q <= scan_mode ? rst_n : main_sync;
+    main_reset_q <= main_reset_next;
   end
 
   assign main_rst_n = main_reset_q;
+
+  // Main reset seen from clk_axi, for the AXI4-Lite readies
+  // This flop takes the reset register's next value, so with axi_phase toggling it falls no later
+  // than the reset register's loads and rises no earlier. The readies then come straight from
+  // clk_axi flops and keep the whole output budget.
+  always_ff @(posedge clk_axi) begin
+    main_open_axi <= main_reset_next;
+  end
   assign axi_reset_source = scan_mode ? rst_axi_n : axi_sync;
 
   // Bank reset pipeline. The last stage has one flip-flop for each bank, to be placed beside
