@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 BANK_SIGNOFF := signoff/sf_bank.toml
 TOP_SIGNOFF := signoff/cunene_sf.toml
 
-.PHONY: help model bench units check-floorplan early quick ci signoff print-bank-lefs
+.PHONY: help model bench units check-floorplan early quick slack-gate ci signoff print-bank-lefs
 
 help:
 	@echo "make bench            top-level testbench, every run"
@@ -20,6 +20,7 @@ help:
 	@echo "make equiv            netlists of both levels against the RTL"
 	@echo "make check-floorplan  floorplan and pin rules of both placed levels"
 	@echo "make early            sign-off constraint checks on both placed levels"
+	@echo "make slack-gate       stop on negative slack in the latest stage reports unless pending"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          every level from a clean build to GDS, then sign-off"
 
@@ -52,13 +53,19 @@ early: $(BANK_DIR)/placed.def $(TOP_DIR)/placed_report.txt
 	$(SIGNOFF) run $(BANK_SIGNOFF) --early $(BANK_DIR)/placed.def
 	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_DIR)/placed.def
 
+# Negative slack in a stage report stops the build unless signoff/pending lists it
+slack-gate: $(BANK_DIR)/routed_report.txt $(TOP_DIR)/placed_report.txt
+	tests/slack_gate/run.sh
+	python3 scripts/slack_gate.py sf_bank $(BANK_DIR)/routed_report.txt signoff/pending
+	python3 scripts/slack_gate.py cunene_sf $(TOP_DIR)/placed_report.txt signoff/pending
+
 # Lock, design description, bench and mutants of both levels
 quick:
 	$(SIGNOFF) run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out build/signoff_quick_top
 	$(SIGNOFF) run $(BANK_SIGNOFF) --only lock,design,bench,mutants --out build/signoff_quick_bank
 
 # The top is not routed yet, so CI takes it as far as placement
-ci: quick units route views top-place early check-floorplan equiv
+ci: quick units route views top-place slack-gate early check-floorplan equiv
 
 signoff: final views top-place
 	$(SIGNOFF) run $(BANK_SIGNOFF)
