@@ -33,6 +33,7 @@ module config_tb;
 
   logic        clk_axi;
   logic        main_rst_n;
+  logic        main_open_axi;
   logic [BANKS-1:0] bank_rst_n;
   logic        axi_rst_n;
   logic        access_toggle;
@@ -75,6 +76,7 @@ module config_tb;
     .scan_mode  (1'b0),
     .clk_axi    (clk_axi),
     .main_rst_n (main_rst_n),
+    .main_open_axi (main_open_axi),
     .bank_rst_n (bank_rst_n),
     .axi_rst_n  (axi_rst_n)
   );
@@ -83,6 +85,7 @@ module config_tb;
     .clk_axi       (clk_axi),
     .rst_n         (axi_rst_n),
     .main_rst_n    (main_rst_n),
+    .main_open     (main_open_axi),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
