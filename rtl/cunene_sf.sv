@@ -577,7 +577,7 @@ module cunene_sf
 
   assign reset_seen = reset_edges >= 3'd4;
 
-  assert property (@(posedge clk) disable iff (!main_rst_n || !reset_seen) $onehot0(bank_rt_valid))
+  assert property (@(posedge clk) disable iff (main_rst_n !== 1'b1 || !reset_seen) $onehot0(bank_rt_valid))
     else $error("two banks return in one cycle");
 `endif
 

@@ -173,9 +173,9 @@ module sf_axi_slave (
 
 `ifndef SYNTHESIS
   // Held responses
-  assert property (@(posedge clk_axi) disable iff (!rst_n) axi_bvalid && !axi_bready |=> axi_bvalid && $stable(axi_bresp))
+  assert property (@(posedge clk_axi) disable iff (rst_n !== 1'b1) axi_bvalid && !axi_bready |=> axi_bvalid && $stable(axi_bresp))
     else $error("write response dropped before it was taken");
-  assert property (@(posedge clk_axi) disable iff (!rst_n) axi_rvalid && !axi_rready |=> axi_rvalid && $stable(axi_rdata))
+  assert property (@(posedge clk_axi) disable iff (rst_n !== 1'b1) axi_rvalid && !axi_rready |=> axi_rvalid && $stable(axi_rdata))
     else $error("read response dropped before it was taken");
 `endif
 

@@ -259,19 +259,19 @@ module sf_bank
     end
   end
 
-  a_lookup_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_lookup_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     lk_valid |-> !b0_valid)
     else $error("lookup one cycle after the previous one");
 
-  a_lookup_after_sweep: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_lookup_after_sweep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     lk_valid |-> init_done)
     else $error("lookup before the sweep is done");
 
-  a_read_in_write_cycle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_read_in_write_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     b0_valid |-> wr_enable == '0)
     else $error("macro read in a write cycle");
 
-  a_read_pending_set: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_read_pending_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     b0_valid && b2_valid |-> b0_set != b2_set)
     else $error("lookup reads set %0d while its write is pending", b0_set);
 `endif

@@ -530,7 +530,7 @@ module sf_foot import sf_pkg::*; (
   end
 
   default clocking @(posedge clk); endclocking
-  default disable iff (!rst_n || !reset_seen);
+  default disable iff (rst_n !== 1'b1 || !reset_seen);
 
   // An accepted request is checked at the next edge, and its entry is written at the one after
   a_check_follows: assert property (accept |=> port_valid && !port_replay && port_entry == $past(free_pick));

@@ -144,7 +144,7 @@ module sf_foot_port import sf_pkg::*; #(
   end
 
   default clocking @(posedge clk); endclocking
-  default disable iff (!rst_n || !reset_seen);
+  default disable iff (rst_n !== 1'b1 || !reset_seen);
 
   a_free_pick: assert property ($onehot0(free_pick) && (free_pick & ~free) == '0 && (free == '0 || free_pick != '0));
   a_free_count: assert property (int'(free_count) == $countones(~busy));

@@ -186,7 +186,7 @@ module sf_foot_recall import sf_pkg::*; (
   end
 
   default clocking @(posedge clk); endclocking
-  default disable iff (!rst_n || !reset_seen);
+  default disable iff (rst_n !== 1'b1 || !reset_seen);
 
   a_pick_free: assert property ($onehot0(pick) && (pick & ~free) == '0 && (free == '0 || pick != '0));
   a_index_any: assert property (index_any == (free_count != '0));

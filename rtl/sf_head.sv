@@ -177,7 +177,7 @@ module sf_head
 
 `ifndef SYNTHESIS
   // A queued read always follows its own write by two edges or more
-  assert property (@(posedge clk) disable iff (!rst_n) !(context_read && rc_valid && context_read_index == rc_index))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(context_read && rc_valid && context_read_index == rc_index))
     else $error("context read and write at one index in one cycle");
 `endif
 

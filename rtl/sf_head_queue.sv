@@ -49,9 +49,9 @@ module sf_head_queue
 
 `ifndef SYNTHESIS
   // Every queued recall holds its own index, so the queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> fill < (RECALL_BITS + 1)'(RECALLS))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && !pop |-> fill < (RECALL_BITS + 1)'(RECALLS))
     else $error("snoop queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty)
     else $error("snoop queue popped while empty");
 `endif
 

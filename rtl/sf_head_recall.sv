@@ -147,15 +147,15 @@ module sf_head_recall
 
 `ifndef SYNTHESIS
   // Recall index rules
-  assert property (@(posedge clk) disable iff (!rst_n) start_valid |-> !active[start_index])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_valid |-> !active[start_index])
     else $error("recall started on an active index");
-  assert property (@(posedge clk) disable iff (!rst_n) start_valid |-> start_targets != '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_valid |-> start_targets != '0)
     else $error("recall started with no targets");
-  assert property (@(posedge clk) disable iff (!rst_n) snoop_sent |-> active[snoop_sent_index] || (start_valid && start_index == snoop_sent_index))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) snoop_sent |-> active[snoop_sent_index] || (start_valid && start_index == snoop_sent_index))
     else $error("snoop for an inactive recall");
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(active & ~active_next))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(active & ~active_next))
     else $error("more than one completion in a cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) done |-> !(start_valid && start_index == check_index))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) done |-> !(start_valid && start_index == check_index))
     else $error("recall started on the index that completes");
 `endif
 

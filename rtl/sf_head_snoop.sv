@@ -153,11 +153,11 @@ module sf_head_snoop
 
 `ifndef SYNTHESIS
   // Credit rules
-  assert property (@(posedge clk) disable iff (!rst_n) issue |-> credit_held)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |-> credit_held)
     else $error("snoop issued without a credit");
-  assert property (@(posedge clk) disable iff (!rst_n) cfg_enable && $past(cfg_enable) |-> credits <= cfg_credits)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cfg_enable && $past(cfg_enable) |-> credits <= cfg_credits)
     else $error("credit count above SNOOP_CREDITS");
-  assert property (@(posedge clk) disable iff (!rst_n) !(bypass && read_pending))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bypass && read_pending))
     else $error("bypass and queued snoop in one cycle");
 `endif
 
