@@ -4,6 +4,8 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/cunene_sf/rules.mk
 include tools/equiv.mk
+include tools/sim.mk
+include tests/sim.mk
 
 SIGNOFF ?= signoff
 BANK_SIGNOFF := signoff/sf_bank.toml
@@ -21,6 +23,8 @@ help:
 	@echo "make check-floorplan  floorplan and pin rules of both placed levels"
 	@echo "make early            sign-off constraint checks on both placed levels"
 	@echo "make slack-gate       stop on negative slack in the latest stage reports unless pending"
+	@echo "make scan-sim         scan shift through every chain of both netlists"
+	@echo "make reset-sim        four-state reset of the RTL and the top's netlist"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          every level from a clean build to GDS, then sign-off"
 
