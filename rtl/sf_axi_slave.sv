@@ -172,10 +172,26 @@ module sf_axi_slave (
   end
 
 `ifndef SYNTHESIS
+  // Assertions hold once the reset has been low for four edges in a row, since a random or
+  // all-ones start state looks out of reset until the synchronized reset arrives.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk_axi) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Held responses
-  assert property (@(posedge clk_axi) disable iff (rst_n !== 1'b1) axi_bvalid && !axi_bready |=> axi_bvalid && $stable(axi_bresp))
+  assert property (@(posedge clk_axi) disable iff (rst_n !== 1'b1 || !reset_seen) axi_bvalid && !axi_bready |=> axi_bvalid && $stable(axi_bresp))
     else $error("write response dropped before it was taken");
-  assert property (@(posedge clk_axi) disable iff (rst_n !== 1'b1) axi_rvalid && !axi_rready |=> axi_rvalid && $stable(axi_rdata))
+  assert property (@(posedge clk_axi) disable iff (rst_n !== 1'b1 || !reset_seen) axi_rvalid && !axi_rready |=> axi_rvalid && $stable(axi_rdata))
     else $error("read response dropped before it was taken");
 `endif
 

@@ -176,8 +176,24 @@ module sf_head
   );
 
 `ifndef SYNTHESIS
+  // Assertions hold once the reset has been low for four edges in a row, since a random or
+  // all-ones start state looks out of reset until the synchronized reset arrives.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A queued read always follows its own write by two edges or more
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(context_read && rc_valid && context_read_index == rc_index))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(context_read && rc_valid && context_read_index == rc_index))
     else $error("context read and write at one index in one cycle");
 `endif
 

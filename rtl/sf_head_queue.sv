@@ -48,10 +48,26 @@ module sf_head_queue
   assign head_index = slots[read_pointer];
 
 `ifndef SYNTHESIS
+  // Assertions hold once the reset has been low for four edges in a row, since a random or
+  // all-ones start state looks out of reset until the synchronized reset arrives.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every queued recall holds its own index, so the queue never overflows
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && !pop |-> fill < (RECALL_BITS + 1)'(RECALLS))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push && !pop |-> fill < (RECALL_BITS + 1)'(RECALLS))
     else $error("snoop queue overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> !empty)
     else $error("snoop queue popped while empty");
 `endif
 

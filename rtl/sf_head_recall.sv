@@ -146,16 +146,32 @@ module sf_head_recall
   end
 
 `ifndef SYNTHESIS
+  // Assertions hold once the reset has been low for four edges in a row, since a random or
+  // all-ones start state looks out of reset until the synchronized reset arrives.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Recall index rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_valid |-> !active[start_index])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start_valid |-> !active[start_index])
     else $error("recall started on an active index");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_valid |-> start_targets != '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start_valid |-> start_targets != '0)
     else $error("recall started with no targets");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) snoop_sent |-> active[snoop_sent_index] || (start_valid && start_index == snoop_sent_index))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) snoop_sent |-> active[snoop_sent_index] || (start_valid && start_index == snoop_sent_index))
     else $error("snoop for an inactive recall");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(active & ~active_next))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(active & ~active_next))
     else $error("more than one completion in a cycle");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) done |-> !(start_valid && start_index == check_index))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) done |-> !(start_valid && start_index == check_index))
     else $error("recall started on the index that completes");
 `endif
 

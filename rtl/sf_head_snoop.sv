@@ -152,12 +152,28 @@ module sf_head_snoop
   end
 
 `ifndef SYNTHESIS
+  // Assertions hold once the reset has been low for four edges in a row, since a random or
+  // all-ones start state looks out of reset until the synchronized reset arrives.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credit rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |-> credit_held)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) issue |-> credit_held)
     else $error("snoop issued without a credit");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cfg_enable && $past(cfg_enable) |-> credits <= cfg_credits)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) cfg_enable && $past(cfg_enable) |-> credits <= cfg_credits)
     else $error("credit count above SNOOP_CREDITS");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bypass && read_pending))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(bypass && read_pending))
     else $error("bypass and queued snoop in one cycle");
 `endif
 
