@@ -87,7 +87,7 @@ Runs
 The runs are selected with ``+test=NAME`` and ``+seed=N``. ``tb/run.sh`` builds the bench as the
 sign-off bench check does, runs each of them with ``+period_ns=0.8334``, and runs the resets test
 once more from a random start (``+verilator+rand+reset+2``). The eleven runs of the table take
-about 3 s of simulation together.
+about 3.5 s of simulation together (CPU seconds that Verilator reports in ``tb/run.sh``).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -118,7 +118,12 @@ about 3 s of simulation together.
      - every core added to and removed from one line of every bank, with the sharers before each
        update, a unique reader taking over a shared line, the four ways of reaching SHARED and
        UNIQUE shown by the snoop opcodes of their victims, and victims chosen from 64 full sets
-       with random sharer counts
+       with random sharer counts. Then 79 full sets built from a table of sharer counts, each
+       naming its victim: a unique fewest at every way, in every group of four ways every pair of
+       positions as the fewest and the next (the ways before the next one larger), ties of every
+       pair of positions in a group, the same between groups, all ways equal, and 15 against 16.
+       Each set then gets two holes, never at way 0, by evicting every sharer of two lines; two
+       allocations must fill them, lowest first, a third evicts again, and every line is queried
      -
      -
      - Requests and results, Allocation and victims, Recalls
@@ -136,7 +141,13 @@ about 3 s of simulation together.
      - all 32 table entries waiting on one recall, every recall index taken with reserve 0 and the
        credits held, the replay that takes the one freed index ahead of the port and keeps it for
        its own victim, a second replay that must then wait for an index, the reserve boundary at
-       45, 46 and 48 free indexes, and a replay while the free indexes are below a reserve of 48
+       45, 46 and 48 free indexes, a replay while the free indexes are below a reserve of 48, and
+       victims at every recall index met by a request to their line. For the last, eight rounds
+       make 63 recalls in one set each and release them one at a time behind a request to each
+       victim line, which meets the victim CAM on its replay. The keys (tag, set and bank) are zero
+       but for a counter in tag bits 6:0 or 13:7, or all ones but for the same counter inverted,
+       and each family runs a second time with another recall holding an index first, so every key
+       bit at every one of the 64 indexes is matched both ways (the run prints the count)
      -
      - 2
      - Requests and results, Ordering and collisions, Recalls
@@ -152,7 +163,11 @@ about 3 s of simulation together.
      - injected tag errors found by another line's lookup, by a hit on the bad way and by an
        eviction, sharer errors likewise, where the request is answered only after the recall to all
        cores and its replay, injections dropped by a query, a missed evict and a lookup that finds a
-       bad way, an evict that empties a way with an injection, and the counters and error capture
+       bad way, an evict that empties a way with an injection, and the counters and error capture.
+       Then both kinds of error at every way of a full set, each in a set of its own (32 sets over
+       all banks), injected by a hit on the way, with ``VALID`` cleared before and ``ERROR_STATUS``
+       and ``ERROR_INFO`` read back after, so that the way field is checked for ways 0 to 15; the
+       way is left invalid and the next allocation must take it
      -
      - 5
      - Parity, Recalls, Registers
@@ -162,15 +177,21 @@ about 3 s of simulation together.
        request and an AXI4-Lite read held from the first cycle after each reset, the AXI4-Lite reset
        alone in traffic, both resets together, all at 8 cycles, ``ENABLE`` written before the sweep
        ends, a write held through the main reset, and each reset asserted in every ``clk`` cycle of
-       an AXI4-Lite transfer. The master holds ``axi_bready`` and ``axi_rready`` low for three
-       edges after each handshake and through the reset, so that a response which the reset must
-       drop is still standing.
+       an AXI4-Lite transfer. The main reset also comes in every ``clk`` cycle of a read (answered
+       with the value or with SLVERR and zero data, or with the reset value if taken after the
+       reset), once with a request offered in every cycle over the whole slice so that lookups are
+       in every pipeline stage, and both resets once with ``scan_mode`` high and ``scan_en`` low,
+       where the reset registers take the pins. The master holds ``axi_bready`` and
+       ``axi_rready`` low for three edges after each handshake and through the reset, so that a
+       response which the reset must drop is still standing.
      -
      - 6, 9, 10
      - Clocks and resets
    * - ``axi``
-     - every register and field, every SLVERR case (address, alignment, read-only, strobes, range,
-       enable rule), a read and a write at once, counters read in traffic against the model, counter
+     - every register and field, every word address from 0x000 to 0x048 written with data of its
+       own and read back at once and all together, disabled and enabled, every SLVERR case
+       (address, alignment, read-only, strobes, range, enable rule), a read and a write at once,
+       counters read in traffic against the model, counter
        wrap, the error capture of both kinds, ``STATUS`` against recalls and credits, and
        ``axi_phase`` high in two cycles in a row during reads and writes
      -
@@ -188,15 +209,32 @@ Limits
 ------
 
 Two bad ways in one set cannot be made at the ports. ``PARITY_INJECT`` marks only the way that a
-lookup writes, and the next lookup of that set finds the bad way and clears it, so no lookup ever
-sees two. The priority between a tag error and a state or sharer error in one set, and the case of
-design review 5 with two bad ways in one row, are therefore left to the bank's own tests.
+lookup writes, the next lookup of that set finds the bad way and acts on it, and a lookup that
+finds a bad way drops the injection, so no lookup ever sees two. The priority between a tag error
+and a state or sharer error in one set, and the case of design review 5 with two bad ways in one
+row, are therefore tested in the bank's unit bench (``tests/bank/run.sh``, 8, 12 and 16 ways),
+which loads the macros behind the bank: two state or sharer errors in ways of two macros and in
+the two ways of one macro row (the lower first, the other still bad after the write of the first,
+then cleared by the next lookup), a tag error in a higher way ahead of a sharer error in a lower
+one, in two macros and in one, a way with both kinds (a tag error) ahead of a sharer error, and
+two tag errors. The interface document's parity rules decide every case; a way whose tag and
+sharer parity both fail is read as a tag error, because a tag error goes first.
+
+The way number of an allocation leaves the bank on ``rt_way`` but goes no further: the top takes
+the return's way only into the error capture of a parity error. The lowest invalid way and the
+victim way are seen at the ports through the lines that the set then holds and the victims'
+snoops, but the number itself is checked only by the bank's unit bench, whose every return is
+compared field by field, with each way as the lowest invalid way, as the only fewest and as the
+lower of a tie.
 
 The bench cannot see when a parity error and an acknowledge error reach the error capture, so it
 never makes both within a few cycles and does not check that the parity error wins a tie. It does
 not check the bank, set and way fields of ``ERROR_STATUS`` for an acknowledge error, or the free
 index field of ``STATUS`` before ``ENABLE`` is set, because the interface document does not give
-them.
+them. The CAM rounds cannot see whether a request met the CAM or still waited on an entry of its
+set when its recall ended; the count that the run prints assumes the former (each recall is
+released 10 cycles after the request ahead is answered). A CAM miss still fails the run, because
+the request is then answered while its line is under recall.
 
 Random start
 ------------
@@ -209,7 +247,64 @@ and the top now wait until the reset has been held for four edges in a row, and 
 Mutants
 -------
 
-``signoff run signoff/cunene_sf.toml --only mutants`` on the RTL of commit ``6c0e9a6`` passed both
-bars (318 s). Three mutants survived and still need better tests: bit 5 of a CAM key stuck at 1
-(``sf_foot_cam.sv``), the access's write flag inverted on a read issue (``sf_axi_slave.sv``), and
-a reset condition of the scheduler's stage-valid stuck at 1 (``sf_foot_sched.sv``).
+``signoff run signoff/sf_bank.toml --only lock,design,bench,mutants --out build/h_bench/quick_bank``
+and the same for ``signoff/cunene_sf.toml`` (``--out build/h_bench/quick_top``), on the RTL of
+commit ``e2ac9aa`` with this bench, pass both bars at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - time
+   * - bank (through the top's bench)
+     - 27 of 30
+     - 19 of 20
+     - 131 s
+   * - top
+     - 29 of 30, 1 proved equivalent and replaced
+     - 19 of 20
+     - 400 s
+
+Before these runs the bank caught 24 of 30. The victim table of ``sharers`` catches bit 0 of a
+sharer count stuck at 1 and a four-way compare of the victim tree stuck at 0, the errors at every
+way of ``parity`` catch bit 3 of ``rt_way`` stuck at 0, and the CAM rounds of ``reserve`` catch
+bit 5 of the key of CAM entry 27 stuck at 1. The survivors:
+
+* Bank, ``sf_bank_reduce.sv`` lines 214, 274 and 241: bit 1 of the lowest invalid way's number
+  stuck at 1, bit 2 of the fewest-sharers way's number stuck at 1, and way 9's pick lost from its
+  group's number. Each changes only ``rt_way`` of an allocation, which the top does not use (see
+  Limits). The bank's unit bench catches all three, measured on hand-made copies of the mutants.
+* Bank, ``sf_bank_reduce.sv`` line 102 (control): a state or sharer error taken ahead of a tag
+  error in another way. It needs two bad ways in one set; the unit bench's two-bad-ways case
+  catches it.
+* Top, ``sf_axi_slave.sv`` line 135: the held value of the access's write flag inverted at every
+  ``clk_axi`` edge without an issue. Nothing reads the held value: the main domain takes the
+  access at the first ``clk`` edge after the issue, and the slave reads the flag while busy, which
+  ends at the next ``clk_axi`` edge, two ``clk`` edges later at the earliest, either with the reply
+  or, in a main reset, with its own answer. No input sequence within the interface document
+  reaches it; reads and writes cut by a main reset in every cycle do not.
+* Top, ``sf_foot_sched.sv`` line 144 (control): the reset of the delay line's valid bits lost.
+  The first stage is still reset, so the line is empty after four edges, while the main reset
+  lasts at least eight and the result registers behind it are reset. A main reset with lookups in
+  every stage does not reach it; only a reset shorter than the interface document allows would.
+
+The bank's unit bench is not a sign-off bench, because it loads the macros behind the bank.
+
+Coverage
+--------
+
+``signoff run signoff/cunene_sf.toml --only coverage --out build/h_bench/coverage_top`` on the
+same RTL and bench: 99.8% of lines (963 of 965) and 99.5% of branches (400 of 402), against 90%.
+``signoff/sf_bank.toml`` (``--out build/h_bench/coverage_bank``): 100% of lines (210) and of
+branches (50). What is left is assertion bookkeeping outside synthesis, which no input reaches:
+
+* ``sf_foot.sv`` 487 and 488, the pair compare behind the foot's assertion that no two issued
+  lookups share a bank and set, which the design never lets happen.
+* ``cunene_sf.sv`` 571, the else arm that restarts the count of reset edges when the banks leave
+  reset before four edges have been seen, which only a random power-up state does (the random
+  start of ``tb/run.sh``, not a sign-off run).
+
+The ``scan_mode`` arms of the reset bypass in ``sf_clock_reset.sv`` were the other two branches
+left, and the resets run now takes both resets once with ``scan_mode`` high.

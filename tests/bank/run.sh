@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/bank_unit
+build=${BUILD:-build/bank_unit}
 seed=${SEED:-1}
 lookups=${LOOKUPS:-20000}
 rtl="rtl/sf_bank.sv rtl/sf_bank_slice.sv rtl/sf_bank_reduce.sv rtl/sf_bank_sweep.sv"

@@ -88,6 +88,7 @@ module sf_bank_unit_tb;
   int seen_keep_unique = 0;
   int seen_gap2 = 0;
   int seen_gap4 = 0;
+  int seen_two_bad = 0;
 
   function automatic logic [ENTRY_WIDTH-1:0] make_entry(logic [25:0] tag, logic [1:0] state,
                                                         logic [31:0] sharers);
@@ -496,7 +497,155 @@ module sf_bank_unit_tb;
     expect_last("valid way with no sharers is the victim, ahead of the new lines with one",
                 r.alloc && r.way == 6 && r.vic_valid && r.vic_tag == 26'h306 && r.vic_sharers == '0 &&
                 r.vic_opcode == 1);
+    two_bad_ways();
+    every_way();
     drain();
+  endtask
+
+  // The way of every allocation, loaded behind the bank in one set a case: each way as the
+  // lowest invalid way with another hole above it, and each way as the victim with the fewest
+  // sharers, alone and tied with a way above it. The return carries the way number, which the
+  // top takes only into the error capture, so only this bench sees it for an allocation.
+  task automatic every_way();
+    result_t r;
+    int set;
+    int other;
+    for (int v = 0; v < WAYS; v++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        set = 60 + 3 * v + kind;
+        other = v + 1 + (v + kind) % (WAYS - 1);
+        for (int w = 0; w < WAYS; w++) begin
+          model[set][w] = make_entry(26'h700 + 26'(32 * v + w), w % 2 == 0 ? 2'd1 : 2'd2,
+                                     32'h3 << (w % 31));
+        end
+        if (kind == 0) begin
+          model[set][v] = '0;
+          if (other < WAYS) model[set][other] = '0;
+        end
+        else begin
+          model[set][v] = make_entry(26'h700 + 26'(32 * v + v), 2'd1, 32'h1 << (v + 3));
+          if (kind == 2 && other < WAYS)
+            model[set][other] = make_entry(26'h700 + 26'(32 * v + other), 2'd2, 32'h1 << (other % 31));
+        end
+        load_set_index = set;
+        -> load_set;
+        #0.1;
+        lookup(set, 26'h3300000 + 26'(v), kind == 1 ? LOOKUP_READ_UNIQUE : LOOKUP_READ_SHARED, v, INJECT_NONE, 2);
+        r = expected[$];
+        expect_last($sformatf("%s way %0d", kind == 0 ? "lowest invalid" : kind == 1 ? "victim" : "tied victim", v),
+                    r.alloc && r.way == 4'(v) && r.vic_valid == (kind != 0) &&
+                    (kind == 0 || r.vic_tag == 26'h700 + 26'(32 * v + v)));
+      end
+    end
+  endtask
+
+  // Two bad ways in one set, loaded behind the bank, which the ports cannot make. The interface's
+  // parity rules: a lookup acts on at most one bad way, a tag error before a state or sharer
+  // error, the lowest way among errors of one kind, and the other bad way stays as it is until
+  // a later lookup of the set. A way whose tag and sharer parity both fail has a tag error. The
+  // ways are chosen from WAYS, so the case runs at 8, 12 and 16 ways.
+  logic [25:0] tag_of_way [WAYS];
+
+  task automatic load_bad_set(int set, int tag_way, int row_way, int second_way, bit second_tag);
+    for (int w = 0; w < WAYS; w++) begin
+      model[set][w] = make_entry(26'h500 + 26'(16 * set + w), w % 3 == 0 ? 2'd2 : 2'd1,
+                                 32'h1 << w | 32'h1 << (31 - w));
+    end
+    if (tag_way >= 0) model[set][tag_way][60] = ~model[set][tag_way][60];
+    if (row_way >= 0) model[set][row_way][62] = ~model[set][row_way][62];
+    if (second_way >= 0) begin
+      if (second_tag) model[set][second_way][7] = ~model[set][second_way][7];
+      else model[set][second_way][61] = ~model[set][second_way][61];
+    end
+    for (int w = 0; w < WAYS; w++) tag_of_way[w] = model[set][w][25:0];
+    load_set_index = set;
+    -> load_set;
+    #0.1;
+  endtask
+
+  task automatic two_bad_ways();
+    result_t r;
+    int set;
+    int low;
+    int high;
+    // Two state or sharer errors in ways of different macros: the lower first, met by a hit and
+    // then by an allocating miss with an injection, which it drops; each is recalled from every
+    // core and written invalid
+    set = 41;
+    low = 1;
+    high = WAYS - 4;
+    load_bad_set(set, -1, high, low, 1'b0);
+    lookup(set, tag_of_way[high], LOOKUP_READ_SHARED, 6, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("two row errors: the lower way first",
+                r.err_row && r.way == 4'(low) && r.vic_valid && r.vic_tag == tag_of_way[low] &&
+                r.vic_sharers == '1 && r.vic_opcode == 3 && !r.hit && !r.alloc);
+    lookup(set, 26'h3ffffff, LOOKUP_READ_UNIQUE, 6, INJECT_TAG, 4);
+    r = expected[$];
+    expect_last("two row errors: the higher way at the next lookup, the injection dropped",
+                r.err_row && r.way == 4'(high) && r.vic_tag == tag_of_way[high] && !r.alloc);
+    lookup(set, tag_of_way[high], LOOKUP_QUERY, 6, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("two row errors: set clean after two lookups", r == '0);
+
+    // Both ways of one macro row, which the write of the first puts back around the second
+    set = 42;
+    low = WAYS / 2;
+    load_bad_set(set, -1, low, low + 1, 1'b0);
+    lookup(set, tag_of_way[0], LOOKUP_EVICT, 0, INJECT_SHARERS, 4);
+    r = expected[$];
+    expect_last("one macro row: the even way first", r.err_row && r.way == 4'(low) && r.vic_tag == tag_of_way[low]);
+    lookup(set, tag_of_way[low + 1], LOOKUP_QUERY, 9, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("one macro row: the odd way still bad after the write of the even one",
+                r.err_row && r.way == 4'(low + 1) && r.vic_tag == tag_of_way[low + 1]);
+
+    // A tag error in a higher way goes before a sharer error in a lower one
+    set = 43;
+    high = WAYS - 3;
+    load_bad_set(set, high, 2, -1, 1'b0);
+    lookup(set, tag_of_way[2], LOOKUP_READ_SHARED, 1, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("tag error in the higher way before the row error at way 2",
+                r.err_tag && r.way == 4'(high) && r.vic_tag == tag_of_way[high] && !r.vic_valid && !r.err_row);
+    lookup(set, tag_of_way[2], LOOKUP_READ_SHARED, 1, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("then the row error at way 2", r.err_row && r.way == 2 && r.vic_valid);
+    lookup(set, tag_of_way[high], LOOKUP_QUERY, 1, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("tag and row errors: set clean after two lookups", r == '0);
+
+    // Tag and sharer errors in the two ways of one macro, the tag error in the odd way
+    set = 44;
+    load_bad_set(set, 7, 6, -1, 1'b0);
+    lookup(set, tag_of_way[6], LOOKUP_QUERY, 3, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("one macro: the tag error at way 7 first", r.err_tag && r.way == 7 && !r.err_row);
+    lookup(set, tag_of_way[6], LOOKUP_QUERY, 3, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("one macro: then the row error at way 6", r.err_row && r.way == 6);
+
+    // A way with both kinds counts as a tag error, ahead of a row error in a lower way
+    set = 45;
+    load_bad_set(set, 4, 4, 1, 1'b0);
+    lookup(set, 26'h2222222, LOOKUP_READ_SHARED, 2, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("both kinds in way 4: a tag error", r.err_tag && r.way == 4 && r.vic_tag == tag_of_way[4]);
+    lookup(set, 26'h2222222, LOOKUP_READ_SHARED, 2, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("then the row error at way 1", r.err_row && r.way == 1);
+
+    // Two tag errors, the lower first
+    set = 46;
+    high = WAYS - 1;
+    load_bad_set(set, high, -1, 2, 1'b1);
+    lookup(set, tag_of_way[high], LOOKUP_READ_UNIQUE, 4, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("two tag errors: way 2 first", r.err_tag && r.way == 2 && r.vic_tag == tag_of_way[2]);
+    lookup(set, tag_of_way[high], LOOKUP_READ_UNIQUE, 4, INJECT_NONE, 4);
+    r = expected[$];
+    expect_last("two tag errors: then the last way", r.err_tag && r.way == 4'(high) && r.vic_tag == tag_of_way[high]);
+    seen_two_bad++;
   endtask
 
   task automatic random_traffic(int count, bit flip);
@@ -586,10 +735,12 @@ module sf_bank_unit_tb;
              seen_hit, seen_alloc_free, seen_victim_shared, seen_victim_unique, seen_victim_tie);
     $display("seen: tag error %0d, row error %0d, evict to invalid %0d, query hit %0d",
              seen_err_tag, seen_err_row, seen_evict_empty, seen_query_hit);
-    $display("seen: RS hit on the only sharer kept UNIQUE %0d", seen_keep_unique);
+    $display("seen: RS hit on the only sharer kept UNIQUE %0d, sets with two bad ways %0d", seen_keep_unique,
+             seen_two_bad * 6);
     if (seen_hit == 0 || seen_alloc_free == 0 || seen_victim_shared == 0 || seen_victim_unique == 0 ||
         seen_victim_tie == 0 || seen_err_tag == 0 || seen_err_row == 0 || seen_evict_empty == 0 ||
-        seen_query_hit == 0 || seen_keep_unique == 0 || seen_gap2 == 0 || seen_gap4 == 0) begin
+        seen_query_hit == 0 || seen_keep_unique == 0 || seen_gap2 == 0 || seen_gap4 == 0 ||
+        seen_two_bad == 0) begin
       errors++;
       $display("FAIL a case was never reached");
     end
