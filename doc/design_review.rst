@@ -59,7 +59,9 @@ plan added the rows marked R2. Where the covering test does not exist yet, the r
        or sharers becomes the victim, is recalled from every core and is written invalid. The tag
        has its own parity bit, and a tag error is reported as uncorrectable with no recall.
      - bench run ``parity`` (tag error, sharer error, error during an eviction, hit on the bad
-       way). Two bad ways in one row can't be made at the ports and has no test yet (open).
+       way, both kinds at every way 0 to 15). Two bad ways in one set can't be made at the ports, so
+       the bank's unit bench corrupts the macro model for them (two state or sharer errors, a tag
+       error ahead of a lower state or sharer error, two tag errors).
    * - 6
      - The main reset alone, with 5 of 8 credits out. The counter resets to 8, the mesh stop
        returns 5 more, and 13 snoops can be sent into 8 buffers. Acknowledges for snoops sent
