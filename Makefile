@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/cunene_sf/rules.mk
+include scripts/checks.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tests/sim.mk
@@ -25,6 +26,9 @@ help:
 	@echo "make slack-gate       stop on negative slack in the latest stage reports unless pending"
 	@echo "make scan-sim         scan shift through every chain of both netlists"
 	@echo "make reset-sim        four-state reset of the RTL and the top's netlist"
+	@echo "make flat-timing      timing across both levels from extracted parasitics, slow and fast"
+	@echo "make vt-share         SLVT share and hold-buffer share of each level"
+	@echo "make utilization      bank starting utilization and the top's plain channels"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          every level from a clean build to GDS, then sign-off"
 

@@ -1,0 +1,332 @@
+Physical checks
+===============
+
+The slice is built in two levels: the top, ``cunene_sf``, and eight copies of the hardened filter
+bank, ``sf_bank``, in four mirrored pairs along the spine. Each level is closed and signed off on
+its own, with the other level seen through abstract views. Some limits of the plan can only be
+judged with both levels in one picture, or are not judged by sign-off at all: the clock tree and
+the bus wires across the bank edge, the share of fast cells and of hold buffers, the bank's
+utilization and the width of the top's plain channels. Three make targets check them from the
+saved layouts. Each writes its report under ``build/checks/``, prints a short summary and fails
+when a limit is missed, an input is missing or a tool report can't be parsed.
+
+.. list-table:: Checks and their limits
+   :header-rows: 1
+   :widths: 16 40 16 28
+
+   * - target
+     - limit
+     - value
+     - source
+   * - ``flat-timing``
+     - setup and hold slack over both levels, at the slow and fast corners
+     - >= 0
+     - sign-off timing of each level
+   * -
+     - clock latency at any register of either level
+     - <= 650 ps
+     - README, Targets and results; *Design review*, row 3
+   * -
+     - skew over all registers of one clock, both levels
+     - <= 120 ps
+     - README, Targets and results; *Design review*, row 3
+   * -
+     - slack of each bus segment, setup and hold
+     - >= 0
+     - design plan, sections Spine buses and Clocks and resets; *Port budgets*
+   * - ``vt-share``
+     - SLVT share of standard cells, each level
+     - <= 28%
+     - README, Targets and results
+   * -
+     - hold buffers, share of cell area, each level
+     - < 7%
+     - README, Targets and results; *Design review*, row 4
+   * - ``utilization``
+     - bank utilization at the floorplan, as the router reports it
+     - 62% +- 1 point
+     - design plan, section Sizes
+   * -
+     - width of each plain channel of the top
+     - <= 12 um
+     - *Floorplan*, section Height
+
+Every limit is a make variable (``FLAT_LATENCY_LIMIT``, ``FLAT_SKEW_LIMIT``, ``VT_SLVT_LIMIT``,
+``VT_HOLD_LIMIT``, ``UTIL_PLAN``, ``UTIL_TOLERANCE``, ``CHANNEL_LIMIT``), so that the must-fail
+tests can set one below the design. ``make checks`` runs all three, and ``make check-tests`` runs
+``tests/checks/run.sh``.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the whole slice from netlists and extracted wires. Each corner runs in
+a session of its own. The session reads the standard cells of both levels, the register files and
+the bank's macros (never the bank's own timing view), the top's netlist and the bank's routed
+netlist (``build/sf_bank/final.v``), and links ``cunene_sf``. The top's SPEF is then read for the
+top, and the bank's SPEF once for each of ``u_bank0`` to ``u_bank7`` with ``read_spef -path``. The
+top's constraints follow in ``func`` mode with the clock tree marked as built, and all clocks are
+propagated.
+
+The SPEF of each level is written by the router from its final database with the platform's
+extraction rules (``build/checks/flat/sf_bank.spef`` and ``cunene_sf_final.spef``). The flow
+leaves its own SPEF only inside its scratch folder, which the next run of a stage overwrites, so
+the check does not use it.
+
+The check fails when more than 1% of the drivers have no parasitics. Tie cells and unused ports
+are left without them (52 drivers in about 160,000 nets on the routed slice), but a level whose
+SPEF was not read leaves tens of thousands.
+
+The clock latency of a register is its clock arrival midway between early and late, as the port
+budgets take it. Clock gates and the macros are left out of latency and skew. The macros' arrivals
+are reported apart, because the bank clocks its macros about 60 ps early on purpose. Registers on
+``clk`` and on ``clk_axi`` are judged as two groups.
+
+.. list-table:: Bus segments in the report
+   :header-rows: 1
+   :widths: 28 72
+
+   * - segment
+     - paths
+   * - lookup, per bank
+     - through the bank's ``lk_*`` pins, from the foot's issue register to B0
+   * - return, per bank
+     - through the bank's ``rt_*`` pins, from B3 to the foot's return register
+   * - recall
+     - from any foot register to the head's recall register (``u_head.recall_*``)
+   * - completion
+     - from the head's ``cp_*`` registers to the foot's completion register
+   * - snoop, acknowledge
+     - to the ``snp_*`` outputs, from ``snp_credit`` and from the ``ack_*`` inputs
+   * - AXI
+     - from the ``axi_*`` inputs and to the ``axi_*`` outputs
+   * - ``axi_phase``
+     - from ``axi_phase`` to the enable of the ``clk_axi`` gate
+   * - reset pin
+     - from ``rst_n``, setup only, because the constraints take it off hold
+   * - reset, per bank
+     - through the bank's ``rst_n`` pin, from its stage of the reset pipeline
+   * - scan
+     - from ``scan_in``, to ``scan_out``, and through the banks' ``scan_in`` and ``scan_out``
+
+A segment that has no timed path fails, so a renamed register or pin can't pass unseen.
+
+The target needs the routed top (``build/cunene_sf/final.odb`` and ``final.v``). Before the final
+stage, ``FLAT_TOP_STAGE=routed`` takes ``routed.odb`` and writes its netlist from it. Before
+routing, ``FLAT_TOP_STAGE=cts`` and ``placed`` give estimates: the router writes a netlist and a
+SPEF of the top with wires estimated from placement. On the placed top the clocks stay ideal,
+because it has no tree yet, and latency and skew are reported as not measured. Ideal clocks are
+pessimistic for paths into a bank and optimistic for paths out of it, because the bank's own tree
+(about 270 ps at the slow corner) is not counted at the capturing or launching register. The
+report names the stage in its header, and any stage but ``final`` fails the target.
+
+Vt and hold-buffer shares
+-------------------------
+
+``make vt-share`` reads each level's final database (``build/sf_bank/final.odb`` and
+``build/cunene_sf/final.odb``, or ``VT_TOP_ODB`` in its place). Taps, fillers, decaps and macros
+are left out of the count. An SLVT cell is one whose name ends in ``_SL``, and the share is taken
+by count of cells. The area share is reported beside it.
+
+A hold buffer is an instance that the repair named ``hold`` followed by a number, which is how the
+router names the buffers that it adds for hold. Delay cells (``HB*``) are counted too. The flow
+bars them, so none is expected, but one brought in by hand would count. A hold buffer added under
+any other name, for example by a hand ECO, is not recognised.
+
+Utilization and channels
+------------------------
+
+``make utilization`` judges the bank's starting utilization, as the plan sizes the bank: the
+synthesized netlist's cells and macros (the area in the synthesis results) over the core of the
+floorplan DEF. It also reads the floorplan DEF and the final DEF with the bank's LEFs and lists the
+utilization that the router's ``report_design_area`` prints there (cells, taps and macros over the
+core, fillers left out), with the parts of the area and the figure without taps. Those two are
+not judged, because the scan swap and the taps come after the floorplan is sized.
+
+The channel widths come from the top's final DEF (``CHANNEL_DEF``). For each side of every bank
+and register file, the check finds the nearest facing bank, register file or die edge whose span
+overlaps it. Gaps of zero (abutting blocks, banks flush with the die edge) are no channels. A gap
+inside the spine, up to the top of the north pair, belongs to the spine, and a gap below the
+lowest pair belongs to the foot band. Both hold logic and are listed but not judged. Every other
+gap is a plain channel and must be 12 um wide at most.
+
+Results
+-------
+
+The figures below were taken on 23 December 2026 from these databases:
+
+- the bank's final database and DEFs, ``build/sf_bank/final.odb`` of run ``bank_route_5``, with its
+  floorplan DEF;
+- the top's final database, DEF and netlist, ``build/cunene_sf/final.odb`` as written at 18:02
+  UTC, whose routed stage report gives setup +29.5 ps, hold +9.9 ps and 53,239 cells.
+
+.. list-table:: Flat timing of the routed slice, extracted wires at both levels
+   :header-rows: 1
+
+   * -
+     - slow
+     - fast
+   * - setup WNS
+     - +15.8 ps
+     - +222.9 ps
+   * - hold WNS
+     - +30.2 ps
+     - +10.0 ps
+   * - ``clk`` latency, min / mean / max
+     - 520.5 / 553.1 / 581.4 ps
+     - 333.8 / 346.7 / 372.0 ps
+   * - ``clk`` skew, both levels
+     - 60.9 ps
+     - 38.2 ps
+   * - ``clk_axi`` latency max, skew
+     - 539.0 ps, 3.1 ps
+     - 346.0 ps, 3.3 ps
+   * - bank macros, mean arrival
+     - 495.9 ps
+     - 320.8 ps
+   * - drivers without parasitics
+     - 52
+     - 52
+
+.. list-table:: Worst bus segments, setup at the slow corner and hold at the fast one
+   :header-rows: 1
+
+   * - segment
+     - setup
+     - hold
+   * - lookup
+     - +94.0 ps (bank 6)
+     - +71.5 ps (bank 1)
+   * - return
+     - +99.7 ps (bank 6)
+     - +62.9 ps (bank 3)
+   * - recall
+     - +114.7 ps
+     - +58.9 ps
+   * - completion
+     - +342.1 ps
+     - +38.4 ps
+   * - snoop out
+     - +124.3 ps
+     - +26.7 ps
+   * - snoop credit, acknowledge in
+     - +96.6, +47.0 ps
+     - +18.0, +16.1 ps
+   * - AXI in, AXI out
+     - +393.8, +605.9 ps
+     - +15.4, +50.9 ps
+   * - ``axi_phase`` to the ``clk_axi`` gate
+     - +60.9 ps
+     - +37.9 ps
+   * - ``rst_n`` pin
+     - +218.7 ps
+     - no hold check
+   * - reset to the banks
+     - +145.0 ps (bank 7)
+     - +82.6 ps (bank 1)
+   * - scan in, into the banks
+     - +66.9 ps
+     - +82.1 ps
+   * - scan out, out of the banks
+     - +122.7, +276.3 ps
+     - +34.3, +51.1 ps
+
+Every limit is met. The worst setup path lies inside the banks, from a B2 slice key to the B3
+victim tag, and its 15.8 ps equal the routed bank's own figure, so the top's wires and tree cost
+the bank nothing there. The top's own report, which sees the banks through their views, gives
+29.5 ps. The slowest register is 69 ps under the 650 ps limit, and the registers of both levels
+spread over 61 ps against 120. The banks' macros lead the registers' mean by about 57 ps at the
+slow corner, as the bank's early branch intends.
+
+The same check on the top after its clock tree, with the top's wires estimated from placement,
+had failed by 85.5 ps on ``scan_in[7]`` into bank 7 and by 19.9 ps on ``axi_phase``. Both were met
+after routing (+66.9 and +60.9 ps).
+
+.. list-table:: Shares
+   :header-rows: 1
+
+   * - level
+     - database
+     - cells
+     - SLVT
+     - hold buffers
+     - result
+   * - ``sf_bank``
+     - ``final.odb`` (``bank_route_5``)
+     - 12,194
+     - 0%
+     - 524, 2.37% of 1,760.2 um2
+     - pass
+   * - ``cunene_sf``
+     - ``final.odb``
+     - 53,239
+     - 9.85% (6.52% of area)
+     - 792, 0.82% of cell area
+     - pass
+
+.. list-table:: Bank utilization and top channels
+   :header-rows: 1
+
+   * - figure
+     - value
+     - result
+   * - bank starting utilization, synthesized cells and macros over the floorplan core
+     - 62.17% (12,360.8 um2 over 19,881.5)
+     - pass, planned 62% within 1 point
+   * - bank at the floorplan, as reported
+     - 64% (64.36%: 1,480.5 um2 cells, 79.0 taps, 11,235.8 macros over 19,881.5)
+     - not judged
+   * - bank at the final stage, as reported
+     - 66% (65.76%)
+     - not judged
+   * - widest plain channel, top's final DEF
+     - 11.942 um (north channel above the register files; 11.91 above the banks)
+     - pass
+   * - spine, between the register files, foot band
+     - 35.964, 19.244 and 49.92 um
+     - not judged
+
+The floorplan DEF reads two points above the starting figure. By their LEF outlines its cells
+take 1,480.5 um2 against 1,125 um2 in synthesis, of which the swap to scan flops accounts for
+about 127 um2, and the taps add 79 um2. The bank was routed and signed off at that density.
+
+The north channel is 58 nm under its limit above the register files, which sit 32 nm lower in the
+final DEF than in the placed one.
+
+Must-fail tests
+---------------
+
+``tests/checks/run.sh`` runs each check on a bad input and requires it to fail with the finding
+that the fault should cause, then runs the three targets on the real layouts. The flat cases run
+on the latest stage of the top that exists (final, routed, cts or placed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - case
+     - bad input
+     - caught by
+   * - ``flat_heavy_wires``
+     - copy of the bank's SPEF with the capacitance unit set to nF
+     - setup WNS
+   * - ``flat_short_spef``
+     - copy of the bank's SPEF cut after 1,000 nets
+     - drivers without parasitics
+   * - ``flat_latency``
+     - ``FLAT_LATENCY_LIMIT=100``, ``FLAT_SKEW_LIMIT=5``
+     - ``clk`` latency (on the placed top: not measured)
+   * - ``vt_hold_limit``
+     - ``VT_HOLD_LIMIT=1``
+     - bank hold buffers
+   * - ``vt_slvt_limit``
+     - ``VT_SLVT_LIMIT=1``
+     - top SLVT share
+   * - ``channel_tall_die``
+     - copy of the top's DEF with the die 2 um taller
+     - north channel 13.94 um
+   * - ``bank_utilization``
+     - ``UTIL_PLAN=40``
+     - bank utilization
+
+All seven cases were caught, the flat ones on the top's final stage. On the real layouts
+``flat-timing``, ``vt-share`` and ``utilization`` pass.

@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# Each physical check must fail on a bad input, then runs once on the real layouts
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+build=build/checks/faults
+mkdir -p "$build"
+threads=${FLOW_THREADS:-2}
+
+make_files=(-f Makefile)
+grep -q '^include scripts/checks.mk' Makefile || make_files+=(-f scripts/checks.mk)
+run_make() {
+  make --no-print-directory "${make_files[@]}" FLOW_THREADS="$threads" "$@"
+}
+
+# The flat cases take the latest stage of the top that exists. On the placed
+# top latency and skew are not measured.
+stage=placed
+for candidate in final routed cts; do
+  if [ -s build/cunene_sf/$candidate.odb ]; then
+    stage=$candidate
+    break
+  fi
+done
+echo "NOTE flat timing cases run on the top's $stage stage"
+latency_pattern="FAIL clk latency at"
+[ $stage = placed ] && latency_pattern="latency and skew not measured"
+
+failed=0
+
+# $1 case name, $2 pattern that the failure must show, then make's arguments
+must_fail() {
+  local name=$1 pattern=$2
+  shift 2
+  if run_make "$@" > "$build/$name.log" 2>&1; then
+    echo "FAIL $name passed"
+    failed=1
+  elif grep -q -- "$pattern" "$build/$name.log"; then
+    echo "PASS $name caught: $(grep -m1 -- "$pattern" "$build/$name.log")"
+  else
+    echo "FAIL $name failed without '$pattern': $(grep -m1 'FAIL\|missing\|rror' "$build/$name.log")"
+    failed=1
+  fi
+}
+
+real_run() {
+  local name=$1
+  shift
+  if run_make "$@" > "$build/$name.log" 2>&1; then
+    echo "PASS $name on the real layouts: $(tail -1 "$build/$name.log")"
+  else
+    echo "FAIL $name on the real layouts:"
+    grep 'FAIL\|missing' "$build/$name.log" | sed 's/^/  /'
+    failed=1
+  fi
+}
+
+# Bank parasitics in nanofarads instead of picofarads
+bank_spef=build/checks/flat/sf_bank.spef
+run_make FLAT_TOP_STAGE=$stage flat-timing > "$build/flat_prepare.log" 2>&1
+if [ ! -s "$bank_spef" ]; then
+  echo "FAIL $bank_spef was not written"
+  exit 1
+fi
+sed 's/^\*C_UNIT 1 PF$/*C_UNIT 1 NF/' "$bank_spef" > "$build/heavy.spef"
+cmp -s "$bank_spef" "$build/heavy.spef" && { echo "FAIL no capacitance unit was changed"; exit 1; }
+must_fail flat_heavy_wires "FAIL setup WNS" FLAT_TOP_STAGE=$stage FLAT_BANK_SPEF="$build/heavy.spef" flat-timing
+
+# Bank parasitics cut after the first thousand nets
+awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' "$bank_spef" > "$build/short.spef"
+must_fail flat_short_spef "FAIL drivers without parasitics" FLAT_TOP_STAGE=$stage FLAT_BANK_SPEF="$build/short.spef" flat-timing
+
+# Latency and skew limits below any tree
+must_fail flat_latency "$latency_pattern" FLAT_TOP_STAGE=$stage FLAT_LATENCY_LIMIT=100 FLAT_SKEW_LIMIT=5 flat-timing
+
+# Shares under limits that the bank's repair and the top's placement exceed
+must_fail vt_hold_limit "FAIL sf_bank (final.odb) hold buffers" VT_HOLD_LIMIT=1 vt-share
+must_fail vt_slvt_limit "FAIL cunene_sf (final.odb) SLVT" VT_SLVT_LIMIT=1 vt-share
+
+# Top die 2 um taller, so that the north channel grows by as much
+top_def=build/cunene_sf/final.def
+[ -s "$top_def" ] || top_def=build/cunene_sf/placed.def
+sed 's/^DIEAREA ( 0 0 ) ( 464076 433350 ) ;$/DIEAREA ( 0 0 ) ( 464076 435350 ) ;/' "$top_def" > "$build/tall.def"
+cmp -s "$top_def" "$build/tall.def" && { echo "FAIL the die area was not changed"; exit 1; }
+must_fail channel_tall_die "FAIL widest plain channel" CHANNEL_DEF="$build/tall.def" utilization
+
+# Bank utilization against a plan far below it
+must_fail bank_utilization "FAIL utilization" UTIL_PLAN=40 utilization
+
+# Real layouts
+real_run flat_timing FLAT_TOP_STAGE=final flat-timing
+real_run vt_share vt-share
+real_run utilization utilization
+exit $failed
