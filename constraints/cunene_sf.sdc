@@ -117,9 +117,10 @@ if {$sdc_mode eq "impl"} {
 
 # Resets
 # Each reset pin reaches the first stage of its synchronizer and, through the
-# scan bypass, the reset register behind the synchronizer, which takes the pin
-# in scan_mode. Both are found from the synchronizers' flops, and the pin must
-# reach nothing else, or the paths to the rest would go untimed.
+# scan bypass, the registers behind the synchronizer, which take the pin in
+# scan_mode. For rst_n these are the main reset register and its clk_axi copy
+# for the AXI readies. All are found from the synchronizers' flops, and the pin
+# must reach nothing else, or the paths to the rest would go untimed.
 proc reset_endpoints {port_name sync_flops} {
   set sync_names {}
   foreach flop $sync_flops {
@@ -147,10 +148,12 @@ proc reset_endpoints {port_name sync_flops} {
     if {[llength $next] != 1 || [get_full_name $cells] ni $sync_names} break
     set stage $cells
   }
-  if {[llength $next] != 1 || [llength $others] != 1 || [get_full_name [lindex $others 0]] ne [get_full_name [lindex $next 0]]} {
-    error "cunene_sf.sdc: $port_name reaches [llength $others] endpoints besides its synchronizer, and the synchronizer [llength $next]; expected the one reset register for both"
+  set other_names [lsort [lmap pin $others {get_full_name $pin}]]
+  set next_names [lsort [lmap pin $next {get_full_name $pin}]]
+  if {![llength $next] || $other_names ne $next_names} {
+    error "cunene_sf.sdc: $port_name reaches [llength $others] endpoints besides its synchronizer, and the synchronizer [llength $next]; expected the same reset registers for both"
   }
-  return [list [lindex $first 0] [lindex $next 0]]
+  return [concat [list [lindex $first 0]] $next]
 }
 
 if {$sdc_mode in {func impl}} {

@@ -51,6 +51,7 @@ export SCAN_PLAIN_FLOPS = *_sync.stage*
 # 0.5 the taller region spread the head and lost about 100 ps on the snoop
 # and reset paths, and at 0.7 the placed head fills about 80% of its rows.
 export TOP_HEAD_DENSITY = 0.7
+export TOP_MESH_DENSITY = 0.3
 export PDN_TCL = $(SF_ROOT)/flow/cunene_sf/pdn.tcl
 
 # Placement
@@ -63,7 +64,7 @@ export PLACE_DENSITY = 0.60
 # Setup repair after detailed placement, for the repeaters of the long wires
 export POST_DETAIL_PLACE_TCL = $(SF_ROOT)/flow/cunene_sf/place_repair.tcl
 
-# Routing: signals stay on M1 to M7, and M8 and M9 carry the grid alone
+# Routing: signals stay on M2 to M7, and M8 and M9 carry the grid alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(SF_ROOT)/flow/cunene_sf/layer_rc.tcl
@@ -72,3 +73,7 @@ export PRE_FINAL_REPORT_TCL = $(SF_ROOT)/flow/cunene_sf/layer_rc.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# Clock tree, global route and the GDS, kept apart so that their changes do
+# not place the top again
+include $(SF_ROOT)/flow/cunene_sf/clock_route.mk

@@ -73,9 +73,29 @@ foreach entry $banks {
   incr index
 }
 
-# Bank pins off the top's tracks need off-grid access by the router. A bank
-# whose height is not a whole number of track periods puts the pins of the
-# upper pairs off the tracks.
+# Bank pins off the top's tracks. The bank's height is a whole number of M4
+# periods but not of M6 ones, so the M6 pins of the upper pairs lie 16, 32 and
+# 48 nm off the top's M6 tracks, and the router finds no way into many of them
+# (DRT-0073). Each such pair gets M6 tracks of its own over the span of its
+# pins, in line with them. Over the banks M6 is theirs, so the added tracks
+# serve only the spine.
+proc pin_centres {inst layer_name} {
+  set centres {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+          set pin_box [$iterm getBBox]
+          lappend centres [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  lsort -integer -unique $centres
+}
+
 set off_track 0
 set pins 0
 foreach entry $banks {
@@ -95,6 +115,22 @@ foreach entry $banks {
 }
 puts "floorplan: $off_track of $pins bank pins lie off the top's tracks"
 
+set m6_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
+lassign [$m6_grid getGridPatternY 0] m6_origin m6_lines m6_step
+foreach entry $banks {
+  set inst [lindex $entry 1]
+  if {[$inst getOrient] ne "R0"} continue
+  set centres [pin_centres $inst M6]
+  if {![llength $centres]} continue
+  set low [lindex $centres 0]
+  set offset [expr {($low - $m6_origin) % $m6_step}]
+  if {$offset == 0} continue
+  set lines [expr {([lindex $centres end] - $low) / $m6_step + 1}]
+  $m6_grid addGridPatternY $low $lines $m6_step
+  puts [format "floorplan: %d M6 tracks from %.3f um, %d nm off the grid, for the pins beside %s" \
+    $lines [expr {double($low) / $dbu}] $offset [lindex $entry 0]]
+}
+
 # Head register files at the north end of the spine, against the banks on
 # either side, with their pins (on the west edge of the macro) facing the
 # logic between them.
@@ -104,7 +140,21 @@ if {[llength $regfiles] != 2} {
 }
 set spine_top [expr {$foot + $pairs * $bank_height}]
 lassign [size_of [lindex $regfiles 0 1]] regfile_width regfile_height
-set regfile_y [expr {$spine_top - $regfile_height}]
+# The register files' pins lie on M4 two tracks apart, so each file is
+# lowered onto the top's M4 tracks, or the router finds no way into them.
+set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_lines m4_step
+set regfile_master [[lindex $regfiles 0 1] getMaster]
+set pin_offset ""
+foreach mterm [$regfile_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set pin_offset [expr {([$box yMin] + [$box yMax]) / 2}]
+  break
+}
+set regfile_y [expr {round(($spine_top - $regfile_height) * $dbu)}]
+set regfile_y [expr {$regfile_y - ($regfile_y + $pin_offset - $m4_origin) % $m4_step}]
+set regfile_y [expr {double($regfile_y) / $dbu}]
 lassign [lindex $regfiles 0] name inst
 place_fixed $name $inst $bank_width $regfile_y MY
 lassign [lindex $regfiles 1] name inst
@@ -225,12 +275,14 @@ proc area_of {block members} {
 # The snoop output registers and the acknowledge and credit input registers
 # stand in the north channel against the east edge, beside their pins, because
 # the 420 ps port budgets leave too little for the 200 um from the head. The
-# region spans the channel's rows and is as wide as its cells need at half
-# density.
+# region spans the channel's rows and is as wide as its cells need at
+# TOP_MESH_DENSITY. At 0.5 the repairs and the clock leaves filled it, cells
+# piled up against its west side, and global routing overflowed there by up
+# to 3 tracks on 28 gcells, where all 131 mesh wires enter it.
 set mesh [port_registers $block {^(snp|ack)_} {INPUT OUTPUT}]
 set bank_north [expr {$foot + $pairs * $bank_height}]
 set channel_rows [expr {$die_height - $bank_north - $::env(MACRO_ROWS_HALO_Y)}]
-set mesh_width [expr {ceil([area_of $block $mesh] / 0.5 / $channel_rows)}]
+set mesh_width [expr {ceil([area_of $block $mesh] / $::env(TOP_MESH_DENSITY) / $channel_rows)}]
 fence $block mesh [list [expr {$die_width - $mesh_width}] $bank_north $die_width $die_height] $mesh
 
 # The AXI output registers stand against the west edge beside their pins, and
@@ -255,8 +307,8 @@ foreach member [dict keys $resets] {
     incr reset_registers
   }
 }
-if {$reset_registers > 4} {
-  error "floorplan: the reset pins reach $reset_registers registers within two gates, expected two synchronizer stages and two reset registers"
+if {$reset_registers > 5} {
+  error "floorplan: the reset pins reach $reset_registers registers within two gates, expected two synchronizer stages, the two main reset registers and the AXI reset register"
 }
 fence $block resets [list $axi_east 2.0 [expr {$axi_east + ceil(2 * $widest)}] [expr {$foot - 1.0}]] $resets
 

@@ -1,9 +1,14 @@
 # Layout of the slice top, included from the top Makefile after flow/flow.mk
 
+include tools/layout.mk
+
 TOP_DIR := build/cunene_sf
 TOP_CONFIG := flow/cunene_sf/config.mk
+TOP_LATE_CONFIG := flow/cunene_sf/clock_route.mk
 TOP_ORFS_DIR := $(TOP_DIR)/orfs
 TOP_RESULTS := $(TOP_ORFS_DIR)/results/asap7/cunene_sf/base
+TOP_REPORTS := $(TOP_ORFS_DIR)/reports/asap7/cunene_sf/base
+TOP_LOGS := $(TOP_ORFS_DIR)/logs/asap7/cunene_sf/base
 TOP_SDC ?= constraints/cunene_sf.sdc
 TOP_DESIGN ?= designs/cunene_sf.json
 
@@ -13,6 +18,9 @@ TOP_BANK_LEF ?= $(abspath $(BANK_DIR)/sf_bank.lef)
 TOP_BANK_SLOW_LIB ?= $(abspath $(BANK_DIR)/sf_bank_slow.lib)
 TOP_BANK_FAST_LIB ?= $(abspath $(BANK_DIR)/sf_bank_fast.lib)
 TOP_BANK_VIEWS := $(abspath $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB))
+TOP_BANK_GDS ?= $(abspath $(BANK_DIR)/final.gds)
+TOP_BANK_ODB ?= $(abspath $(BANK_DIR)/final.odb)
+TOP_BANK_VIEW_SDC ?= $(abspath $(BANK_DIR)/views.sdc)
 
 # RTL: the top's hierarchy without the bank's own modules, which come in as
 # cells. sf_pkg and sf_clock_gate serve both levels.
@@ -34,12 +42,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_ORFS_DIR) -f $(FLOW_HOME)/Makef
            DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_ORFS_DIR)) \
            NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
            TOP_SDC=$(abspath $(TOP_SDC)) TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) \
-           TOP_BANK_SLOW_LIB=$(abspath $(TOP_BANK_SLOW_LIB)) TOP_BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB))
+           TOP_BANK_SLOW_LIB=$(abspath $(TOP_BANK_SLOW_LIB)) TOP_BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB)) \
+           TOP_BANK_GDS=$(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-bumps top-early
+.PHONY: top-synth top-floorplan top-place top-bumps top-early top-cts top-grt top-route top-final
 
 # The bank's views come from the bank flow, and nothing here rebuilds them.
-$(TOP_BANK_VIEWS):
+$(TOP_BANK_VIEWS) $(TOP_BANK_GDS) $(TOP_BANK_ODB) $(TOP_BANK_VIEW_SDC):
 	@echo "$@ is missing: the bank flow writes the bank's views"; exit 1
 
 # Synthesis, with the banks and register files as cells
@@ -111,3 +120,118 @@ top-bumps: $(TOP_DIR)/floorplan.odb
 top-early: $(TOP_DIR)/placed.odb
 	taskset -c 0-$$(($(FLOW_THREADS) - 1)) signoff run signoff/cunene_sf.toml --early $(TOP_DIR)/placed.def \
 	  -D bank=$(patsubst $(CURDIR)/%,%,$(patsubst %/,%,$(dir $(abspath $(TOP_BANK_LEF)))))
+
+# Clock insertion inside the routed bank, from its clk pin to its registers,
+# each corner in a session of its own
+$(TOP_DIR)/bank_insertion.txt: $(TOP_BANK_ODB) $(TOP_BANK_VIEW_SDC) flow/cunene_sf/bank_insertion.tcl
+	rm -f $@.new
+	LIBS='$(BANK_SLOW_LIBS)' CORNER=slow ODB_IN=$(TOP_BANK_ODB) SDC_IN=$(TOP_BANK_VIEW_SDC) REPORT_OUT=$@.new \
+	$(PNR_CMD) flow/cunene_sf/bank_insertion.tcl > $(TOP_DIR)/bank_insertion_slow.log 2>&1 || { tail -20 $(TOP_DIR)/bank_insertion_slow.log; exit 1; }
+	LIBS='$(BANK_FAST_LIBS)' CORNER=fast ODB_IN=$(TOP_BANK_ODB) SDC_IN=$(TOP_BANK_VIEW_SDC) REPORT_OUT=$@.new \
+	$(PNR_CMD) flow/cunene_sf/bank_insertion.tcl > $(TOP_DIR)/bank_insertion_fast.log 2>&1 || { tail -20 $(TOP_DIR)/bank_insertion_fast.log; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# Clock tree: trunk, split and taps, the tree builder below the taps, the
+# clock gate's branch, then repair against budgets that follow the tree
+TOP_CTS_TCL := flow/cunene_sf/clock_trunk.tcl flow/cunene_sf/clock_gates.tcl flow/cunene_sf/clock_report.tcl \
+               flow/cunene_sf/post_cts.tcl flow/cunene_sf/repair_options.tcl flow/post_cts.tcl \
+               tools/layout.mk $(REPAIR_OPTIONS_TCL)
+$(eval $(call content_stamp,$(TOP_DIR)/cts.hash,$(TOP_DIR)/placed.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) $(TOP_CTS_TCL) $(TOP_SDC) $(TOP_DIR)/bank_insertion.txt,$(FLOW_DONT_USE)))
+
+top-cts: $(TOP_DIR)/cts_report.txt $(TOP_DIR)/cts.png
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	cp $(TOP_DIR)/placed.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_DIR)/placed.sdc $(TOP_RESULTS)/3_place.sdc
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_DIR)/cts.sdc
+	cp $(TOP_REPORTS)/clock_arrivals.txt $(TOP_DIR)/cts_clock.txt
+	grep '^clock_trunk:\|^clock_gates:' $(TOP_LOGS)/4_1_cts.log > $(TOP_DIR)/cts_trunk.txt
+	ODB_IN=$@ DEF_OUT=$(TOP_DIR)/cts.def $(PNR_CMD) flow/write_def.tcl > $(TOP_DIR)/cts_def.log 2>&1
+
+$(TOP_DIR)/cts_report.txt: $(TOP_DIR)/cts.odb
+	SDC_MODE=func CLOCK_TREE_BUILT=1 SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' \
+	ODB_IN=$< SDC_IN=$(TOP_SDC) REPORT_OUT=$@ \
+	$(PNR_CMD) flow/report_stage.tcl > $(TOP_DIR)/cts_report.log 2>&1 || { tail -20 $(TOP_DIR)/cts_report.log; exit 1; }
+	@cat $(TOP_DIR)/cts_clock.txt
+	@sed -n '/^summary/,/^end summary/p' $@
+
+$(TOP_DIR)/cts.png: $(TOP_DIR)/cts.odb
+	QT_QPA_PLATFORM=offscreen LEFS='$(TOP_LEFS)' DEF_IN=$(TOP_DIR)/cts.def IMAGE_OUT=$@ \
+	$(IMAGE_CMD) flow/cunene_sf/image.tcl > $(TOP_DIR)/cts_image.log 2>&1
+
+# Global route with repair, judged before detailed routing. Its report is
+# written in the routing session, on the router's wires.
+$(eval $(call content_stamp,$(TOP_DIR)/grt.hash,$(TOP_DIR)/cts.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) flow/cunene_sf/grt_report.tcl flow/cunene_sf/clock_report.tcl flow/cunene_sf/repair_options.tcl tools/layout.mk $(REPAIR_OPTIONS_TCL),$(FLOW_DONT_USE)))
+
+top-grt: $(TOP_DIR)/grt.odb
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.hash
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_RESULTS)/route.guide
+	cp $(TOP_DIR)/cts.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_DIR)/cts.sdc $(TOP_RESULTS)/4_cts.sdc
+	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_DIR)/grt.sdc
+	cp $(TOP_RESULTS)/route.guide $(TOP_DIR)/grt.guide
+	cp $(TOP_REPORTS)/grt_report.txt $(TOP_REPORTS)/grt_report.txt.failing.tsv $(TOP_DIR)/
+	cp $(TOP_REPORTS)/congestion.rpt $(TOP_DIR)/grt_congestion.rpt 2>/dev/null || true
+	@sed -n '/^summary/,/^end summary/p' $(TOP_DIR)/grt_report.txt
+	@grep -i 'overflow' $(TOP_LOGS)/5_1_grt.log | tail -3
+
+# Detailed routing of the global routes
+$(eval $(call content_stamp,$(TOP_DIR)/route.hash,$(TOP_DIR)/grt.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG),$(FLOW_DONT_USE)))
+
+top-route: $(TOP_DIR)/routed_report.txt
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/route.hash
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	cp $(TOP_DIR)/grt.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_DIR)/grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	cp $(TOP_DIR)/grt.guide $(TOP_RESULTS)/route.guide
+	$(TOP_ORFS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+	cp $(TOP_DIR)/grt.sdc $(TOP_DIR)/routed.sdc
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_DIR)/routed_drc.rpt
+	ODB_IN=$@ DEF_OUT=$(TOP_DIR)/routed.def $(PNR_CMD) flow/write_def.tcl > $(TOP_DIR)/routed_def.log 2>&1
+
+# Timing of the routed top on extracted wires, with the tree built
+$(TOP_DIR)/routed_report.txt: $(TOP_DIR)/routed.odb
+	SDC_MODE=func EXTRACT=1 CLOCK_TREE_BUILT=1 SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' \
+	ODB_IN=$< SDC_IN=$(TOP_SDC) REPORT_OUT=$@ \
+	$(PNR_CMD) flow/report_stage.tcl > $(TOP_DIR)/routed_report.log 2>&1 || { tail -20 $(TOP_DIR)/routed_report.log; exit 1; }
+	@sed -n '/^summary/,/^end summary/p' $@
+
+# Final stage: filler, final database, DEF and netlist, and the GDS with the
+# cells' and the banks' layouts merged. The kit has no layout of the register
+# files, so their cells stay empty (GDS_ALLOW_EMPTY).
+TOP_FINAL_SOURCE ?= $(TOP_DIR)/routed.odb
+$(eval $(call content_stamp,$(TOP_DIR)/final.hash,$(TOP_FINAL_SOURCE) $(TOP_CONFIG) $(TOP_LATE_CONFIG),$(FLOW_DONT_USE) $(TOP_BANK_GDS)))
+
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.hash $(TOP_BANK_GDS)
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	cp $(TOP_FINAL_SOURCE) $(TOP_RESULTS)/5_2_route.odb
+	cp $(TOP_DIR)/routed.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-final do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.gds ;
+
+# Picture of the routed top, shrunk for the documents
+$(TOP_DIR)/routed.png: $(TOP_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen LEFS='$(TOP_LEFS)' DEF_IN=$(TOP_DIR)/final.def IMAGE_OUT=$(TOP_DIR)/routed_full.png \
+	$(IMAGE_CMD) flow/cunene_sf/image.tcl > $(TOP_DIR)/routed_image.log 2>&1
+	convert $(TOP_DIR)/routed_full.png -resize 1200x1200 -colors 128 $@
+	@test $$(stat -c %s $@) -lt 400000 || { echo "$@ is over 400 KB"; exit 1; }
