@@ -32,3 +32,15 @@ top_trial_3,2026-12-23,cunene_sf,place,-22.4,-66.9,9.8,,,7618.0,50819,83.2,"as t
 top_trial_4,2026-12-23,cunene_sf,place,19.7,0.0,7.4,,,7939.4,52111,83.4,"foot, counter and ready fixes from a working copy, bypass registered in a copy; two chain ends 6.6 and 9.3 um from their pins; SLVT 7.6%"
 top_trial_5,2026-12-23,cunene_sf,place,-8.3,-8.3,9.5,,,7871.6,51656,83.3,"as top_trial_4 with the chain ends fixed at the west edge, 0.8 um from their pins; worst rst_n to the reset register 271 um away; SLVT 11.1%"
 top_trial_6,2026-12-23,cunene_sf,place,5.8,0.0,7.5,,,7947.8,52286,83.4,"as top_trial_5 with the resets fence; no misses, with readies from clk_axi flip-flops that the RTL did not keep; SLVT 8.2%"
+top_place_7,2026-12-23,cunene_sf,place,28.8,0.0,8.0,,,7941.8,52151,83.4,"AXI readies from clk_axi flops; the reset constraints and fence take the second register behind the main synchronizer; readies pass; SLVT 7.4%"
+top_cts_1,2026-12-23,cunene_sf,cts,-80.5,-4600.1,7.3,,,8094.0,53207,83.4,"trunk, split and four pair taps, tree builder below the taps, clock gate rehung; worst scan_in[7] to u_bank7 and foot table paths; repair stopped early at the scan inputs; SLVT 5.8%"
+top_cts_2,2026-12-23,cunene_sf,cts,-75.2,-2016.4,7.4,,,7992.9,52853,83.4,"as top_cts_1 with a second repair round; still stops early; SLVT 6.1%"
+top_cts_3,2026-12-23,cunene_sf,cts,-68.0,-131.5,8.7,,,8045.1,52909,83.4,"repair closes every end it can reach; only scan_in[6] and scan_in[7] to their banks miss; top registers 0.5 ps before the bank registers at the slow corner; SLVT 12.4%"
+top_grt_1,2026-12-23,cunene_sf,grt,,,,,,,,,"stopped in pin access (DRT-0073): 640 pins without access, every register file pin (32 nm off the M4 tracks) and M6 pins of banks 2 to 7 (16 to 48 nm off the M6 tracks)"
+top_grt_2,2026-12-23,cunene_sf,grt,-0.6,-0.6,10.8,63,,,,,"register files on the M4 tracks, M6 tracks added at the upper pairs' pins; overflow at the mesh fence's west side (28 gcells) and the spine foot"
+top_place_9,2026-12-23,cunene_sf,place,41.3,0.0,10.5,,,7870.2,51878,83.3,"mesh fence at a density of 0.3, 18 um wide; SLVT 8.9%"
+top_grt_3,2026-12-23,cunene_sf,grt,21.1,0.0,10.3,8,,,,,"placement of top_place_9; 8 gcell edges over the adjusted capacity by one track, all with free tracks; top registers 4.7 ps after the bank registers at the slow corner, 18.6 at the fast"
+top_grt_4,2026-12-23,cunene_sf,grt,29.9,0.0,11.1,19,,,,,"3 um keep-outs at the spine-side corners of pair 0 and the mesh fence's north-west corner; overflow moved into the mesh fence; not kept"
+top_route_1,2026-12-23,cunene_sf,route,29.5,0.0,9.9,8,0,8079.8,53239,83.4,"global routes of top_grt_3; extracted, func mode; sign-off slack, electrical and clocks pass; hold buffers 0.82% of cell area; SLVT 9.8%"
+top_place_8,2026-12-23,cunene_sf,place,33.3,,7.9,,,,,,"register files lowered onto the M4 tracks and M6 tracks added at the pins of banks 2 to 7; the placement of top_grt_2"
+top_cts_4,2026-12-23,cunene_sf,cts,-41.5,-75.8,1.8,,,8234.7,52762,83.5,"tree of top_cts_3 on top_place_9; only scan_in[6] and scan_in[7] to their banks miss; clock gate's registers 11.5 ps after the others; SLVT 14.6%"
