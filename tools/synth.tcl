@@ -30,11 +30,17 @@ read_rtl -top $top {*}$boxes {*}$::env(SYNTH_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# The RTL instantiates its clock gates, and none may be merged or removed.
+# The RTL instantiates its clock gates and the reset bypass gates, and none may
+# be merged, removed or restructured.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "clock gates: [llength $gates]"
 if {[llength $gates]} {
   set_dont_touch $gates
+}
+set bypass [get_cells -hierarchical -filter "ref_name =~ AND2x2_ASAP7_75t_*"]
+puts "reset bypass gates: [llength $bypass]"
+if {[llength $bypass]} {
+  set_dont_touch $bypass
 }
 
 synthesize -stages $out_dir/stages
