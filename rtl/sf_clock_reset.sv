@@ -57,7 +57,25 @@ module sf_clock_reset
 
   // The scan bypass is registered, so the reset pins reach only the synchronizers' first stages
   // and this one flip-flop, and the main-domain reset tree starts from a flip-flop.
-  assign main_reset_next = scan_mode ? rst_n : main_sync;
+  // The pins pass the bypass only through an AND with scan_mode, kept as a cell, so that with
+  // scan_mode low no gate that the asynchronous pin can glitch feeds the reset registers. A mux
+  // written in RTL was folded into an OA222 that still read rst_n.
+  logic main_test_reset;
+  logic axi_test_reset;
+
+  AND2x2_ASAP7_75t_R u_main_bypass (
+    .A (rst_n),
+    .B (scan_mode),
+    .Y (main_test_reset)
+  );
+
+  AND2x2_ASAP7_75t_R u_axi_bypass (
+    .A (rst_axi_n),
+    .B (scan_mode),
+    .Y (axi_test_reset)
+  );
+
+  assign main_reset_next = main_test_reset | (main_sync && !scan_mode);
 
   always_ff @(posedge clk) begin
     main_reset_q <= main_reset_next;
@@ -72,7 +90,7 @@ module sf_clock_reset
   always_ff @(posedge clk_axi) begin
     main_open_axi <= main_reset_next;
   end
-  assign axi_reset_source = scan_mode ? rst_axi_n : axi_sync;
+  assign axi_reset_source = axi_test_reset | (axi_sync && !scan_mode);
 
   // Bank reset pipeline. The last stage has one flip-flop for each bank, to be placed beside
   // that bank's rst_n pin, because the bank leaves only 200 ps of the cycle to the wire outside.

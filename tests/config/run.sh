@@ -15,6 +15,7 @@ sources=(
   "$rtl/sf_axi_slave.sv"
   "$rtl/sf_config.sv"
   "$root/tb/models/ICGx1_ASAP7_75t_R.v"
+  "$root/tb/models/AND2x2_ASAP7_75t_R.v"
   "$root/tests/config/config_tb.sv"
 )
 
