@@ -58,24 +58,27 @@ check-floorplan: $(BANK_DIR)/placed.def $(TOP_DIR)/placed_report.txt
 
 # Constraint checks before routing
 early: $(BANK_DIR)/placed.def $(TOP_DIR)/placed_report.txt
-	$(SIGNOFF) run $(BANK_SIGNOFF) --early $(BANK_DIR)/placed.def
-	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_DIR)/placed.def
+	$(SIGNOFF) run $(BANK_SIGNOFF) --early $(BANK_DIR)/placed.def --out build/signoff_early_bank
+	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_DIR)/placed.def --out build/signoff_early_top
 
 # Negative slack in a stage report stops the build unless signoff/pending lists it
-slack-gate: $(BANK_DIR)/routed_report.txt $(TOP_DIR)/placed_report.txt
+slack-gate: $(BANK_DIR)/routed_report.txt $(TOP_DIR)/routed_report.txt
 	tests/slack_gate/run.sh
 	python3 scripts/slack_gate.py sf_bank $(BANK_DIR)/routed_report.txt signoff/pending
-	python3 scripts/slack_gate.py cunene_sf $(TOP_DIR)/placed_report.txt signoff/pending
+	python3 scripts/slack_gate.py cunene_sf $(TOP_DIR)/routed_report.txt signoff/pending
 
 # Lock, design description, bench and mutants of both levels
 quick:
 	$(SIGNOFF) run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out build/signoff_quick_top
 	$(SIGNOFF) run $(BANK_SIGNOFF) --only lock,design,bench,mutants --out build/signoff_quick_bank
 
-# The top is not routed yet, so CI takes it as far as placement
-ci: quick units route views top-place slack-gate early check-floorplan equiv
+# Both levels to GDS, with the project's own checks; the whole sign-off runs
+# are left to make signoff, since the top's takes about an hour
+ci: quick units final views top-place top-final slack-gate early check-floorplan equiv sims checks
 
-signoff: final views top-place
+# Every level from a clean build to GDS, the project's checks, then the whole
+# sign-off of the bank before the top, whose levels check reads the bank's run
+signoff: final views top-final slack-gate check-floorplan sims checks
 	$(SIGNOFF) run $(BANK_SIGNOFF)
 	$(SIGNOFF) run $(TOP_SIGNOFF)
 

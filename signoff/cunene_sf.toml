@@ -111,6 +111,28 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# The line address is req_addr[47:6] (the interface document, section Address map), so the offset
+# within the line is never read.
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "byte offset within the 64-byte line; the filter tracks whole lines"
+
+# Both reset pins are asynchronous and synchronized on clk by two flip-flops each. In scan_mode
+# the reset registers behind the synchronizers take the pins directly, which only the test modes
+# use.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_axi_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-stage synchronizer on clk; the scan bypass is held off by scan_mode = 0"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_axi_n"]
+modes = ["shift", "capture"]
+reason = "in scan_mode the reset registers behind the synchronizers take the pins, so the tester drives the resets synchronously to clk"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
