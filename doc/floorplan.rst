@@ -77,13 +77,15 @@ so the die is 433.35 um high and the channel 11.91 um.
 The bank's height of 92.88 um is 483.75 track periods, so the pins of the upper three pairs lie
 16, 32 and 48 nm off the top's M6 tracks (330 of the 1,232 bank pins), and the router reaches
 them off grid. A bank height that is a multiple of 8.64 um, the common period of tracks and rows
-(86.4 or 95.04 um), would put them on the tracks.
+(86.4 or 95.04 um), would put them on the tracks. At the first global route (``top_grt_1``) those
+pins and every register file pin had no access point, so the upper pairs each get 84 M6 tracks of
+their own, laid on their pins.
 
 Head
 ----
 
-The register files stand at the north end of the spine, with their top edges at the top of the
-north pair (421.44 um), the west one mirrored against bank 6 and the east one upright against
+The register files stand at the north end of the spine, with their top edges 32 nm below the top of
+the north pair (421.44 um), which puts their M4 pins on the top's M4 tracks, the west one mirrored against bank 6 and the east one upright against
 bank 7. The head's cells are kept in a region of the spine from the die's north edge down to the
 top of pair 2 (328.56 um). The region takes the head's cells by name and the logic cells whose
 loads or drivers all lie in the head, and its height gives them a density of 0.7 beside the rows
@@ -112,13 +114,13 @@ serve to the pins would take too much of their port budgets or bounds.
      - the head's snoop output registers, its acknowledge and credit input registers, and the
        inverters and gates between them and the pins (131 registers)
      - the north channel's rows against the east edge, as wide as the cells need at a density of
-       0.5 (about 11 um)
+       0.3 (18 um); at 0.5 global routing overflowed at the fence (``top_grt_2``)
    * - ``axi_outputs``
      - the AXI slave's output registers (38 registers)
      - two flops wide (3 um) against the west edge, over the west pins' span (2 to 48.92 um)
    * - ``resets``
-     - the synchronizers' first stages and the reset register behind each synchronizer, with the
-       scan bypass gate (4 registers)
+     - the synchronizers' first stages, the reset registers behind them (the main one, its
+       ``clk_axi`` copy for the AXI readies and the AXI one) and the scan bypass gates (5 registers)
      - two flops wide (3 um) beside ``axi_outputs``, over the same span
 
 All three groups are found from the ports. A register that drives an output is found back from the pin
