@@ -44,3 +44,5 @@ top_grt_4,2026-12-23,cunene_sf,grt,29.9,0.0,11.1,19,,,,,"3 um keep-outs at the s
 top_route_1,2026-12-23,cunene_sf,route,29.5,0.0,9.9,8,0,8079.8,53239,83.4,"global routes of top_grt_3; extracted, func mode; sign-off slack, electrical and clocks pass; hold buffers 0.82% of cell area; SLVT 9.8%"
 top_place_8,2026-12-23,cunene_sf,place,33.3,,7.9,,,,,,"register files lowered onto the M4 tracks and M6 tracks added at the pins of banks 2 to 7; the placement of top_grt_2"
 top_cts_4,2026-12-23,cunene_sf,cts,-41.5,-75.8,1.8,,,8234.7,52762,83.5,"tree of top_cts_3 on top_place_9; only scan_in[6] and scan_in[7] to their banks miss; clock gate's registers 11.5 ps after the others; SLVT 14.6%"
+top_route_2,2026-12-23,cunene_sf,route,10.8,0.0,7.8,,0,8089.6,53426,83.4,"RTL with the reset bypass through kept AND cells, whole top flow again at 6 threads; SLVT 12.1%, hold buffers 1.10%; flat timing -3.4 ps on ack_resp[1] into the head"
+top_ir_trial_1,2026-12-23,cunene_sf,route,-28.7,-626.8,-9.2,,,,,,"trial in a copy at 4 threads: M5 and M6 straps of the register files' own macro grid; drop at the register file rose from 5.8% to 14.2% (VDD) and 17.5% (VSS), and the acknowledge inputs missed; not taken"

@@ -210,3 +210,53 @@ the banks by their Liberty views. The scan inputs of banks 6 and 7 pass on the r
 had the least margin of any path at the clock tree, and a placement that routes them lower would
 bring them back. The top's registers spread over 49 ps at the slow corner, most of it between the
 taps' trees, and the tree builder does not hold that to its ``-max_skew`` of 40 ps.
+
+Reset bypass and the second build
+---------------------------------
+
+The first whole sign-off run of the routed top failed ``crossings`` in ``func``:
+
+.. code-block:: text
+
+   fail reset/rst_n: rst_n to u_clock_reset.main_open_axi: stage 1 of 2 ... must feed one
+   flip-flop of its own clock and nothing else
+
+Synthesis had folded the scan bypass mux in front of the main reset register into an OA222 that
+still read ``rst_n`` with ``scan_mode`` low, so case analysis could not cut the pin from the
+register that resets the whole main domain, and a glitch of the asynchronous pin could reach it.
+Each reset pin now enters the bypass through an AND2x2 with ``scan_mode``, instantiated in the RTL
+and kept through synthesis. The whole top flow ran again at 6 threads (``top_route_2``): +10.8 ps
+setup and +7.8 ps hold on extracted wires, 53,426 cells.
+
+IR drop
+-------
+
+The same run read 5.8% of static drop on VDD and 4.8% on VSS against 2.0%. The drop is local: 199
+of 195,326 grid nodes exceed 2%, all between x 218 and 248 um and y 390 and 425 um, around the two
+register files at the north end of the spine, and the worst node is a register file's own
+terminal. The register files' supply bars are on M4, and the core's M5 straps at a 5.4 um pitch
+cross each 8.36 um macro once or twice.
+
+A trial in a copy of the checkout (``top_ir_trial_1``) gave each register file its own M5 straps
+at 0.96 um and M6 straps at 1.92 um, tied to M7. The drop rose to 14.2% and 17.5%, so the macro
+grid replaced more of the core grid than it added, and the acknowledge inputs, which cross the
+same corner, lost 30 ps. It was not taken, and the drop is listed as open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD drop
+     - VSS drop
+     - setup
+     - hold
+   * - ``top_route_2``
+     - 5.8%
+     - 4.8%
+     - +10.8 ps
+     - +7.8 ps
+   * - ``top_ir_trial_1``
+     - 14.2%
+     - 17.5%
+     - -28.7 ps
+     - -9.2 ps

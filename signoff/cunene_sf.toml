@@ -118,20 +118,13 @@ what = "unread_input"
 names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
 reason = "byte offset within the 64-byte line; the filter tracks whole lines"
 
-# Both reset pins are asynchronous and synchronized on clk by two flip-flops each. In scan_mode
-# the reset registers behind the synchronizers take the pins directly, which only the test modes
-# use.
+# Both reset pins are asynchronous and synchronized on clk by two flip-flops each. In the test
+# modes the tester holds them high (case analysis), so they cross nothing there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_axi_n"]
 modes = ["func"]
 reason = "each reset pin enters a two-stage synchronizer on clk; the scan bypass is held off by scan_mode = 0"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_axi_n"]
-modes = ["shift", "capture"]
-reason = "in scan_mode the reset registers behind the synchronizers take the pins, so the tester drives the resets synchronously to clk"
 
 [[inserted]]
 hold = { scan_en = 0 }
