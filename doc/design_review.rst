@@ -42,14 +42,16 @@ plan added the rows marked R2. Where the covering test does not exist yet, the r
      - Every top register is balanced to the bank registers' arrival, with each bank clock pin's
        insertion given to the tree builder as a sink delay, and LVT clock buffers. Budget: 280 ps
        to the far tap and 250 ps in the bank, 530 ps against 650 ps.
-     - flat timing across both levels (open: clock trees are not built yet)
+     - ``make flat-timing`` on ``top_route_2``: 586.2 ps insertion and 67.7 ps skew over both
+       levels' registers at the slow corner
    * - 4
      - Each bank has about 1,100 macro inputs that need 50 ps of hold, at about five buffers
        each, 12% of the bank's cell area against 7%.
      - serious
      - The macros hang on an early branch of the bank's tree, about 60 ps ahead of the registers
        that drive them.
-     - hold-buffer share of each routed level and sign-off hold slack (open: not routed yet)
+     - ``make vt-share``: hold buffers 2.37% of the bank's cell area and 1.10% of the top's; hold
+       slack +11.4 ps (bank) and +7.7 ps (top) in the whole sign-off runs
    * - 5
      - A lookup meets a sharer parity error while it also evicts a victim, or a non-allocating
        lookup meets one, and there is one recall index or none. A flipped tag bit recalls a line
@@ -165,8 +167,9 @@ plan added the rows marked R2. Where the covering test does not exist yet, the r
      - serious
      - The sign-off tool's power check gives each hardened bank instance its own run's power,
        SRAMs included, so the top's drop analysis carries the banks' current.
-     - sign-off ``ir`` at the top (open: the top is not routed yet, and this is confirmed only
-       once that run shows the banks' power)
+     - sign-off ``ir`` at the top: its run on ``top_route_2`` analyses 468.5 mW, of which the
+       eight banks' own runs give 422.6 mW, so the banks' current is in the top's drop (the drop
+       itself is open, 5.8% at the register files)
    * - R2-5
      - Top registers sit about 530 ps after the ``clk`` pin. If output budgets counted from the
        pin, a result would be due before its register is clocked. Added I/O latency makes sign-off

@@ -337,7 +337,7 @@ The synchronized main reset is the synchronous reset of the top's main-domain re
 reaches each bank through a two-stage reset pipeline, whose first stage is shared and whose second
 has one flip-flop for each bank, placed beside that bank's ``rst_n`` pin, so the bank's ``rst_n``
 port is a synchronous input. The synchronized AXI reset is registered once more on ``clk_axi`` for
-the slave. In ``scan_mode`` the reset registers behind the synchronizers take the pins instead, so the pins reach only those flip-flops and the synchronizers' first stages.
+the slave. In ``scan_mode`` the reset registers behind the synchronizers take the pins instead, through an AND2x2 cell with ``scan_mode`` that synthesis keeps, so the pins reach only those flip-flops and the synchronizers' first stages, and with ``scan_mode`` low no gate that a pin can glitch feeds a reset register. The AXI4-Lite readies come from a ``clk_axi`` flip-flop that takes the main reset register's next value, so they leave the whole output budget to the wire.
 
 Sizes
 -----
@@ -353,6 +353,14 @@ macros and not in flip-flops. ``WAYS`` takes the even value within 8 to 16 neare
 meet it.
 
 The bank's outline follows from its macros. Eight macros of 16.72 um with four pair channels
-fill the width of 214.056 um. At 62% utilization (cells and macros over the core, as the layout
-tool reports it), the height is 92.88 um: the 84 um macro row and a band of 8.88 um along the
+fill the width of 214.056 um. At 62% starting utilization (the synthesized cells and macros over
+the core), the height is 92.88 um: the 84 um macro row and a band of 8.88 um along the
 south edge, in place of the 110 um and 26 um first planned.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c8a67b5``, after the routed top's sign-off runs asked for the last
+changes: the AXI4-Lite readies on ``clk_axi`` flip-flops, assertions held off until a reset has
+been seen, and the reset pins gated into the scan bypass by kept AND cells. Later RTL changes need
+a reason from a report, a review or a failing test.
