@@ -62,7 +62,8 @@ commit `c8a67b5`.
   clocked 93 ps before the mean arrival that the budgets count from, behind six hold buffers.
 - The top's whole run failed `crossings` on a test-mode entry that matched nothing and `levels`
   because the bank's run predated the reset bypass change. The entry is removed and the bank's
-  run repeated; the top's run has not been repeated whole since.
+  run repeated (PASS); `signoff run --only crossings,levels` on the top then passes both, but the
+  top's run has not been repeated whole since.
 - Routing of the top started with 8 tracks of global-route overflow on 8 gcell edges, each with
   free tracks; detailed routing ended with no violation.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
@@ -105,6 +106,7 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
 protocol models need Debian's `rumur` and run outside CI (`make model`). `build/` holds every result and is not committed.
 
 `make ci` builds both levels to GDS from a clean checkout and runs the bench, the mutants, the unit
-benches, the gate-level simulations, the project's checks and the slack gate. `make signoff`
+benches, the gate-level simulations, the project's checks and the slack gate. A failing check or
+negative stage slack stops it unless `signoff/pending` lists that miss. `make signoff`
 does the same and then runs the whole sign-off of the bank and of the top, one after the other
 (about 15 and 45 minutes).
