@@ -247,8 +247,8 @@ and the top now wait until the reset has been held for four edges in a row, and 
 Mutants
 -------
 
-``signoff run signoff/sf_bank.toml --only lock,design,bench,mutants --out build/h_bench/quick_bank``
-and the same for ``signoff/cunene_sf.toml`` (``--out build/h_bench/quick_top``), on the RTL of
+``signoff run signoff/sf_bank.toml --only lock,design,bench,mutants --out build/signoff_quick_bank``
+and the same for ``signoff/cunene_sf.toml`` (``--out build/signoff_quick_top``), on the RTL of
 commit ``e2ac9aa`` with this bench, pass both bars at both levels:
 
 .. list-table::
@@ -295,9 +295,9 @@ The bank's unit bench is not a sign-off bench, because it loads the macros behin
 Coverage
 --------
 
-``signoff run signoff/cunene_sf.toml --only coverage --out build/h_bench/coverage_top`` on the
+``signoff run signoff/cunene_sf.toml --only coverage --out build/signoff_coverage_top`` on the
 same RTL and bench: 99.8% of lines (963 of 965) and 99.5% of branches (400 of 402), against 90%.
-``signoff/sf_bank.toml`` (``--out build/h_bench/coverage_bank``): 100% of lines (210) and of
+``signoff/sf_bank.toml`` (``--out build/signoff_coverage_bank``): 100% of lines (210) and of
 branches (50). What is left is assertion bookkeeping outside synthesis, which no input reaches:
 
 * ``sf_foot.sv`` 487 and 488, the pair compare behind the foot's assertion that no two issued
