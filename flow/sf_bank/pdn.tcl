@@ -12,7 +12,14 @@ add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2 -extend_to_boundary
-add_pdn_connect -grid bank -layers {M1 M2}
+# The banks of a pair column abut north edge to south edge, so the north row's
+# rail and the next bank's south rail lie on one line, each with its own row
+# of V1 cuts. At the default cut pitch (36 nm) an array's phase follows its
+# row segment's start, and the channel rows' arrays stood half a cut off the
+# full-width one (V1.S.1 in the top's GDS). At a pitch of one site (54 nm),
+# every row segment starts and ends on the site grid, so the centred arrays
+# of both banks put their cuts on the same places.
+add_pdn_connect -grid bank -layers {M1 M2} -cut_pitch {0.054 0.054}
 add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
