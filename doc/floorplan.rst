@@ -206,7 +206,8 @@ Power grid
      - 0.544
      - 10.8
      - 0.128
-     - over the whole die, across the banks' M6 stripes
+     - over the whole die, across the banks' M6 stripes; offset 4.0 um, which puts a pair over
+       each register file
    * - M8
      - 1.6
      - 10.8
@@ -219,17 +220,31 @@ Power grid
      - over the whole die, under the bumps
 
 The banks' supply pins are M6 stripes across their full width, and the M7 straps reach them
-through V6 arrays. The register files' supply bars are on M4 and are crossed by the M5 straps. The
-V6 and V8 arrays are spread to cut pitches of 0.078 and 0.114 um, because the default arrays break
-the cut spacing rules of the kit. M8 and M9 carry no signal.
+through V6 arrays. The register files' supply bars are 8.2 um long on M4, and the core's M5 straps
+crossed each of them only once or twice, so that the macros' own terminals dropped 5.8%
+(``top_route_2``). Each register file therefore has a grid of its own: M5 straps at 0.72 um that
+cross every bar, and M6 straps at 1.35 um that tie them to the M7 pair above the macro. A first
+trial of such a grid (``top_ir_trial_1``) made the drop worse. A drop analysis of the grid alone
+showed why: the straps of a macro's grid end at the macro's edge, and with the M7 straps where
+they were, the east register file's grid reached no M7 strap at all. The M7 offset of 4.0 um puts
+a VDD and a VSS strap over both register files (x 220.4 and 242.0 um). The V6 and V8 arrays
+are spread to cut pitches of 0.078 and 0.114 um, because the default arrays break the cut spacing
+rules of the kit. M8 and M9 carry no signal.
+
+In the bank, the V1 cuts between the M1 and M2 rails stand at a pitch of one site (0.054 um)
+instead of the default 0.036 um. The banks of a pair column abut north edge to south edge, so the
+north row's rail of one bank and the south row's rail of the next lie on one line, each with its
+own row of cuts. At the default pitch an array's phase follows the start of its row segment, and
+the rows in the channels between the macros start half a cut off the full-width rows, which put
+1,342 V1 spacing markers on the three abutment lines (``top_route_2``). At the site pitch every
+row segment starts and ends on the site grid, and the cuts of both banks fall on the same places.
 
 The grid is fed from bump pads on M9. Each rail's bumps stand on a square array of 43.2 um, and
 the other rail's array is offset by half a pitch in both directions, so every bump has four of
 the other rail 30.5 um away. A bump sits on the nearest M9 strap of its own net and feeds it at
 its centre and 6 um to either side, under its 16 um pad. That gives 110 VDD and 100 VSS bumps,
 whose feed points are written into the sign-off configuration by ``flow/cunene_sf/bumps.tcl``
-(``make top-bumps``). The drop at the top has not been analysed yet, because it needs the routed
-top.
+(``make top-bumps``).
 
 Scan chains
 -----------

@@ -13,7 +13,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0 -extend_to_boundary
+# The M7 offset puts a VDD and VSS pair over each register file (x 220.4 and
+# 242.0 um), so that their own grid below reaches M7 within the macro.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
@@ -30,6 +32,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name banks -macro -cells sf_bank -halo {1 1 1 1}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Register files: M4 supply bars, crossed by the M5 straps
+# Register files: their M4 supply bars, 8.2 um long, met only one or two core
+# M5 straps, and the macro's own terminal dropped 5.8% (top_route_2). Their own
+# grid crosses every bar with M5 straps at 0.72 um and ties them by M6 straps
+# at 1.35 um to the M7 pair above the macro. Straps of a macro grid end at the
+# macro's edge, so the M7 pair must lie over the macro (see the M7 offset).
 define_pdn_grid -name regfiles -macro -cells fakeregfile_64x64 -halo {2 2 2 2}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 0.72 -offset 0.5
+add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.078 0.078}
