@@ -13,7 +13,8 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 read_sdc $::env(SDC_IN)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  source [file join [file dirname [info script]] extract_wires.tcl]
+  extract_wires $::env(REPORT_OUT).spef
 } else {
   estimate_parasitics -placement
 }

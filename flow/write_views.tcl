@@ -19,7 +19,8 @@ if {[info exists ::env(LIB_OUT)]} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_IN)
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  source [file join [file dirname [info script]] extract_wires.tcl]
+  extract_wires $::env(LIB_OUT).spef
   set_propagated_clock [all_clocks]
 
   # The model takes in any source latency, and the level above gives its own.

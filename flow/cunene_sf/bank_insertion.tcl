@@ -11,7 +11,8 @@ set ::clock_tree_built 1
 set sdc_mode func
 read_sdc $::env(SDC_IN)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+source [file join [file dirname [info script]] .. extract_wires.tcl]
+extract_wires $::env(REPORT_OUT).$::env(CORNER).spef
 
 proc rise_arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]

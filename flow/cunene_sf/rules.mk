@@ -123,7 +123,7 @@ top-early: $(TOP_DIR)/placed.odb
 
 # Clock insertion inside the routed bank, from its clk pin to its registers,
 # each corner in a session of its own
-$(TOP_DIR)/bank_insertion.txt: $(TOP_BANK_ODB) $(TOP_BANK_VIEW_SDC) flow/cunene_sf/bank_insertion.tcl
+$(TOP_DIR)/bank_insertion.txt: $(TOP_BANK_ODB) $(TOP_BANK_VIEW_SDC) flow/cunene_sf/bank_insertion.tcl flow/extract_wires.tcl
 	rm -f $@.new
 	LIBS='$(BANK_SLOW_LIBS)' CORNER=slow ODB_IN=$(TOP_BANK_ODB) SDC_IN=$(TOP_BANK_VIEW_SDC) REPORT_OUT=$@.new \
 	$(PNR_CMD) flow/cunene_sf/bank_insertion.tcl > $(TOP_DIR)/bank_insertion_slow.log 2>&1 || { tail -20 $(TOP_DIR)/bank_insertion_slow.log; exit 1; }
