@@ -18,7 +18,7 @@ help:
 	@echo "make bench            top-level testbench, every run"
 	@echo "make units            unit benches of bank, foot, head and registers"
 	@echo "make model            protocol models (outside CI)"
-	@echo "make synth|floorplan|place|cts|route|final|views   the bank"
+	@echo "make synth|floorplan|place|cts|route|eco|final|views   the bank"
 	@echo "make top-synth|top-floorplan|top-place              the top, from the bank's views"
 	@echo "make equiv            netlists of both levels against the RTL"
 	@echo "make check-floorplan  floorplan and pin rules of both placed levels"
@@ -62,9 +62,9 @@ early: $(BANK_DIR)/placed.def $(TOP_DIR)/placed_report.txt
 	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_DIR)/placed.def --out build/signoff_early_top
 
 # Negative slack in a stage report stops the build unless signoff/pending lists it
-slack-gate: $(BANK_DIR)/routed_report.txt $(TOP_DIR)/routed_report.txt
+slack-gate: $(BANK_DIR)/eco_report.txt $(TOP_DIR)/routed_report.txt
 	tests/slack_gate/run.sh
-	python3 scripts/slack_gate.py sf_bank $(BANK_DIR)/routed_report.txt signoff/pending
+	python3 scripts/slack_gate.py sf_bank $(BANK_DIR)/eco_report.txt signoff/pending
 	python3 scripts/slack_gate.py cunene_sf $(TOP_DIR)/routed_report.txt signoff/pending
 
 # Lock, design description, bench and mutants of both levels

@@ -38,7 +38,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(BANK_ORFS_DIR) -f $(FLOW_HOME)/Mak
             DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) WORK_HOME=$(abspath $(BANK_ORFS_DIR)) \
             NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final views spine-wire FORCE
+.PHONY: synth floorplan place cts route eco final views spine-wire FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -143,17 +143,38 @@ build/flow/sf_bank/routed.png: $(BANK_DIR)/routed.odb
 	QT_QPA_PLATFORM=offscreen LEFS='$(BANK_LEFS)' DEF_IN=$(BANK_DIR)/routed.def IMAGE_OUT=$@ \
 	$(IMAGE_CMD) flow/image.tcl > $(BANK_DIR)/routed_image.log 2>&1
 
+# ECO on the routed database: cells of the last failing setup paths move from
+# RVT to LVT, which share their footprint, so no wire moves (flow/vt_swap.tcl)
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 20
+$(eval $(call content_stamp,$(BANK_DIR)/eco.hash,$(BANK_DIR)/routed.odb flow/vt_swap.tcl flow/extract_wires.tcl constraints/sf_bank.sdc,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
+
+eco: $(BANK_DIR)/eco_report.txt
+
+$(BANK_DIR)/eco.odb: $(BANK_DIR)/eco.hash
+	SDC_MODE=func SLOW_LIBS='$(BANK_SLOW_LIBS)' FAST_LIBS='$(BANK_FAST_LIBS)' \
+	ODB_IN=$(BANK_DIR)/routed.odb SDC_IN=constraints/sf_bank.sdc ODB_OUT=$@ \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPORT=$(BANK_DIR)/eco_swaps.txt \
+	$(PNR_CMD) flow/vt_swap.tcl > $(BANK_DIR)/eco.log 2>&1 || { tail -20 $(BANK_DIR)/eco.log; exit 1; }
+	@cat $(BANK_DIR)/eco_swaps.txt
+
+$(BANK_DIR)/eco_report.txt: $(BANK_DIR)/eco.odb
+	SDC_MODE=func EXTRACT=1 CLOCK_TREE_BUILT=1 SLOW_LIBS='$(BANK_SLOW_LIBS)' FAST_LIBS='$(BANK_FAST_LIBS)' \
+	ODB_IN=$(BANK_DIR)/eco.odb SDC_IN=constraints/sf_bank.sdc REPORT_OUT=$@ \
+	$(PNR_CMD) flow/report_stage.tcl > $(BANK_DIR)/eco_report.log 2>&1 || { tail -20 $(BANK_DIR)/eco_report.log; exit 1; }
+	@sed -n '/^summary/,/^end summary/p' $@
+
 # Final stage: filler, final database and DEF, and the GDS with the cells'
 # and macros' layouts merged. The kit has no layout of fakeram_256x128, so
 # its cells stay empty in the GDS and sign-off takes them by their LEF pins.
-$(eval $(call content_stamp,$(BANK_DIR)/final.hash,$(BANK_DIR)/routed.odb $(BANK_CONFIG),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(BANK_DIR)/final.hash,$(BANK_DIR)/eco.odb $(BANK_CONFIG),$(FLOW_DONT_USE)))
 
 final: $(BANK_DIR)/final.gds
 
 $(BANK_DIR)/final.gds: $(BANK_DIR)/final.hash
 	mkdir -p $(BANK_RESULTS)
 	rm -f $(BANK_RESULTS)/6_*
-	cp $(BANK_DIR)/routed.odb $(BANK_RESULTS)/5_route.odb
+	cp $(BANK_DIR)/eco.odb $(BANK_RESULTS)/5_route.odb
 	cp $(BANK_DIR)/routed.sdc $(BANK_RESULTS)/5_route.sdc
 	$(BANK_ORFS) do-final do-gds
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_DIR)/final.odb
@@ -172,7 +193,7 @@ BANK_VIEW_LIBS_typical := $(BANK_TYPICAL_LIBS)
 BANK_VIEW_LIBS_fast := $(BANK_FAST_LIBS)
 BANK_VIEWS := $(BANK_DIR)/sf_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_DIR)/sf_bank_$(corner).lib)
 
-$(eval $(call content_stamp,$(BANK_DIR)/views.hash,$(BANK_DIR)/final.odb flow/write_views.tcl constraints/sf_bank.sdc,$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEW_LIBS_$(corner)))))
+$(eval $(call content_stamp,$(BANK_DIR)/views.hash,$(BANK_DIR)/final.odb flow/write_views.tcl flow/extract_wires.tcl constraints/sf_bank.sdc,$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEW_LIBS_$(corner)))))
 
 views: $(BANK_VIEWS)
 
