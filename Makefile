@@ -29,6 +29,7 @@ help:
 	@echo "make flat-timing      timing across both levels from extracted parasitics, slow and fast"
 	@echo "make vt-share         SLVT share and hold-buffer share of each level"
 	@echo "make utilization      bank starting utilization and the top's plain channels"
+	@echo "make port-clock       mean clock arrival of the port budgets at each corner"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          every level from a clean build to GDS, then sign-off"
 
@@ -78,7 +79,7 @@ ci: quick units final views top-place top-final slack-gate early check-floorplan
 
 # The project's checks, where a failing one stops the build unless signoff/pending lists it by name
 checks-listed:
-	$(MAKE) --no-print-directory vt-share utilization
+	$(MAKE) --no-print-directory vt-share utilization port-clock
 	$(MAKE) --no-print-directory flat-timing || { grep -q '^flat_timing ' signoff/pending && echo "flat-timing failed, listed in signoff/pending"; }
 
 # Every level from a clean build to GDS, the project's checks, then the whole

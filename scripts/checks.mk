@@ -8,9 +8,9 @@ CHECKS_DIR := build/checks
 RCX_RULES := $(ASAP7_DIR)/rcx_patterns.rules
 SET_RC := $(ASAP7_DIR)/setRC.tcl
 
-.PHONY: flat-timing vt-share utilization checks check-tests
+.PHONY: flat-timing vt-share utilization port-clock checks check-tests
 
-checks: flat-timing vt-share utilization
+checks: flat-timing vt-share utilization port-clock
 
 check-tests:
 	tests/checks/run.sh
@@ -152,3 +152,35 @@ utilization:
 	done; \
 	if [ $$status -ne 0 ]; then echo "utilization: FAIL, see $(CHECKS_DIR)/utilization.txt"; exit 1; fi; \
 	echo "utilization: PASS, see $(CHECKS_DIR)/utilization.txt"
+
+# Mean clock arrival of the port budgets at each corner, for the integration
+# notes: the top as the sign-off reads it, one corner to a session
+PORT_CORNERS := slow typical fast
+PORT_LIBS_slow := $(TOP_SLOW_LIBS)
+PORT_LIBS_typical := $(filter-out %_250407.lib.gz,$(foreach vt,$(TOP_VT),$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))) \
+                     $(BANK_DIR)/sf_bank_typical.lib $(TOP_REGFILE_LIB)
+PORT_LIBS_fast := $(TOP_FAST_LIBS)
+PORT_TOP_SPEF ?= $(FLAT_DIR)/cunene_sf_port.spef
+
+port-clock:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(CHECKS_DIR)/port_clock.txt $(foreach corner,$(PORT_CORNERS),$(CHECKS_DIR)/port_clock_$(corner).txt)
+	@$(call need_inputs,$(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_SDC))
+	@if [ "$(PORT_TOP_SPEF)" = "$(FLAT_DIR)/cunene_sf_port.spef" ]; then \
+	  LIBS='$(TOP_SLOW_LIBS)' ODB_IN=$(TOP_DIR)/final.odb PARASITICS=extracted RCX_RULES=$(RCX_RULES) \
+	  SPEF_OUT=$(PORT_TOP_SPEF) $(PNR_CMD) scripts/level_parasitics.tcl > $(FLAT_DIR)/cunene_sf_port_spef.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/cunene_sf_port_spef.log; exit 1; }; \
+	fi
+	@status=0; \
+	$(foreach corner,$(PORT_CORNERS), \
+	  PORT_CORNER=$(corner) PORT_LIBS='$(PORT_LIBS_$(corner))' TOP_NETLIST=$(TOP_DIR)/final.v \
+	  TOP_SPEF=$(PORT_TOP_SPEF) TOP_SDC=$(TOP_SDC) SDC_MODE=func REPORT_OUT=$(CHECKS_DIR)/port_clock_$(corner).txt \
+	  $(PNR_CMD) scripts/port_clock.tcl > $(CHECKS_DIR)/port_clock_$(corner).log 2>&1 || status=1; \
+	  if [ ! -s $(CHECKS_DIR)/port_clock_$(corner).txt ]; then \
+	    echo "port-clock: no report at $(corner)"; tail -5 $(CHECKS_DIR)/port_clock_$(corner).log; status=1; \
+	  else \
+	    cat $(CHECKS_DIR)/port_clock_$(corner).txt >> $(CHECKS_DIR)/port_clock.txt; \
+	    grep '^mean_arrival' $(CHECKS_DIR)/port_clock_$(corner).txt; \
+	  fi;) \
+	if [ $$status -ne 0 ]; then echo "port-clock: FAIL, see $(CHECKS_DIR)/port_clock.txt"; exit 1; fi; \
+	echo "port-clock: written to $(CHECKS_DIR)/port_clock.txt"

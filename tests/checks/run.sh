@@ -87,8 +87,20 @@ must_fail channel_tall_die "FAIL widest plain channel" CHANNEL_DEF="$build/tall.
 # Bank utilization against a plan far below it
 must_fail bank_utilization "FAIL utilization" UTIL_PLAN=40 utilization
 
+# Top parasitics cut after the first thousand nets: the port clock figures
+# must not come from a top whose wires were mostly not read
+port_spef=build/checks/flat/cunene_sf_port.spef
+run_make port-clock > "$build/port_prepare.log" 2>&1
+if [ ! -s "$port_spef" ]; then
+  echo "FAIL $port_spef was not written"
+  exit 1
+fi
+awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' "$port_spef" > "$build/port_short.spef"
+must_fail port_short_spef "drivers have no parasitics" PORT_TOP_SPEF="$build/port_short.spef" port-clock
+
 # Real layouts
 real_run flat_timing FLAT_TOP_STAGE=final flat-timing
 real_run vt_share vt-share
 real_run utilization utilization
+real_run port_clock port-clock
 exit $failed
