@@ -78,7 +78,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
 	ODB_IN=$@ DEF_OUT=$(TOP_DIR)/floorplan.def $(PNR_CMD) flow/write_def.tcl > $(TOP_DIR)/floorplan_def.log 2>&1
 
 # Placement: chains, pins, global and detailed placement
-$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/scan_stitch.tcl flow/cunene_sf/place_repair.tcl,$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/scan_stitch.tcl flow/cunene_sf/place_repair.tcl $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
 
 top-place: $(TOP_DIR)/placed_report.txt $(TOP_DIR)/scan_ends.txt $(TOP_DIR)/placed.png
 
@@ -137,7 +137,7 @@ $(TOP_DIR)/bank_insertion.txt: $(TOP_BANK_ODB) $(TOP_BANK_VIEW_SDC) flow/cunene_
 TOP_CTS_TCL := flow/cunene_sf/clock_trunk.tcl flow/cunene_sf/clock_gates.tcl flow/cunene_sf/clock_report.tcl \
                flow/cunene_sf/post_cts.tcl flow/cunene_sf/repair_options.tcl flow/post_cts.tcl \
                tools/layout.mk $(REPAIR_OPTIONS_TCL)
-$(eval $(call content_stamp,$(TOP_DIR)/cts.hash,$(TOP_DIR)/placed.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) $(TOP_CTS_TCL) $(TOP_SDC) $(TOP_DIR)/bank_insertion.txt,$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_DIR)/cts.hash,$(TOP_DIR)/placed.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) $(TOP_CTS_TCL) $(TOP_SDC) $(TOP_DIR)/bank_insertion.txt $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
 
 top-cts: $(TOP_DIR)/cts_report.txt $(TOP_DIR)/cts.png
 
@@ -166,7 +166,7 @@ $(TOP_DIR)/cts.png: $(TOP_DIR)/cts.odb
 
 # Global route with repair, judged before detailed routing. Its report is
 # written in the routing session, on the router's wires.
-$(eval $(call content_stamp,$(TOP_DIR)/grt.hash,$(TOP_DIR)/cts.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) flow/cunene_sf/grt_report.tcl flow/cunene_sf/clock_report.tcl flow/cunene_sf/repair_options.tcl tools/layout.mk $(REPAIR_OPTIONS_TCL),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_DIR)/grt.hash,$(TOP_DIR)/cts.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) flow/cunene_sf/grt_report.tcl flow/cunene_sf/clock_report.tcl flow/cunene_sf/repair_options.tcl tools/layout.mk $(REPAIR_OPTIONS_TCL) $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
 
 top-grt: $(TOP_DIR)/grt.odb
 
