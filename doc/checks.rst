@@ -53,7 +53,8 @@ when a limit is missed, an input is missing or a tool report can't be parsed.
 
 Every limit is a make variable (``FLAT_LATENCY_LIMIT``, ``FLAT_SKEW_LIMIT``, ``VT_SLVT_LIMIT``,
 ``VT_HOLD_LIMIT``, ``UTIL_PLAN``, ``UTIL_TOLERANCE``, ``CHANNEL_LIMIT``), so that the must-fail
-tests can set one below the design. ``make checks`` runs all three, and ``make check-tests`` runs
+tests can set one below the design. ``make checks`` runs all three and the port clock report
+below, and ``make check-tests`` runs
 ``tests/checks/run.sh``.
 
 Flat timing
@@ -327,6 +328,25 @@ on the latest stage of the top that exists (final, routed, cts or placed).
    * - ``bank_utilization``
      - ``UTIL_PLAN=40``
      - bank utilization
+   * - ``port_short_spef``
+     - copy of the top's SPEF cut after 1,000 nets, for ``port-clock``
+     - drivers without parasitics
 
 All seven cases were caught, the flat ones on the top's final stage. On the real layouts
 ``flat-timing``, ``vt-share`` and ``utilization`` pass.
+
+Port clock arrivals
+-------------------
+
+The port budgets of the specification count from the mean clock arrival at the slice's registers,
+and the integration notes require the home node to clock its own port registers at that arrival.
+``make port-clock`` gives the figure. It reads the final top as the sign-off reads it: the top's
+netlist and its extracted SPEF, each bank as its timing view of the corner, and the top's
+constraints with the tree built, one corner to a session (slow, typical, fast). The constraints'
+own helper then gives the mean arrival of ``clk`` and of ``clk_axi`` over the registers, and the
+register nearest it, which the port budgets use as their reference pin. The figures go to
+``build/checks/port_clock.txt``. This is a report, not a limit: the target fails only when an input
+is missing, a clock has no arrival, or more than 1% of the drivers have no parasitics
+(``port_short_spef`` above). Flat timing computes its own mean over the registers of both levels,
+which comes out a few picoseconds later, because the bank's registers sit behind the bank's own
+tree.

@@ -22,9 +22,30 @@ The port budgets of the specification (300 ps for the cache pipeline, 420 ps for
 750 ps for AXI4-Lite against ``clk_axi``) count from the mean clock arrival at the slice's own
 port registers, not from the ``clk`` pin. The home node must therefore clock the registers that
 drive and capture these ports at that same arrival, within the skew that its own tree allows,
-at every corner. The slice's mean arrival at each corner is given with the timing views. A
-neighbour clocked near the pin's time instead would miss setup on the slice's outputs and hold on
-its inputs, and nothing in the slice's own sign-off would show it.
+at every corner. A neighbour clocked near the pin's time instead would miss setup on the slice's
+outputs and hold on its inputs, and nothing in the slice's own sign-off would show it. The
+slice's mean arrivals, measured from its ``clk`` pin, are:
+
+.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_route_3``)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``clk_axi``
+   * - slow
+     - 555.0 ps
+     - 537.0 ps
+   * - typical
+     - 426.6 ps
+     - 414.9 ps
+   * - fast
+     - 353.5 ps
+     - 344.8 ps
+
+The figures change with every layout of the slice; those of the released layout are the ones
+that count. The slice's sign-off holds the port budgets against these arrivals, not against the
+pin, so the home node's tree must deliver the clock to its port registers at these times after
+the edge at the slice's ``clk`` pin.
 
 ``axi_phase`` is a ``clk`` input with the cache pipeline's budget of 300 ps. The home node drives
 it high in every cycle that ends on a 600 MHz edge, and keeps it toggling during both resets.

@@ -44,6 +44,6 @@ foreach clock {clk clk_axi} {
   }
   set pin [get_full_name [lindex $words [expr {$index + 1}]]]
   puts $report [format "mean_arrival_%s_%s_ps %.1f" $clock $corner $mean]
-  puts $report "reference_%s_%s $pin"
+  puts $report [format "reference_%s_%s %s" $clock $corner $pin]
 }
 close $report
