@@ -210,13 +210,13 @@ Power grid
        each register file
    * - M8
      - 1.6
-     - 10.8
-     - 3.8
+     - 5.4
+     - 1.1
      - over the whole die
    * - M9
      - 1.6
-     - 10.8
-     - 3.8
+     - 5.4
+     - 1.1
      - over the whole die, under the bumps
 
 The banks' supply pins are M6 stripes across their full width, and the M7 straps reach them
@@ -229,7 +229,9 @@ showed why: the straps of a macro's grid end at the macro's edge, and with the M
 they were, the east register file's grid reached no M7 strap at all. The M7 offset of 4.0 um puts
 a VDD and a VSS strap over both register files (x 220.4 and 242.0 um). The V6 and V8 arrays
 are spread to cut pitches of 0.078 and 0.114 um, because the default arrays break the cut spacing
-rules of the kit. M8 and M9 carry no signal.
+rules of the kit. M8 and M9 carry no signal. They first had a pitch of 10.8 um, at which the
+drop at the banks' own terminals, which take 420 mW of the slice's 470 mW, was 2.1% by itself
+(``top_route_3``). The kit allows M8 and M9 no wider than 2 um, so their pitch was halved instead.
 
 In the bank, the V1 cuts between the M1 and M2 rails stand at a pitch of one site (0.054 um)
 instead of the default 0.036 um. The banks of a pair column abut north edge to south edge, so the

@@ -148,336 +148,336 @@ sdc = ["constraints/cunene_sf_capture.sdc"]
 [power]
 # Bumps: written by flow/cunene_sf/bumps.tcl, do not edit
 sources.VDD = [
-  ["M9", 7.400, 4.800],
-  ["M9", 7.400, 10.800],
-  ["M9", 7.400, 16.800],
-  ["M9", 50.600, 4.800],
-  ["M9", 50.600, 10.800],
-  ["M9", 50.600, 16.800],
-  ["M9", 93.800, 4.800],
-  ["M9", 93.800, 10.800],
-  ["M9", 93.800, 16.800],
-  ["M9", 137.000, 4.800],
-  ["M9", 137.000, 10.800],
-  ["M9", 137.000, 16.800],
-  ["M9", 180.200, 4.800],
-  ["M9", 180.200, 10.800],
-  ["M9", 180.200, 16.800],
-  ["M9", 223.400, 4.800],
-  ["M9", 223.400, 10.800],
-  ["M9", 223.400, 16.800],
-  ["M9", 266.600, 4.800],
-  ["M9", 266.600, 10.800],
-  ["M9", 266.600, 16.800],
-  ["M9", 309.800, 4.800],
-  ["M9", 309.800, 10.800],
-  ["M9", 309.800, 16.800],
-  ["M9", 353.000, 4.800],
-  ["M9", 353.000, 10.800],
-  ["M9", 353.000, 16.800],
-  ["M9", 396.200, 4.800],
-  ["M9", 396.200, 10.800],
-  ["M9", 396.200, 16.800],
-  ["M9", 439.400, 4.800],
-  ["M9", 439.400, 10.800],
-  ["M9", 439.400, 16.800],
-  ["M9", 7.400, 48.000],
-  ["M9", 7.400, 54.000],
-  ["M9", 7.400, 60.000],
-  ["M9", 50.600, 48.000],
-  ["M9", 50.600, 54.000],
-  ["M9", 50.600, 60.000],
-  ["M9", 93.800, 48.000],
-  ["M9", 93.800, 54.000],
-  ["M9", 93.800, 60.000],
-  ["M9", 137.000, 48.000],
-  ["M9", 137.000, 54.000],
-  ["M9", 137.000, 60.000],
-  ["M9", 180.200, 48.000],
-  ["M9", 180.200, 54.000],
-  ["M9", 180.200, 60.000],
-  ["M9", 223.400, 48.000],
-  ["M9", 223.400, 54.000],
-  ["M9", 223.400, 60.000],
-  ["M9", 266.600, 48.000],
-  ["M9", 266.600, 54.000],
-  ["M9", 266.600, 60.000],
-  ["M9", 309.800, 48.000],
-  ["M9", 309.800, 54.000],
-  ["M9", 309.800, 60.000],
-  ["M9", 353.000, 48.000],
-  ["M9", 353.000, 54.000],
-  ["M9", 353.000, 60.000],
-  ["M9", 396.200, 48.000],
-  ["M9", 396.200, 54.000],
-  ["M9", 396.200, 60.000],
-  ["M9", 439.400, 48.000],
-  ["M9", 439.400, 54.000],
-  ["M9", 439.400, 60.000],
-  ["M9", 7.400, 91.200],
-  ["M9", 7.400, 97.200],
-  ["M9", 7.400, 103.200],
-  ["M9", 50.600, 91.200],
-  ["M9", 50.600, 97.200],
-  ["M9", 50.600, 103.200],
-  ["M9", 93.800, 91.200],
-  ["M9", 93.800, 97.200],
-  ["M9", 93.800, 103.200],
-  ["M9", 137.000, 91.200],
-  ["M9", 137.000, 97.200],
-  ["M9", 137.000, 103.200],
-  ["M9", 180.200, 91.200],
-  ["M9", 180.200, 97.200],
-  ["M9", 180.200, 103.200],
-  ["M9", 223.400, 91.200],
-  ["M9", 223.400, 97.200],
-  ["M9", 223.400, 103.200],
-  ["M9", 266.600, 91.200],
-  ["M9", 266.600, 97.200],
-  ["M9", 266.600, 103.200],
-  ["M9", 309.800, 91.200],
-  ["M9", 309.800, 97.200],
-  ["M9", 309.800, 103.200],
-  ["M9", 353.000, 91.200],
-  ["M9", 353.000, 97.200],
-  ["M9", 353.000, 103.200],
-  ["M9", 396.200, 91.200],
-  ["M9", 396.200, 97.200],
-  ["M9", 396.200, 103.200],
-  ["M9", 439.400, 91.200],
-  ["M9", 439.400, 97.200],
-  ["M9", 439.400, 103.200],
-  ["M9", 7.400, 134.400],
-  ["M9", 7.400, 140.400],
-  ["M9", 7.400, 146.400],
-  ["M9", 50.600, 134.400],
-  ["M9", 50.600, 140.400],
-  ["M9", 50.600, 146.400],
-  ["M9", 93.800, 134.400],
-  ["M9", 93.800, 140.400],
-  ["M9", 93.800, 146.400],
-  ["M9", 137.000, 134.400],
-  ["M9", 137.000, 140.400],
-  ["M9", 137.000, 146.400],
-  ["M9", 180.200, 134.400],
-  ["M9", 180.200, 140.400],
-  ["M9", 180.200, 146.400],
-  ["M9", 223.400, 134.400],
-  ["M9", 223.400, 140.400],
-  ["M9", 223.400, 146.400],
-  ["M9", 266.600, 134.400],
-  ["M9", 266.600, 140.400],
-  ["M9", 266.600, 146.400],
-  ["M9", 309.800, 134.400],
-  ["M9", 309.800, 140.400],
-  ["M9", 309.800, 146.400],
-  ["M9", 353.000, 134.400],
-  ["M9", 353.000, 140.400],
-  ["M9", 353.000, 146.400],
-  ["M9", 396.200, 134.400],
-  ["M9", 396.200, 140.400],
-  ["M9", 396.200, 146.400],
-  ["M9", 439.400, 134.400],
-  ["M9", 439.400, 140.400],
-  ["M9", 439.400, 146.400],
-  ["M9", 7.400, 177.600],
-  ["M9", 7.400, 183.600],
-  ["M9", 7.400, 189.600],
-  ["M9", 50.600, 177.600],
-  ["M9", 50.600, 183.600],
-  ["M9", 50.600, 189.600],
-  ["M9", 93.800, 177.600],
-  ["M9", 93.800, 183.600],
-  ["M9", 93.800, 189.600],
-  ["M9", 137.000, 177.600],
-  ["M9", 137.000, 183.600],
-  ["M9", 137.000, 189.600],
-  ["M9", 180.200, 177.600],
-  ["M9", 180.200, 183.600],
-  ["M9", 180.200, 189.600],
-  ["M9", 223.400, 177.600],
-  ["M9", 223.400, 183.600],
-  ["M9", 223.400, 189.600],
-  ["M9", 266.600, 177.600],
-  ["M9", 266.600, 183.600],
-  ["M9", 266.600, 189.600],
-  ["M9", 309.800, 177.600],
-  ["M9", 309.800, 183.600],
-  ["M9", 309.800, 189.600],
-  ["M9", 353.000, 177.600],
-  ["M9", 353.000, 183.600],
-  ["M9", 353.000, 189.600],
-  ["M9", 396.200, 177.600],
-  ["M9", 396.200, 183.600],
-  ["M9", 396.200, 189.600],
-  ["M9", 439.400, 177.600],
-  ["M9", 439.400, 183.600],
-  ["M9", 439.400, 189.600],
-  ["M9", 7.400, 220.800],
-  ["M9", 7.400, 226.800],
-  ["M9", 7.400, 232.800],
-  ["M9", 50.600, 220.800],
-  ["M9", 50.600, 226.800],
-  ["M9", 50.600, 232.800],
-  ["M9", 93.800, 220.800],
-  ["M9", 93.800, 226.800],
-  ["M9", 93.800, 232.800],
-  ["M9", 137.000, 220.800],
-  ["M9", 137.000, 226.800],
-  ["M9", 137.000, 232.800],
-  ["M9", 180.200, 220.800],
-  ["M9", 180.200, 226.800],
-  ["M9", 180.200, 232.800],
-  ["M9", 223.400, 220.800],
-  ["M9", 223.400, 226.800],
-  ["M9", 223.400, 232.800],
-  ["M9", 266.600, 220.800],
-  ["M9", 266.600, 226.800],
-  ["M9", 266.600, 232.800],
-  ["M9", 309.800, 220.800],
-  ["M9", 309.800, 226.800],
-  ["M9", 309.800, 232.800],
-  ["M9", 353.000, 220.800],
-  ["M9", 353.000, 226.800],
-  ["M9", 353.000, 232.800],
-  ["M9", 396.200, 220.800],
-  ["M9", 396.200, 226.800],
-  ["M9", 396.200, 232.800],
-  ["M9", 439.400, 220.800],
-  ["M9", 439.400, 226.800],
-  ["M9", 439.400, 232.800],
-  ["M9", 7.400, 264.000],
-  ["M9", 7.400, 270.000],
-  ["M9", 7.400, 276.000],
-  ["M9", 50.600, 264.000],
-  ["M9", 50.600, 270.000],
-  ["M9", 50.600, 276.000],
-  ["M9", 93.800, 264.000],
-  ["M9", 93.800, 270.000],
-  ["M9", 93.800, 276.000],
-  ["M9", 137.000, 264.000],
-  ["M9", 137.000, 270.000],
-  ["M9", 137.000, 276.000],
-  ["M9", 180.200, 264.000],
-  ["M9", 180.200, 270.000],
-  ["M9", 180.200, 276.000],
-  ["M9", 223.400, 264.000],
-  ["M9", 223.400, 270.000],
-  ["M9", 223.400, 276.000],
-  ["M9", 266.600, 264.000],
-  ["M9", 266.600, 270.000],
-  ["M9", 266.600, 276.000],
-  ["M9", 309.800, 264.000],
-  ["M9", 309.800, 270.000],
-  ["M9", 309.800, 276.000],
-  ["M9", 353.000, 264.000],
-  ["M9", 353.000, 270.000],
-  ["M9", 353.000, 276.000],
-  ["M9", 396.200, 264.000],
-  ["M9", 396.200, 270.000],
-  ["M9", 396.200, 276.000],
-  ["M9", 439.400, 264.000],
-  ["M9", 439.400, 270.000],
-  ["M9", 439.400, 276.000],
-  ["M9", 7.400, 307.200],
-  ["M9", 7.400, 313.200],
-  ["M9", 7.400, 319.200],
-  ["M9", 50.600, 307.200],
-  ["M9", 50.600, 313.200],
-  ["M9", 50.600, 319.200],
-  ["M9", 93.800, 307.200],
-  ["M9", 93.800, 313.200],
-  ["M9", 93.800, 319.200],
-  ["M9", 137.000, 307.200],
-  ["M9", 137.000, 313.200],
-  ["M9", 137.000, 319.200],
-  ["M9", 180.200, 307.200],
-  ["M9", 180.200, 313.200],
-  ["M9", 180.200, 319.200],
-  ["M9", 223.400, 307.200],
-  ["M9", 223.400, 313.200],
-  ["M9", 223.400, 319.200],
-  ["M9", 266.600, 307.200],
-  ["M9", 266.600, 313.200],
-  ["M9", 266.600, 319.200],
-  ["M9", 309.800, 307.200],
-  ["M9", 309.800, 313.200],
-  ["M9", 309.800, 319.200],
-  ["M9", 353.000, 307.200],
-  ["M9", 353.000, 313.200],
-  ["M9", 353.000, 319.200],
-  ["M9", 396.200, 307.200],
-  ["M9", 396.200, 313.200],
-  ["M9", 396.200, 319.200],
-  ["M9", 439.400, 307.200],
-  ["M9", 439.400, 313.200],
-  ["M9", 439.400, 319.200],
-  ["M9", 7.400, 350.400],
-  ["M9", 7.400, 356.400],
-  ["M9", 7.400, 362.400],
-  ["M9", 50.600, 350.400],
-  ["M9", 50.600, 356.400],
-  ["M9", 50.600, 362.400],
-  ["M9", 93.800, 350.400],
-  ["M9", 93.800, 356.400],
-  ["M9", 93.800, 362.400],
-  ["M9", 137.000, 350.400],
-  ["M9", 137.000, 356.400],
-  ["M9", 137.000, 362.400],
-  ["M9", 180.200, 350.400],
-  ["M9", 180.200, 356.400],
-  ["M9", 180.200, 362.400],
-  ["M9", 223.400, 350.400],
-  ["M9", 223.400, 356.400],
-  ["M9", 223.400, 362.400],
-  ["M9", 266.600, 350.400],
-  ["M9", 266.600, 356.400],
-  ["M9", 266.600, 362.400],
-  ["M9", 309.800, 350.400],
-  ["M9", 309.800, 356.400],
-  ["M9", 309.800, 362.400],
-  ["M9", 353.000, 350.400],
-  ["M9", 353.000, 356.400],
-  ["M9", 353.000, 362.400],
-  ["M9", 396.200, 350.400],
-  ["M9", 396.200, 356.400],
-  ["M9", 396.200, 362.400],
-  ["M9", 439.400, 350.400],
-  ["M9", 439.400, 356.400],
-  ["M9", 439.400, 362.400],
-  ["M9", 7.400, 393.600],
-  ["M9", 7.400, 399.600],
-  ["M9", 7.400, 405.600],
-  ["M9", 50.600, 393.600],
-  ["M9", 50.600, 399.600],
-  ["M9", 50.600, 405.600],
-  ["M9", 93.800, 393.600],
-  ["M9", 93.800, 399.600],
-  ["M9", 93.800, 405.600],
-  ["M9", 137.000, 393.600],
-  ["M9", 137.000, 399.600],
-  ["M9", 137.000, 405.600],
-  ["M9", 180.200, 393.600],
-  ["M9", 180.200, 399.600],
-  ["M9", 180.200, 405.600],
-  ["M9", 223.400, 393.600],
-  ["M9", 223.400, 399.600],
-  ["M9", 223.400, 405.600],
-  ["M9", 266.600, 393.600],
-  ["M9", 266.600, 399.600],
-  ["M9", 266.600, 405.600],
-  ["M9", 309.800, 393.600],
-  ["M9", 309.800, 399.600],
-  ["M9", 309.800, 405.600],
-  ["M9", 353.000, 393.600],
-  ["M9", 353.000, 399.600],
-  ["M9", 353.000, 405.600],
-  ["M9", 396.200, 393.600],
-  ["M9", 396.200, 399.600],
-  ["M9", 396.200, 405.600],
-  ["M9", 439.400, 393.600],
-  ["M9", 439.400, 399.600],
-  ["M9", 439.400, 405.600],
+  ["M9", 10.100, 4.800],
+  ["M9", 10.100, 10.800],
+  ["M9", 10.100, 16.800],
+  ["M9", 53.300, 4.800],
+  ["M9", 53.300, 10.800],
+  ["M9", 53.300, 16.800],
+  ["M9", 96.500, 4.800],
+  ["M9", 96.500, 10.800],
+  ["M9", 96.500, 16.800],
+  ["M9", 139.700, 4.800],
+  ["M9", 139.700, 10.800],
+  ["M9", 139.700, 16.800],
+  ["M9", 182.900, 4.800],
+  ["M9", 182.900, 10.800],
+  ["M9", 182.900, 16.800],
+  ["M9", 226.100, 4.800],
+  ["M9", 226.100, 10.800],
+  ["M9", 226.100, 16.800],
+  ["M9", 269.300, 4.800],
+  ["M9", 269.300, 10.800],
+  ["M9", 269.300, 16.800],
+  ["M9", 312.500, 4.800],
+  ["M9", 312.500, 10.800],
+  ["M9", 312.500, 16.800],
+  ["M9", 355.700, 4.800],
+  ["M9", 355.700, 10.800],
+  ["M9", 355.700, 16.800],
+  ["M9", 398.900, 4.800],
+  ["M9", 398.900, 10.800],
+  ["M9", 398.900, 16.800],
+  ["M9", 442.100, 4.800],
+  ["M9", 442.100, 10.800],
+  ["M9", 442.100, 16.800],
+  ["M9", 10.100, 48.000],
+  ["M9", 10.100, 54.000],
+  ["M9", 10.100, 60.000],
+  ["M9", 53.300, 48.000],
+  ["M9", 53.300, 54.000],
+  ["M9", 53.300, 60.000],
+  ["M9", 96.500, 48.000],
+  ["M9", 96.500, 54.000],
+  ["M9", 96.500, 60.000],
+  ["M9", 139.700, 48.000],
+  ["M9", 139.700, 54.000],
+  ["M9", 139.700, 60.000],
+  ["M9", 182.900, 48.000],
+  ["M9", 182.900, 54.000],
+  ["M9", 182.900, 60.000],
+  ["M9", 226.100, 48.000],
+  ["M9", 226.100, 54.000],
+  ["M9", 226.100, 60.000],
+  ["M9", 269.300, 48.000],
+  ["M9", 269.300, 54.000],
+  ["M9", 269.300, 60.000],
+  ["M9", 312.500, 48.000],
+  ["M9", 312.500, 54.000],
+  ["M9", 312.500, 60.000],
+  ["M9", 355.700, 48.000],
+  ["M9", 355.700, 54.000],
+  ["M9", 355.700, 60.000],
+  ["M9", 398.900, 48.000],
+  ["M9", 398.900, 54.000],
+  ["M9", 398.900, 60.000],
+  ["M9", 442.100, 48.000],
+  ["M9", 442.100, 54.000],
+  ["M9", 442.100, 60.000],
+  ["M9", 10.100, 91.200],
+  ["M9", 10.100, 97.200],
+  ["M9", 10.100, 103.200],
+  ["M9", 53.300, 91.200],
+  ["M9", 53.300, 97.200],
+  ["M9", 53.300, 103.200],
+  ["M9", 96.500, 91.200],
+  ["M9", 96.500, 97.200],
+  ["M9", 96.500, 103.200],
+  ["M9", 139.700, 91.200],
+  ["M9", 139.700, 97.200],
+  ["M9", 139.700, 103.200],
+  ["M9", 182.900, 91.200],
+  ["M9", 182.900, 97.200],
+  ["M9", 182.900, 103.200],
+  ["M9", 226.100, 91.200],
+  ["M9", 226.100, 97.200],
+  ["M9", 226.100, 103.200],
+  ["M9", 269.300, 91.200],
+  ["M9", 269.300, 97.200],
+  ["M9", 269.300, 103.200],
+  ["M9", 312.500, 91.200],
+  ["M9", 312.500, 97.200],
+  ["M9", 312.500, 103.200],
+  ["M9", 355.700, 91.200],
+  ["M9", 355.700, 97.200],
+  ["M9", 355.700, 103.200],
+  ["M9", 398.900, 91.200],
+  ["M9", 398.900, 97.200],
+  ["M9", 398.900, 103.200],
+  ["M9", 442.100, 91.200],
+  ["M9", 442.100, 97.200],
+  ["M9", 442.100, 103.200],
+  ["M9", 10.100, 134.400],
+  ["M9", 10.100, 140.400],
+  ["M9", 10.100, 146.400],
+  ["M9", 53.300, 134.400],
+  ["M9", 53.300, 140.400],
+  ["M9", 53.300, 146.400],
+  ["M9", 96.500, 134.400],
+  ["M9", 96.500, 140.400],
+  ["M9", 96.500, 146.400],
+  ["M9", 139.700, 134.400],
+  ["M9", 139.700, 140.400],
+  ["M9", 139.700, 146.400],
+  ["M9", 182.900, 134.400],
+  ["M9", 182.900, 140.400],
+  ["M9", 182.900, 146.400],
+  ["M9", 226.100, 134.400],
+  ["M9", 226.100, 140.400],
+  ["M9", 226.100, 146.400],
+  ["M9", 269.300, 134.400],
+  ["M9", 269.300, 140.400],
+  ["M9", 269.300, 146.400],
+  ["M9", 312.500, 134.400],
+  ["M9", 312.500, 140.400],
+  ["M9", 312.500, 146.400],
+  ["M9", 355.700, 134.400],
+  ["M9", 355.700, 140.400],
+  ["M9", 355.700, 146.400],
+  ["M9", 398.900, 134.400],
+  ["M9", 398.900, 140.400],
+  ["M9", 398.900, 146.400],
+  ["M9", 442.100, 134.400],
+  ["M9", 442.100, 140.400],
+  ["M9", 442.100, 146.400],
+  ["M9", 10.100, 177.600],
+  ["M9", 10.100, 183.600],
+  ["M9", 10.100, 189.600],
+  ["M9", 53.300, 177.600],
+  ["M9", 53.300, 183.600],
+  ["M9", 53.300, 189.600],
+  ["M9", 96.500, 177.600],
+  ["M9", 96.500, 183.600],
+  ["M9", 96.500, 189.600],
+  ["M9", 139.700, 177.600],
+  ["M9", 139.700, 183.600],
+  ["M9", 139.700, 189.600],
+  ["M9", 182.900, 177.600],
+  ["M9", 182.900, 183.600],
+  ["M9", 182.900, 189.600],
+  ["M9", 226.100, 177.600],
+  ["M9", 226.100, 183.600],
+  ["M9", 226.100, 189.600],
+  ["M9", 269.300, 177.600],
+  ["M9", 269.300, 183.600],
+  ["M9", 269.300, 189.600],
+  ["M9", 312.500, 177.600],
+  ["M9", 312.500, 183.600],
+  ["M9", 312.500, 189.600],
+  ["M9", 355.700, 177.600],
+  ["M9", 355.700, 183.600],
+  ["M9", 355.700, 189.600],
+  ["M9", 398.900, 177.600],
+  ["M9", 398.900, 183.600],
+  ["M9", 398.900, 189.600],
+  ["M9", 442.100, 177.600],
+  ["M9", 442.100, 183.600],
+  ["M9", 442.100, 189.600],
+  ["M9", 10.100, 220.800],
+  ["M9", 10.100, 226.800],
+  ["M9", 10.100, 232.800],
+  ["M9", 53.300, 220.800],
+  ["M9", 53.300, 226.800],
+  ["M9", 53.300, 232.800],
+  ["M9", 96.500, 220.800],
+  ["M9", 96.500, 226.800],
+  ["M9", 96.500, 232.800],
+  ["M9", 139.700, 220.800],
+  ["M9", 139.700, 226.800],
+  ["M9", 139.700, 232.800],
+  ["M9", 182.900, 220.800],
+  ["M9", 182.900, 226.800],
+  ["M9", 182.900, 232.800],
+  ["M9", 226.100, 220.800],
+  ["M9", 226.100, 226.800],
+  ["M9", 226.100, 232.800],
+  ["M9", 269.300, 220.800],
+  ["M9", 269.300, 226.800],
+  ["M9", 269.300, 232.800],
+  ["M9", 312.500, 220.800],
+  ["M9", 312.500, 226.800],
+  ["M9", 312.500, 232.800],
+  ["M9", 355.700, 220.800],
+  ["M9", 355.700, 226.800],
+  ["M9", 355.700, 232.800],
+  ["M9", 398.900, 220.800],
+  ["M9", 398.900, 226.800],
+  ["M9", 398.900, 232.800],
+  ["M9", 442.100, 220.800],
+  ["M9", 442.100, 226.800],
+  ["M9", 442.100, 232.800],
+  ["M9", 10.100, 264.000],
+  ["M9", 10.100, 270.000],
+  ["M9", 10.100, 276.000],
+  ["M9", 53.300, 264.000],
+  ["M9", 53.300, 270.000],
+  ["M9", 53.300, 276.000],
+  ["M9", 96.500, 264.000],
+  ["M9", 96.500, 270.000],
+  ["M9", 96.500, 276.000],
+  ["M9", 139.700, 264.000],
+  ["M9", 139.700, 270.000],
+  ["M9", 139.700, 276.000],
+  ["M9", 182.900, 264.000],
+  ["M9", 182.900, 270.000],
+  ["M9", 182.900, 276.000],
+  ["M9", 226.100, 264.000],
+  ["M9", 226.100, 270.000],
+  ["M9", 226.100, 276.000],
+  ["M9", 269.300, 264.000],
+  ["M9", 269.300, 270.000],
+  ["M9", 269.300, 276.000],
+  ["M9", 312.500, 264.000],
+  ["M9", 312.500, 270.000],
+  ["M9", 312.500, 276.000],
+  ["M9", 355.700, 264.000],
+  ["M9", 355.700, 270.000],
+  ["M9", 355.700, 276.000],
+  ["M9", 398.900, 264.000],
+  ["M9", 398.900, 270.000],
+  ["M9", 398.900, 276.000],
+  ["M9", 442.100, 264.000],
+  ["M9", 442.100, 270.000],
+  ["M9", 442.100, 276.000],
+  ["M9", 10.100, 307.200],
+  ["M9", 10.100, 313.200],
+  ["M9", 10.100, 319.200],
+  ["M9", 53.300, 307.200],
+  ["M9", 53.300, 313.200],
+  ["M9", 53.300, 319.200],
+  ["M9", 96.500, 307.200],
+  ["M9", 96.500, 313.200],
+  ["M9", 96.500, 319.200],
+  ["M9", 139.700, 307.200],
+  ["M9", 139.700, 313.200],
+  ["M9", 139.700, 319.200],
+  ["M9", 182.900, 307.200],
+  ["M9", 182.900, 313.200],
+  ["M9", 182.900, 319.200],
+  ["M9", 226.100, 307.200],
+  ["M9", 226.100, 313.200],
+  ["M9", 226.100, 319.200],
+  ["M9", 269.300, 307.200],
+  ["M9", 269.300, 313.200],
+  ["M9", 269.300, 319.200],
+  ["M9", 312.500, 307.200],
+  ["M9", 312.500, 313.200],
+  ["M9", 312.500, 319.200],
+  ["M9", 355.700, 307.200],
+  ["M9", 355.700, 313.200],
+  ["M9", 355.700, 319.200],
+  ["M9", 398.900, 307.200],
+  ["M9", 398.900, 313.200],
+  ["M9", 398.900, 319.200],
+  ["M9", 442.100, 307.200],
+  ["M9", 442.100, 313.200],
+  ["M9", 442.100, 319.200],
+  ["M9", 10.100, 350.400],
+  ["M9", 10.100, 356.400],
+  ["M9", 10.100, 362.400],
+  ["M9", 53.300, 350.400],
+  ["M9", 53.300, 356.400],
+  ["M9", 53.300, 362.400],
+  ["M9", 96.500, 350.400],
+  ["M9", 96.500, 356.400],
+  ["M9", 96.500, 362.400],
+  ["M9", 139.700, 350.400],
+  ["M9", 139.700, 356.400],
+  ["M9", 139.700, 362.400],
+  ["M9", 182.900, 350.400],
+  ["M9", 182.900, 356.400],
+  ["M9", 182.900, 362.400],
+  ["M9", 226.100, 350.400],
+  ["M9", 226.100, 356.400],
+  ["M9", 226.100, 362.400],
+  ["M9", 269.300, 350.400],
+  ["M9", 269.300, 356.400],
+  ["M9", 269.300, 362.400],
+  ["M9", 312.500, 350.400],
+  ["M9", 312.500, 356.400],
+  ["M9", 312.500, 362.400],
+  ["M9", 355.700, 350.400],
+  ["M9", 355.700, 356.400],
+  ["M9", 355.700, 362.400],
+  ["M9", 398.900, 350.400],
+  ["M9", 398.900, 356.400],
+  ["M9", 398.900, 362.400],
+  ["M9", 442.100, 350.400],
+  ["M9", 442.100, 356.400],
+  ["M9", 442.100, 362.400],
+  ["M9", 10.100, 393.600],
+  ["M9", 10.100, 399.600],
+  ["M9", 10.100, 405.600],
+  ["M9", 53.300, 393.600],
+  ["M9", 53.300, 399.600],
+  ["M9", 53.300, 405.600],
+  ["M9", 96.500, 393.600],
+  ["M9", 96.500, 399.600],
+  ["M9", 96.500, 405.600],
+  ["M9", 139.700, 393.600],
+  ["M9", 139.700, 399.600],
+  ["M9", 139.700, 405.600],
+  ["M9", 182.900, 393.600],
+  ["M9", 182.900, 399.600],
+  ["M9", 182.900, 405.600],
+  ["M9", 226.100, 393.600],
+  ["M9", 226.100, 399.600],
+  ["M9", 226.100, 405.600],
+  ["M9", 269.300, 393.600],
+  ["M9", 269.300, 399.600],
+  ["M9", 269.300, 405.600],
+  ["M9", 312.500, 393.600],
+  ["M9", 312.500, 399.600],
+  ["M9", 312.500, 405.600],
+  ["M9", 355.700, 393.600],
+  ["M9", 355.700, 399.600],
+  ["M9", 355.700, 405.600],
+  ["M9", 398.900, 393.600],
+  ["M9", 398.900, 399.600],
+  ["M9", 398.900, 405.600],
+  ["M9", 442.100, 393.600],
+  ["M9", 442.100, 399.600],
+  ["M9", 442.100, 405.600],
 ]
 sources.VSS = [
   ["M9", 34.400, 26.400],
