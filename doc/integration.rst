@@ -26,21 +26,21 @@ at every corner. A neighbour clocked near the pin's time instead would miss setu
 outputs and hold on its inputs, and nothing in the slice's own sign-off would show it. The
 slice's mean arrivals, measured from its ``clk`` pin, are:
 
-.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_route_3``)
+.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_route_4``)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``clk_axi``
    * - slow
-     - 555.0 ps
-     - 537.0 ps
+     - 564.9 ps
+     - 560.4 ps
    * - typical
-     - 426.6 ps
-     - 414.9 ps
+     - 435.6 ps
+     - 431.6 ps
    * - fast
-     - 353.5 ps
-     - 344.8 ps
+     - 362.0 ps
+     - 358.0 ps
 
 The figures change with every layout of the slice; those of the released layout are the ones
 that count. The slice's sign-off holds the port budgets against these arrivals, not against the

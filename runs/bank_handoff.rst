@@ -169,3 +169,42 @@ The function and logic groups (bench, gate simulation, equivalence, RTL and stru
 the lock were not run on this layout. The macros' timing is their typical view with a 10% derate,
 so every path through them is an estimate, and their hold into the macros at the fast corner is
 only partly covered by the branch.
+
+Abutment cuts and the threshold-swap ECO
+----------------------------------------
+
+The top's whole run on ``top_route_2`` found 1,342 V1.S.1 markers (V1 spacing on parallel M2
+tracks, 27 nm) on the three lines where bank pairs abut. There the north row's rail of one bank
+and the south row's rail of the next lie on one line, each with a row of V1 cuts. The bank's
+default cut pitch of 36 nm centres each array on its row segment, and the rows in the channels
+between the macros start 18.738 um in, half a cut off the full-width rows. A first fix that
+removed the north rows in the channels with their taps changed the placement, and the routed
+bank then missed setup by 118.5 ps on the victim select (an experiment in a scratch copy, not
+kept). The fix taken sets the M1 to M2 cut pitch to one site, 54 nm, so that every row segment
+starts and ends on the cut grid. The placement stayed as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage report setup / hold
+     - sign-off setup / hold
+     - note
+   * - ``bank_route_6``
+     - -0.5 / +6.5 ps
+     - +21.5 / +10.5 ps, whole run PASS
+     - cut pitch 54 nm; same placement as ``bank_route_5``, tree and routing differ
+   * - ``bank_eco_1``
+     - +5.9 / +6.5 ps
+     - +25.5 / +10.5 ps, whole run PASS, 52.8 mW
+     - four cells swapped from RVT to LVT on ``bank_route_6``
+
+The stage report of ``bank_route_6`` missed by 0.5 ps on ``g_slice[7].key[8]`` into
+``rt_vic_tag[15]``, and flat timing across both levels saw the same path. Sign-off's own timing
+of the same layout kept 21.5 ps: the stage report times both corners in one session with one
+set of extraction rules, and is the stricter of the two. The slack gate reads the stage report,
+so the miss was closed by ECO on the routed database (``make eco``, ``flow/vt_swap.tcl``): on
+each path under 5 ps the slowest RVT logic cell that keeps 20 ps of hold slack at its pins moves
+to its LVT twin, which has the same footprint and pins, so no cell or wire moves. Four OA222x2
+and OA332x1 cells were swapped, and the bank still has no SLVT cell. A probe of the merged top
+GDS found no V1 cut pair closer than 27 nm across the abutment lines.
