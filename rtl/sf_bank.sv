@@ -246,15 +246,24 @@ module sf_bank
   end
 
 `ifndef SYNTHESIS
-  // Lookup rules, from the first reset on, because the state before it is undefined
-  logic reset_seen;
+  // Lookup rules, once the reset has been low for four edges in a row, because the state before
+  // it is undefined. A random start state of the top's reset pipeline can give the bank a single
+  // low edge first, which clears nothing upstream of the bank.
+  logic [2:0] reset_edges;
+  logic       reset_seen;
 
   initial begin
+    reset_edges = '0;
     reset_seen = 1'b0;
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
       reset_seen <= 1'b1;
     end
   end
