@@ -153,7 +153,9 @@ gap is a plain channel and must be 12 um wide at most.
 Results
 -------
 
-The figures below were taken on 23 December 2026 from these databases:
+The figures below were taken on 23 December 2026 from these databases. They are kept as the
+record of that run; the figures of the later layouts (``bank_eco_1``, ``top_route_4``) are in the
+README and in ``runs/top_route.rst``:
 
 - the bank's final database and DEFs, ``build/sf_bank/final.odb`` of run ``bank_route_5``, with its
   floorplan DEF;
@@ -297,8 +299,9 @@ Must-fail tests
 ---------------
 
 ``tests/checks/run.sh`` runs each check on a bad input and requires it to fail with the finding
-that the fault should cause, then runs the three targets on the real layouts. The flat cases run
-on the latest stage of the top that exists (final, routed, cts or placed).
+that the fault should cause, then runs the three targets and the port clock report on the real
+layouts. The flat cases run on the latest stage of the top that exists (final, routed, cts or
+placed).
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +335,11 @@ on the latest stage of the top that exists (final, routed, cts or placed).
      - copy of the top's SPEF cut after 1,000 nets, for ``port-clock``
      - drivers without parasitics
 
-All seven cases were caught, the flat ones on the top's final stage. On the real layouts
-``flat-timing``, ``vt-share`` and ``utilization`` pass.
+All eight cases were caught, the flat ones on the top's final stage (``tests/checks/run.sh`` on
+``top_route_3`` with ``bank_eco_1``). On the real layouts ``flat-timing``, ``vt-share`` and
+``utilization`` pass and ``port-clock`` writes its figures, on ``top_route_3`` and again on
+``top_route_4``; flat timing on ``top_route_4`` keeps 5.9 ps of setup (acknowledge inputs, slow)
+and 10.6 ps of hold (fast), with 592.2 ps of latency and 48.1 ps of skew at the slow corner.
 
 Port clock arrivals
 -------------------

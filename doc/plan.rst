@@ -363,4 +363,7 @@ RTL freeze
 The RTL is frozen at commit ``c8a67b5``, after the routed top's sign-off runs asked for the last
 changes: the AXI4-Lite readies on ``clk_axi`` flip-flops, assertions held off until a reset has
 been seen, and the reset pins gated into the scan bypass by kept AND cells. Later RTL changes need
-a reason from a report, a review or a failing test.
+a reason from a report, a review or a failing test. One such change followed: the top's gate-level
+runs on ``top_route_4`` failed from a random start because the bank's assertions armed on a single
+low edge of its reset, so they now wait for four in a row, as the other units' did (commit
+``5121098``). It touches only code outside synthesis, and neither netlist changed.
