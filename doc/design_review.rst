@@ -42,7 +42,7 @@ plan added the rows marked R2. Where the covering test does not exist yet, the r
      - Every top register is balanced to the bank registers' arrival, with each bank clock pin's
        insertion given to the tree builder as a sink delay, and LVT clock buffers. Budget: 280 ps
        to the far tap and 250 ps in the bank, 530 ps against 650 ps.
-     - ``make flat-timing`` on ``top_route_2``: 586.2 ps insertion and 67.7 ps skew over both
+     - ``make flat-timing`` on ``top_route_4``: 592.2 ps insertion and 48.1 ps skew over both
        levels' registers at the slow corner
    * - 4
      - Each bank has about 1,100 macro inputs that need 50 ps of hold, at about five buffers
@@ -167,9 +167,10 @@ plan added the rows marked R2. Where the covering test does not exist yet, the r
      - serious
      - The sign-off tool's power check gives each hardened bank instance its own run's power,
        SRAMs included, so the top's drop analysis carries the banks' current.
-     - sign-off ``ir`` at the top: its run on ``top_route_2`` analyses 468.5 mW, of which the
-       eight banks' own runs give 422.6 mW, so the banks' current is in the top's drop (the drop
-       itself is open, 5.8% at the register files)
+     - sign-off ``ir`` at the top, which loads each bank with the 52.82 mW of its own run (422.6
+       mW of the slice's 469 mW): 1.58% on VDD and 1.76% on VSS on ``top_route_4``, worst at a
+       bank's own terminal, after the register files' grid and the M8 and M9 pitch were changed
+       for it (``runs/top_route.rst``)
    * - R2-5
      - Top registers sit about 530 ps after the ``clk`` pin. If output budgets counted from the
        pin, a result would be due before its register is clocked. Added I/O latency makes sign-off
@@ -177,5 +178,6 @@ plan added the rows marked R2. Where the covering test does not exist yet, the r
      - serious
      - Port budgets count from the mean clock arrival at the slice's port registers, and the
        integration notes require the cache pipeline's and mesh stop's registers to be clocked at
-       that arrival, per corner.
-     - sign-off ``sdc`` and ``clocks`` (port registers near the mean); integration notes
+       that arrival, per corner, with the figures of ``make port-clock``.
+     - sign-off ``sdc`` and ``clocks`` (port registers near the mean); ``make port-clock``, whose
+       slow, typical and fast arrivals stand in the integration notes

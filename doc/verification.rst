@@ -267,6 +267,11 @@ commit ``e2ac9aa`` with this bench, pass both bars at both levels:
      - 19 of 20
      - 400 s
 
+The whole sign-off runs on commit ``5121098`` (``bank_eco_1`` and ``top_route_4``) repeat these
+counts with the same survivors: bank 27 of 30 and 19 of 20, top 29 of 30 (one proved equivalent)
+and 19 of 20. Their coverage is 100% of the bank's 215 lines and 53 branches, and 99.8% of the
+top's lines (966 of 968) and 99.5% of its branches (399 of 401), with the same places left.
+
 Before these runs the bank caught 24 of 30. The victim table of ``sharers`` catches bit 0 of a
 sharer count stuck at 1 and a four-way compare of the victim tree stuck at 0, the errors at every
 way of ``parity`` catch bit 3 of ``rt_way`` stuck at 0, and the CAM rounds of ``reserve`` catch

@@ -46,3 +46,7 @@ top_place_8,2026-12-23,cunene_sf,place,33.3,,7.9,,,,,,"register files lowered on
 top_cts_4,2026-12-23,cunene_sf,cts,-41.5,-75.8,1.8,,,8234.7,52762,83.5,"tree of top_cts_3 on top_place_9; only scan_in[6] and scan_in[7] to their banks miss; clock gate's registers 11.5 ps after the others; SLVT 14.6%"
 top_route_2,2026-12-23,cunene_sf,route,10.8,0.0,7.8,,0,8089.6,53426,83.4,"RTL with the reset bypass through kept AND cells, whole top flow again at 6 threads; SLVT 12.1%, hold buffers 1.10%; flat timing -3.4 ps on ack_resp[1] into the head"
 top_ir_trial_1,2026-12-23,cunene_sf,route,-28.7,-626.8,-9.2,,,,,,"trial in a copy at 4 threads: M5 and M6 straps of the register files' own macro grid; drop at the register file rose from 5.8% to 14.2% (VDD) and 17.5% (VSS), and the acknowledge inputs missed; not taken"
+bank_route_6,2026-12-23,sf_bank,route,-0.5,-0.5,6.5,538,0,1734.7,11971,65.6,"V1 rail cuts at one site (54 nm) against the abutment markers; placement of bank_route_5 unchanged; sign-off whole run PASS, setup +21.5 ps, hold +10.5 ps"
+bank_eco_1,2026-12-23,sf_bank,eco,5.9,0.0,6.5,,0,1734.7,11971,65.6,"four victim-select cells from RVT to LVT on bank_route_6, no wire moved; sign-off whole run PASS, setup +25.5 ps, hold +10.5 ps, 52.8 mW"
+top_route_3,2026-12-23,cunene_sf,route,22.1,0.0,6.1,16,0,8100.2,53357,83.4,"register files' own grid, M7 offset 4.0 um; IR 2.48% VDD and 2.70% VSS at the east register file, banks' terminals 2.1%; flat timing +5.7 ps; whole run stopped after ir"
+top_route_4,2026-12-24,cunene_sf,route,17.1,0.0,10.6,15,0,8122.9,53826,83.4,"M8 and M9 at a 5.4 um pitch, bumps placed again; bank views of bank_eco_1; SLVT 10.6%, hold buffers 1.11%; flat timing +5.9 ps setup, +10.6 ps hold; whole sign-off run SIGNOFF PASS (setup +19.2 ps, hold +10.4 ps, IR 1.58% and 1.76%, 468.5 mW)"

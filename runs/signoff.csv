@@ -2,31 +2,31 @@ name,figure,value
 cunene_sf,bench_recall_latency_cycles,4
 cunene_sf,bench_request_latency_cycles,9
 cunene_sf,bench_requests_per_kcycle,995
-cunene_sf,cell_area_um2,8089.58
+cunene_sf,cell_area_um2,8122.91
 cunene_sf,core_area_um2,201107
 cunene_sf,die_area_um2,201107
 cunene_sf,excepted_endpoints,4
 cunene_sf,exceptions,9
-cunene_sf,hold_slack_ns,0.007683
+cunene_sf,hold_slack_ns,0.010364
 cunene_sf,max_delays_ns,0.4
 cunene_sf,period_ns,0.83333
-cunene_sf,power_mw,468.532
-cunene_sf,setup_slack_ns,0.01435
-cunene_sf,synth_cells,46585
+cunene_sf,power_mw,468.515
+cunene_sf,setup_slack_ns,0.019171
+cunene_sf,synth_cells,46548
 cunene_sf,timed_endpoints,64799
-cunene_sf,wire_length_um,561508
+cunene_sf,wire_length_um,572102
 sf_bank,bench_recall_latency_cycles,4
 sf_bank,bench_request_latency_cycles,9
 sf_bank,bench_requests_per_kcycle,995
-sf_bank,cell_area_um2,1760.17
+sf_bank,cell_area_um2,1734.68
 sf_bank,core_area_um2,19881.5
 sf_bank,die_area_um2,19881.5
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
-sf_bank,hold_slack_ns,0.011411
+sf_bank,hold_slack_ns,0.010541
 sf_bank,period_ns,0.83333
-sf_bank,power_mw,52.8256
-sf_bank,setup_slack_ns,0.031542
+sf_bank,power_mw,52.8159
+sf_bank,setup_slack_ns,0.025491
 sf_bank,synth_cells,9322
 sf_bank,timed_endpoints,14148
-sf_bank,wire_length_um,219223
+sf_bank,wire_length_um,219082

@@ -260,3 +260,75 @@ same corner, lost 30 ps. It was not taken, and the drop is listed as open.
      - 17.5%
      - -28.7 ps
      - -9.2 ps
+
+Abutment, grid and flat timing (``top_route_3``, ``top_route_4``)
+-----------------------------------------------------------------
+
+The whole run on ``top_route_2`` left three misses: 1,342 V1.S.1 markers where the bank pairs abut,
+5.8% of static drop at the register files, and flat timing 3.4 ps short on the acknowledge
+inputs. The markers came from the bank's rail cuts and were removed in the bank
+(``runs/bank_handoff.rst``). For the drop, a drop analysis of the grid alone, run on the routed
+database with each grid variant built again and fed at all M9 straps, reproduced the pattern of
+sign-off's run (the east register file's own terminal worst, then the cells just south of it)
+and ranked the variants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid variant
+     - worst node, VDD (grid alone, slow corner)
+   * - as in ``top_route_2``
+     - 6.9%
+   * - register files' own M5 straps at 1.08 um
+     - 5.0%
+   * - own M5 and M6 straps, old M7 offset (as ``top_ir_trial_1``)
+     - east register file's grid unconnected
+   * - own M5 and M6 straps, M7 offset 4.0 um
+     - 2.9%
+   * - own M5 at 0.72 um and M6 at 1.35 um, M7 offset 4.0 um (taken)
+     - 2.6%
+
+The straps of a macro's grid end at the macro's edge, so with the old M7 offset the east register
+file's M6 straps reached no M7 strap: that explains ``top_ir_trial_1``. ``top_route_3`` took the
+last variant with the bank of ``bank_eco_1``. Its whole run read 2.48% on VDD and 2.70% on VSS,
+with the east register file still worst but the banks' own terminals at 2.06% as well: the banks
+draw 420 mW of the slice's 470 mW, and their current crosses the M8 and M9 mesh (1.6 um straps at
+10.8 um, 0.4 ohm a square). The kit allows those layers no wider than 2 um (M8.W.5), so their
+pitch was halved. With the banks' power and the bump feed points in the same grid-alone
+analysis, the worst node fell from 1.5% to 0.9% (VDD) and from 1.7% to 1.0% (VSS); the
+bumps were placed again on the new straps (``make top-bumps``). ``top_route_4`` is that grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup / hold (stage report)
+     - IR drop VDD / VSS (sign-off)
+     - flat timing setup / hold
+   * - ``top_route_2``
+     - +10.8 / +7.8 ps
+     - 5.81% / 4.78%
+     - -3.4 / +28.3 ps
+   * - ``top_route_3``
+     - +22.1 / +6.1 ps
+     - 2.48% / 2.70%
+     - +5.7 / +4.3 ps
+   * - ``top_route_4``
+     - +17.1 / +10.6 ps
+     - 1.58% / 1.76%
+     - +5.9 / +10.6 ps
+
+The flat timing miss of ``top_route_2`` did not come back: the acknowledge inputs are the worst
+flat setup path still, at +5.7 and +5.9 ps. No change was made for it; the routes of the later
+layouts differ.
+
+In the whole run on ``top_route_4`` the gate-level runs of the final netlist failed from the first
+random start: an assertion of ``u_bank1`` fired 2 ns in, before the bench's reset, because the
+random state of the top's reset pipeline gave the bank a single low edge. The bank's assertions
+now wait for four low edges in a row, as the foot's, the AXI slave's and the top's did already;
+the netlists are unchanged.
+
+The whole run on ``top_route_4`` with the bank of ``bank_eco_1``, on commit ``5121098``, ends in
+SIGNOFF PASS (29 checks): setup +19.2 ps (``ack_resp[2]``, slow), hold +10.4 ps (fast), IR drop
+1.58% on VDD and 1.76% on VSS at the banks' own terminals, 468.5 mW, and no judged DRC marker on
+the 414 windows that the command checks (``runs/signoff_cunene_sf.txt``).

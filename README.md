@@ -7,66 +7,67 @@ recalls victim lines with back-invalidation snoops to the mesh stop. Each bank i
 partition with eight 256x128 SRAM macros, instanced eight times in four mirrored pairs along a
 north-south spine that holds the in-flight table, the recall buffer and the snoop issue.
 
-![Routed top, run top_route_2](doc/images/cunene_sf_routed.png)
+![Routed top, run top_route_4](doc/images/cunene_sf_routed.png)
 
-*The routed top (run `top_route_2`): the eight banks in two columns of four, the spine between
+*The routed top (run `top_route_4`): the eight banks in two columns of four, the spine between
 them with the head and its two register files at the north end, the foot band along the south
 edge and the north channel to the mesh stop's pins at the northeast corner. The routed bank is in
-`doc/images/sf_bank_routed.png` (`bank_route_5`).*
+`doc/images/sf_bank_routed.png` (`bank_route_6`, whose wires the ECO `bank_eco_1` kept).*
 
-**Status: not signed off.** The bank passes its whole sign-off run (SIGNOFF PASS). The top is
-routed to GDS and its whole sign-off run passes 25 checks, with three misses listed below and in
-`signoff/pending`. RTL freeze is declared at commit `c8a67b5` (see below).
+**Status: signed off at both levels.** The bank's whole sign-off run on `bank_eco_1` and the top's
+whole run on `top_route_4` both end in SIGNOFF PASS, and `signoff/pending` is empty. What is still
+open is listed below. RTL freeze is declared at commit `c8a67b5` (see below).
 
 ## Targets and results
 
 Figures come from the runs named; `runs/runs.csv` has every run, and `runs/signoff_sf_bank.txt`
 and `runs/signoff_cunene_sf.txt` hold the check lines of the whole sign-off runs. "Sign-off" is
 the installed `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as
-signed off. The bank's layout is `bank_route_5`; the top's is `top_route_2`, built from the RTL of
-commit `c8a67b5`.
+signed off. The bank's layout is `bank_eco_1`; the top's is `top_route_4`. Both whole runs are on
+commit `5121098` (RTL of `c8a67b5` with the bank's assertion change, see RTL freeze), in this
+working copy, with `signoff/pending` already emptied as committed after it; a CI run from a clean clone of commit `540fa6d` rebuilt both levels to DEFs and
+netlists identical to these.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (27 checks) | whole run on `bank_route_5`, `runs/signoff_sf_bank.txt` |
-| bank setup / hold | >= 0 | +31.5 ps / +11.4 ps | same run |
-| top setup / hold, every mode | >= 0 | +14.4 ps / +7.7 ps | whole top run on `top_route_2` (`slack`) |
-| top routing, LVS, grid, electrical, clocks, SDC, gate-level runs, mutants, coverage | pass | pass | same run |
-| top DRC | clean | 1,342 V1.S.1 markers where bank pairs abut | same run (`drc`), open |
-| top IR drop | <= 2.0% | 5.81% VDD, 4.78% VSS at the register files | same run (`ir`), open |
-| top reset crossings | listed and structural | pass in func | same run, once an unused entry was removed (see Open) |
-| flat timing across both levels, slow and fast | >= 0 | setup -3.4 ps (ack_resp[1]), hold +28.3 ps | `make flat-timing` on `top_route_2`, open |
-| clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 586.2 ps / 67.7 ps (slow) | `make flat-timing` |
+| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (27 checks) | whole run on `bank_eco_1`, `runs/signoff_sf_bank.txt` |
+| bank setup / hold | >= 0 | +25.5 ps / +10.5 ps | same run |
+| bank IR drop | <= 1.0% | 0.39% VDD, 0.36% VSS | same run |
+| top sign-off, every check | SIGNOFF PASS | PASS (29 checks) | whole run on `top_route_4`, `runs/signoff_cunene_sf.txt` |
+| top setup / hold, every mode | >= 0 | +19.2 ps (ack_resp[2], slow) / +10.4 ps (fast) | same run (`slack`) |
+| top IR drop | <= 2.0% | 1.58% VDD, 1.76% VSS, at a bank's terminal | same run (`ir`) |
+| top DRC | no marker beyond a stock block's | no judged marker on the 414 windows checked (the V1.S.1 markers of `top_route_2` are gone) | same run (`drc`) |
+| top power | reported | 468.5 mW | same run (`power`), banks at 52.82 mW each from their own run |
+| flat timing across both levels, slow and fast | >= 0 | setup +5.9 ps (acknowledge inputs), hold +10.6 ps | `make flat-timing` on `top_route_4` |
+| clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 592.2 ps / 48.1 ps (slow) | `make flat-timing` |
+| mean clock arrival of the port budgets | reported | clk 564.9 / 435.6 / 362.0 ps (slow / typical / fast) | `make port-clock`, `doc/integration.rst` |
 | request latency, farthest bank, no contention | <= 12 cycles | 9 | bench `test=latency` |
 | recall latency, victim to first snoop | <= 8 cycles | 4 | bench `test=latency` |
 | throughput at uniform addresses | >= 990 per 1,000 cycles | 995 | bench `test=workload` |
-| SLVT share of cells | <= 28% | bank 0%, top 12.1% | `make vt-share` on the final databases |
-| hold buffers, share of cell area | < 7% | bank 2.37%, top 1.10% | `make vt-share` |
-| bank starting utilization | 62% | 62.17% (64.36% after the scan swap and taps) | `make utilization` |
+| SLVT share of cells | <= 28% | bank 0%, top 10.6% | `make vt-share` on the final databases |
+| hold buffers, share of cell area | < 7% | bank 1.48%, top 1.11% | `make vt-share` |
+| bank starting utilization | 62% | 62.17% | `make utilization` |
 | top plain channel | <= 12 um | 11.942 um | `make utilization` |
-| mutants | 26 of 30, 14 of 20 control | bank 27 of 30, top 29 of 30 | whole runs; survivors in `doc/verification.rst` |
-| coverage, lines and branches | >= 90% | top 99.8% / 99.5%, bank 100% | `doc/verification.rst` |
-| scan shift, every chain, both routed netlists | pass | 8 chains of 3,051 to 3,052 flops, no wrong bit | `make scan-sim`, `doc/gate_sims.rst` |
-| control outputs known after reset, four-state | pass | pass on RTL, synthesized and routed top | `make reset-sim` |
+| mutants | 26 of 30, 14 of 20 control | bank 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | whole runs; survivors in `doc/verification.rst` |
+| coverage, lines and branches | >= 90% | bank 100% / 100%, top 99.8% / 99.5% | whole runs |
+| scan shift, every chain, both routed netlists | pass | pass, no wrong bit | `make scan-sim` in CI, `doc/gate_sims.rst` |
+| control outputs known after reset, four-state | pass | pass on RTL, synthesized and routed top | `make reset-sim` in CI |
 | protocol models | pass | both pass, 10 failing variants seen | `make model`, `doc/models.rst` |
 
 ## Open
 
-- Top DRC: the V1 vias of the edge rails of two abutting banks stand closer than 27 nm on the
-  three pair boundaries. A bank grid without vias on its outermost rails, or a row between pairs,
-  would remove them; neither is built.
-- Top IR drop of 5.8% against 2.0%, local to the two register files at the north end of the
-  spine, whose M4 supply bars meet only one or two core M5 straps. A trial with their own straps
-  made it worse (`runs/top_route.rst`).
-- Flat timing misses by 3.4 ps on the acknowledge inputs into the head, whose registers are
-  clocked 93 ps before the mean arrival that the budgets count from, behind six hold buffers.
-- The top's whole run failed `crossings` on a test-mode entry that matched nothing and `levels`
-  because the bank's run predated the reset bypass change. The entry is removed and the bank's
-  run repeated (PASS); `signoff run --only crossings,levels` on the top then passes both, but the
-  top's run has not been repeated whole since.
-- Routing of the top started with 8 tracks of global-route overflow on 8 gcell edges, each with
-  free tracks; detailed routing ended with no violation.
+- The top's `drc` check runs the deck on a fifth of the die's 10 um windows (414 of 2,068), as the
+  sign-off command does for a die of this size; the other windows were not checked. Other windows
+  can be drawn with `--seed`, which was not done.
+- `make signoff` has not been run in one piece from a clean checkout. Its parts have: CI from a
+  clean clone builds both levels (to the same DEFs and netlists as the layouts above) and runs the
+  project's checks, and the whole sign-off runs above were made in the working copy.
+- Routing of the top started with 15 tracks of global-route overflow on a few gcell edges, each
+  with free tracks nearby; detailed routing ended with no violation (sign-off `routing`).
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
+- The bank's stage report and flat timing read the victim select 20 ps tighter than sign-off does;
+  its last 0.5 ps were closed by the threshold-swap ECO (`runs/bank_handoff.rst`), which leaves
+  5.9 ps in the stage report.
 
 ## RTL freeze
 
@@ -75,7 +76,10 @@ RTL freeze is declared at commit `c8a67b5`. The last changes were the AXI4-Lite 
 assertions held off until a reset is seen (the bank's gate-level runs from all ones), and the reset
 pins gated into the scan bypass by kept AND cells (the top's `crossings` check, rst_n into the
 main reset register in func). Later RTL changes need a reason from a report, a review or a failing
-test.
+test. One followed, in code outside synthesis only: the bank's assertions now wait for four low
+edges of its reset in a row (commit `5121098`), because the top's gate-level runs of
+`top_route_4` failed from a random start when they armed on a single low edge. Neither netlist
+changed.
 
 ## Layout of the repository
 
