@@ -349,7 +349,7 @@ and the integration notes require the home node to clock its own port registers 
 ``make port-clock`` gives the figure. It reads the final top as the sign-off reads it: the top's
 netlist and its extracted SPEF, each bank as its timing view of the corner, and the top's
 constraints with the tree built, one corner to a session (slow, typical, fast). The constraints'
-own helper then gives the mean arrival of ``clk`` and of ``clk_axi`` over the registers, and the
+own procedure then gives the mean arrival of ``clk`` and of ``clk_axi`` over the registers, and the
 register nearest it, which the port budgets use as their reference pin. The figures go to
 ``build/checks/port_clock.txt``. This is a report, not a limit: the target fails only when an input
 is missing, a clock has no arrival, or more than 1% of the drivers have no parasitics

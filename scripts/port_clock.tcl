@@ -2,7 +2,7 @@
 #
 # The top is read as the sign-off reads it: its final netlist and extracted
 # wires, with each bank as its timing view of this corner alone, and the
-# constraints sourced with the tree built. The constraints' own helper gives
+# constraints sourced with the tree built. The constraints' own procedure gives
 # the mean arrival over the registers of each clock and names the register
 # nearest it. The integration notes hand these figures to the home node, whose
 # registers at these ports must be clocked at the same arrival.

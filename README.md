@@ -90,11 +90,11 @@ changed.
 | `tests/` | unit benches, the scan shift and reset simulations, and the must-fail tests of the project's checks |
 | `model/` | protocol models (Murphi), run by `make model` |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | floorplan, pins, power grid, scan, clock tree and placement scripts of both levels |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, placement and ECO scripts of both levels |
 | `tools/` | the tool settings, the synthesis script and the tool versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration of both levels, with the locked limits |
 | `designs/` | design descriptions read by the sign-off tool |
-| `scripts/` | the project's own checks (floorplan rules, slack gate, flat timing, shares, utilization) |
+| `scripts/` | the project's own checks (floorplan rules, slack gate, flat timing, shares, utilization) and the port clock report |
 | `doc/` | the specification (`interface.rst`, `plan.rst`), budgets, floorplan, verification, review and integration notes |
 | `runs/` | the runs table and the records of runs that decided something |
 
