@@ -25,8 +25,9 @@ and `runs/signoff_cunene_sf.txt` hold the check lines of the whole sign-off runs
 the installed `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as
 signed off. The bank's layout is `bank_eco_1`; the top's is `top_route_4`. Both whole runs are on
 commit `5121098` (RTL of `c8a67b5` with the bank's assertion change, see RTL freeze), in this
-working copy, with `signoff/pending` already emptied as committed after it; a CI run from a clean clone of commit `540fa6d` rebuilt both levels to DEFs and
-netlists identical to these.
+working copy, with `signoff/pending` already emptied as committed after it. A CI run from a clean
+clone of commit `09cd36d` passed in 27 minutes and rebuilt both levels to DEFs and netlists
+identical to these.
 
 | target | limit | measured | where |
 |---|---|---|---|
