@@ -12,7 +12,7 @@ SIGNOFF ?= signoff
 BANK_SIGNOFF := signoff/sf_bank.toml
 TOP_SIGNOFF := signoff/cunene_sf.toml
 
-.PHONY: help model bench units check-floorplan early quick slack-gate checks-listed ci signoff print-bank-lefs
+.PHONY: help model bench units check-floorplan early quick slack-gate checks-listed ci ci-quick ci-flow signoff print-bank-lefs
 
 help:
 	@echo "make bench            top-level testbench, every run"
@@ -68,14 +68,26 @@ slack-gate: $(BANK_DIR)/eco_report.txt $(TOP_DIR)/routed_report.txt
 	python3 scripts/slack_gate.py sf_bank $(BANK_DIR)/eco_report.txt signoff/pending
 	python3 scripts/slack_gate.py cunene_sf $(TOP_DIR)/routed_report.txt signoff/pending
 
-# Lock, design description, bench and mutants of both levels
+# Lock, design description, bench, mutants and coverage of both levels
+QUICK_JOBS ?= 8
+
 quick:
-	$(SIGNOFF) run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out build/signoff_quick_top
-	$(SIGNOFF) run $(BANK_SIGNOFF) --only lock,design,bench,mutants --out build/signoff_quick_bank
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(QUICK_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff_quick_top
+	$(SIGNOFF) run $(BANK_SIGNOFF) -j $(QUICK_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff_quick_bank
 
 # Both levels to GDS, with the project's own checks; the whole sign-off runs
-# are left to make signoff, since the top's takes about an hour
-ci: quick units final views top-place top-final slack-gate early check-floorplan equiv sims checks-listed
+# are left to make signoff, since the top's takes about an hour. The quick
+# sign-off runs beside the layout, which keeps CI near its 30 minutes.
+CI_FLOW := units final views top-place top-final slack-gate early check-floorplan equiv sims checks-listed
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-quick ci-flow
+
+ci-quick:
+	$(MAKE) --no-print-directory -j1 quick
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 $(CI_FLOW)
 
 # The project's checks, where a failing one stops the build unless signoff/pending lists it by name
 checks-listed:
@@ -84,9 +96,13 @@ checks-listed:
 
 # Every level from a clean build to GDS, the project's checks, then the whole
 # sign-off of the bank before the top, whose levels check reads the bank's run
+# Cores are pinned, so that a run repeats its figures.
+SIGNOFF_BANK_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 12
+
 signoff: final views top-final slack-gate check-floorplan sims checks
-	$(SIGNOFF) run $(BANK_SIGNOFF)
-	$(SIGNOFF) run $(TOP_SIGNOFF)
+	$(SIGNOFF) run $(BANK_SIGNOFF) -j $(SIGNOFF_BANK_JOBS)
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_TOP_JOBS)
 
 print-bank-lefs:
 	@echo $(BANK_LEFS)
