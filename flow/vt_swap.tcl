@@ -70,7 +70,8 @@ for {set round 1} {$round <= 50} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
-      if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      # A path that ends at an output port ends on the port's own pin, which has no cell.
+      if {[get_property $pin direction] eq "output" && $previous ne "" && ![get_property $pin is_port]} {
         set inst [get_cells -of_objects $pin]
         lappend cells [list [expr {$arrival - $previous}] [get_full_name $inst]]
       }
@@ -81,6 +82,9 @@ for {set round 1} {$round <= 50} {incr round} {
       if {$name in $tried} continue
       lappend tried $name
       set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "vt_swap: no instance $name in the database"
+      }
       set master [$inst getMaster]
       if {[$master isSequential] || [string match "clk*" $name] || [string match "*ICG*" [$master getName]]} continue
       set faster [twin $master]
