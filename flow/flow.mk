@@ -38,7 +38,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(BANK_ORFS_DIR) -f $(FLOW_HOME)/Mak
             DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) WORK_HOME=$(abspath $(BANK_ORFS_DIR)) \
             NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco final views spine-wire FORCE
+.PHONY: synth floorplan place cts route eco final views spine-wire bank-congestion FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -142,6 +142,14 @@ build/flow/sf_bank/routed.png: $(BANK_DIR)/routed.odb
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEFS='$(BANK_LEFS)' DEF_IN=$(BANK_DIR)/routed.def IMAGE_OUT=$@ \
 	$(IMAGE_CMD) flow/image.tcl > $(BANK_DIR)/routed_image.log 2>&1
+
+# Global-route overflow over the bank's macros and cells, from the route stage's report
+bank-congestion: build/flow/sf_bank/congestion.png
+
+build/flow/sf_bank/congestion.png: $(BANK_DIR)/routed.odb scripts/congestion_map.py
+	mkdir -p $(@D)
+	python3 scripts/congestion_map.py $(BANK_ORFS_DIR)/reports/asap7/sf_bank/base/congestion.rpt \
+	  $(BANK_DIR)/routed.def $(BANK_LEFS) -o $@ --band 8.88
 
 # ECO on the routed database: cells of the last failing setup paths move from
 # RVT to LVT, which share their footprint, so no wire moves (flow/vt_swap.tcl)

@@ -50,3 +50,7 @@ bank_route_6,2026-12-23,sf_bank,route,-0.5,-0.5,6.5,538,0,1734.7,11971,65.6,"V1 
 bank_eco_1,2026-12-23,sf_bank,eco,5.9,0.0,6.5,,0,1734.7,11971,65.6,"four victim-select cells from RVT to LVT on bank_route_6, no wire moved; sign-off whole run PASS, setup +25.5 ps, hold +10.5 ps, 52.8 mW"
 top_route_3,2026-12-23,cunene_sf,route,22.1,0.0,6.1,16,0,8100.2,53357,83.4,"register files' own grid, M7 offset 4.0 um; IR 2.48% VDD and 2.70% VSS at the east register file, banks' terminals 2.1%; flat timing +5.7 ps; whole run stopped after ir"
 top_route_4,2026-12-24,cunene_sf,route,17.1,0.0,10.6,15,0,8122.9,53826,83.4,"M8 and M9 at a 5.4 um pitch, bumps placed again; bank views of bank_eco_1; SLVT 10.6%, hold buffers 1.11%; flat timing +5.9 ps setup, +10.6 ps hold; whole sign-off run SIGNOFF PASS (setup +19.2 ps, hold +10.4 ps, IR 1.58% and 1.76%, 468.5 mW)"
+bank_route_7,2026-12-24,sf_bank,route,-159.0,-11870.1,5.7,307,,1780.5,12471,65.9,"trial at 4 threads: soft placement blockage over the whole band; the shared logic went up the channels and their north ends overflowed; not kept (runs/bank_congestion.rst)"
+bank_route_8,2026-12-24,sf_bank,route,-15.4,-120.8,2.1,23,,1775.6,12443,65.8,"trial at 4 threads: routing corridor in the band under the two middle macros (90.3 to 123.75 um); victim select short, every cell on it already LVT, so the ECO swapped none; not kept"
+bank_route_9,2026-12-24,sf_bank,eco,8.1,0.0,3.7,11,,1785.0,12512,65.9,"trial at 4 threads: corridor of bank_route_8 with a 15 ps setup margin in the repairs; figures of the ECO stage report, no cell swapped"
+bank_route_10,2026-12-24,sf_bank,route,-142.9,-12412.2,2.1,402,,1756.2,12138,65.7,"corridor of bank_route_9 with its edges on the macros' edges (8 nm wider) in the floorplan script; placement took the form of bank_route_7 at 4 and at 6 threads (-133.7 ps); corridor not kept"

@@ -98,7 +98,24 @@ fi
 awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' "$port_spef" > "$build/port_short.spef"
 must_fail port_short_spef "drivers have no parasitics" PORT_TOP_SPEF="$build/port_short.spef" port-clock
 
+# Congestion picture from a report with one entry cut short
+report=build/sf_bank/orfs/reports/asap7/sf_bank/base/congestion.rpt
+if [ -s "$report" ]; then
+  awk '/comment:/ && !cut { cut = 1; next } { print }' "$report" > "$build/congestion_cut.rpt"
+  if python3 scripts/congestion_map.py "$build/congestion_cut.rpt" build/sf_bank/routed.def \
+      $(make --no-print-directory -s print-bank-lefs) -o "$build/congestion_cut.png" > "$build/congestion_cut.log" 2>&1; then
+    echo "FAIL congestion_cut passed"
+    failed=1
+  else
+    echo "PASS congestion_cut caught: $(tail -1 "$build/congestion_cut.log")"
+  fi
+else
+  echo "FAIL $report is missing"
+  failed=1
+fi
+
 # Real layouts
+real_run bank_congestion bank-congestion
 real_run flat_timing FLAT_TOP_STAGE=final flat-timing
 real_run vt_share vt-share
 real_run utilization utilization

@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+"""Picture of global-route overflow over a layout's macros and standard cells.
+
+Usage: congestion_map.py CONGESTION_RPT DEF LEF [LEF ...] -o OUT.png [--scale PX_PER_UM]
+
+Reads the router's congestion report (one entry per overflowing gcell edge),
+the DEF's die, macros and standard cells, and the LEFs' macro sizes. Macros are
+drawn grey, standard cells dark blue, and each overflowing gcell from yellow
+(one track over) to red (six or more). Prints the overflow by direction and by
+region, and fails on an entry, a component or a size that it cannot read.
+"""
+
+import argparse
+import re
+import struct
+import sys
+import zlib
+
+
+def fail(message):
+    sys.exit(f"congestion_map: {message}")
+
+
+# Inputs
+def read_lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    name = words[1]
+                elif name and words[0] == "CLASS":
+                    classes[name] = words[1]
+                elif name and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return sizes, classes
+
+
+def read_def(path, sizes, classes):
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    section = re.search(r"\nCOMPONENTS (\d+) ;(.*?)\nEND COMPONENTS", text, re.S)
+    if not (units and die and section):
+        fail(f"{path}: no UNITS, DIEAREA or COMPONENTS section")
+    dbu = float(units.group(1))
+    die = [int(v) / dbu for v in die.groups()]
+    macros, cells = [], []
+    entries = section.group(2).split(";")
+    for entry in entries:
+        entry = entry.strip()
+        if not entry.startswith("-"):
+            continue
+        words = entry.split()
+        master = words[2]
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not place:
+            continue
+        if master not in sizes:
+            fail(f"{path}: no LEF size for {master}")
+        width, height = sizes[master]
+        if place.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = int(place.group(1)) / dbu, int(place.group(2)) / dbu
+        box = (x, y, x + width, y + height)
+        if classes.get(master) == "BLOCK":
+            macros.append(box)
+        elif not re.search(r"TAP|FILL|DECAP", master):
+            cells.append(box)
+    if len([e for e in entries if e.strip().startswith("-")]) != int(section.group(1)):
+        fail(f"{path}: COMPONENTS count does not match its entries")
+    return die, macros, cells
+
+
+def read_congestion(path):
+    text = open(path).read()
+    pattern = re.compile(
+        r"violation type: (\w+) congestion\s*\n\s*srcs:[^\n]*\n\s*comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s*\n"
+        r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    edges = []
+    for match in pattern.finditer(text):
+        kind = match.group(1)
+        over = int(match.group(4))
+        box = tuple(float(v) for v in match.groups()[4:8])
+        edges.append((kind, over, box))
+    if len(edges) != text.count("violation type:"):
+        fail(f"{path}: read {len(edges)} of {text.count('violation type:')} entries")
+    return edges
+
+
+# PNG without libraries
+def write_png(path, width, height, rows):
+    raw = b"".join(b"\x00" + bytes(row) for row in rows)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as png:
+        png.write(b"\x89PNG\r\n\x1a\n")
+        png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        png.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("congestion")
+    parser.add_argument("def_file")
+    parser.add_argument("lefs", nargs="+")
+    parser.add_argument("-o", "--out", required=True)
+    parser.add_argument("--scale", type=float, default=5.0)
+    parser.add_argument("--band", type=float, default=0.0, help="height of the band along the south edge, for the summary")
+    args = parser.parse_args()
+
+    sizes, classes = read_lef_sizes(args.lefs)
+    die, macros, cells = read_def(args.def_file, sizes, classes)
+    edges = read_congestion(args.congestion)
+
+    scale = args.scale
+    width = int((die[2] - die[0]) * scale) + 1
+    height = int((die[3] - die[1]) * scale) + 1
+    image = [bytearray(b"\x10\x10\x10" * width) for _ in range(height)]
+
+    def fill(box, color, outline=None):
+        x0 = max(0, int((box[0] - die[0]) * scale))
+        x1 = min(width - 1, int((box[2] - die[0]) * scale))
+        y0 = max(0, int((box[1] - die[1]) * scale))
+        y1 = min(height - 1, int((box[3] - die[1]) * scale))
+        for y in range(y0, y1 + 1):
+            row = image[height - 1 - y]
+            for x in range(x0, x1 + 1):
+                edge = x in (x0, x1) or y in (y0, y1)
+                row[3 * x:3 * x + 3] = bytes(outline if (outline and edge) else color)
+
+    for box in macros:
+        fill(box, (90, 90, 90), (170, 170, 170))
+    for box in cells:
+        fill(box, (40, 60, 120))
+    for kind, over, box in sorted(edges, key=lambda edge: edge[1]):
+        level = min(over, 6) / 6.0
+        fill(box, (255, int(230 * (1 - level)), 0))
+    write_png(args.out, width, height, image)
+
+    # Summary
+    total = {}
+    for kind, over, box in edges:
+        total[kind] = total.get(kind, 0) + over
+    print(f"congestion_map: {len(edges)} gcell edges over capacity by {sum(total.values())} tracks "
+          + ", ".join(f"{kind.lower()} {count}" for kind, count in sorted(total.items())))
+    if args.band > 0:
+        in_band = sum(over for kind, over, box in edges if box[1] < args.band)
+        print(f"congestion_map: {in_band} of those tracks lie in the band below y = {args.band} um")
+    step = 20.0
+    columns = {}
+    for kind, over, box in edges:
+        column = int((box[0] - die[0]) // step)
+        columns[column] = columns.get(column, 0) + over
+    print("congestion_map: tracks over by 20 um column: "
+          + " ".join(f"{int(c * step)}:{columns[c]}" for c in sorted(columns)))
+    print(f"congestion_map: wrote {args.out} ({width} x {height})")
+
+
+if __name__ == "__main__":
+    main()
