@@ -96,13 +96,15 @@ checks-listed:
 
 # Every level from a clean build to GDS, the project's checks, then the whole
 # sign-off of the bank before the top, whose levels check reads the bank's run
-# Cores are pinned, so that a run repeats its figures.
+# Cores are pinned, so that a run repeats its figures. SIGNOFF_FLAGS passes
+# --record after a change that moves the figures, or --release for a release.
 SIGNOFF_BANK_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 
 signoff: final views top-final slack-gate check-floorplan sims checks
-	$(SIGNOFF) run $(BANK_SIGNOFF) -j $(SIGNOFF_BANK_JOBS)
-	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_TOP_JOBS)
+	$(SIGNOFF) run $(BANK_SIGNOFF) -j $(SIGNOFF_BANK_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
 
 print-bank-lefs:
 	@echo $(BANK_LEFS)
