@@ -14,9 +14,11 @@ them with the head and its two register files at the north end, the foot band al
 edge and the north channel to the mesh stop's pins at the northeast corner. The routed bank is in
 `doc/images/sf_bank_routed.png` (`bank_route_6`, whose wires the ECO `bank_eco_1` kept).*
 
-**Status: signed off at both levels.** The bank's whole sign-off run on `bank_eco_1` and the top's
-whole run on `top_route_4` both end in SIGNOFF PASS, and `signoff/pending` is empty. What is still
-open is listed below. RTL freeze is declared at commit `c8a67b5` (see below).
+**Status: both levels pass their whole sign-off runs in the working copy.** The bank's whole run on
+`bank_eco_1` and the top's whole run on `top_route_4` both end in SIGNOFF PASS, and
+`signoff/pending` is empty. The design counts as signed off once one `make signoff` from a clean
+checkout passes at both levels. What is still open is listed below. RTL
+freeze is declared at commit `c8a67b5` (see below).
 
 ## Targets and results
 
@@ -47,6 +49,8 @@ identical to these.
 | throughput at uniform addresses | >= 990 per 1,000 cycles | 995 | bench `test=workload` |
 | SLVT share of cells | <= 28% | bank 0%, top 10.6% | `make vt-share` on the final databases |
 | hold buffers, share of cell area | < 7% | bank 1.48%, top 1.11% | `make vt-share` |
+| size, cells as placed, and macros | about 260,000 cells and 66 macros at `WAYS` = 16; the planned size corrected to the count (design plan, section Sizes) | bank 11,971, top 53,826, all 149,594 (eight banks and the top); 66 macros (64 SRAMs and 2 register files) | final databases of `bank_eco_1` and `top_route_4` |
+| outline | bank 19,820 to 19,940 um2, top <= 201,110 um2 | bank 214.056 x 92.88 um (19,881.5 um2), top 464.076 x 433.35 um (201,107.3 um2) | sign-off `goals` |
 | bank starting utilization | 62% | 62.17% | `make utilization` |
 | top plain channel | <= 12 um | 11.942 um | `make utilization` |
 | mutants | 26 of 30, 14 of 20 control | bank 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | whole runs; survivors in `doc/verification.rst` |
@@ -65,6 +69,12 @@ identical to these.
   project's checks, and the whole sign-off runs above were made in the working copy.
 - Routing of the top started with 15 tracks of global-route overflow on a few gcell edges, each
   with free tracks nearby; detailed routing ended with no violation (sign-off `routing`).
+- The bank started detailed routing with 538 tracks of global-route overflow, all on edges with
+  free tracks, in the band under its two middle macros (`doc/images/sf_bank_congestion.png`,
+  `make bank-congestion`). Detailed routing ended clean, but an ECO there will find little room.
+  Three attempts to clear it (a blockage over the band, a routing corridor, the corridor with a
+  15 ps repair margin) missed setup or flipped the placement when the corridor moved by 8 nm, so
+  none was kept (`runs/bank_congestion.rst`). A fence for the shared registers was not tried.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
 - The bank's stage report and flat timing read the victim select 20 ps tighter than sign-off does;
   its last 0.5 ps were closed by the threshold-swap ECO (`runs/bank_handoff.rst`), which leaves
@@ -110,8 +120,13 @@ at `$FLOW_HOME`, OpenROAD, Verilator 5, Yosys and the synthesis, layout, simulat
 equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The
 protocol models need Debian's `rumur` and run outside CI (`make model`). `build/` holds every result and is not committed.
 
-`make ci` builds both levels to GDS from a clean checkout and runs the bench, the mutants, the unit
-benches, the gate-level simulations, the project's checks and the slack gate. A failing check or
-negative stage slack stops it unless `signoff/pending` lists that miss. `make signoff`
-does the same and then runs the whole sign-off of the bank and of the top, one after the other
-(about 15 and 45 minutes).
+`make ci` runs the sign-off command's quick checks of both levels (`lock`, `design`, `bench`,
+`mutants` and `coverage`) beside the layout flow, which builds both levels to GDS from a clean
+checkout, and then the unit benches, the early sign-off of both placed levels, the floorplan
+rules, equivalence, the gate-level simulations, the project's checks and the slack gate, and aims at
+half an hour. A failing check or negative stage slack stops it unless `signoff/pending`
+lists that miss. `make signoff` builds both levels, runs the gate-level simulations and the
+project's checks, and then the whole sign-off of the bank and of the top, one after the other
+(about 17 and 63 minutes at 6 and 12 cores). `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` after a change that moves the figures, and `SIGNOFF_FLAGS=--release` applies
+the release bars.
