@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/cunene_sf/rules.mk
 include scripts/checks.mk
+include scripts/bus_plan.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tests/sim.mk

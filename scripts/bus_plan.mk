@@ -1,0 +1,59 @@
+# Bus plan table, included from the top Makefile after scripts/checks.mk
+#
+# Routed slack of every long bus segment over both levels, at the slow and
+# fast corners, with the wires by layer and the repeaters of each segment,
+# written to BUS_TABLE for the bus plan document to include.
+
+BUS_DIR ?= build/bus_plan
+BUS_TABLE ?= doc/bus_plan_slack.rst
+BUS_TOP_RUN ?= top_route_4
+BUS_BANK_RUN ?= bank_eco_1
+BUS_TOP_NETLIST ?= $(TOP_DIR)/final.v
+BUS_BANK_SPEF ?= $(BUS_DIR)/sf_bank.spef
+BUS_TOP_SPEF ?= $(BUS_DIR)/cunene_sf.spef
+
+# scan_en is timed only in impl, where it is free; every other bus in func.
+BUS_SESSIONS := slow:func fast:func slow:impl fast:impl
+BUS_SOURCE = layouts $(BUS_TOP_RUN) (top) and $(BUS_BANK_RUN) (bank), commit \
+  $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain 2>/dev/null), and the working copy)
+
+.PHONY: bus-plan
+
+bus-plan:
+	@mkdir -p $(BUS_DIR)
+	@rm -f $(BUS_DIR)/bus_*.txt $(BUS_DIR)/bus_*.log $(BUS_DIR)/wires_*.tsv
+	@$(call need_inputs,$(BANK_DIR)/final.odb $(BANK_DIR)/final.v $(BANK_DIR)/final.def \
+	  $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(BUS_TOP_NETLIST) $(TOP_SDC))
+	@if [ "$(BUS_BANK_SPEF)" = "$(BUS_DIR)/sf_bank.spef" ]; then \
+	  ODB_IN=$(BANK_DIR)/final.odb PARASITICS=extracted RCX_RULES=$(RCX_RULES) SPEF_OUT=$(BUS_BANK_SPEF) \
+	  $(PNR_CMD) scripts/level_parasitics.tcl > $(BUS_DIR)/sf_bank_spef.log 2>&1 \
+	  || { tail -20 $(BUS_DIR)/sf_bank_spef.log; exit 1; }; \
+	fi
+	@if [ "$(BUS_TOP_SPEF)" = "$(BUS_DIR)/cunene_sf.spef" ]; then \
+	  LIBS='$(TOP_SLOW_LIBS)' ODB_IN=$(TOP_DIR)/final.odb PARASITICS=extracted RCX_RULES=$(RCX_RULES) \
+	  SET_RC=$(SET_RC) SPEF_OUT=$(BUS_TOP_SPEF) \
+	  $(PNR_CMD) scripts/level_parasitics.tcl > $(BUS_DIR)/cunene_sf_spef.log 2>&1 \
+	  || { tail -20 $(BUS_DIR)/cunene_sf_spef.log; exit 1; }; \
+	fi
+	@status=0; \
+	$(foreach session,$(BUS_SESSIONS), \
+	  corner=$(word 1,$(subst :, ,$(session))); mode=$(word 2,$(subst :, ,$(session))); \
+	  BUS_CORNER=$$corner SDC_MODE=$$mode BUS_LIBS='$(FLAT_LIBS_$(word 1,$(subst :, ,$(session))))' \
+	  BANK_NETLIST=$(BANK_DIR)/final.v BANK_SPEF=$(BUS_BANK_SPEF) \
+	  TOP_NETLIST=$(BUS_TOP_NETLIST) TOP_SPEF=$(BUS_TOP_SPEF) TOP_SDC=$(TOP_SDC) \
+	  REPORT_OUT=$(BUS_DIR)/bus_$${corner}_$$mode.txt \
+	  WIRES_OUT=$$([ $$corner = slow ] && echo $(BUS_DIR)/wires_$$mode.tsv) \
+	  $(PNR_CMD) scripts/bus_slack.tcl > $(BUS_DIR)/bus_$${corner}_$$mode.log 2>&1 || status=1; \
+	  if [ ! -s $(BUS_DIR)/bus_$${corner}_$$mode.txt ]; then \
+	    echo "bus-plan: no report at $$corner in $$mode"; grep -m3 'Error\|bus_slack:' $(BUS_DIR)/bus_$${corner}_$$mode.log; \
+	    status=1; \
+	  else \
+	    grep '^FAIL' $(BUS_DIR)/bus_$${corner}_$$mode.txt; \
+	    tail -1 $(BUS_DIR)/bus_$${corner}_$$mode.log; \
+	  fi;) \
+	if [ $$status -ne 0 ]; then echo "bus-plan: FAIL, see $(BUS_DIR)/bus_*.txt and .log"; exit 1; fi
+	@python3 scripts/bus_table.py --out $(BUS_TABLE) --source '$(BUS_SOURCE)' \
+	  --reports $(foreach session,$(BUS_SESSIONS),$(BUS_DIR)/bus_$(subst :,_,$(session)).txt) \
+	  --wires $(BUS_DIR)/wires_func.tsv $(BUS_DIR)/wires_impl.tsv \
+	  --top-def $(TOP_DIR)/final.def --bank-def $(BANK_DIR)/final.def
+	@echo "bus-plan: PASS, table in $(BUS_TABLE)"

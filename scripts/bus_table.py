@@ -1,0 +1,551 @@
+#!/usr/bin/env python3
+"""Bus plan table: routed slack per segment, wires by layer and repeaters, from the bus slack reports and both DEFs."""
+import argparse
+import fnmatch
+import re
+import sys
+from collections import Counter, defaultdict
+
+
+class TableError(Exception):
+    pass
+
+
+# Bus slack reports
+def read_report(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise TableError(f"{path}: {error.strerror}")
+    if not lines:
+        raise TableError(f"{path}: empty report")
+    header = re.fullmatch(r"bus slack, corner (\w+), mode (\w+)", lines[0])
+    if not header:
+        raise TableError(f"{path}: unparsed header: {lines[0]}")
+    corner, mode = header.groups()
+    rows = {}
+    failures = None
+    for line in lines[1:]:
+        if not line or line.startswith(("top netlist ", "bank netlist ", "constraints ", "PASS ")):
+            continue
+        if line.startswith("FAIL "):
+            raise TableError(f"{path}: {line}")
+        if line.startswith("failures "):
+            failures = int(line.split()[1])
+            continue
+        fields = line.split("\t")
+        if fields[0] != "segment" or len(fields) != 7:
+            raise TableError(f"{path}: unparsed line: {line}")
+        _, bus, name, setup, hold, setup_path, hold_path = fields
+        for value in (setup, hold):
+            if value != "untimed" and not re.fullmatch(r"-?\d+\.\d", value):
+                raise TableError(f"{path}: no slack for {bus} {name}: {value}")
+        rows[(bus, name)] = (setup, hold, setup_path, hold_path)
+    if failures is None:
+        raise TableError(f"{path}: no failure count, the report is cut short")
+    if failures:
+        raise TableError(f"{path}: {failures} failures")
+    if not rows:
+        raise TableError(f"{path}: no segment")
+    return corner, mode, rows
+
+
+# Nets, repeaters and logic of each segment
+def read_wires(path):
+    segments = {}
+    nets = defaultdict(list)
+    cells = defaultdict(list)
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise TableError(f"{path}: {error.strerror}")
+    for line in lines:
+        fields = line.split("\t")
+        key = tuple(fields[1:4])
+        if fields[0] == "segment" and len(fields) == 5:
+            segments[key] = int(fields[4])
+        elif fields[0] == "net" and len(fields) == 7:
+            nets[key].append((fields[4], fields[5], fields[6].split()))
+        elif fields[0] == "cell" and len(fields) == 7:
+            cells[key].append((fields[4], fields[5], fields[6]))
+        else:
+            raise TableError(f"{path}: unparsed line: {line}")
+    for key, count in segments.items():
+        if len(nets[key]) != count:
+            raise TableError(f"{path}: {' '.join(key)} lists {len(nets[key])} nets of {count}")
+    if not segments:
+        raise TableError(f"{path}: no segment")
+    return segments, nets, cells
+
+
+# DEF: placement, pins and routed length by layer of the wanted nets
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_def(path, wanted):
+    components = {}
+    pins = {}
+    lengths = {}
+    die = None
+    units = None
+    section = None
+    current = None
+    pin_name = None
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise TableError(f"{path}: {error.strerror}")
+    with handle:
+        for line in handle:
+            text = line.strip()
+            if section is None:
+                if text.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(text.split()[3])
+                elif text.startswith("DIEAREA"):
+                    numbers = [int(value) for value in re.findall(r"-?\d+", text)]
+                    die = (numbers[2] - numbers[0], numbers[3] - numbers[1])
+                elif text.startswith(("COMPONENTS ", "PINS ", "NETS ")):
+                    section = text.split()[0]
+                continue
+            if text == f"END {section}":
+                section = None
+                continue
+            if section == "COMPONENTS" and text.startswith("- "):
+                match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text)
+                if match:
+                    name, master, x, y, orient = match.groups()
+                    components[plain(name)] = (master, int(x), int(y), orient)
+            elif section == "PINS":
+                if text.startswith("- "):
+                    pin_name = plain(text.split()[1])
+                match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+                if match and pin_name:
+                    pins[pin_name] = (int(match.group(1)), int(match.group(2)))
+            elif section == "NETS":
+                if text.startswith("- "):
+                    name = plain(text.split()[1])
+                    current = name if name in wanted else None
+                    if current:
+                        lengths[current] = Counter()
+                    text = text.split("+ ROUTED", 1)[1] if "+ ROUTED" in text else ""
+                    if not text:
+                        continue
+                    text = "ROUTED" + text
+                if current and re.match(r"(\+ )?(ROUTED|NEW|FIXED) ", text):
+                    add_route(text, lengths[current], path)
+    if units is None or die is None:
+        raise TableError(f"{path}: no UNITS or DIEAREA")
+    missing = [name for name in wanted if name not in lengths]
+    if missing:
+        raise TableError(f"{path}: {len(missing)} nets not found, first {missing[0]}")
+    scale = 1.0 / units
+    return {
+        "components": components,
+        "pins": pins,
+        "lengths": {name: {layer: value * scale for layer, value in counter.items()} for name, counter in lengths.items()},
+        "die": (die[0] * scale, die[1] * scale),
+        "scale": scale,
+    }
+
+
+def add_route(text, counter, path):
+    tokens = text.replace("+ ", "").split()
+    layer = tokens[1]
+    if not re.fullmatch(r"M\d+", layer):
+        raise TableError(f"{path}: unparsed route: {text}")
+    points = []
+    index = 2
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "(":
+            end = tokens.index(")", index)
+            values = tokens[index + 1:end]
+            x = points[-1][0] if values[0] == "*" else int(values[0])
+            y = points[-1][1] if values[1] == "*" else int(values[1])
+            points.append((x, y))
+            index = end + 1
+        elif token == "RECT":
+            index = tokens.index(")", index) + 1
+        elif token in (";", "TAPER"):
+            index += 1
+        elif token in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        elif re.fullmatch(r"[\w\[\]\.]+", token):
+            index += 1
+        else:
+            raise TableError(f"{path}: unparsed route: {text}")
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        counter[layer] += abs(x1 - x0) + abs(y1 - y0)
+
+
+# Positions of the elements that a trace names
+def locate(element, level, top, bank, bank_orients):
+    if level == "bank":
+        if element.startswith("port:"):
+            return bank["pins"][element[5:]]
+        return origin(bank, element)
+    if element.startswith("port:"):
+        return top["pins"][element[5:]]
+    if "/" in element:
+        instance, port = element.split("/", 1)
+        master, x, y, orient = top["components"][instance]
+        px, py = bank["pins"][port]
+        width = round(bank["die"][0] / bank["scale"])
+        height = round(bank["die"][1] / bank["scale"])
+        transforms = {"N": (px, py), "FN": (width - px, py), "S": (width - px, height - py), "FS": (px, height - py)}
+        if orient not in transforms:
+            raise TableError(f"{instance}: orientation {orient} is not handled")
+        bank_orients[instance] = orient
+        dx, dy = transforms[orient]
+        return (x + dx, y + dy)
+    return origin(top, element)
+
+
+def origin(design, element):
+    if element not in design["components"]:
+        raise TableError(f"no component {element} in the DEF")
+    _, x, y, _ = design["components"][element]
+    return (x, y)
+
+
+def segment_figures(key, net_list, cell_list, top, bank, bank_orients):
+    level = key[2]
+    design = top if level == "top" else bank
+    scale = design["scale"]
+    layers = Counter()
+    edges = defaultdict(list)
+    stages = []
+    for name, driver, loads in net_list:
+        local = name.split("/", 1)[1] if level == "bank" else name
+        for layer, length in design["lengths"][local].items():
+            layers[layer] += length
+        if level == "bank":
+            driver = driver.split("/", 1)[1] if driver else "port:" + local
+            loads = [load.split("/", 1)[1] for load in loads] or ["port:" + local]
+        if not driver:
+            raise TableError(f"{' '.join(key)}: net {name} has no driver")
+        start = locate(driver, level, top, bank, bank_orients)
+        longest = 0.0
+        for load in loads:
+            end = locate(load, level, top, bank, bank_orients)
+            distance = (abs(end[0] - start[0]) + abs(end[1] - start[1])) * scale
+            edges[driver].append((load, distance))
+            longest = max(longest, distance)
+        if loads:
+            stages.append(longest)
+
+    # Longest placed path through the segment's stages
+    memo = {}
+
+    def reach(element, depth=0):
+        if element in memo:
+            return memo[element]
+        if depth > 1000:
+            raise TableError(f"{' '.join(key)}: loop through {element}")
+        memo[element] = max((distance + reach(load, depth + 1) for load, distance in edges.get(element, [])), default=0.0)
+        return memo[element]
+
+    longest_path = max((reach(driver) for driver in list(edges)), default=0.0)
+
+    repeaters = [cell for cell in cell_list if cell[2] == "repeater"]
+    kinds = Counter()
+    for name, _, _ in repeaters:
+        leaf = name.rsplit("/", 1)[-1]
+        if leaf.startswith("hold"):
+            kinds["hold"] += 1
+        elif leaf.startswith(("input", "output")):
+            kinds["port"] += 1
+        else:
+            kinds["other"] += 1
+    refs = Counter(ref for _, ref, _ in repeaters)
+    logic = sum(1 for cell in cell_list if cell[2] == "logic")
+    return {
+        "nets": len(net_list),
+        "layers": layers,
+        "repeaters": len(repeaters),
+        "kinds": kinds,
+        "refs": refs,
+        "logic": logic,
+        "stages": stages,
+        "reach": longest_path,
+    }
+
+
+# Bank pins against the top: each pin's height in both banks of a pair, and
+# its distance from the spine's edge
+def pair_pins(top, bank):
+    rows = []
+    banks = sorted(name for name, item in top["components"].items() if item[0] == "sf_bank")
+    if len(banks) % 2 or not banks:
+        raise TableError(f"{len(banks)} banks in the top DEF")
+    ports = [name for name in bank["pins"] if name not in ("VDD", "VSS")]
+    scale = top["scale"]
+    for pair in range(len(banks) // 2):
+        west, east = f"u_bank{2 * pair}", f"u_bank{2 * pair + 1}"
+        west_box = top["components"][west]
+        east_box = top["components"][east]
+        spine_west = west_box[1] + round(bank["die"][0] / bank["scale"])
+        spine_east = east_box[1]
+        height_gap = 0.0
+        edge_gap = 0.0
+        for port in ports:
+            west_x, west_y = locate(f"{west}/{port}", "top", top, bank, {})
+            east_x, east_y = locate(f"{east}/{port}", "top", top, bank, {})
+            height_gap = max(height_gap, abs(west_y - east_y) * scale)
+            edge_gap = max(edge_gap, abs(spine_west - west_x) * scale, abs(east_x - spine_east) * scale)
+        rows.append((west, west_box[3], east, east_box[3], len(ports), height_gap, edge_gap))
+    return rows
+
+
+# Placed registers at the ends of the buses, by name
+STATIONS = [
+    ("lookup", "issue register", "u_foot.u_sched.lk_*"),
+    ("return", "foot return register", "u_foot.u_result.bus_*"),
+    ("recall", "head recall register", "u_head.recall_*"),
+    ("completion", "head completion register", "u_head.u_recall.cp_*"),
+    ("completion", "foot completion register", "u_foot.completion_*"),
+    ("snoop", "snoop output registers", "u_head.u_snoop.snp_*"),
+    ("credit", "credit register", "u_head.credit_return*"),
+    ("acknowledge", "acknowledge registers", "u_head.ack_*"),
+    ("reset", "main reset register", "u_clock_reset.main_reset_q*"),
+    ("reset", "shared stage", "u_clock_reset.bank_reset_stage*"),
+    ("reset", "bank stages", "u_clock_reset.bank_rst_n*"),
+    ("request", "port registers", "u_foot.u_port.port_*"),
+    ("result", "result register", "u_foot.u_result.rsp_*"),
+]
+
+
+def station_rows(top):
+    rows = []
+    scale = top["scale"]
+    for bus, name, pattern in STATIONS:
+        places = [(x, y) for cell, (master, x, y, _) in top["components"].items()
+                  if fnmatch.fnmatchcase(cell, pattern) and re.match(r"(S?DF|DFF)", master)]
+        if not places:
+            raise TableError(f"no register matches {pattern} in the top DEF")
+        xs = [x * scale for x, _ in places]
+        ys = [y * scale for _, y in places]
+        rows.append((bus, name, pattern, len(places), min(xs), max(xs), min(ys), max(ys)))
+    return rows
+
+
+def reset_stage_rows(top, bank):
+    rows = []
+    for index in range(8):
+        name = f"u_clock_reset.bank_rst_n[{index}]"
+        found = [cell for cell in top["components"] if cell.startswith(name)]
+        if len(found) != 1:
+            raise TableError(f"{len(found)} registers named {name} in the top DEF")
+        x, y = origin(top, found[0])
+        pin_x, pin_y = locate(f"u_bank{index}/rst_n", "top", top, bank, {})
+        rows.append((f"u_bank{index}", (abs(x - pin_x) + abs(y - pin_y)) * top["scale"]))
+    return rows
+
+
+def feedthroughs(path):
+    count = 0
+    in_nets = False
+    for line in open(path):
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            break
+        elif in_nets and line.lstrip().startswith("- ") and line.count("( PIN ") > 1:
+            count += 1
+    return count
+
+
+# Table text
+def number(value):
+    return f"{value:,.0f}"
+
+
+def layer_text(layers):
+    total = sum(layers.values())
+    if total <= 0:
+        return "none"
+    parts = [f"{layer} {100 * length / total:.0f}%" for layer, length in
+             sorted(layers.items(), key=lambda item: int(item[0][1:])) if length / total >= 0.005]
+    return ", ".join(parts)
+
+
+def cells_text(refs):
+    if not refs:
+        return "none"
+    return ", ".join(f"{count} {ref.replace('_ASAP7_75t', '')}" for ref, count in refs.most_common(3)) + \
+        (", others" if len(refs) > 3 else "")
+
+
+def kinds_text(figures):
+    if not figures["repeaters"]:
+        return "0"
+    kinds = figures["kinds"]
+    return f"{figures['repeaters']} ({kinds['other']} wire, {kinds['hold']} hold, {kinds['port']} port)"
+
+
+def slack(value):
+    return "--" if value == "untimed" else value
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", nargs="+", required=True)
+    parser.add_argument("--wires", nargs="+", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--bank-def", required=True)
+    parser.add_argument("--source", required=True, help="layout runs and commit, for the first line")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    # Slack by segment, corner and mode
+    slacks = defaultdict(dict)
+    order = []
+    for path in arguments.reports:
+        corner, mode, rows = read_report(path)
+        for key, row in rows.items():
+            if corner in slacks[key]:
+                raise TableError(f"{path}: {' '.join(key)} at {corner} twice")
+            slacks[key][corner] = row
+            if key not in order:
+                order.append(key)
+    for key in order:
+        missing = {"slow", "fast"} - set(slacks[key])
+        if missing:
+            raise TableError(f"{' '.join(key)}: no report at {', '.join(sorted(missing))}")
+
+    segments, nets, cells = {}, defaultdict(list), defaultdict(list)
+    for path in arguments.wires:
+        found, found_nets, found_cells = read_wires(path)
+        segments.update(found)
+        for key in found:
+            nets[key] = found_nets[key]
+            cells[key] = found_cells[key]
+    for bus, name in order:
+        if (bus, name, "top") not in segments:
+            raise TableError(f"{bus} {name}: no traced wires")
+
+    top_wanted = {name for key, net_list in nets.items() if key[2] == "top" for name, _, _ in net_list}
+    bank_wanted = {name.split("/", 1)[1] for key, net_list in nets.items() if key[2] == "bank" for name, _, _ in net_list}
+    top = read_def(arguments.top_def, top_wanted)
+    bank = read_def(arguments.bank_def, bank_wanted)
+
+    bank_orients = {}
+    figures = {key: segment_figures(key, nets[key], cells[key], top, bank, bank_orients) for key in segments}
+
+    out = []
+    out.append(f".. Generated by scripts/bus_table.py (make bus-plan) from the reports of scripts/bus_slack.tcl "
+               f"and the final DEFs, {arguments.source}. Do not edit.")
+    out.append("")
+    out.append(".. list-table:: Routed slack per segment in ps, flat over both levels with extracted wires, "
+               "func mode (scan_en in impl)")
+    out.append("   :header-rows: 1")
+    out.append("   :widths: 12 26 9 9 9 9 26")
+    out.append("")
+    out.append("   * - bus")
+    out.append("     - segment")
+    out.append("     - setup, slow")
+    out.append("     - hold, fast")
+    out.append("     - setup, fast")
+    out.append("     - hold, slow")
+    out.append("     - worst path, slow (setup, or hold where setup is not timed)")
+    for key in order:
+        slow = slacks[key]["slow"]
+        fast = slacks[key]["fast"]
+        path = slow[2] if slow[2] != "-" else slow[3]
+        out.append(f"   * - {key[0]}")
+        out.append(f"     - {key[1]}")
+        out.append(f"     - {slack(slow[0])}")
+        out.append(f"     - {slack(fast[1])}")
+        out.append(f"     - {slack(fast[0])}")
+        out.append(f"     - {slack(slow[1])}")
+        out.append(f"     - ``{path}``")
+    out.append("")
+    out.append(".. list-table:: Routed wires and repeaters per segment")
+    out.append("   :header-rows: 1")
+    out.append("   :widths: 10 20 6 6 8 18 14 14 8 8")
+    out.append("")
+    out.append("   * - bus")
+    out.append("     - segment")
+    out.append("     - level")
+    out.append("     - nets")
+    out.append("     - wire, um")
+    out.append("     - layers, share of length")
+    out.append("     - repeaters")
+    out.append("     - repeater cells")
+    out.append("     - stage, mean / longest, um")
+    out.append("     - reach, um")
+    keys = [(bus, name, "top") for bus, name in order] + [key for key in segments if key[2] == "bank"]
+    for key in keys:
+        item = figures[key]
+        stages = item["stages"]
+        mean = sum(stages) / len(stages) if stages else 0.0
+        out.append(f"   * - {key[0]}")
+        out.append(f"     - {key[1]}")
+        out.append(f"     - {key[2]}")
+        out.append(f"     - {item['nets']}")
+        out.append(f"     - {number(sum(item['layers'].values()))}")
+        out.append(f"     - {layer_text(item['layers'])}")
+        out.append(f"     - {kinds_text(item)}" + (f", {item['logic']} gates" if item["logic"] else ""))
+        out.append(f"     - {cells_text(item['refs'])}")
+        out.append(f"     - {mean:.1f} / {max(stages, default=0.0):.1f}")
+        out.append(f"     - {item['reach']:.1f}")
+    out.append("")
+    out.append(".. list-table:: Signal pins of each bank pair in the top's final DEF")
+    out.append("   :header-rows: 1")
+    out.append("")
+    out.append("   * - west bank")
+    out.append("     - east bank")
+    out.append("     - pins")
+    out.append("     - largest height difference of one pin, um")
+    out.append("     - largest distance from the spine's edge, um")
+    for west, west_orient, east, east_orient, count, height_gap, edge_gap in pair_pins(top, bank):
+        out.append(f"   * - {west} ({west_orient})")
+        out.append(f"     - {east} ({east_orient})")
+        out.append(f"     - {count}")
+        out.append(f"     - {height_gap:.3f}")
+        out.append(f"     - {edge_gap:.3f}")
+    out.append("")
+    out.append(".. list-table:: Placed registers at the ends of the buses, lower left corners in um")
+    out.append("   :header-rows: 1")
+    out.append("")
+    out.append("   * - bus")
+    out.append("     - registers")
+    out.append("     - names")
+    out.append("     - count")
+    out.append("     - x")
+    out.append("     - y")
+    for bus, name, pattern, count, x_low, x_high, y_low, y_high in station_rows(top):
+        out.append(f"   * - {bus}")
+        out.append(f"     - {name}")
+        out.append(f"     - ``{pattern}``")
+        out.append(f"     - {count}")
+        out.append(f"     - {x_low:.1f} to {x_high:.1f}")
+        out.append(f"     - {y_low:.1f} to {y_high:.1f}")
+    out.append("")
+    out.append(".. list-table:: Distance from each bank's last reset stage to its ``rst_n`` pin, um")
+    out.append("   :header-rows: 1")
+    out.append("")
+    out.append("   * - bank")
+    out.append("     - distance")
+    for bank_name, distance in reset_stage_rows(top, bank):
+        out.append(f"   * - {bank_name}")
+        out.append(f"     - {distance:.1f}")
+    out.append("")
+    through = feedthroughs(arguments.bank_def)
+    signal_pins = len([name for name in bank["pins"] if name not in ("VDD", "VSS")])
+    out.append(f"The bank's final DEF has {signal_pins} signal pins and {through} nets that join two of its pins "
+               f"(feedthroughs).")
+    out.append("")
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(out))
+    print(f"bus_table: {len(order)} timed segments, {len(keys)} wire rows, written to {arguments.out}")
+
+
+if __name__ == "__main__":
+    sys.setrecursionlimit(10000)
+    try:
+        main()
+    except TableError as error:
+        print(f"bus_table: {error}", file=sys.stderr)
+        sys.exit(1)
