@@ -1,30 +1,184 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Cunene-SF at a mesh stop of the home node. What
-the slice does at its ports is in the interface document (*Cunene-SF interface*), and how it is
-built is in the design plan (*Cunene-SF design plan*).
+Cunene-SF is the snoop filter slice that the chip team places at each mesh stop of the home node.
+It meets the home node's cache pipeline on its south edge, the mesh stop on its east edge near the
+north end, and the AXI4-Lite master, the resets and the tester on its west edge. What the slice
+does at its ports is in the interface document (*Cunene-SF interface*), and how it is built is in
+the design plan (*Cunene-SF design plan*) and the floorplan document (*Floorplan*).
 
-Placement and pins
-------------------
+Every figure here belongs to the released layout, which is the top of run ``top_route_4`` with the
+banks of run ``bank_eco_1``. The whole sign-off runs of both levels on commit ``5121098`` passed on
+this layout.
 
-The slice is a rectangle of about 464 um by 502 um before core margins. The cache pipeline's
-request and result pins sit on the south edge at the foot of the spine, in the middle of that
-edge. The snoop and acknowledge pins sit on the east edge beside the north channel, on M4 and
-M6. The AXI4-Lite, reset and scan pins sit on the west edge beside the foot band, and ``clk``
-enters at the southwest corner. The slice routes signals on M1 to M7 and leaves M8 and M9 to the
-chip's power grid, which feeds it from bumps on M9.
+Outline and pins
+----------------
 
-Clock and port timing
----------------------
+The slice is a rectangle of 464.076 um by 433.35 um with no core margin, because the top has no
+ring and its core is the whole die. The banks lie flush with the west and east edges, the foot
+band takes the lowest 49.92 um across the die and the north channel the highest 11.91 um (the
+floorplan document, section Outline). The top routes signals on M1 to M7 and the banks on M1 to
+M6. M8 and M9 hold the slice's own supply straps and carry no signal.
 
-The port budgets of the specification (300 ps for the cache pipeline, 420 ps for the mesh stop,
-750 ps for AXI4-Lite against ``clk_axi``) count from the mean clock arrival at the slice's own
-port registers, not from the ``clk`` pin. The home node must therefore clock the registers that
-drive and capture these ports at that same arrival, within the skew that its own tree allows,
-at every corner. A neighbour clocked near the pin's time instead would miss setup on the slice's
-outputs and hold on its inputs, and nothing in the slice's own sign-off would show it. The
-slice's mean arrivals, measured from its ``clk`` pin, are:
+The request and result pins of the cache pipeline sit on the south edge on M5, within the
+35.964 um of the spine's foot. The snoop and acknowledge pins sit on the east edge beside the north channel,
+on M4 and M6. The AXI4-Lite, reset and scan pins sit on the west edge beside the foot band, also
+on M4 and M6, and ``clk`` enters on M4 about 0.9 um above the southwest corner. Each
+``scan_out[n]`` is placed level with its chain's last flop, so the scan outputs spread further
+along the edge than the inputs. The supply pins are only the ends of the grid's rails and straps
+at the die edges, and the supplies come in through the bumps (see `Power`_).
+
+The table is measured from the final DEF of the top, the one that sign-off read, with:
+
+.. code-block:: text
+
+   python3 scripts/pin_table.py build/cunene_sf/final.def top_route_4 doc/integration_pins.rst
+
+A range is the extent of the group's pin shapes along the edge, in um from the southwest corner.
+The script stops on a DEF that it cannot read in full, on a pin that no group takes and on a
+signal pin that lies off the die's edges. ``tests/pin_table/run.sh`` shows each of these failures
+on a broken copy of the DEF, and then checks that the committed table matches the real DEF.
+
+.. include:: integration_pins.rst
+
+Port budgets
+------------
+
+A port's budget is the part of the cycle that the neighbour may take outside the level, given as
+the input or output delay. It counts from the mean clock arrival at that level's own registers,
+not from its ``clk`` pin (see `Clock arrival`_). The budgets of the top face the home node. Those
+of the request, result, snoop, acknowledge and AXI4-Lite ports are the specification's, and
+``axi_phase`` and the scan ports take the 300 ps of the cache pipeline. The budgets of the bank
+face the spine of the top and are derived in the document *Port budgets*. The minimum delays are
+zero at both levels. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 4 fF,
+and the same budgets hold in func, shift and capture.
+
+.. list-table:: Port budgets of both levels
+   :header-rows: 1
+   :widths: 8 40 6 10 10 26
+
+   * - level
+     - ports
+     - dir
+     - clock
+     - max delay
+     - outside the level
+   * - top
+     - ``req_valid``, ``req_addr``, ``req_opcode``, ``req_core``, ``req_txn``
+     - in
+     - ``clk``
+     - 300 ps
+     - cache pipeline
+   * - top
+     - ``req_ready``, ``rsp_*``
+     - out
+     - ``clk``
+     - 300 ps
+     - cache pipeline
+   * - top
+     - ``axi_phase``
+     - in
+     - ``clk``
+     - 300 ps
+     - the home node's clock logic
+   * - top
+     - ``snp_credit``, ``ack_*``
+     - in
+     - ``clk``
+     - 420 ps
+     - mesh stop
+   * - top
+     - ``snp_valid``, ``snp_addr``, ``snp_targets``, ``snp_count``, ``snp_id``, ``snp_opcode``,
+       ``snp_node``
+     - out
+     - ``clk``
+     - 420 ps
+     - mesh stop
+   * - top
+     - ``axi_awvalid``, ``axi_awaddr``, ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``,
+       ``axi_bready``, ``axi_arvalid``, ``axi_araddr``, ``axi_rready``
+     - in
+     - ``clk_axi``
+     - 750 ps
+     - AXI4-Lite master
+   * - top
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``, ``axi_arready``,
+       ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``
+     - out
+     - ``clk_axi``
+     - 750 ps
+     - AXI4-Lite master
+   * - top
+     - ``scan_en``, ``scan_mode``, ``scan_in``
+     - in
+     - ``clk``
+     - 300 ps
+     - tester
+   * - top
+     - ``scan_out``
+     - out
+     - ``clk``
+     - 300 ps
+     - tester
+   * - bank
+     - ``lk_*``
+     - in
+     - ``clk``
+     - 450 ps
+     - the foot's issue register
+   * - bank
+     - ``rt_*``, ``init_done``
+     - out
+     - ``clk``
+     - 450 ps
+     - the foot's return register
+   * - bank
+     - ``rst_n``
+     - in
+     - ``clk``
+     - 200 ps
+     - the last stage of the top's reset pipeline
+   * - bank
+     - ``scan_en``, ``scan_in``
+     - in
+     - ``clk``
+     - 450 ps
+     - the neighbouring chain along the spine
+   * - bank
+     - ``scan_out``
+     - out
+     - ``clk``
+     - 450 ps
+     - the neighbouring chain along the spine
+
+The budgets are set in the constraints of each level (``constraints/cunene_sf.sdc`` and
+``constraints/sf_bank.sdc``) and held by the sign-off configurations (``signoff/cunene_sf.toml``
+and ``signoff/sf_bank.toml`` with their locked limits). The periods are 833.33 ps for ``clk`` and
+1666.67 ps for ``clk_axi``, and 10 ns for both in shift.
+
+The top's reset pins are asynchronous and have no budget. Inside the slice each is bounded to
+400 ps from the pin to its synchronizer's first stage and to the reset registers that take the pin
+in ``scan_mode``, and in shift and capture the tester holds both pins high.
+
+The acknowledge inputs have the least margin of all port paths. In the top's sign-off run on
+``top_route_4``, ``ack_resp[2]`` keeps 19.2 ps of setup at the slow corner, and flat timing across
+both levels (``make flat-timing``) keeps 5.9 ps on the acknowledge inputs. The mesh stop must
+therefore keep its side of these paths within the 420 ps.
+
+Clock arrival
+-------------
+
+The slice's port registers are clocked well after the edge at its ``clk`` pin, because the top's
+registers are balanced to the banks' registers behind the banks' own trees. The port budgets
+count from the mean clock arrival over the slice's registers, and sign-off's clock check holds the
+registers on port paths near that mean at every corner. The home node must therefore clock the
+registers that drive and capture these ports at that same arrival, within the skew that its own
+tree allows, at every corner. A neighbour clocked near the pin's time instead would miss setup on
+the slice's outputs and hold on its inputs, and nothing in the slice's own sign-off would show it.
+
+The arrivals below are measured from the edge at the slice's ``clk`` pin by ``make port-clock`` on
+the final top of ``top_route_4``, with its extracted wires and each bank as its timing view of the
+corner. The same command gave the same figures again on the working copy of commit ``a9eb054``.
 
 .. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_route_4``)
    :header-rows: 1
@@ -42,26 +196,179 @@ slice's mean arrivals, measured from its ``clk`` pin, are:
      - 362.0 ps
      - 358.0 ps
 
-The figures change with every layout of the slice; those of the released layout are the ones
-that count. The slice's sign-off holds the port budgets against these arrivals, not against the
-pin, so the home node's tree must deliver the clock to its port registers at these times after
-the edge at the slice's ``clk`` pin.
+The figures change with every layout of the slice, and those of the released layout are the ones
+that count.
 
-``axi_phase`` is a ``clk`` input with the cache pipeline's budget of 300 ps. The home node drives
-it high in every cycle that ends on a 600 MHz edge, and keeps it toggling during both resets.
+``clk_axi`` is made inside the slice from ``clk`` by a clock gate whose enable is ``axi_phase``.
+The home node drives ``axi_phase`` high in every ``clk`` cycle that ends on a 600 MHz edge, so it
+is high in every other cycle, and the AXI4-Lite master runs on those edges.
+
+Power
+-----
+
+The supplies come in through bump pads on M9. Each rail's bumps stand on a square array of
+43.2 um, and the VSS array is offset from the VDD array by half a pitch in both directions, so
+every bump has four of the other rail 30.5 um away. A bump sits on the nearest M9 strap of its own
+net and feeds it at its centre and 6 um to either side, under its 16 um pad.
+``flow/cunene_sf/bumps.tcl`` (``make top-bumps``) writes these feed points into the top's
+sign-off configuration, and the drop analysis feeds the grid at them and nowhere else.
+
+.. list-table:: Bumps (sign-off configuration of the top, run ``top_route_4``)
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - columns by rows
+     - strap centres, x (um)
+     - bump centres, y (um)
+     - feed points
+   * - VDD
+     - 110
+     - 11 by 10
+     - 10.1 to 442.1
+     - 10.8 to 399.6
+     - 330
+   * - VSS
+     - 100
+     - 10 by 10
+     - 34.4 to 423.2
+     - 32.4 to 421.2
+     - 300
+
+The M8 and M9 straps are 1.6 um wide at a pitch of 5.4 um, with VDD and VSS 1.1 um apart, over
+the whole die (``flow/cunene_sf/pdn.tcl``). The lower layers of the grid, and why M8 and M9 have
+this pitch, are in the floorplan document, section Power grid.
+
+The specification allows 3% of static drop on each rail, and the two levels' drops add at the
+banks' terminals. The locked limits give the bank 1.0% and the top 2.0%. Both analyses are
+static, with ideal supplies at the bank's M6 supply stripes and at the top's bump feed points, so
+any drop in the package and in the chip's grid above the bumps is not in these figures.
+
+.. list-table:: Static IR drop against each level's share (whole sign-off runs, commit ``5121098``)
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - worst node
+     - run
+   * - bank
+     - 1.0%
+     - 0.39% (2.7 mV)
+     - 0.36% (2.52 mV)
+     - ``clkbuf_macro_top_3``, near the bank's north edge
+     - ``bank_eco_1``
+   * - top
+     - 2.0%
+     - 1.58% (11.1 mV)
+     - 1.76% (12.4 mV)
+     - the terminals of ``u_bank6`` (VDD) and ``u_bank4`` (VSS)
+     - ``top_route_4``
+   * - both
+     - 3%
+     - 1.97%
+     - 2.12%
+     - sum of the two worst nodes
+     -
+
+The sum takes the bank's worst node as if it lay at the top's worst terminal, so it is an upper
+bound on the drop of the two levels together.
+
+The top's sign-off run puts the slice at 468.5 mW, in func at the typical corner, on the
+testbench's workload run. Each bank counts in it with the 52.82 mW of its own run, 422.6 mW for
+all eight, and 50.91 mW of each bank's figure is its macros. The activity comes from a simulation
+without cell delays, so glitch power is left out. The kit's memory macros have only the power
+that their Liberty files and the specification's per-macro figures give them, so the power and
+the drop are estimates.
+
+Snoop path
+----------
+
+A recall starts in the head at the north end of the spine, where the recall register and the two
+register files that hold the recall context stand, about 200 um from the east pins. The snoop
+output registers, the acknowledge and credit input registers and the gates between them and the
+pins (131 registers) stand in the ``mesh`` region, the north channel's rows against the east edge,
+18 um wide. The wires between the head and those registers run east through the north channel,
+because at the top only M7, which runs north and south, may cross a bank. With the port registers
+beside the pins, the port paths inside the slice are short, and the channel is crossed on paths
+between registers of the slice, from the recall register and the register files to the snoop
+registers and from the acknowledge registers into the recall state.
+
+The floorplan plans the channel's wires on M4 and M6. A count of the routed wires in the final DEF
+of ``top_route_4`` finds 137 nets that cross the middle of the east column (x = 350 um) within the
+channel, 57 on M4, 42 on M6 and 38 on M2, so the router took M2 as well. The snoop of a victim is
+sampled by the mesh stop 4 cycles after the victim is chosen (the specification's bound is 8),
+provided a credit is held and the snoop queue is empty.
+
+The snoop bus could instead have crossed bank 7 as a feedthrough in the bank, which the channel
+avoids for three reasons. The bank is one hardened layout for all eight instances, so the
+feedthrough's wires, pins and timing arcs would be in every bank and used in one. Its pins would
+lie on the bank's outer edge, whereas every bank pin sits at the spine end of the bank's band
+(the design review, row 11). The crossing would also become part of the bank's timing view, so
+the 420 ps would be split between the two levels and the bank would need budgets of its own for
+it. The channel costs 11.91 um of die height, under the 12 um that a plain channel may take, and
+keeps the whole path in the top.
 
 Resets
 ------
 
-``rst_n`` must be held low for at least 8 ``clk`` cycles and ``rst_axi_n`` for at least 8 ``clk``
-cycles (4 of ``clk_axi``). The mesh stop's snoop port must be reset with ``rst_n``, because the
-slice's credit count restarts at the ``SNOOP_CREDITS`` value. After ``rst_n`` the banks sweep for
-about 262 cycles, and software sets ``CTRL.ENABLE`` once ``STATUS.INIT_DONE`` is set.
+Both resets are low active and asynchronous at the pins. Inside the slice each is synchronized on
+``clk`` by two flip-flops and a reset register behind them. The interface document (section
+Clocks and resets) gives their minimum lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - the main domain: the table, the CAM, the queues, the recall buffer, the credit count and
+       every register, ``CTRL.ENABLE`` included
+   * - ``rst_axi_n``
+     - 8 ``clk`` cycles (4 ``clk_axi`` cycles)
+     - the AXI4-Lite interface only, while the registers and all traffic go on
+
+From the fourth rising edge of ``clk`` after ``rst_n`` falls, ``req_ready``, ``rsp_valid`` and
+``snp_valid`` are low. After ``rst_n`` rises, every bank writes its 256 sets to invalid, and
+``STATUS.INIT_DONE`` is set about 262 cycles after the release. The slice ignores ``snp_credit``
+and ``ack_valid`` until then. Software then writes the configuration and sets ``CTRL.ENABLE``.
 
 Rules for the cores and the home node
 -------------------------------------
 
-A core that receives a back-invalidation for a line whose fill it is still waiting for must
-acknowledge at once with "not held", drop the fill and ask for the line again, and the home node
-keeps the data until a fill has been accepted. The slice relies on this rule. Without it a line
-recalled between its result and its fill would stay in a core untracked.
+The slice relies on the following rules, which it cannot check itself.
+
+- A core that receives a back-invalidation for a line whose fill it is still waiting for must
+  acknowledge at once with "not held" (``ack_resp`` 2), drop the fill when it arrives and ask for
+  the line again. The home node keeps the data until a fill has been accepted. Without this rule a
+  line recalled between its result and its fill would stay in a core untracked.
+- The home node clocks the registers at the slice's ports at the mean arrival of `Clock arrival`_,
+  at every corner.
+- ``axi_phase`` is high in every ``clk`` cycle that ends on a 600 MHz edge and toggles in every
+  cycle, during both resets too, because the AXI4-Lite interface resets synchronously on
+  ``clk_axi``.
+- The mesh stop's snoop port is reset with ``rst_n``, because the slice's credit count restarts
+  at ``SNOOP_CREDITS``. The mesh stop drops the acknowledges and credits that it holds when it is
+  reset, and every acknowledge and ``snp_credit`` for a snoop sent before ``rst_n`` fell reaches
+  the slice before ``STATUS.INIT_DONE`` is set. Otherwise a late acknowledge could be taken by a
+  new recall that reuses its ``snp_id``.
+- Software sets ``CTRL.ENABLE`` once ``STATUS.INIT_DONE`` is set, after it has written
+  ``SLICE_ID``, ``NODE_ID`` and ``SNOOP_CREDITS``, which is the number of snoop buffers at the mesh
+  stop (1 to 32). ``ENABLE`` can only be set, and these three registers are fixed from then until
+  the next ``rst_n``. A write to them while ``ENABLE`` is set gets SLVERR. ``RECALL_RESERVE`` may
+  change at any time.
+- The cache pipeline takes every result, and every target of a snoop answers with exactly one
+  acknowledge, which carries the snoop's ``snp_node`` and ``snp_id``. Neither channel has a ready.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of each level into ``build/handoff/<level>/``: the GDS, the LEF
+abstract, Liberty at the slow, typical and fast corners, the final netlist, SPEF at each corner
+and the SDC of each mode. ``make check-handoff`` reads them back in OpenROAD.
+
+The list of files, with the run and commit that built them, is added here once the views have been
+built.

@@ -8,12 +8,20 @@ CHECKS_DIR := build/checks
 RCX_RULES := $(ASAP7_DIR)/rcx_patterns.rules
 SET_RC := $(ASAP7_DIR)/setRC.tcl
 
-.PHONY: flat-timing vt-share utilization port-clock checks check-tests
+.PHONY: flat-timing vt-share utilization port-clock checks check-tests pin-table
 
 checks: flat-timing vt-share utilization port-clock
 
 check-tests:
 	tests/checks/run.sh
+	tests/bus_plan/run.sh
+	tests/pin_table/run.sh
+
+# Pin table of the integration notes, from the top's final DEF
+PIN_TABLE_RUN ?= top_route_4
+
+pin-table:
+	python3 scripts/pin_table.py $(TOP_DIR)/final.def $(PIN_TABLE_RUN) doc/integration_pins.rst
 
 # $(call need_inputs,FILES): stop the recipe if any file is missing or empty
 define need_inputs
