@@ -133,7 +133,8 @@ plan added the rows marked R2. Where the covering test does not exist yet, the r
    * - 16
      - The die figures did not add up (470 by 500 um).
      - minor
-     - 464 by 502 um before core margins.
+     - 464 by 502 um before core margins at the review. The built die is 464.076 by 433.35 um,
+       because the bank came out 92.88 um tall (*Floorplan*, section Height).
      - top floorplan script
    * - R2-1
      - Core 5 misses on X, which takes the last way of a full set. Request B to another line of

@@ -49,8 +49,8 @@ the columns is planned at 36 um for three reasons:
 - The head's two register files (8.36 um wide each) stand against the banks on either side, with
   their pins facing each other. With the 2 um row halo around each, 15.2 um of rows are left
   between them, above the 14 um below which a row would need taps of its own.
-- The spine buses (lookup about 58 bits, return 110, recall 88, completion 7) need about 263
-  vertical wires. The spine has 999 tracks on M3, 749 on M5 and 562 on M7, so the buses use about
+- The spine buses (lookup 51 bits at the foot, return 102, recall 88, completion 7, as built)
+  need about 248 vertical wires. The spine has 999 tracks on M3, 749 on M5 and 562 on M7, so the buses use about
   a tenth of them, and the rest is left for the head, the stations and the return bus OR.
 - The placed spine holds about 4,900 um2 of cells in its 13,360 um2.
 
