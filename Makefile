@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/cunene_sf/rules.mk
+include scripts/handoff.mk
 include scripts/checks.mk
 include scripts/bus_plan.mk
 include tools/equiv.mk
@@ -31,6 +32,12 @@ help:
 	@echo "make vt-share         SLVT share and hold-buffer share of each level"
 	@echo "make utilization      bank starting utilization and the top's plain channels"
 	@echo "make port-clock       mean clock arrival of the port budgets at each corner"
+	@echo "make handoff          hand-off views of both levels in build/handoff"
+	@echo "make check-handoff    read the hand-off views back in OpenROAD"
+	@echo "make bus-plan         routed slack, layers and repeaters of the long buses"
+	@echo "make pin-table        pin table of the integration notes"
+	@echo "make bank-congestion  picture of the bank's global-route overflow"
+	@echo "make check-tests      must-fail tests of the project's checks"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          every level from a clean build to GDS, then sign-off"
 

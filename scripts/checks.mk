@@ -16,6 +16,7 @@ check-tests:
 	tests/checks/run.sh
 	tests/bus_plan/run.sh
 	tests/pin_table/run.sh
+	tests/handoff/run.sh
 
 # Pin table of the integration notes, from the top's final DEF
 PIN_TABLE_RUN ?= top_route_4
