@@ -366,9 +366,31 @@ The slice relies on the following rules, which it cannot check itself.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each level into ``build/handoff/<level>/``: the GDS, the LEF
-abstract, Liberty at the slow, typical and fast corners, the final netlist, SPEF at each corner
-and the SDC of each mode. ``make check-handoff`` reads them back in OpenROAD.
+``make handoff`` writes the views of each level into ``build/handoff/<level>/`` from the final
+layouts (``bank_eco_1`` and ``top_route_4``): ``<level>.gds`` and ``<level>.v``, copies of the
+final GDS and netlist; ``<level>.lef``, the abstract; ``<level>_slow.lib``, ``_typical.lib`` and
+``_fast.lib``, each written in a session with that corner's libraries alone, the top's with the
+bank's view of the same corner; ``<level>_slow.spef``, ``_typical.spef`` and ``_fast.spef``; and
+``<level>_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``. The bank's Liberty files are the ones
+that the top was built against. With the kit's one set of extraction rules the three SPEFs differ
+only where a pin splits a wire (1 of the bank's 13,044 nets, 7 to 10 of the top's 54,928), with
+the same capacitance on every net. The SDCs stand alone: each port budget counts from the clock
+pin of the register nearest the mean arrival at the slow corner (``-reference_pin``), which is
+within 0.6 ps of the mean at typical and fast too.
 
-The list of files, with the run and commit that built them, is added here once the views have been
-built.
+``make check-handoff`` reads the views back in plain OpenROAD at each corner and mode, and fails on
+a missing or unreadable view, a link error, a port that a Liberty or abstract lacks, a loaded net
+without parasitics or an unconstrained endpoint (report in ``build/handoff/check/``). The only
+endpoints that it accepts without a port budget are the first stages of the two reset
+synchronizers, which ``set_max_delay`` bounds. ``tests/handoff/run.sh`` shows it failing on a
+missing abstract, an SDC that still needs the sign-off installation, a cut SPEF, an SDC without
+output delays and a Liberty with a renamed pin. The kit's ICG cells give their falling clock arc
+the condition ``(ENA) + (!ENA * SE)``, which in OpenSTA stops the rising edge of a gate held open:
+time shift with that condition removed, as sign-off and the check do, or the gated registers go
+untimed.
+
+The top's Liberty gives ``rst_n`` and ``rst_axi_n`` setup and hold checks against ``clk``, because
+the model writer leaves out the constraints' exceptions that end at the synchronizers. The pins
+are asynchronous (see `Resets`_), so those checks must be set false at the chip level. Their hold
+requirement, about 542 ps after the clock edge at the slow corner, would otherwise flag a reset
+driven from a register clocked near the pin's time.
