@@ -14,29 +14,28 @@ them with the head and its two register files at the north end, the foot band al
 edge and the north channel to the mesh stop's pins at the northeast corner. The routed bank is in
 `doc/images/sf_bank_routed.png` (`bank_route_6`, whose wires the ECO `bank_eco_1` kept).*
 
-**Status: both levels pass their whole sign-off runs in the working copy.** The bank's whole run on
-`bank_eco_1` and the top's whole run on `top_route_4` both end in SIGNOFF PASS, and
-`signoff/pending` is empty. The design counts as signed off once one `make signoff` from a clean
-checkout passes at both levels. What is still open is listed below. RTL
-freeze is declared at commit `c8a67b5` (see below).
+**Status: signed off at both levels.** One `make signoff` from a clean clone of commit `65d5aec`,
+with an empty build folder, rebuilt both levels and ended in SIGNOFF PASS for the bank and for the
+top, with every figure equal to the working copy's runs (`runs/clean_signoff.rst`).
+`signoff/pending` is empty. What is still open is listed below. RTL freeze is declared at commit
+`c8a67b5` (see below).
 
 ## Targets and results
 
 Figures come from the runs named; `runs/runs.csv` has every run, and `runs/signoff_sf_bank.txt`
 and `runs/signoff_cunene_sf.txt` hold the check lines of the whole sign-off runs. "Sign-off" is
 the installed `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as
-signed off. The bank's layout is `bank_eco_1`; the top's is `top_route_4`. Both whole runs are on
-commit `5121098` (RTL of `c8a67b5` with the bank's assertion change, see RTL freeze), in this
-working copy, with `signoff/pending` already emptied as committed after it. A CI run from a clean
-clone of commit `09cd36d` passed in 27 minutes and rebuilt both levels to DEFs and netlists
-identical to these.
+signed off. The bank's layout is `bank_eco_1`; the top's is `top_route_4`. The sign-off figures
+are those of `make signoff` from a clean clone of commit `65d5aec` (RTL of `c8a67b5` with the
+bank's assertion change, see RTL freeze), which rebuilt both layouts; the working copy's whole
+runs on commit `5121098` gave the same figures.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (27 checks) | whole run on `bank_eco_1`, `runs/signoff_sf_bank.txt` |
+| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (28 checks) | `make signoff` on `65d5aec`, `runs/signoff_sf_bank.txt` |
 | bank setup / hold | >= 0 | +25.5 ps / +10.5 ps | same run |
 | bank IR drop | <= 1.0% | 0.39% VDD, 0.36% VSS | same run |
-| top sign-off, every check | SIGNOFF PASS | PASS (29 checks) | whole run on `top_route_4`, `runs/signoff_cunene_sf.txt` |
+| top sign-off, every check | SIGNOFF PASS | PASS (29 checks) | `make signoff` on `65d5aec`, `runs/signoff_cunene_sf.txt` |
 | top setup / hold, every mode | >= 0 | +19.2 ps (ack_resp[2], slow) / +10.4 ps (fast) | same run (`slack`) |
 | top IR drop | <= 2.0% | 1.58% VDD, 1.76% VSS, at a bank's terminal | same run (`ir`) |
 | top DRC | no marker beyond a stock block's | no judged marker on the 414 windows checked (the V1.S.1 markers of `top_route_2` are gone) | same run (`drc`) |
@@ -62,11 +61,9 @@ identical to these.
 ## Open
 
 - The top's `drc` check runs the deck on a fifth of the die's 10 um windows (414 of 2,068), as the
-  sign-off command does for a die of this size; the other windows were not checked. Other windows
-  can be drawn with `--seed`, which was not done.
-- `make signoff` has not been run in one piece from a clean checkout. Its parts have: CI from a
-  clean clone builds both levels (to the same DEFs and netlists as the layouts above) and runs the
-  project's checks, and the whole sign-off runs above were made in the working copy.
+  sign-off command does for a die of this size. A second draw of 414 windows (`--seed 7`,
+  `runs/drc_seed_7.txt`) on the same layout found no judged marker either. How far the two draws
+  overlap was not measured, and at least 1,240 windows were in neither.
 - Routing of the top started with 15 tracks of global-route overflow on a few gcell edges, each
   with free tracks nearby; detailed routing ended with no violation (sign-off `routing`).
 - The bank started detailed routing with 538 tracks of global-route overflow, all on edges with
@@ -76,6 +73,17 @@ identical to these.
   15 ps repair margin) missed setup or flipped the placement when the corridor moved by 8 nm, so
   none was kept (`runs/bank_congestion.rst`). A fence for the shared registers was not tried.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
+- The bus plan (`doc/bus_plan.rst`, `make bus-plan`) found three departures from the budgets
+  document that still meet timing: the banks' last reset stages are placed by nothing, and those
+  of banks 3 and 4 stand 129 and 83 um from their `rst_n` pins against the 60 um assumed; the
+  spine repeaters are mostly BUFx2, BUFx3 and small inverters in all three Vts, where LVT BUFx12f
+  about 100 um apart was assumed; and the foot's return and completion registers spread up the
+  spine, because the foot has no region of its own. The north channel's wires use M2 as well as
+  the planned M4 and M6.
+- The combined IR drop of both levels in the integration notes adds the worst node of each level,
+  so it is an upper bound, and both analyses take the bumps as ideal supplies.
+- The lock check is not applicable in a clone that does not stand beside the locked originals, as
+  in CI and in the clean `make signoff` run; the working copy's runs check it.
 - The bank's stage report and flat timing read the victim select 20 ps tighter than sign-off does;
   its last 0.5 ps were closed by the threshold-swap ECO (`runs/bank_handoff.rst`), which leaves
   5.9 ps in the stage report.
@@ -105,8 +113,8 @@ changed.
 | `tools/` | the tool settings, the synthesis script and the tool versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration of both levels, with the locked limits |
 | `designs/` | design descriptions read by the sign-off tool |
-| `scripts/` | the project's own checks (floorplan rules, slack gate, flat timing, shares, utilization) and the port clock report |
-| `doc/` | the specification (`interface.rst`, `plan.rst`), budgets, floorplan, verification, review and integration notes |
+| `scripts/` | the project's own checks (floorplan rules, slack gate, flat timing, shares, utilization), the port clock report, the bus plan's slack, the pin table, the congestion picture and the hand-off views with their read-back check |
+| `doc/` | the specification (`interface.rst`, `plan.rst`), budgets, floorplan, bus plan, verification, review and integration notes |
 | `runs/` | the runs table and the records of runs that decided something |
 
 ## Building and testing
@@ -129,4 +137,7 @@ lists that miss. `make signoff` builds both levels, runs the gate-level simulati
 project's checks, and then the whole sign-off of the bank and of the top, one after the other
 (about 17 and 63 minutes at 6 and 12 cores). `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` after a change that moves the figures, and `SIGNOFF_FLAGS=--release` applies
-the release bars.
+the release bars. `make handoff` writes the hand-off views of both levels into `build/handoff/`
+and `make check-handoff` reads them back in OpenROAD (integration notes, section Hand-off views).
+`make check-tests` runs the must-fail tests of the project's checks, which take about an hour and
+are not part of CI.
