@@ -14,34 +14,42 @@ them with the head and its two register files at the north end, the foot band al
 edge and the north channel to the mesh stop's pins at the northeast corner. The routed bank is in
 `doc/images/sf_bank_routed.png` (`bank_route_6`, whose wires the ECO `bank_eco_1` kept).*
 
-**Status: signed off at both levels.** One `make signoff` from a clean clone of commit `65d5aec`,
-with an empty build folder, rebuilt both levels and ended in SIGNOFF PASS for the bank and for the
-top, with every figure equal to the working copy's runs (`runs/clean_signoff.rst`).
-`signoff/pending` is empty. What is still open is listed below. RTL freeze is declared at commit
-`c8a67b5` (see below).
+**Release 1.0: commit `01f39b2` (tag `v1.0`), signed off at both levels.** A fresh clone of that
+commit, with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release`: it rebuilt both
+levels to GDS, ran the gate-level simulations and the project's checks, and ended in SIGNOFF PASS
+under the release bars for the bank and for the top (`runs/release_1_0.rst`). The clean
+`make signoff` of commit `65d5aec` had passed before it with the same figures
+(`runs/clean_signoff.rst`). `signoff/pending` is empty. What is still open is listed below. RTL
+freeze is declared at commit `c8a67b5` (see below).
+
+The hand-off views of both levels come from `make handoff` (integration notes, section Hand-off
+views), the long buses are planned and measured in `doc/bus_plan.rst`, and the block's users
+should start from `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from the runs named; `runs/runs.csv` has every run, and `runs/signoff_sf_bank.txt`
-and `runs/signoff_cunene_sf.txt` hold the check lines of the whole sign-off runs. "Sign-off" is
-the installed `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as
-signed off. The bank's layout is `bank_eco_1`; the top's is `top_route_4`. The sign-off figures
-are those of `make signoff` from a clean clone of commit `65d5aec` (RTL of `c8a67b5` with the
-bank's assertion change, see RTL freeze), which rebuilt both layouts; the working copy's whole
-runs on commit `5121098` gave the same figures.
+Figures come from the runs named; `runs/runs.csv` has every run, and `runs/release_sf_bank.txt`
+and `runs/release_cunene_sf.txt` hold the check lines of the release runs. "Sign-off" is the
+installed `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed
+off. The bank's layout is `bank_eco_1`; the top's is `top_route_4`, both rebuilt unchanged by the
+release run. The sign-off figures are those of the release run on commit `01f39b2` (RTL of
+`c8a67b5` with the bank's assertion change, see RTL freeze); the clean run on `65d5aec` and the
+working copy's whole runs on `5121098` gave the same figures.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (28 checks) | `make signoff` on `65d5aec`, `runs/signoff_sf_bank.txt` |
+| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `01f39b2`, `runs/release_sf_bank.txt` |
 | bank setup / hold | >= 0 | +25.5 ps / +10.5 ps | same run |
 | bank IR drop | <= 1.0% | 0.39% VDD, 0.36% VSS | same run |
-| top sign-off, every check | SIGNOFF PASS | PASS (29 checks) | `make signoff` on `65d5aec`, `runs/signoff_cunene_sf.txt` |
+| top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | release run on `01f39b2`, `runs/release_cunene_sf.txt` |
 | top setup / hold, every mode | >= 0 | +19.2 ps (ack_resp[2], slow) / +10.4 ps (fast) | same run (`slack`) |
 | top IR drop | <= 2.0% | 1.58% VDD, 1.76% VSS, at a bank's terminal | same run (`ir`) |
 | top DRC | no marker beyond a stock block's | no judged marker on the 414 windows checked (the V1.S.1 markers of `top_route_2` are gone) | same run (`drc`) |
 | top power | reported | 468.5 mW | same run (`power`), banks at 52.82 mW each from their own run |
 | flat timing across both levels, slow and fast | >= 0 | setup +5.9 ps (acknowledge inputs), hold +10.6 ps | `make flat-timing` on `top_route_4` |
 | clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 592.2 ps / 48.1 ps (slow) | `make flat-timing` |
+| long buses, every segment, setup and hold at slow and fast | >= 0 | all 69 segments positive; tightest the acknowledge pins, +6.7 ps setup | `make bus-plan` in the release run, `doc/bus_plan.rst` |
+| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` in the release run |
 | mean clock arrival of the port budgets | reported | clk 564.9 / 435.6 / 362.0 ps (slow / typical / fast) | `make port-clock`, `doc/integration.rst` |
 | request latency, farthest bank, no contention | <= 12 cycles | 9 | bench `test=latency` |
 | recall latency, victim to first snoop | <= 8 cycles | 4 | bench `test=latency` |
@@ -83,7 +91,10 @@ runs on commit `5121098` gave the same figures.
 - The combined IR drop of both levels in the integration notes adds the worst node of each level,
   so it is an upper bound, and both analyses take the bumps as ideal supplies.
 - The lock check is not applicable in a clone that does not stand beside the locked originals, as
-  in CI and in the clean `make signoff` run; the working copy's runs check it.
+  in CI and in the clean `make signoff` run of `65d5aec`; the release run's clone stood beside
+  them, and lock passed at both levels there.
+- The top's Liberty view gives the reset pins setup and hold checks against `clk`, which the chip
+  must set false (integration notes, section Hand-off views).
 - The bank's stage report and flat timing read the victim select 20 ps tighter than sign-off does;
   its last 0.5 ps were closed by the threshold-swap ECO (`runs/bank_handoff.rst`), which leaves
   5.9 ps in the stage report.
