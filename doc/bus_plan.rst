@@ -4,10 +4,15 @@ Bus plan
 The slice's long wires are its buses between the foot, the eight banks and the head, which run up
 and down the spine, and the mesh stop's channels, which cross the north channel to the east pins.
 Every one of them is registered where it starts and where it ends, and none has a pipeline station
-of its own: each bus crosses in one cycle. A bank pitch is 92.88 um (the bank's height), and this
-document covers every bus whose wires reach further than that. The measured figures are in the
-tables at the end, which ``make bus-plan`` writes from the final layouts of both levels (runs
-``top_route_4`` and ``bank_eco_1``).
+of its own, so each bus crosses in one cycle. A bank pitch is 92.88 um (the bank's height), and
+this document covers every bus whose wires reach further than that.
+
+The plan of each long bus, that is its stations, layers, repeaters and feedthroughs, is kept in
+``flow/cunene_sf/bus_plan.json``. The top's repeater script builds from it, and ``make bus-plan``
+reads it again to set the built figures of the final layouts beside it, in the table of section
+Built against the plan. Figures in the text marked (release 1.0) were read from the generated
+tables on the release layouts (runs ``top_route_4`` and ``bank_eco_1``) and must be read again from
+those tables after a new layout.
 
 Buses
 -----
@@ -79,8 +84,8 @@ Buses
 
 The request and result channels stay within the foot band. Their pins span the spine's foot, and
 the farthest wire from a request pin to its first register or gate, or from the result register
-to its pin, is under 85 um along the placed cells (reach in the wire table), so neither is a long
-bus. Both are still timed and listed.
+to its pin, is under 85 um along the placed cells (reach in the wire table, release 1.0), so
+neither is a long bus. Both are still timed and listed.
 
 Stations and latency
 --------------------
@@ -132,72 +137,89 @@ the buses account for three of the 9 request cycles and all 4 recall cycles.
      - 4
 
 The bench's latency run (``test=latency``) reports 9 request cycles and 4 recall cycles on the RTL
-of ``top_route_4`` (README, Targets and results); it was not run again for this document. The
+of ``top_route_4`` (README, Targets and results). It was not run again for this document. The
 recall figure assumes that a credit is held and the snoop queue is empty, so that the snoop is
 built straight from the recall register. A station added to any of these buses costs one cycle of
 each bound that crosses it, so the request path has room for three and the recall path for four.
-The slack table shows that none is needed: the smallest setup slack of the lookup and return
-segments is +92.1 ps (return from ``u_bank7``) and of the recall and snoop segments +86.1 ps, at
-the slow corner.
+The plan adds none, because every lookup, return, recall and snoop segment has positive setup
+slack at the slow corner without one (slack columns of the plan table).
 
 The completion, credit, acknowledge, ``init_done`` and reset buses are on neither bound. A
 completion wakes its waiting requests one cycle after it leaves the head. A credit and an
 acknowledge each take one cycle into their register beside the pins and one more into the head.
 The bank reset takes two stages after the main reset register, so a bank sees ``rst_n`` two
-cycles after the top's own registers.
+cycles after the top's own registers. These stages are the only stations in the plan.
 
-Where the buses run
--------------------
+Plan
+----
 
-The lookup and return buses run vertically up the spine. Its 35.964 um width holds 999 tracks on
-M3, 749 on M5 and 562 on M7 (*Floorplan*, section Width), and the routed wires of both buses use
-mainly these three layers, with M4 and M6 for the short horizontal runs into the bank pins. The
-bank pins lie in the band at the south edge of each bank, on M4 and M6, so each pair's lookup
-and return wires leave the spine within the lowest 9 um of that pair. The upper three pairs'
-M6 pins lie off the top's M6 tracks and get tracks of their own (*Floorplan*, section Height).
+Nine buses are planned: lookup, return, recall, completion, snoop, acknowledge, credit,
+``init_done`` and the bank reset. Each has one entry in the plan file with the keys below. The
+scan chains and ``scan_en`` are not planned. They carry only test data, are on neither latency
+bound and meet their timing with the placement's own buffering, and the measurement still times
+them in the segment tables.
 
-The snoop, credit and acknowledge wires run west to east through the north channel, mainly on M4
-and M6 with M2 for the local connections. The snoop output registers and the acknowledge and credit
-registers are fenced beside the east pins (*Floorplan*, section Port registers), so the long part
-of each channel is inside the head: from the recall register and the context register files to
-the snoop output registers, and from the acknowledge and credit registers back to the head's
-recall and credit state.
+.. list-table:: Keys of a bus in the plan file
+   :header-rows: 1
+   :widths: 20 80
 
-The foot has no region of its own, so the placer has pulled some of its bus registers up the
-spine. In ``top_route_4`` the foot return register stands between 57 and 269 um from the south
-edge and the foot's completion register between 68 and 259 um, next to the pairs that they serve
-(table of placed registers). This shortens the return and completion wires but is not a planned
-station, and a new placement can move them.
+   * - key
+     - meaning
+   * - ``name``
+     - bus name, as in the segment tables
+   * - ``stations``
+     - instance names of the registers that stand on the bus, empty for none
+   * - ``layers``
+     - layers of the long run
+   * - ``entry_layers``
+     - layers of the short runs into and out of the pins and the registers at the ends
+   * - ``cell``
+     - repeater master
+   * - ``spacing_um``
+     - longest stage, from a driver to its farthest load on the bus, in um
+   * - ``feedthrough``
+     - feedthrough pins, ``none`` for every bus
+   * - ``repeater_prefix``
+     - start of every planned repeater's instance name (``spine_lookup_`` for the lookup bus).
+       Without it, no repeater of the bus counts as planned.
 
-The reset pipeline's shared stage stands in the spine beside pair 0. The last stage of each bank
-was meant to stand within about 60 um of that bank's ``rst_n`` pin (*Port budgets*, section Inside
-the bank), but nothing in the flow places it there, and in ``top_route_4`` the stages of banks 3
-and 4 lie 129 and 83 um away. Their segments still keep +107.8 and +127.5 ps of setup slack at
-the slow corner.
+The file also has a one-line ``description`` and may hold further keys for the repeater script.
 
-The scan chain links run from the west pins along the foot band and up the spine to each bank
-(reach up to 540 um for bank 7), and from each bank's last chain flop to the first top flop of its
-chain. ``scan_en`` is one buffer tree over the whole die.
+Spine buses
+~~~~~~~~~~~
 
-Repeaters
----------
+The lookup, return, recall, completion, ``init_done`` and reset buses run vertically in the spine.
+Its 35.964 um width holds 999 tracks on M3, 749 on M5 and 562 on M7 (*Floorplan*, section Width).
+Their long runs are planned on M5 and M7, the layers that *Port budgets* (section Spine wire) timed,
+and their short horizontal runs into the bank pins on M4 and M6, the layers of the pins. The bank
+pins lie in the band at the south edge of each bank, so each pair's lookup and return wires leave
+the spine within the lowest 9 um of that pair. The upper three pairs' M6 pins lie off the top's M6
+tracks and get tracks of their own (*Floorplan*, section Height).
 
-No bus has repeaters placed by hand. Placement buffers the long nets for slew and load, a setup
-repair after detailed placement (``flow/cunene_sf/place_repair.tcl``) strengthens the spine and
-channel wires, and the repairs after the clock tree and the global route add hold buffers and fix
-what is left.
-The lookup bus is a tree: each bit is buffered from the issue register up the spine, with a branch
-into each pair. The return bus has its OR at each pair and buffers between the pairs.
+The repeater is ``BUFx12f`` LVT (``BUFx12f_ASAP7_75t_L``) with at most 100 um between stages. With
+four of them, *Port budgets* times a 500 um run at about 390 ps on M5 and 335 ps on M7, inside the
+450 ps budget, and shows that RVT repeaters would use up the budget on M5. The lookup bus is a
+tree, so each bit is repeated up the spine with a branch into each pair. The return bus has its OR
+at each pair, and its repeaters stand between the pairs.
 
-Most of the repeaters on the lookup, return and recall buses are ``BUFx2``, ``BUFx3`` and small
-inverters, in all three threshold voltages, and no stage is longer than about 130 um (run
-``top_route_4``). *Port budgets* (section Spine wire) assumed ``BUFx12f`` LVT repeaters about
-100 um apart. The built spine differs from that assumption but still meets the same budgets. Hold
-buffers sit mainly on the acknowledge inputs (about six each), the request inputs, the recall bus
-and behind the bank's lookup pins.
+Each bank's reset passes two stations. The shared stage stands in the spine beside pair 0, and the
+bank's own last stage should stand within about 60 um of that bank's ``rst_n`` pin (*Port
+budgets*, section Inside the bank).
+
+Channel buses
+~~~~~~~~~~~~~
+
+The snoop, credit and acknowledge wires run west to east through the north channel, so their long
+runs are planned on the horizontal layers M4 and M6, and the short vertical runs where they leave
+the head and reach their registers on M5 and M7. They take the same repeater and spacing as the
+spine buses. The snoop output registers and the acknowledge and credit registers are fenced beside
+the east pins (*Floorplan*, section Port registers), so the long part of each channel is inside
+the head. It runs from the recall register and the context register files to the snoop output
+registers, and from the acknowledge and credit registers back to the head's recall and credit
+state. These registers end their buses, so they are not stations.
 
 Feedthroughs
-------------
+~~~~~~~~~~~~
 
 No bus uses a feedthrough. The bank has 154 signal pins, all on the edge that faces the spine, and
 no net of the bank joins two of its pins. The snoop and acknowledge channels cross the east column
@@ -216,17 +238,86 @@ in the north channel rather than through bank 7, for these reasons:
   own wires.
 
 Mirrored banks
---------------
+~~~~~~~~~~~~~~
 
 The east bank of each pair is the west bank mirrored about its vertical axis (MY). Because every
 bank pin sits on the edge that faces the spine, the mirror moves the pins to the other side of the
 bank but keeps each one at the same height, so the pins of both banks of a pair face each other
-across the spine in the same order. The table of bank pairs at the end confirms this from the
-top's final DEF: every one of the 154 pins lies at the same height in both banks and within
-0.042 um of the spine's edge. A lookup bit therefore reaches both banks of a pair by one horizontal
-run across the spine at that pin's height, and each return bit of the two banks meets at its OR
-without crossing another bit. The order would be reversed only for pins on a north or south
-edge.
+across the spine in the same order. The table of bank pairs at the end checks this pin by pin in
+the top's final DEF. A lookup bit therefore reaches both banks of a pair by one horizontal run
+across the spine at that pin's height, and each return bit of the two banks meets at its OR
+without crossing another bit. The order would be reversed only for pins on a north or south edge.
+
+Built against the plan
+----------------------
+
+The table below is written by ``make bus-plan``. Its plan columns are copied from the plan file,
+and its built columns are measured on the bus's segments at the top level, the same segments as in
+the slack table. A net shared by several segments of a bus (the lookup tree, the return OR chain)
+counts once. The wires inside the bank belong to the bank's own layout and are listed in the wire
+table at the end.
+
+- The longest stage is the longest net of the bus, from its driver to its farthest load on the
+  segment, measured between the cells' placed corners (lower left).
+- The share on planned layers is the routed length on ``layers`` and ``entry_layers`` together,
+  over the bus's whole routed length.
+- Planned repeaters are the buffers and inverters whose names start with the bus's prefix, given
+  with their masters. Every other buffer and inverter on the bus is counted in the next column.
+- The slack columns give the worst segment of the bus, setup at the slow corner and hold at the
+  fast corner.
+
+A built figure departs from the plan when:
+
+- a stage is longer than ``spacing_um``,
+- less than 90% of the routed length lies on the planned layers (``BUS_LAYER_SHARE``),
+- a planned repeater has another master than ``cell``, or the bus has a prefix that no repeater
+  carries,
+- a station is missing from the top's DEF, or
+- a net of the bank's DEF joins two of its pins while the plan has no feedthrough.
+
+The 90% leaves room for pin access. A stage of 100 um needs only a few um of M2 and M3 at the pins
+of its driver and its loads, and the nets between a register and its first repeater are short. A
+bus built to the plan should therefore stay well above 90%, and a bus routed freely falls below
+it. A departure is printed in bold and listed under the table, but it does not fail ``make
+bus-plan``, which fails only on negative slack or on inputs that it can't read.
+
+.. include:: bus_plan_table.rst
+
+Departures and their causes
+---------------------------
+
+On the release 1.0 layouts every bus departs from the plan, because those layouts were built
+before it. The causes are the same for every bus:
+
+- No planned repeater. No repeater was placed from the plan, so no instance carries a plan
+  prefix. The buffers on the buses come from the placement's repair for slew and load (names
+  ``load_slew`` and ``max_length``), the setup repairs (``rebuffer``, mostly from the one after
+  detailed placement in ``flow/cunene_sf/place_repair.tcl``), the hold repairs after the clock
+  tree and the global route (``hold``), the port buffers (``input`` and ``output``) and synthesis.
+  Most of them are ``BUFx2``, ``BUFx3`` and small inverters in all three threshold voltages.
+- Stages longer than the spacing. None of these repairs limits the distance between repeaters.
+  The placement's repair buffers for slew and load alone, and the setup repair acts only where a
+  path misses its target. Where the slack allowed it, a stage spans up to about 130 um of the
+  lookup tree and 164 um of the credit wire from its register beside the pin into the head
+  (release 1.0).
+- Too little on the planned layers. Nothing holds the bus nets to their planned layers, so the
+  router puts a large share of the spine wires on M3, which has the most tracks there, and the
+  north channel's local connections on M2. Only the credit and ``init_done`` wires keep above
+  90% (release 1.0).
+
+Despite these departures, every segment of the release layouts meets setup and hold at both
+corners, so the built spine differs from the assumption of *Port budgets* (section Spine wire) but
+meets the same budgets.
+
+Two findings lie outside the plan table. The reset stations are all present, but nothing in the
+release flow places the banks' last stages. On the release layouts the stages of banks 3 and 4
+stand 129 and 83 um from their ``rst_n`` pins, beyond the 60 um of *Port budgets*, and their
+segments still keep +107.8 and +127.5 ps of setup slack at the slow corner (table of reset stage
+distances and slack table, release 1.0). The foot has no region of its own either, so the placer
+has pulled some of its bus registers up the spine. The foot return register stands between 57 and
+269 um from the south edge and the foot's completion register between 68 and 259 um, next to the
+pairs that they serve (table of placed registers, release 1.0). This shortens the return and
+completion wires, but these registers are not stations and a new placement can move them.
 
 Measurement
 -----------
@@ -244,15 +335,23 @@ In the slow session the script also traces each segment's nets from its pins thr
 gates to the registers at its ends. For the buses into and out of the head and the request pins
 the trace stops at the first gate, so the figures cover the wires to and from the head's logic
 rather than that logic. ``scripts/bus_table.py`` takes the traced nets and measures their routed
-length by layer in the final DEFs, counts the buffers and inverters on them, and writes the tables
-below. A stage is one net, from its driver to the farthest of its loads on the segment, measured
-between the cells' placed corners (lower left). The reach is the longest chain of stages from one
-end of the segment to the other, so it can exceed the straight distance. Per-bank rows of the
-lookup and return buses share the tree and the OR chain, so their lengths can't be added up.
+length by layer in the final DEFs, counts the buffers and inverters on them, and writes the plan
+table above and the tables below. A stage is one net, from its driver to the farthest of its loads
+on the segment, measured between the cells' placed corners (lower left). The reach is the longest
+chain of stages from one end of the segment to the other, so it can exceed the straight distance.
+Per-bank rows of the lookup and return buses share the tree and the OR chain, so their lengths
+can't be added up.
+
+The plan file is read strictly. ``make bus-plan`` fails if the file is missing, if it isn't valid
+JSON, if it lacks the description or a key of a bus other than ``repeater_prefix``, if a key has
+the wrong type, or if it plans a bus of which no segment was measured. All but the last are
+checked before the timing sessions start.
 
 ``tests/bus_plan/run.sh`` runs the target once on the layouts and then checks that it fails on a
-netlist whose completion registers are renamed, on missing top parasitics, and on a slack report
-that is cut short or holds a line that can't be read.
+netlist whose completion registers are renamed, on missing top parasitics, on a slack report that
+is cut short or holds a line that can't be read, and on a plan file that is missing, cut in the
+middle, lacks a bus's spacing or plans a bus that was never measured. It also checks that the
+lookup bus's departures are listed, and that they go when a plan allows its built figures.
 
 Not measured here: the shift and capture modes (scan segments are timed at the functional period,
 which is stricter than shift), setup of ``scan_en`` (it is false at the functional period in impl

@@ -2,10 +2,14 @@
 #
 # Routed slack of every long bus segment over both levels, at the slow and
 # fast corners, with the wires by layer and the repeaters of each segment,
-# written to BUS_TABLE for the bus plan document to include.
+# written to BUS_TABLE, and each bus of BUS_PLAN against its built figures,
+# written to BUS_PLAN_TABLE. Both are included in the bus plan document.
 
 BUS_DIR ?= build/bus_plan
 BUS_TABLE ?= doc/bus_plan_slack.rst
+BUS_PLAN ?= flow/cunene_sf/bus_plan.json
+BUS_PLAN_TABLE ?= doc/bus_plan_table.rst
+BUS_LAYER_SHARE ?= 90
 BUS_TOP_RUN ?= top_route_4
 BUS_BANK_RUN ?= bank_eco_1
 BUS_TOP_NETLIST ?= $(TOP_DIR)/final.v
@@ -23,7 +27,8 @@ bus-plan:
 	@mkdir -p $(BUS_DIR)
 	@rm -f $(BUS_DIR)/bus_*.txt $(BUS_DIR)/bus_*.log $(BUS_DIR)/wires_*.tsv
 	@$(call need_inputs,$(BANK_DIR)/final.odb $(BANK_DIR)/final.v $(BANK_DIR)/final.def \
-	  $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(BUS_TOP_NETLIST) $(TOP_SDC))
+	  $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(BUS_TOP_NETLIST) $(TOP_SDC) $(BUS_PLAN))
+	@python3 scripts/bus_table.py --plan $(BUS_PLAN) --check-plan
 	@if [ "$(BUS_BANK_SPEF)" = "$(BUS_DIR)/sf_bank.spef" ]; then \
 	  ODB_IN=$(BANK_DIR)/final.odb PARASITICS=extracted RCX_RULES=$(RCX_RULES) SPEF_OUT=$(BUS_BANK_SPEF) \
 	  $(PNR_CMD) scripts/level_parasitics.tcl > $(BUS_DIR)/sf_bank_spef.log 2>&1 \
@@ -55,5 +60,6 @@ bus-plan:
 	@python3 scripts/bus_table.py --out $(BUS_TABLE) --source '$(BUS_SOURCE)' \
 	  --reports $(foreach session,$(BUS_SESSIONS),$(BUS_DIR)/bus_$(subst :,_,$(session)).txt) \
 	  --wires $(BUS_DIR)/wires_func.tsv $(BUS_DIR)/wires_impl.tsv \
-	  --top-def $(TOP_DIR)/final.def --bank-def $(BANK_DIR)/final.def
-	@echo "bus-plan: PASS, table in $(BUS_TABLE)"
+	  --top-def $(TOP_DIR)/final.def --bank-def $(BANK_DIR)/final.def \
+	  --plan $(BUS_PLAN) --plan-out $(BUS_PLAN_TABLE) --layer-share $(BUS_LAYER_SHARE)
+	@echo "bus-plan: PASS, tables in $(BUS_TABLE) and $(BUS_PLAN_TABLE)"

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Bus plan table: routed slack per segment, wires by layer and repeaters, from the bus slack reports and both DEFs."""
+"""Bus plan tables: the plan of each long bus against its built figures, routed slack per segment, wires by layer and repeaters."""
 import argparse
 import fnmatch
+import json
 import re
 import sys
 from collections import Counter, defaultdict
@@ -76,6 +77,60 @@ def read_wires(path):
     if not segments:
         raise TableError(f"{path}: no segment")
     return segments, nets, cells
+
+
+# Bus plan file
+PLAN_KEYS = {
+    "name": str,
+    "stations": list,
+    "layers": list,
+    "entry_layers": list,
+    "cell": str,
+    "spacing_um": (int, float),
+    "feedthrough": str,
+}
+
+
+def read_plan(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise TableError(f"{path}: {error.strerror}")
+    try:
+        plan = json.loads(text)
+    except json.JSONDecodeError as error:
+        raise TableError(f"{path}: not valid JSON, {error}")
+    if not isinstance(plan, dict) or not isinstance(plan.get("description"), str):
+        raise TableError(f"{path}: no description")
+    if not isinstance(plan.get("buses"), list) or not plan["buses"]:
+        raise TableError(f"{path}: no buses")
+    buses = {}
+    for index, bus in enumerate(plan["buses"]):
+        if not isinstance(bus, dict):
+            raise TableError(f"{path}: bus {index + 1} is not an object")
+        label = bus.get("name", f"bus {index + 1}")
+        for key, kind in PLAN_KEYS.items():
+            if key not in bus:
+                raise TableError(f"{path}: {label} has no {key}")
+            if not isinstance(bus[key], kind) or isinstance(bus[key], bool):
+                raise TableError(f"{path}: {label}: {key} is {bus[key]!r}")
+        for key in ("stations", "layers", "entry_layers"):
+            if not all(isinstance(item, str) and item for item in bus[key]):
+                raise TableError(f"{path}: {label}: {key} must list names")
+        for layer in bus["layers"] + bus["entry_layers"]:
+            if not re.fullmatch(r"M\d+", layer):
+                raise TableError(f"{path}: {label}: no layer {layer}")
+        if not bus["layers"]:
+            raise TableError(f"{path}: {label} has no layers")
+        if not bus["spacing_um"] > 0:
+            raise TableError(f"{path}: {label}: spacing_um is {bus['spacing_um']}")
+        prefix = bus.get("repeater_prefix", "")
+        if not isinstance(prefix, str):
+            raise TableError(f"{path}: {label}: repeater_prefix is {prefix!r}")
+        if bus["name"] in buses:
+            raise TableError(f"{path}: {label} is planned twice")
+        buses[bus["name"]] = dict(bus, repeater_prefix=prefix)
+    return buses
 
 
 # DEF: placement, pins and routed length by layer of the wanted nets
@@ -216,6 +271,7 @@ def segment_figures(key, net_list, cell_list, top, bank, bank_orients):
     layers = Counter()
     edges = defaultdict(list)
     stages = []
+    longest_stage = (0.0, "")
     for name, driver, loads in net_list:
         local = name.split("/", 1)[1] if level == "bank" else name
         for layer, length in design["lengths"][local].items():
@@ -234,6 +290,7 @@ def segment_figures(key, net_list, cell_list, top, bank, bank_orients):
             longest = max(longest, distance)
         if loads:
             stages.append(longest)
+            longest_stage = max(longest_stage, (longest, driver))
 
     # Longest placed path through the segment's stages
     memo = {}
@@ -268,6 +325,7 @@ def segment_figures(key, net_list, cell_list, top, bank, bank_orients):
         "refs": refs,
         "logic": logic,
         "stages": stages,
+        "longest_stage": longest_stage,
         "reach": longest_path,
     }
 
@@ -356,7 +414,103 @@ def feedthroughs(path):
     return count
 
 
+# Built figures of one planned bus over its segments at the top level. Nets
+# that the per-bank segments share count once.
+def plan_row(bus, planned, keys, nets, cells, figures, slacks, top, layer_share):
+    layers = Counter()
+    counted = set()
+    repeaters = {}
+    for key in keys:
+        for name, _, _ in nets[key]:
+            if name not in counted:
+                counted.add(name)
+                layers.update(top["lengths"][name])
+        for cell, ref, kind in cells[key]:
+            if kind == "repeater":
+                repeaters[cell] = ref
+    planned_layers = set(planned["layers"]) | set(planned["entry_layers"])
+    total = sum(layers.values())
+    share = 100 * sum(length for layer, length in layers.items() if layer in planned_layers) / total if total else 0.0
+    stage, driver, segment = max(figures[key]["longest_stage"] + (key[1],) for key in keys)
+
+    prefix = planned["repeater_prefix"]
+    ours = Counter(ref for cell, ref in repeaters.items() if prefix and cell.startswith(prefix))
+    others = Counter(ref for cell, ref in repeaters.items() if not (prefix and cell.startswith(prefix)))
+
+    def worst(corner, column):
+        timed = [(float(slacks[(bus, key[1])][corner][column]), key[1]) for key in keys
+                 if slacks[(bus, key[1])][corner][column] != "untimed"]
+        return f"{min(timed)[0]:.1f} ({min(timed)[1]})" if timed else "--"
+
+    departures = []
+    stage_text = f"{stage:.1f}"
+    if stage > planned["spacing_um"]:
+        stage_text = f"**{stage_text}**"
+        departures.append(f"longest stage {stage:.1f} um, driven by ``{driver}`` in segment {segment}, "
+                          f"against {planned['spacing_um']:g} um")
+    share_text = f"{share:.0f}%"
+    if share < layer_share:
+        share_text = f"**{share_text}**"
+        departures.append(f"{share:.0f}% of the routed length on {' '.join(sorted(planned_layers))}, "
+                          f"below {layer_share:g}%")
+    ours_text = f"{sum(ours.values())}" + (f": {cells_text(ours)}" if ours else "")
+    if not prefix:
+        ours_text = "no prefix planned"
+    elif not ours:
+        ours_text = f"**{ours_text}**"
+        departures.append(f"no repeater named ``{prefix}*``")
+    elif set(ours) != {planned["cell"]}:
+        ours_text = f"**{ours_text}**"
+        strays = sorted(set(ours) - {planned["cell"]})
+        departures.append(f"planned repeaters of {', '.join(short(ref) for ref in strays)} "
+                          f"where {short(planned['cell'])} is planned")
+    for station in planned["stations"]:
+        if station not in top["components"]:
+            departures.append(f"station ``{station}`` is not in the top's DEF")
+    others_text = f"{sum(others.values())}" + (f": {cells_text(others)}" if others else "")
+    row = [
+        bus,
+        names_text(planned["stations"]),
+        f"{' '.join(planned['layers'])} / {' '.join(planned['entry_layers']) or 'none'}",
+        f"{short(planned['cell'])}, {planned['spacing_um']:g}",
+        planned["feedthrough"],
+        stage_text,
+        share_text,
+        ours_text,
+        others_text,
+        worst("slow", 0),
+        worst("fast", 1),
+    ]
+    return row, departures
+
+
 # Table text
+def short(ref):
+    return ref.replace("_ASAP7_75t", "")
+
+
+def names_text(names):
+    if not names:
+        return "none"
+    groups = defaultdict(list)
+    for name in names:
+        name = name.split("$", 1)[0]
+        match = re.fullmatch(r"(.*)\[(\d+)\](.*)", name)
+        if match:
+            groups[(match.group(1), match.group(3))].append(int(match.group(2)))
+        else:
+            groups[(name, None)] = []
+    parts = []
+    for (head, tail), indices in groups.items():
+        if tail is None:
+            parts.append(f"``{head}``")
+        elif indices == list(range(indices[0], indices[-1] + 1)) and len(indices) > 1:
+            parts.append(f"``{head}[{indices[0]}:{indices[-1]}]{tail}``")
+        else:
+            parts.append(", ".join(f"``{head}[{index}]{tail}``" for index in indices))
+    return ", ".join(parts)
+
+
 def number(value):
     return f"{value:,.0f}"
 
@@ -373,7 +527,7 @@ def layer_text(layers):
 def cells_text(refs):
     if not refs:
         return "none"
-    return ", ".join(f"{count} {ref.replace('_ASAP7_75t', '')}" for ref, count in refs.most_common(3)) + \
+    return ", ".join(f"{count} {short(ref)}" for ref, count in refs.most_common(3)) + \
         (", others" if len(refs) > 3 else "")
 
 
@@ -390,13 +544,25 @@ def slack(value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reports", nargs="+", required=True)
-    parser.add_argument("--wires", nargs="+", required=True)
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--bank-def", required=True)
-    parser.add_argument("--source", required=True, help="layout runs and commit, for the first line")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--plan", required=True, help="bus plan file")
+    parser.add_argument("--check-plan", action="store_true", help="read the plan file alone and stop")
+    parser.add_argument("--reports", nargs="+")
+    parser.add_argument("--wires", nargs="+")
+    parser.add_argument("--top-def")
+    parser.add_argument("--bank-def")
+    parser.add_argument("--source", help="layout runs and commit, for the first line")
+    parser.add_argument("--out")
+    parser.add_argument("--plan-out", help="plan against built figures")
+    parser.add_argument("--layer-share", type=float,
+                        help="least share of a bus's routed length on its planned layers, percent")
     arguments = parser.parse_args()
+    plan = read_plan(arguments.plan)
+    if arguments.check_plan:
+        print(f"bus_table: {len(plan)} buses planned in {arguments.plan}")
+        return
+    for option in ("reports", "wires", "top_def", "bank_def", "source", "out", "plan_out", "layer_share"):
+        if getattr(arguments, option) is None:
+            parser.error(f"--{option.replace('_', '-')} is required")
 
     # Slack by segment, corner and mode
     slacks = defaultdict(dict)
@@ -424,6 +590,9 @@ def main():
     for bus, name in order:
         if (bus, name, "top") not in segments:
             raise TableError(f"{bus} {name}: no traced wires")
+    for bus in plan:
+        if not any(key[0] == bus for key in order):
+            raise TableError(f"{arguments.plan}: {bus} is planned but no segment of it was measured")
 
     top_wanted = {name for key, net_list in nets.items() if key[2] == "top" for name, _, _ in net_list}
     bank_wanted = {name.split("/", 1)[1] for key, net_list in nets.items() if key[2] == "bank" for name, _, _ in net_list}
@@ -537,9 +706,46 @@ def main():
     out.append(f"The bank's final DEF has {signal_pins} signal pins and {through} nets that join two of its pins "
                f"(feedthroughs).")
     out.append("")
+
+    # Plan against the built figures
+    plan_out = []
+    plan_out.append(f".. Generated by scripts/bus_table.py (make bus-plan) from {arguments.plan}, the reports of "
+                    f"scripts/bus_slack.tcl and the final DEFs, {arguments.source}. Do not edit.")
+    plan_out.append("")
+    plan_out.append(".. list-table:: Plan and built figures of each long bus, top level, departures in bold")
+    plan_out.append("   :header-rows: 1")
+    plan_out.append("   :widths: 8 12 8 9 6 7 6 9 15 10 10")
+    plan_out.append("")
+    headings = ["bus", "planned stations", "planned layers, run / entry", "planned repeater, spacing in um",
+                "planned feedthrough pins", "longest stage, um", "share on planned layers",
+                "planned repeaters found", "other buffers and inverters", "worst setup, slow, ps (segment)",
+                "worst hold, fast, ps (segment)"]
+    plan_out.append(f"   * - {headings[0]}")
+    plan_out.extend(f"     - {heading}" for heading in headings[1:])
+    departures = []
+    for bus, planned in plan.items():
+        bus_keys = [(name_bus, name, "top") for name_bus, name in order if name_bus == bus]
+        row, found = plan_row(bus, planned, bus_keys, nets, cells, figures, slacks, top, arguments.layer_share)
+        plan_out.append(f"   * - {row[0]}")
+        plan_out.extend(f"     - {cell}" for cell in row[1:])
+        departures.extend(f"{bus}: {text}" for text in found)
+    if through and any(planned["feedthrough"] == "none" for planned in plan.values()):
+        departures.append(f"bank: {through} nets of the bank's final DEF join two of its pins")
+    plan_out.append("")
+    if departures:
+        plan_out.append("Departures from the plan:")
+        plan_out.append("")
+        plan_out.extend(f"- {text}" for text in departures)
+    else:
+        plan_out.append("No built figure departs from the plan.")
+    plan_out.append("")
+
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(out))
+    with open(arguments.plan_out, "w") as handle:
+        handle.write("\n".join(plan_out))
     print(f"bus_table: {len(order)} timed segments, {len(keys)} wire rows, written to {arguments.out}")
+    print(f"bus_table: {len(plan)} planned buses, {len(departures)} departures, written to {arguments.plan_out}")
 
 
 if __name__ == "__main__":

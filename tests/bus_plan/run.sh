@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The bus plan must fail on a bus it can't find, a missing parasitics file and a cut report, and pass on the real layouts
+# The bus plan must fail on a bus it can't find, a missing parasitics file, a cut report and a bad plan file, and pass on the real layouts
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -33,7 +33,8 @@ must_fail() {
 
 # Real layouts, into a table of its own
 normal=$work/normal
-if run_make BUS_DIR=$normal BUS_TABLE=$work/table.rst bus-plan > "$work/normal.log" 2>&1; then
+if run_make BUS_DIR=$normal BUS_TABLE=$work/table.rst BUS_PLAN_TABLE=$work/plan_table.rst bus-plan \
+  > "$work/normal.log" 2>&1; then
   echo "PASS normal run: $(tail -1 "$work/normal.log")"
 else
   echo "FAIL normal run:"
@@ -47,31 +48,104 @@ elif tail -n +2 "$work/table.rst" | cmp -s - <(tail -n +2 doc/bus_plan_slack.rst
 else
   echo "NOTE doc/bus_plan_slack.rst differs from the layouts, make bus-plan rewrites it"
 fi
+if [ -s doc/bus_plan_table.rst ] && tail -n +2 "$work/plan_table.rst" | cmp -s - <(tail -n +2 doc/bus_plan_table.rst); then
+  echo "NOTE doc/bus_plan_table.rst matches the layouts and the plan"
+else
+  echo "NOTE doc/bus_plan_table.rst is missing or differs, make bus-plan rewrites it"
+fi
 spefs=(BUS_BANK_SPEF=$normal/sf_bank.spef BUS_TOP_SPEF=$normal/cunene_sf.spef)
 
 # Completion registers renamed in a copy of the top's netlist, so that the bus's pattern matches nothing
 sed 's/u_head\.u_recall\.cp_/u_head.u_recall.cq_/g' build/cunene_sf/final.v > "$work/renamed.v"
 cmp -s build/cunene_sf/final.v "$work/renamed.v" && { echo "FAIL no register was renamed"; exit 1; }
 must_fail renamed_bus "no register matches u_head.u_recall.cp_" \
-  run_make BUS_DIR=$work/renamed BUS_TABLE=$work/renamed.rst BUS_TOP_NETLIST=$work/renamed.v "${spefs[@]}" bus-plan
+  run_make BUS_DIR=$work/renamed BUS_TABLE=$work/renamed.rst BUS_PLAN_TABLE=$work/renamed_plan.rst \
+  BUS_TOP_NETLIST=$work/renamed.v "${spefs[@]}" bus-plan
 
 # Top parasitics that were never written
 must_fail missing_spef "absent.spef is missing" \
   run_make BUS_DIR=$work/missing BUS_TABLE=$work/missing.rst BUS_BANK_SPEF=$normal/sf_bank.spef \
-  BUS_TOP_SPEF=$work/absent.spef bus-plan
+  BUS_TOP_SPEF=$work/absent.spef BUS_PLAN_TABLE=$work/missing_plan.rst bus-plan
+
+# No plan file
+must_fail no_plan "absent.json is missing" \
+  run_make BUS_DIR=$work/no_plan BUS_TABLE=$work/no_plan.rst BUS_PLAN_TABLE=$work/no_plan_plan.rst \
+  BUS_PLAN=$work/absent.json "${spefs[@]}" bus-plan
 
 # A slow report cut before its failure count, and one with a line the table can't read
 head -n -3 $normal/bus_slow_func.txt > "$work/cut.txt"
 table_args=(--wires $normal/wires_func.tsv $normal/wires_impl.tsv --top-def build/cunene_sf/final.def
-            --bank-def build/sf_bank/final.def --source test)
+            --bank-def build/sf_bank/final.def --source test --layer-share 90)
+plan=flow/cunene_sf/bus_plan.json
+reports=($normal/bus_slow_func.txt $normal/bus_fast_func.txt $normal/bus_slow_impl.txt $normal/bus_fast_impl.txt)
 must_fail cut_report "cut short" python3 scripts/bus_table.py --out "$work/cut.rst" "${table_args[@]}" \
+  --plan $plan --plan-out "$work/cut_plan.rst" \
   --reports "$work/cut.txt" $normal/bus_fast_func.txt $normal/bus_slow_impl.txt $normal/bus_fast_impl.txt
 sed 's/^\(segment\tlookup\tu_bank3\t\)[0-9.]*/\1slack?/' $normal/bus_slow_func.txt > "$work/garbled.txt"
 must_fail garbled_report "no slack for lookup u_bank3" python3 scripts/bus_table.py --out "$work/garbled.rst" \
-  "${table_args[@]}" --reports "$work/garbled.txt" $normal/bus_fast_func.txt $normal/bus_slow_impl.txt \
-  $normal/bus_fast_impl.txt
-for table in cut renamed missing garbled; do
-  [ -e "$work/$table.rst" ] && { echo "FAIL the $table case wrote a table"; failed=1; }
+  "${table_args[@]}" --plan $plan --plan-out "$work/garbled_plan.rst" \
+  --reports "$work/garbled.txt" $normal/bus_fast_func.txt $normal/bus_slow_impl.txt $normal/bus_fast_impl.txt
+
+# Plan files that the table must refuse: a bus that was never measured, a
+# bus without its spacing, JSON cut in the middle, and a path that isn't there
+python3 - "$plan" "$work" <<'END'
+import json, sys
+plan = json.load(open(sys.argv[1]))
+extra = dict(plan, buses=plan["buses"] + [dict(plan["buses"][0], name="refill")])
+json.dump(extra, open(f"{sys.argv[2]}/unmeasured.json", "w"), indent=2)
+del plan["buses"][0]["spacing_um"]
+json.dump(plan, open(f"{sys.argv[2]}/no_spacing.json", "w"), indent=2)
+END
+head -c 400 $plan > "$work/cut.json"
+must_fail cut_plan_make "not valid JSON" \
+  run_make BUS_DIR=$work/cut_plan_make BUS_TABLE=$work/cut_plan_make.rst BUS_PLAN_TABLE=$work/cut_plan_make_plan.rst \
+  BUS_PLAN=$work/cut.json "${spefs[@]}" bus-plan
+if [ -e $work/cut_plan_make/bus_slow_func.log ]; then
+  echo "FAIL the cut plan file was read only after the timing sessions"
+  failed=1
+fi
+for bad in "unmeasured:refill is planned but no segment of it was measured" "no_spacing:lookup has no spacing_um" \
+           "cut:not valid JSON" "absent:absent.json: No such file"; do
+  name=${bad%%:*}
+  must_fail "${name}_plan" "${bad#*:}" python3 scripts/bus_table.py --out "$work/${name}_plan_slack.rst" \
+    "${table_args[@]}" --plan "$work/$name.json" --plan-out "$work/${name}_plan_table.rst" --reports "${reports[@]}"
+done
+
+# Departures of the lookup bus are marked against the plan, and go once the
+# plan allows its built figures
+lookup_departures=$(grep -c '^- lookup: ' "$work/plan_table.rst")
+if [ "$lookup_departures" -gt 0 ]; then
+  echo "PASS lookup departures marked: $lookup_departures"
+else
+  echo "FAIL no departure marked for lookup"
+  failed=1
+fi
+python3 - "$plan" "$work/loose.json" <<'END'
+import json, sys
+plan = json.load(open(sys.argv[1]))
+lookup = plan["buses"][0]
+lookup.update(spacing_um=1000.0, layers=[f"M{index}" for index in range(1, 10)])
+del lookup["repeater_prefix"]
+json.dump(plan, open(sys.argv[2], "w"), indent=2)
+END
+if python3 scripts/bus_table.py --out "$work/loose.rst" "${table_args[@]}" --plan "$work/loose.json" \
+     --plan-out "$work/loose_plan.rst" --reports "${reports[@]}" > "$work/loose.log" 2>&1 \
+   && ! grep -q '^- lookup: ' "$work/loose_plan.rst" && grep -q '^- return: ' "$work/loose_plan.rst"; then
+  echo "PASS loose plan: no lookup departure, return still departs"
+else
+  echo "FAIL loose plan: $(grep -m1 '^- lookup: \|bus_table:' "$work/loose_plan.rst" "$work/loose.log")"
+  failed=1
+fi
+
+for table in cut renamed missing garbled no_plan cut_plan_make; do
+  for file in "$work/$table.rst" "$work/${table}_plan.rst"; do
+    [ -e "$file" ] && { echo "FAIL the $table case wrote $file"; failed=1; }
+  done
+done
+for name in unmeasured no_spacing cut absent; do
+  for file in "$work/${name}_plan_slack.rst" "$work/${name}_plan_table.rst"; do
+    [ -e "$file" ] && { echo "FAIL the ${name} plan case wrote $file"; failed=1; }
+  done
 done
 
 exit $failed
