@@ -15,8 +15,9 @@ Running
 -------
 
 ``model/run_models.sh`` generates each checker with rumur, compiles it with ``cc -O2 -mcx16``,
-and runs it with a 300 s limit. It exits non-zero on a violation, a compile failure, a time-out
-or a missing tool. With a variant name it switches that fix off and passes only if the checker
+and runs it with a 900 s limit (``MODEL_TIME_LIMIT``), because the message model timed out at an
+earlier limit of 300 s while layout runs shared the machine. It exits non-zero on a violation, a
+compile failure, a time-out or a missing tool. With a variant name it switches that fix off and passes only if the checker
 finds an error. ``model/run_models.sh --list`` lists the variants. The checkers are generated with
 ``--threads 4`` and the output goes to ``build/model/``. The checkers need rumur (Debian package
 ``rumur``, v2025.02.02 here). These figures are from ``model/run_models.sh`` on the

@@ -10,7 +10,9 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="$root/build/model"
-limit=300
+# The message model takes about 190 s on an idle machine and timed out at 300 s
+# beside a layout run, so the limit leaves room for a loaded machine.
+limit=${MODEL_TIME_LIMIT:-900}
 threads=4
 
 # variant name, model, constant switched off
