@@ -125,15 +125,105 @@ overflow.*
 The trials ran at 4 threads, and ``bank_route_10`` also at 6. Their layouts were not committed, and
 only their figures are kept here and in the runs table.
 
+A region for the shared logic
+-----------------------------
+
+The next runs held the shared logic in a region, as the record above proposed. The floorplan
+script took the B0, B2, B3 and return registers by name, added every logic cell whose loads all lay
+among them, and gave the group a region in the band, up the enclosed channel as far as its area
+needed at the given density. Some runs also kept the soft corridor of ``bank_route_8`` under the
+middle macros. Each run went from the floorplan to the routed stage report, the overflow being that
+of the first global route and the slack that of the routed stage report before the ECO.
+
+.. list-table:: Regions for the shared logic
+   :header-rows: 1
+
+   * - run
+     - threads
+     - region (x in um, R0), density
+     - overflow, tracks
+     - setup, slow
+     - hold, fast
+   * - ``bank_route_11``
+     - 4
+     - band east of 160.54 and channel 3 up to 30.66 um
+     - global route failed (2,015 nets cross the region's edge against 1,691 tracks)
+     - placed -62.0 ps
+     -
+   * - ``bank_route_12``
+     - 4
+     - band 123.75 to 214.06
+     - 851
+     - -11.9 ps
+     - 10.9 ps
+   * - ``bank_route_13``
+     - 4
+     - band 123.75 to 177.26 and channel 2 up to 30.66 um, 0.5
+     - 417
+     - +0.1 ps
+     - 10.0 ps
+   * - ``bank_route_14``
+     - 4
+     - as 13 at 0.35 (channel 2 up to 50.67 um)
+     - 713
+     - -51.6 ps
+     - 11.5 ps
+   * - ``bank_route_15``
+     - 4
+     - channels 1 and 2, each up to 21.63 um
+     - 684
+     - +0.8 ps
+     - 9.8 ps
+   * - ``bank_route_16``
+     - 4
+     - as 13, with the corridor
+     - 346
+     - -34.3 ps
+     - 6.8 ps
+   * - ``bank_route_17``
+     - 4
+     - as 15 at 0.4, with the corridor
+     - 552
+     - -4.6 ps
+     - 8.7 ps
+   * - ``bank_route_18``
+     - 4
+     - as 16, the band reaching the east edge
+     - 1,221
+     - -16.3 ps
+     - 4.7 ps
+   * - ``bank_route_19``
+     - 6
+     - as 16, with a 15 ps setup margin in the repairs
+     - 472
+     - -16.6 ps
+     - 6.4 ps
+
+Every region moved the overflow to the nearest macro edge instead of removing it. In
+``bank_route_16``, the least of them, 204 tracks lie at the pin edge of the macros at x = 123 um and
+104 at x = 177 um. The cause is in the netlist. Traced back from the shared logic to the slice
+registers, only 47 of the reduce's 375 um2 take inputs from a single channel, and 903 nets go
+straight from the slice registers into gates that mix channels. Wherever the region stands, those
+wires must cross a macro edge, where only the band (M2, M4, M6) and M6 over the macros are free.
+The same floorplan at 4 and 6 threads (``bank_route_16`` and ``bank_route_19``, the latter also
+with the repair margin) moved the overflow from 346 to 472 tracks and setup by about 18 ps, so the
+result still turns on the placer's draw.
+
+The pin order along the band was not tried, because no overflow lies at the east end of the band
+where the pins are. The cure that the trace points to is the two-level reduce, in which each
+channel selects its own candidate and only about 80 wires per channel cross the middle instead of
+about 290. It is an RTL change after the freeze that may cost a bank cycle, and it was not made.
+The layouts of these runs were not committed, the ECO was not run on them, and their routed cell
+area was not read out.
+
 What stays open
 ---------------
 
-The bank keeps the overflow of ``bank_route_6``, all of it on edges with free tracks, and its
-routed layout has no DRC violation (sign-off ``routing`` and ``drc`` on ``bank_eco_1``). An ECO in
-the corridor between x = 90 and 124 um in the band will find little room. A lasting fix would hold
-the shared logic in place, for example by a fence for the B0 and B3 registers at the east end of
-the band, with the corridor kept clear, so that the placer has only one form to find. That was not
-tried.
+The bank keeps the layout of ``bank_eco_1`` and the overflow of ``bank_route_6``, all of it on edges
+with free tracks, and its routed layout has no DRC violation (sign-off ``routing`` and ``drc`` on
+``bank_eco_1``). An ECO in the band between x = 90 and 124 um will find little room. Thirteen attempts
+on the floorplan and the repair, four of them above and nine with a region, did not remove it. The
+two-level reduce in the RTL is the remaining cure.
 
 The trials also showed a fault in the ECO script: a failing path that ends at an output port
 stopped it, because the port's pin has no cell. The script now passes over port pins and stops
