@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 BANK_SIGNOFF := signoff/sf_bank.toml
 TOP_SIGNOFF := signoff/cunene_sf.toml
 
-.PHONY: help model bench units check-floorplan early quick slack-gate checks-listed ci ci-quick ci-flow signoff print-bank-lefs
+.PHONY: help model bench units check-floorplan early quick slack-gate checks-listed ci ci-quick ci-flow signoff print-bank-lefs print-pnr-cmd
 
 help:
 	@echo "make bench            top-level testbench, every run"
@@ -116,3 +116,6 @@ signoff: final views top-final slack-gate check-floorplan sims checks
 
 print-bank-lefs:
 	@echo $(BANK_LEFS)
+
+print-pnr-cmd:
+	@echo $(PNR_CMD)

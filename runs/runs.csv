@@ -54,3 +54,29 @@ bank_route_7,2026-12-24,sf_bank,route,-159.0,-11870.1,5.7,307,,1780.5,12471,65.9
 bank_route_8,2026-12-24,sf_bank,route,-15.4,-120.8,2.1,23,,1775.6,12443,65.8,"trial at 4 threads: routing corridor in the band under the two middle macros (90.3 to 123.75 um); victim select short, every cell on it already LVT, so the ECO swapped none; not kept"
 bank_route_9,2026-12-24,sf_bank,eco,8.1,0.0,3.7,11,,1785.0,12512,65.9,"trial at 4 threads: corridor of bank_route_8 with a 15 ps setup margin in the repairs; figures of the ECO stage report, no cell swapped"
 bank_route_10,2026-12-24,sf_bank,route,-142.9,-12412.2,2.1,402,,1756.2,12138,65.7,"corridor of bank_route_9 with its edges on the macros' edges (8 nm wider) in the floorplan script; placement took the form of bank_route_7 at 4 and at 6 threads (-133.7 ps); corridor not kept"
+top_place_10,2026-12-24,cunene_sf,place,36.4,0.0,8.1,,,8052.1,51751,83.4,"spine and channel repeaters of the bus plan, built after global placement on one trunk line; SLVT 8.2%"
+top_cts_5,2026-12-24,cunene_sf,cts,-79.7,-215.3,2.4,,,8189.4,52724,83.5,"tree of top_cts_4 on top_place_10; SLVT 7.1%, hold buffers 0.56%"
+top_grt_5,2026-12-24,cunene_sf,grt,-18.0,-18.0,1.2,801,,,,,"M3 cut by 80% in the spine and M2 in the whole north channel; 801 tracks over the adjusted capacity on 599 edges, all with free tracks, in the mesh corner (M2) and the spine's middle column (M3)"
+top_route_5,2026-12-24,cunene_sf,route,-3.4,-3.4,7.8,801,0,8285.1,53458,83.5,"ack_id[6] into its mesh register; SLVT 11.7%, hold buffers 1.20%; flat timing -15.4 ps (ack_id[6]), so make bus-plan failed; two recall and five snoop stages over 100 um where legalization pushed their ends out of the head region"
+top_place_11,2026-12-24,cunene_sf,place,32.1,0.0,7.0,,,8057.2,51753,83.4,"repeaters built after detailed placement, each net on its own lane of the trunk, channel corridor between the spine and the mesh fence; 945 repeaters; SLVT 7.8%"
+top_cts_6,2026-12-24,cunene_sf,cts,-67.4,-115.7,6.6,,,8274.8,52889,83.5,"tree of top_cts_4 on top_place_11; SLVT 16.8%, hold buffers 0.63%"
+top_grt_6,2026-12-24,cunene_sf,grt,-15.1,-15.1,1.3,515,,,,,"first route 337 tracks over on 330 edges, 515 on 489 after the repairs, all with free tracks, mostly M3 in the spine"
+top_route_6,2026-12-24,cunene_sf,route,8.2,0.0,7.6,515,0,8281.3,53560,83.5,"SLVT 11.2%, hold buffers 1.19%; flat timing +3.1 ps setup (ack_node[7]), +7.6 ps hold; make bus-plan passes, every planned repeater in place, two snoop stages of 100.3 and 102.5 um"
+top_place_12,2026-12-24,cunene_sf,place,-33.3,-464.3,12.4,,,8131.0,52479,83.4,"trial: one more repeater beside every gate or register that drives a planned tree (1,259 repeaters); foot paths miss; not kept"
+top_route_7,2026-12-24,cunene_sf,route,6.4,0.0,3.7,489,0,,,,"trial of top_place_12 routed (cts -66.0 ps, grt -56.7 ps); one acknowledge stage of 208 um; not kept"
+bank_route_11,2026-12-24,sf_bank,grt,,,,,,1704.6,,,"trial at 4 threads: region for the shared registers and their loads in the band east of x = 160.54 um and channel 3 up to 30.66 um; placed setup -62.0 ps; global route failed, 2,015 nets across the region's edge against 1,691 tracks"
+bank_route_12,2026-12-24,sf_bank,route,-11.9,,10.9,851,,1642.7,,65.2,"trial at 4 threads: region in the band from x = 123.75 to 214.06 um"
+bank_route_13,2026-12-24,sf_bank,route,0.1,,10.0,417,,,,,"trial at 4 threads: region in the band from 123.75 to 177.26 um and channel 2 up to 30.66 um at density 0.5"
+bank_route_14,2026-12-24,sf_bank,route,-51.6,,11.5,713,,,,,"trial at 4 threads: region of bank_route_13 at density 0.35"
+bank_route_15,2026-12-24,sf_bank,route,0.8,,9.8,684,,,,,"trial at 4 threads: region in channels 1 and 2, each up to 21.63 um"
+bank_route_16,2026-12-24,sf_bank,route,-34.3,,6.8,346,,,,,"trial at 4 threads: region of bank_route_13 with the corridor of bank_route_8; least overflow of the region trials, 204 tracks at the macro edge x = 123 um and 104 at x = 177 um"
+bank_route_17,2026-12-24,sf_bank,route,-4.6,,8.7,552,,,,,"trial at 4 threads: region of bank_route_15 at density 0.4 with the corridor"
+bank_route_18,2026-12-24,sf_bank,route,-16.3,,4.7,1221,,,,,"trial at 4 threads: region of bank_route_16 reaching the east edge"
+bank_route_19,2026-12-24,sf_bank,route,-16.6,,6.4,472,,,,,"trial at 6 threads: bank_route_16 with a 15 ps setup margin in the repairs; not kept, the bank stays bank_eco_1"
+top_route_8,2026-12-24,cunene_sf,route,14.0,0.0,8.2,36,0,,54062,,"trial at 4 threads on the release flow without planned repeaters: region for the foot's issue, return and completion registers under the spine (17 rows at density 0.5) and the bank reset stages fixed beside their rst_n pins; global route -13.4 ps on scan_in[6] and scan_in[7]; SLVT 17.6%, hold buffers 0.90%"
+top_place_13,2026-12-24,cunene_sf,place,,,,,,,,,"planned repeaters of top_route_6 with the foot region and reset stages of top_route_8; detailed placement's region check failed on one cell after the setup repair, which left no database"
+top_grt_9,2026-12-24,cunene_sf,grt,-94.0,-208.4,3.2,,,8353.7,53346,83.6,"top_place_13 with the foot region at density 0.35 (placed +28.4 ps, hold +8.1 ps); figures of the tree stage; global route failed: 2,278 nets cross the edge of the spine from y = 72 to 165 um against 1,952 tracks with M3 cut by 80%, because every lookup, return and recall bit now runs from the foot"
+top_place_14,2026-12-24,cunene_sf,place,26.1,0.0,4.6,,,8047.5,51707,83.4,"planned repeaters of top_route_6 and the bank reset stages fixed beside their rst_n pins, no foot region; SLVT 7.3%"
+top_cts_8,2026-12-24,cunene_sf,cts,-60.1,-115.6,3.2,,,8193.6,52828,83.5,"tree of top_cts_4 on top_place_14; SLVT 7.6%, hold buffers 0.63%"
+top_grt_10,2026-12-24,cunene_sf,grt,-71.6,-98.4,1.0,1503,,,,,"1,503 tracks over the adjusted capacity on 1,244 edges, all with free tracks, measured against M3 cut by 80% in the spine"
+top_route_10,2026-12-24,cunene_sf,route,20.8,0.0,8.8,1503,0,8349.7,53694,83.6,"kept for release 1.1; 946 planned repeaters, all BUFx12f LVT, FIRM and dont_touch after routing, every stage within 100 um; SLVT 16.3%, hold buffers 1.29%"

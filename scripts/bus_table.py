@@ -124,9 +124,9 @@ def read_plan(path):
             raise TableError(f"{path}: {label} has no layers")
         if not bus["spacing_um"] > 0:
             raise TableError(f"{path}: {label}: spacing_um is {bus['spacing_um']}")
-        prefix = bus.get("repeater_prefix", "")
+        prefix = bus.get("prefix", "")
         if not isinstance(prefix, str):
-            raise TableError(f"{path}: {label}: repeater_prefix is {prefix!r}")
+            raise TableError(f"{path}: {label}: prefix is {prefix!r}")
         if bus["name"] in buses:
             raise TableError(f"{path}: {label} is planned twice")
         buses[bus["name"]] = dict(bus, repeater_prefix=prefix)

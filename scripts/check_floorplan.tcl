@@ -208,6 +208,67 @@ if {$level eq "sf_bank"} {
       finding $inside "[$macro getName] in the spine beside pair 3"
     }
 
+    # Bank reset stages. The last stage of each bank stands within 60 um of
+    # that bank's rst_n pin (*Port budgets*, section Inside the bank), and the
+    # shared stage on the spine's centre line where its wire from the reset
+    # registers' region is as long as its wire to the farthest bank pin.
+    set stage_limit 60.0
+    set bank_stages [dict create]
+    set shared_stage ""
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[regexp {^u_clock_reset\.bank_rst_n\\?\[(\d+)\\?\]} $name -> number]} {
+        dict set bank_stages $number $inst
+      } elseif {[string match u_clock_reset.bank_reset_stage* $name]} {
+        set shared_stage $inst
+      }
+    }
+    finding [expr {[dict size $bank_stages] == 8}] "[dict size $bank_stages] bank reset stages, planned 8"
+    set north_pin {}
+    foreach bank $banks {
+      regexp {(\d+)$} [$bank getName] -> number
+      set iterm [$bank findITerm rst_n]
+      if {$iterm eq "NULL"} {
+        finding 0 "[$bank getName] has no rst_n pin"
+        continue
+      }
+      set box [$iterm getBBox]
+      set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$north_pin eq {} || $pin_y > [lindex $north_pin 1]} {
+        set north_pin [list $pin_x $pin_y]
+      }
+      if {![dict exists $bank_stages $number]} {
+        finding 0 "no reset stage for [$bank getName]"
+        continue
+      }
+      set stage [dict get $bank_stages $number]
+      set box [$stage getBBox]
+      set stage_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set stage_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set distance [expr {abs($stage_x - $pin_x) + abs($stage_y - $pin_y)}]
+      finding [expr {$distance <= $stage_limit}] [format "reset stage of %s %.1f um from its rst_n pin, at most %.0f" [$bank getName] $distance $stage_limit]
+    }
+    set resets_region [$block findRegion resets]
+    if {$shared_stage eq ""} {
+      finding 0 "no shared bank reset stage"
+    } elseif {$resets_region eq "NULL" || $north_pin eq {}} {
+      finding 0 "no resets region or no bank rst_n pin to plan the shared reset stage from"
+    } else {
+      set box [lindex [$resets_region getBoundaries] 0]
+      set source_x [um [$box xMax]]
+      set source_y [um [$box yMax]]
+      set centre_x [expr {($spine_x0 + $spine_x1) / 2}]
+      lassign $north_pin north_x north_y
+      set planned_y [expr {($north_y + $source_y + abs($north_x - $centre_x) - ($centre_x - $source_x)) / 2}]
+      set box [$shared_stage getBBox]
+      set stage_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set stage_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set offset [expr {abs($stage_x - $centre_x) + abs($stage_y - $planned_y)}]
+      finding [expr {$offset <= 1.0}] [format "shared reset stage at (%.2f, %.2f), %.2f um from its planned point (%.2f, %.2f), at most 1" \
+        $stage_x $stage_y $offset $centre_x $planned_y]
+    }
+
     # Pins by interface
     foreach bterm [signal_bterms] {
       set name [$bterm getName]

@@ -15,11 +15,12 @@ checks: flat-timing vt-share utilization port-clock
 check-tests:
 	tests/checks/run.sh
 	tests/bus_plan/run.sh
+	tests/repeaters/run.sh
 	tests/pin_table/run.sh
 	tests/handoff/run.sh
 
 # Pin table of the integration notes, from the top's final DEF
-PIN_TABLE_RUN ?= top_route_4
+PIN_TABLE_RUN ?= top_route_10
 
 pin-table:
 	python3 scripts/pin_table.py $(TOP_DIR)/final.def $(PIN_TABLE_RUN) doc/integration_pins.rst

@@ -19,9 +19,10 @@ export TOP_CLOCK_MAX_SKEW = 40
 export TOP_GATE_REACH = 60
 export TOP_BANK_INSERTION = $(SF_ROOT)/build/cunene_sf/bank_insertion.txt
 
-# Global route: the repair takes the layout tool's settings, and the stage's
-# report is written in the routing session
-export PRE_GLOBAL_ROUTE_TCL = $(SF_ROOT)/flow/cunene_sf/repair_options.tcl
+# Global route: the repair takes the layout tool's settings, the bus corridors
+# keep the long buses off the lowest layers, and the stage's report is written
+# in the routing session
+export PRE_GLOBAL_ROUTE_TCL = $(SF_ROOT)/flow/cunene_sf/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SF_ROOT)/flow/cunene_sf/grt_report.tcl
 
 # GDS: the banks' layout is merged in, the register files stay empty

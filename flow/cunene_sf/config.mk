@@ -61,8 +61,11 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
-# Setup repair after detailed placement, for the repeaters of the long wires
+# After detailed placement, the long buses' repeaters of the bus plan, kept
+# through every later repair, and a setup repair of the rest
 export POST_DETAIL_PLACE_TCL = $(SF_ROOT)/flow/cunene_sf/place_repair.tcl
+export BUS_PLAN = $(SF_ROOT)/flow/cunene_sf/bus_plan.json
+export REPEATER_TABLE = $(SF_ROOT)/build/cunene_sf/repeaters.tsv
 
 # Routing: signals stay on M2 to M7, and M8 and M9 carry the grid alone
 export MIN_ROUTING_LAYER = M2

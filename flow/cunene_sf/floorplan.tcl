@@ -312,12 +312,7 @@ if {$reset_registers > 5} {
 }
 fence $block resets [list $axi_east 2.0 [expr {$axi_east + ceil(2 * $widest)}] [expr {$foot - 1.0}]] $resets
 
-# Head region at the north end of the spine. Most logic cells lost their
-# module's name in synthesis, so the region takes the head's cells by name and
-# then, round by round, every logic cell whose loads all lie in the region, or
-# whose drivers all do. The mesh port registers and their gates stay out. The placer keeps
-# other cells out of a region. A region for the foot in the same way spread
-# the foot along the whole band and lost about 850 ps, so the foot is left free.
+# Whether every driver or every load of a net is a member
 proc net_side_inside {net side members} {
   foreach iterm [$net getITerms] {
     if {$side eq "loads" && ![$iterm isInputSignal]} continue
@@ -328,6 +323,96 @@ proc net_side_inside {net side members} {
   }
   return [expr {[llength [$net getBTerms]] == 0}]
 }
+
+# Bank reset stages. Each bank's last stage is fixed in the spine row of its
+# rst_n pin, just clear of the row's end cap, because the bank leaves only
+# 200 ps of the cycle to the wire outside. The shared stage stands on the
+# spine's centre line, at the height where its wire from the reset registers
+# at the west edge is as long as its wire to the farthest bank's pin.
+proc place_cell {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set site [$row getSpacing]
+    set row_x [lindex [$row getOrigin] 0]
+    set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-40s fixed at (%.3f, %.3f) %s" [$inst getName] \
+      [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$row getOrient]]
+    return
+  }
+  error "floorplan: no row at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) for [$inst getName]"
+}
+
+proc pin_centre {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "floorplan: [$inst getName] has no pin $pin"
+  }
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set bank_stages [dict create]
+set shared_stage ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_clock_reset\.bank_rst_n\\?\[(\d+)\\?\]} $name -> number]} {
+    dict set bank_stages $number $inst
+  } elseif {[string match u_clock_reset.bank_reset_stage* $name]} {
+    set shared_stage $inst
+  }
+}
+if {[dict size $bank_stages] != $count || $shared_stage eq ""} {
+  error "floorplan: found [dict size $bank_stages] bank reset stages for $count banks and [expr {$shared_stage eq "" ? "no" : "a"}] shared stage"
+}
+
+# The rows are cut around the macros here, as the tap insertion would cut
+# them, because it leaves whole any row that holds a placed cell, and its end
+# caps then overlap the banks.
+cut_rows -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+set row_margin [expr {$::env(MACRO_ROWS_HALO_X) + 1.0}]
+set north_pin {0.0 0.0}
+dict for {number inst} $bank_stages {
+  set bank [$block findInst u_bank$number]
+  if {$bank eq "NULL"} {
+    error "floorplan: no u_bank$number for its reset stage"
+  }
+  lassign [pin_centre $bank rst_n] pin_x pin_y
+  lassign [size_of $inst] stage_width stage_height
+  if {$pin_x < $bank_width + $spine / 2} {
+    set x [expr {$bank_width + $row_margin}]
+  } else {
+    set x [expr {$bank_width + $spine - $row_margin - $stage_width}]
+  }
+  place_cell $inst $x $pin_y
+  if {$pin_y > [lindex $north_pin 1]} {
+    set north_pin [list $pin_x $pin_y]
+  }
+}
+
+set centre_x [expr {$bank_width + $spine / 2}]
+set source_x [expr {$axi_east + ceil(2 * $widest)}]
+set source_y [expr {$foot - 1.0}]
+lassign $north_pin north_x north_y
+set shared_y [expr {($north_y + $source_y + abs($north_x - $centre_x) - ($centre_x - $source_x)) / 2}]
+lassign [size_of $shared_stage] stage_width stage_height
+place_cell $shared_stage [expr {$centre_x - $stage_width / 2}] [expr {$shared_y - $stage_height / 2}]
+
+# Head region at the north end of the spine. Most logic cells lost their
+# module's name in synthesis, so the region takes the head's cells by name and
+# then, round by round, every logic cell whose loads all lie in the region, or
+# whose drivers all do. The mesh port registers and their gates stay out. The
+# placer keeps other cells out of a region.
 
 set members [dict create]
 set candidates {}

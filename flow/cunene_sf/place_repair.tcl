@@ -1,8 +1,13 @@
-# Setup repair of the placed top, on wires estimated from the placement.
-# Placement resizes and buffers for slew and load alone, so the long spine and
-# channel wires keep repeaters that are too weak and too far apart. The
-# platform's cells to avoid are not set in this step, so they are set here.
+# Planned repeaters and setup repair of the placed top, on wires estimated from the placement.
+# The platform's cells to avoid are not set in this step, so they are set here.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Repeaters of the long buses, planned from the legal places of their ends.
+# They overlap the cells around them until these are placed again.
+source [file join [file dirname [info script]] repeaters.tcl]
+detailed_placement
+
+# Setup repair of the rest
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

@@ -78,7 +78,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
 	ODB_IN=$@ DEF_OUT=$(TOP_DIR)/floorplan.def $(PNR_CMD) flow/write_def.tcl > $(TOP_DIR)/floorplan_def.log 2>&1
 
 # Placement: chains, pins, global and detailed placement
-$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/scan_stitch.tcl flow/cunene_sf/place_repair.tcl $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/scan_stitch.tcl flow/cunene_sf/repeaters.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json flow/cunene_sf/place_repair.tcl $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
 
 top-place: $(TOP_DIR)/placed_report.txt $(TOP_DIR)/scan_ends.txt $(TOP_DIR)/placed.png
 
@@ -166,7 +166,7 @@ $(TOP_DIR)/cts.png: $(TOP_DIR)/cts.odb
 
 # Global route with repair, judged before detailed routing. Its report is
 # written in the routing session, on the router's wires.
-$(eval $(call content_stamp,$(TOP_DIR)/grt.hash,$(TOP_DIR)/cts.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) flow/cunene_sf/grt_report.tcl flow/cunene_sf/clock_report.tcl flow/cunene_sf/repair_options.tcl tools/layout.mk $(REPAIR_OPTIONS_TCL) $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_DIR)/grt.hash,$(TOP_DIR)/cts.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) flow/cunene_sf/grt_report.tcl flow/cunene_sf/clock_report.tcl flow/cunene_sf/global_route.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json flow/cunene_sf/repair_options.tcl tools/layout.mk $(REPAIR_OPTIONS_TCL) $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
 
 top-grt: $(TOP_DIR)/grt.odb
 
@@ -187,7 +187,7 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.hash
 # Detailed routing of the global routes
 $(eval $(call content_stamp,$(TOP_DIR)/route.hash,$(TOP_DIR)/grt.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG),$(FLOW_DONT_USE)))
 
-top-route: $(TOP_DIR)/routed_report.txt
+top-route: $(TOP_DIR)/routed_report.txt $(TOP_DIR)/routed_repeaters.txt
 
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.hash
 	mkdir -p $(TOP_RESULTS)
@@ -207,6 +207,13 @@ $(TOP_DIR)/routed_report.txt: $(TOP_DIR)/routed.odb
 	ODB_IN=$< SDC_IN=$(TOP_SDC) REPORT_OUT=$@ \
 	$(PNR_CMD) flow/report_stage.tcl > $(TOP_DIR)/routed_report.log 2>&1 || { tail -20 $(TOP_DIR)/routed_report.log; exit 1; }
 	@sed -n '/^summary/,/^end summary/p' $@
+
+# Planned repeaters after every repair, where the placement put them
+$(TOP_DIR)/routed_repeaters.txt: $(TOP_DIR)/routed.odb $(TOP_DIR)/repeaters.tsv flow/cunene_sf/repeater_check.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json
+	BUS_PLAN=flow/cunene_sf/bus_plan.json REPEATER_TABLE=$(TOP_DIR)/repeaters.tsv ODB_IN=$< REPORT_OUT=$@.new \
+	$(PNR_CMD) flow/cunene_sf/repeater_check.tcl > $(TOP_DIR)/routed_repeaters.log 2>&1 || { tail -5 $@.new; tail -3 $(TOP_DIR)/routed_repeaters.log; exit 1; }
+	mv $@.new $@
+	@cat $@
 
 # Final stage: filler, final database, DEF and netlist, and the GDS with the
 # cells' and the banks' layouts merged. The kit has no layout of the register

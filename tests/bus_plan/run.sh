@@ -125,7 +125,7 @@ import json, sys
 plan = json.load(open(sys.argv[1]))
 lookup = plan["buses"][0]
 lookup.update(spacing_um=1000.0, layers=[f"M{index}" for index in range(1, 10)])
-del lookup["repeater_prefix"]
+del lookup["prefix"]
 json.dump(plan, open(sys.argv[2], "w"), indent=2)
 END
 if python3 scripts/bus_table.py --out "$work/loose.rst" "${table_args[@]}" --plan "$work/loose.json" \

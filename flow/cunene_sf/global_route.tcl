@@ -1,0 +1,13 @@
+# Global route settings of the top
+source [file join [file dirname [info script]] repair_options.tcl]
+source [file join [file dirname [info script]] bus_plan.tcl]
+set plan [read_bus_plan $::env(BUS_PLAN)]
+
+# Bus corridors. There is no layer range for a signal net, so the spine's M3
+# and the north channel's M2 lose most of their capacity instead, which moves
+# the long runs up to M5 and M7 in the spine and to M4 and M6 in the channel.
+foreach corridor [dict get $plan corridors] {
+  set_global_routing_region_adjustment [dict get $corridor box_um] \
+    -layer [dict get $corridor layer] -adjustment [dict get $corridor adjustment]
+  puts "global_route: [dict get $corridor name] corridor, [dict get $corridor layer] capacity cut by [dict get $corridor adjustment]"
+}

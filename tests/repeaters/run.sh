@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# The repeater plan must stop on a bus that matches no net, and the repeater check on a moved, resized or missing repeater
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+work=build/repeater_tests
+rm -rf "$work"
+mkdir -p "$work"
+pnr=$(make -s --no-print-directory print-pnr-cmd FLOW_THREADS=2)
+plan=flow/cunene_sf/bus_plan.json
+floorplan=build/cunene_sf/floorplan.odb
+routed=build/cunene_sf/routed.odb
+table=build/cunene_sf/repeaters.tsv
+for input in "$floorplan" "$routed" "$table"; do
+  [ -s "$input" ] || { echo "FAIL $input is missing"; exit 1; }
+done
+
+failed=0
+
+# $1 case name, $2 pattern that the failure must show, then the command
+must_fail() {
+  local name=$1 pattern=$2
+  shift 2
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "FAIL $name passed"
+    failed=1
+  elif grep -q -- "$pattern" "$work/$name.log"; then
+    echo "PASS $name caught: $(grep -m1 -- "$pattern" "$work/$name.log")"
+  else
+    echo "FAIL $name failed without '$pattern': $(grep -m1 'rror\|FAIL' "$work/$name.log")"
+    failed=1
+  fi
+}
+
+# The completion bus alone, on the floorplan, where no cell is placed yet and
+# so no net is long: its real pins pass, and misspelt ones must stop the script.
+one_bus() {
+  python3 - "$plan" "$1" > "$2" <<'PYTHON'
+import json, sys
+plan = json.load(open(sys.argv[1]))
+bus = next(bus for bus in plan["buses"] if bus["name"] == "completion")
+bus["pins"] = [sys.argv[2]]
+plan["buses"] = [bus]
+json.dump(plan, sys.stdout, indent=2)
+PYTHON
+}
+cat > "$work/plan.tcl" <<TCL
+read_db $floorplan
+source flow/cunene_sf/repeaters.tcl
+TCL
+one_bus "u_foot.completion_*/D" "$work/real.json"
+one_bus "u_foot.completed_*/D" "$work/misspelt.json"
+if BUS_PLAN=$work/real.json REPEATER_TABLE=$work/real.tsv $pnr "$work/plan.tcl" > "$work/real.log" 2>&1; then
+  echo "PASS real pins: $(grep -m1 '^repeaters: completion' "$work/real.log")"
+else
+  echo "FAIL real pins: $(grep -m1 'rror' "$work/real.log")"
+  failed=1
+fi
+must_fail misspelt_bus "the completion bus matches no net" \
+  env BUS_PLAN=$work/misspelt.json REPEATER_TABLE=$work/misspelt.tsv $pnr "$work/plan.tcl"
+
+# The routed top against tables that differ from it in one repeater
+check() {
+  env BUS_PLAN=$plan REPEATER_TABLE="$1" ODB_IN=$routed REPORT_OUT="$work/$2.txt" $pnr flow/cunene_sf/repeater_check.tcl
+}
+if check "$table" real > "$work/check_real.log" 2>&1; then
+  echo "PASS routed top: $(tail -1 "$work/check_real.log")"
+else
+  echo "FAIL routed top: $(grep -m1 '^FAIL' "$work/real.txt")"
+  failed=1
+fi
+awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $6 = sprintf("%.3f", $6 + 0.216) } { print }' "$table" > "$work/moved.tsv"
+must_fail moved "moved from" check "$work/moved.tsv" moved
+awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $3 = "BUFx4f_ASAP7_75t_L" } { print }' "$table" > "$work/resized.tsv"
+must_fail resized "planned BUFx4f_ASAP7_75t_L" check "$work/resized.tsv" resized
+awk -F'\t' 'BEGIN { OFS = "\t" } { print } END { print "lookup", "spine_lookup_absent", "BUFx12f_ASAP7_75t_L", "1.000", "1.000", "1.000", "1.000" }' \
+  "$table" > "$work/missing.tsv"
+must_fail missing "spine_lookup_absent is gone" check "$work/missing.tsv" missing
+{ head -3 "$table"; sed -n 4p "$table" | cut -f1-4; } > "$work/cut.tsv"
+must_fail cut_table "unparsed line" check "$work/cut.tsv" cut
+
+exit $failed
