@@ -79,4 +79,6 @@ top_grt_9,2026-12-24,cunene_sf,grt,-94.0,-208.4,3.2,,,8353.7,53346,83.6,"top_pla
 top_place_14,2026-12-24,cunene_sf,place,26.1,0.0,4.6,,,8047.5,51707,83.4,"planned repeaters of top_route_6 and the bank reset stages fixed beside their rst_n pins, no foot region; SLVT 7.3%"
 top_cts_8,2026-12-24,cunene_sf,cts,-60.1,-115.6,3.2,,,8193.6,52828,83.5,"tree of top_cts_4 on top_place_14; SLVT 7.6%, hold buffers 0.63%"
 top_grt_10,2026-12-24,cunene_sf,grt,-71.6,-98.4,1.0,1503,,,,,"1,503 tracks over the adjusted capacity on 1,244 edges, all with free tracks, measured against M3 cut by 80% in the spine"
-top_route_10,2026-12-24,cunene_sf,route,20.8,0.0,8.8,1503,0,8349.7,53694,83.6,"kept for release 1.1; 946 planned repeaters, all BUFx12f LVT, FIRM and dont_touch after routing, every stage within 100 um; SLVT 16.3%, hold buffers 1.29%"
+top_route_10,2026-12-24,cunene_sf,route,20.8,0.0,8.8,1503,0,8349.7,53694,83.6,"946 planned repeaters, all BUFx12f LVT, FIRM and dont_touch after routing, every stage within 100 um; flat timing +0.2 ps setup, +8.9 ps hold; sign-off slack -6.5 ps on scan_in[6] into bank 6 (func and capture, slow), read through the bank's timing view, so not kept; SLVT 16.3%, hold buffers 1.29%"
+top_grt_11,2026-12-24,cunene_sf,grt,-42.0,,1.0,1570,,,,,"top_cts_8 with the repair after the global route aiming 25 ps further; 1,570 tracks over the adjusted capacity on 1,300 edges, all with free tracks"
+top_route_11,2026-12-24,cunene_sf,route,50.2,0.0,8.8,1570,0,8330.2,53653,83.5,"kept for release 1.1; 946 planned repeaters as in top_route_10, every stage within 100 um; reset stages 3.7 to 3.8 um from their pins; SLVT 14.7%, hold buffers 1.30%; flat timing +5.9 ps setup (inside bank 7), +8.9 ps hold; insertion 599.9 ps, skew 56.4 ps"

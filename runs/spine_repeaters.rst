@@ -207,7 +207,21 @@ Kept: repeaters and reset stages
 ``top_route_10`` keeps the planned repeaters and the fixed reset stages, without the foot region.
 Every bank's last stage stands 3.7 or 3.8 um from its ``rst_n`` pin (129 and 83 um for banks 3 and
 4 in release 1.0), and the floorplan check (``make check-floorplan``) fails on a stage more than
-60 um from its pin or a shared stage away from its planned point. The repeaters of this run:
+60 um from its pin or a shared stage away from its planned point. It routed at +20.8 ps setup and
++8.8 ps hold, but sign-off's ``slack`` check, run on it with the figures to record, failed:
+
+.. code-block:: text
+
+   FAIL  slack        52 of 54 items passed, 500 s
+           fail setup/func/SS: -0.006542 ns (at least 0), scan_in[6] to u_bank6/scan_in[0]; 1 of 21391 endpoints miss
+
+Sign-off launches the port paths from a later reference register than the stage reports (615 ps
+against 589 ps at the slow corner) and reads the bank through its timing view, and flat timing
+gave the same path +3.8 ps. Its nine buffers were already SLVT ``BUFx12f``, so the
+threshold swap had nothing to offer. ``top_route_11`` therefore repeats the global route and
+detailed routing of ``top_route_10`` with the repair after the global route aiming 25 ps further
+(``flow/cunene_sf/global_route.tcl``). The repeaters and reset stages are those of
+``top_route_10``:
 
 .. code-block:: text
 
@@ -226,43 +240,52 @@ Every bank's last stage stands 3.7 or 3.8 um from its ``rst_n`` pin (129 and 83 
    * - figure
      - ``top_route_4`` (release 1.0)
      - ``top_route_10``
+     - ``top_route_11``
    * - placed setup / hold, ps
      - --
      - +26.1 / +4.6
+     - same placement
    * - clock tree setup (TNS) / hold, ps
      - --
      - -60.1 (-115.6) / +3.2
+     - same tree
    * - global route setup / hold, ps
      - --
      - -71.6 / +1.0
+     - -42.0 / +1.0
    * - global route overflow, tracks
      - 15
      - 1,503
+     - 1,570
    * - routed setup / hold, ps
      - +17.1 / +10.6
      - +20.8 / +8.8
+     - +50.2 / +8.8
    * - router violations
+     - 0
      - 0
      - 0
    * - flat timing setup (slow) / hold (fast), ps
      - +5.9 / +10.6
      - +0.2 / +8.9
+     - +5.9 / +8.9
    * - clock insertion / skew (slow), ps
      - 592.2 / 48.1
      - 599.6 / 56.2
+     - 599.9 / 56.4
    * - SLVT share of cells
      - 10.6%
      - 16.3%
+     - 14.7%
    * - hold buffers, share of cell area
      - 1.11%
      - 1.29%
+     - 1.30%
 
 The overflow is counted against the corridor's reduced M3 capacity, and every edge over it still
-had free tracks. Detailed routing ended with no violation. The global route's miss at the slow
-corner is on ``scan_in[6]`` and ``scan_in[7]`` into banks 6 and 7, as in the release's records,
-and the repair after it closed them. Flat timing keeps only 0.2 ps on ``ack_src[5]`` into its mesh
-register, whose clock arrives 90 ps before the port budgets' reference and whose path carries
-seven hold buffers. It was +5.9 ps on the same kind of path in release 1.0.
+had free tracks. Detailed routing ended with no violation. Flat timing's worst setup path of
+``top_route_11`` lies inside bank 7 (the victim select, +5.9 ps as in release 1.0), and the
+acknowledge inputs, which kept only 0.2 ps in ``top_route_10``, are no longer the worst.
 
 ``top_route_6`` was also built again from the committed scripts at 6 threads and gave the same
 figures at every stage.
@@ -271,6 +294,6 @@ Not checked
 -----------
 
 The sign-off command, the gate-level simulations and the latency bench were not run on the
-layouts of ``top_route_5`` to ``top_route_9``. ``top_route_10`` is the layout of release 1.1, whose
+layouts of ``top_route_5`` to ``top_route_9``. ``top_route_11`` is the layout of release 1.1, whose
 runs are recorded with the release. The stations table is unchanged: no bus needed one, so the
 latency stays at 9 request and 4 recall cycles.

@@ -11,3 +11,9 @@ foreach corridor [dict get $plan corridors] {
     -layer [dict get $corridor layer] -adjustment [dict get $corridor adjustment]
   puts "global_route: [dict get $corridor name] corridor, [dict get $corridor layer] capacity cut by [dict get $corridor adjustment]"
 }
+
+# Sign-off times the port paths from a later reference register than the
+# stage reports and reads the banks through their timing views, which put
+# scan_in[6] into bank 6 at -6.5 ps where this stage saw it met. The repair
+# after the global route therefore aims 25 ps further.
+set ::env(SETUP_SLACK_MARGIN) 25
