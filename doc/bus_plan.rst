@@ -10,9 +10,9 @@ this document covers every bus whose wires reach further than that.
 The plan of each long bus, that is its stations, layers, repeaters and feedthroughs, is kept in
 ``flow/cunene_sf/bus_plan.json``. The top's repeater script builds from it, and ``make bus-plan``
 reads it again to set the built figures of the final layouts beside it, in the table of section
-Built against the plan. Figures in the text marked (release 1.0) were read from the generated
-tables on the release layouts (runs ``top_route_4`` and ``bank_eco_1``) and must be read again from
-those tables after a new layout.
+Built against the plan. Figures in the text come from the layouts of release 1.1 (runs
+``top_route_11`` and ``bank_eco_1``) unless marked (release 1.0), and the generated tables are read
+again from each new layout.
 
 Buses
 -----
@@ -136,8 +136,8 @@ the buses account for three of the 9 request cycles and all 4 recall cycles.
      - 9
      - 4
 
-The bench's latency run (``test=latency``) reports 9 request cycles and 4 recall cycles on the RTL
-of ``top_route_4`` (README, Targets and results). It was not run again for this document. The
+The bench's latency run (``test=latency``) reports 9 request cycles and 4 recall cycles (README, Targets
+and results). The plan adds no register, so the RTL and these figures are those of release 1.0. The
 recall figure assumes that a credit is held and the snoop queue is empty, so that the snoop is
 built straight from the recall register. A station added to any of these buses costs one cycle of
 each bound that crosses it, so the request path has room for three and the recall path for four.
@@ -153,11 +153,12 @@ cycles after the top's own registers. These stages are the only stations in the 
 Plan
 ----
 
-Nine buses are planned: lookup, return, recall, completion, snoop, acknowledge, credit,
-``init_done`` and the bank reset. Each has one entry in the plan file with the keys below. The
-scan chains and ``scan_en`` are not planned. They carry only test data, are on neither latency
-bound and meet their timing with the placement's own buffering, and the measurement still times
-them in the segment tables.
+Seven buses are planned: lookup, return, recall, completion, snoop, acknowledge and credit.
+Each has one entry in the plan file with the keys below. The bank reset is placed by the
+floorplan instead (see Spine buses). ``init_done``, the scan chains and ``scan_en`` are not
+planned. They are on neither latency bound, ``init_done`` changes once after reset, and the scan
+wires carry only test data, so they keep the placement's own buffering. The measurement still
+times them in the segment tables.
 
 .. list-table:: Keys of a bus in the plan file
    :header-rows: 1
@@ -179,16 +180,20 @@ them in the segment tables.
      - longest stage, from a driver to its farthest load on the bus, in um
    * - ``feedthrough``
      - feedthrough pins, ``none`` for every bus
-   * - ``repeater_prefix``
+   * - ``prefix``
      - start of every planned repeater's instance name (``spine_lookup_`` for the lookup bus).
        Without it, no repeater of the bus counts as planned.
+   * - ``pins``, ``walk``, ``gates``, ``max_loads``, ``trunk``
+     - how the repeater script finds the bus's nets and where it builds their trees (see
+       Repeaters)
 
-The file also has a one-line ``description`` and may hold further keys for the repeater script.
+The file also has a one-line ``description``, the trunks and the routing corridors.
 
 Spine buses
 ~~~~~~~~~~~
 
-The lookup, return, recall, completion, ``init_done`` and reset buses run vertically in the spine.
+The lookup, return, recall and completion buses, ``init_done`` and the bank reset run vertically
+in the spine.
 Its 35.964 um width holds 999 tracks on M3, 749 on M5 and 562 on M7 (*Floorplan*, section Width).
 Their long runs are planned on M5 and M7, the layers that *Port budgets* (section Spine wire) timed,
 and their short horizontal runs into the bank pins on M4 and M6, the layers of the pins. The bank
@@ -202,9 +207,11 @@ four of them, *Port budgets* times a 500 um run at about 390 ps on M5 and 335 ps
 tree, so each bit is repeated up the spine with a branch into each pair. The return bus has its OR
 at each pair, and its repeaters stand between the pairs.
 
-Each bank's reset passes two stations. The shared stage stands in the spine beside pair 0, and the
-bank's own last stage should stand within about 60 um of that bank's ``rst_n`` pin (*Port
-budgets*, section Inside the bank).
+Each bank's reset passes two registers of its own pipeline. The floorplan fixes the bank's last
+stage in the spine row of its ``rst_n`` pin, within 4 um of it, where *Port budgets* (section
+Inside the bank) asks for 60 um at most. The shared stage is fixed on the spine's centre line at
+the height where its wire from the reset registers at the west edge is as long as its wire to the
+farthest bank pin. ``make check-floorplan`` fails on a stage that stands elsewhere.
 
 Channel buses
 ~~~~~~~~~~~~~
@@ -248,6 +255,86 @@ the top's final DEF. A lookup bit therefore reaches both banks of a pair by one 
 across the spine at that pin's height, and each return bit of the two banks meets at its OR
 without crossing another bit. The order would be reversed only for pins on a north or south edge.
 
+Repeaters
+~~~~~~~~~
+
+``flow/cunene_sf/repeaters.tcl`` builds the plan on the placed top, after detailed placement and
+before the placement's setup repair. For each bus it finds the nets by name from the pins in the
+table below, walking through buffers and at most the given number of gates, and takes every net
+whose farthest load lies more than 100 um from its driver. Such a net loses the buffers that
+synthesis and placement gave it and gets a tree of LVT ``BUFx12f`` repeaters instead. A net with
+more than 24 loads is left to the repairs, because it is a control net rather than a bus bit.
+
+.. list-table:: Nets of each bus
+   :header-rows: 1
+   :widths: 14 40 14 10 22
+
+   * - bus
+     - pins
+     - walk
+     - gates
+     - trunk
+   * - lookup
+     - ``u_bank*/lk_*``
+     - backward
+     - 1
+     - spine
+   * - return
+     - ``u_bank*/rt_*``
+     - forward
+     - 2
+     - spine
+   * - recall
+     - D of ``u_head.recall_*``, write inputs of both context files
+     - backward
+     - 4
+     - spine
+   * - completion
+     - D of ``u_foot.completion_*``
+     - backward
+     - 2
+     - spine
+   * - snoop
+     - D of ``u_head.u_snoop.snp_*``
+     - backward
+     - 2
+     - north channel
+   * - acknowledge
+     - QN of ``u_head.ack_*``
+     - forward
+     - 2
+     - north channel
+   * - credit
+     - QN of ``u_head.credit_return``
+     - forward
+     - 2
+     - north channel
+
+The driver serves the loads within the spacing itself. The other loads are grouped by place, and
+each group is reached from the nearest repeater so far: first onto the trunk, then along it in
+steps of at most 94 um, then across to the group. The trunk of the spine buses runs up the
+spine's middle 24 um and that of the channel buses along the middle 8 um of the north channel.
+Each net takes its own lane in that width, so that the repeaters do not pile up in one column. The
+6 um left of the 100 um spacing covers the cell's legal place and the offsets of the pins from the
+cells' corners.
+
+Every repeater is named with its bus's prefix (``spine_lookup_``, ``spine_return_``,
+``spine_recall_``, ``spine_completion_``, ``channel_snoop_``, ``channel_acknowledge_``,
+``channel_credit_``) and placed on the nearest free sites, joining the head's or the mesh's region
+if it stands inside one. It is then fixed (FIRM), and the repeaters and the nets of each tree are
+marked dont_touch, so that no later repair moves, resizes or removes them or buffers their wires.
+``make top-route`` checks this on the routed database against the places that the placement
+recorded (``build/cunene_sf/routed_repeaters.txt``) and lists every stage longer than the
+spacing. ``tests/repeaters/run.sh`` shows the script stopping on a bus whose pins match no net,
+and the check failing on a moved, resized or missing repeater and on a table cut short. A pipeline
+station would cost a cycle of the latency bounds. None is planned, and the script refuses a plan
+that names one.
+
+There is no layer range for a signal net, so the global route takes 80% of the M3 capacity in the
+spine and 80% of the M2 capacity in the north channel between the spine and the mesh fence
+(``flow/cunene_sf/global_route.tcl``), which moves the long runs up to M5 and M7 in the spine and
+to M4 and M6 in the channel.
+
 Built against the plan
 ----------------------
 
@@ -286,38 +373,29 @@ bus-plan``, which fails only on negative slack or on inputs that it can't read.
 Departures and their causes
 ---------------------------
 
-On the release 1.0 layouts every bus departs from the plan, because those layouts were built
-before it. The causes are the same for every bus:
+On the layouts of release 1.1 (``top_route_11`` with ``bank_eco_1``) every planned repeater is in
+place with its planned cell, and every stage of every planned tree is within 100 um (the repeater
+check of ``make top-route``). The table above lists seven departures, with these causes:
 
-- No planned repeater. No repeater was placed from the plan, so no instance carries a plan
-  prefix. The buffers on the buses come from the placement's repair for slew and load (names
-  ``load_slew`` and ``max_length``), the setup repairs (``rebuffer``, mostly from the one after
-  detailed placement in ``flow/cunene_sf/place_repair.tcl``), the hold repairs after the clock
-  tree and the global route (``hold``), the port buffers (``input`` and ``output``) and synthesis.
-  Most of them are ``BUFx2``, ``BUFx3`` and small inverters in all three threshold voltages.
-- Stages longer than the spacing. None of these repairs limits the distance between repeaters.
-  The placement's repair buffers for slew and load alone, and the setup repair acts only where a
-  path misses its target. Where the slack allowed it, a stage spans up to about 130 um of the
-  lookup tree and 164 um of the credit wire from its register beside the pin into the head
-  (release 1.0).
-- Too little on the planned layers. Nothing holds the bus nets to their planned layers, so the
-  router puts a large share of the spine wires on M3, which has the most tracks there, and the
-  north channel's local connections on M2. Only the credit and ``init_done`` wires keep above
-  90% (release 1.0).
+- Recall, a stage of 115.7 um. It is driven by a buffer of the setup repair (``rebuffer3039``) on
+  a recall net that was under 100 um when the plan was built, and so had no planned tree. The
+  repair and the legalization after it lengthened the net. The repeater script plans only nets
+  longer than the spacing, and nothing bounds the later repairs.
+- Too little on the planned layers, on every bus but lookup. The corridors cut the lower layers'
+  capacity by 80% but do not close them, and no layer range can be set for one net. The return
+  bus keeps about a quarter of its length on M3 on the nets from the bank pins to its OR gates,
+  which are under 100 um and keep their placement buffers. The channel buses' vertical runs out
+  of the head and into the mesh registers lie on M3, M5 and M7, which the plan does not count for
+  them, and their local wires use M2 beside the mesh fence, where the corridor stops.
+- The snoop segment of the table ends at the gates beside the mesh registers, so it counts only 6
+  of the snoop's 208 planned repeaters. The repeater check counts all of them.
 
-Despite these departures, every segment of the release layouts meets setup and hold at both
-corners, so the built spine differs from the assumption of *Port budgets* (section Spine wire) but
-meets the same budgets.
+Every segment still meets setup and hold at both corners. The thinnest is the acknowledge pins
+into their mesh registers, with +32.1 ps of setup at the slow corner (+6.7 ps in release 1.0).
 
-Two findings lie outside the plan table. The reset stations are all present, but nothing in the
-release flow places the banks' last stages. On the release layouts the stages of banks 3 and 4
-stand 129 and 83 um from their ``rst_n`` pins, beyond the 60 um of *Port budgets*, and their
-segments still keep +107.8 and +127.5 ps of setup slack at the slow corner (table of reset stage
-distances and slack table, release 1.0). The foot has no region of its own either, so the placer
-has pulled some of its bus registers up the spine. The foot return register stands between 57 and
-269 um from the south edge and the foot's completion register between 68 and 259 um, next to the
-pairs that they serve (table of placed registers, release 1.0). This shortens the return and
-completion wires, but these registers are not stations and a new placement can move them.
+The foot's bus registers have no region of their own and are free to stand up the spine, as in
+release 1.0, because a region for them failed global route beside the planned repeaters
+(``runs/spine_repeaters.rst``).
 
 Measurement
 -----------

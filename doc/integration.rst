@@ -7,9 +7,11 @@ north end, and the AXI4-Lite master, the resets and the tester on its west edge.
 does at its ports is in the interface document (*Cunene-SF interface*), and how it is built is in
 the design plan (*Cunene-SF design plan*) and the floorplan document (*Floorplan*).
 
-Every figure here belongs to the released layout, which is the top of run ``top_route_4`` with the
-banks of run ``bank_eco_1``. The whole sign-off runs of both levels on commit ``5121098`` passed on
-this layout.
+Every figure here belongs to the layout of release 1.1, which is the top of run ``top_route_11``
+with the banks of run ``bank_eco_1``, unless a release 1.0 figure is named (top ``top_route_4``).
+Release 1.1 plans the long buses' repeaters and fixes the banks' reset stages (*Bus plan*). Its
+pins, budgets and bumps are those of release 1.0, and the pins' places along the edges moved by
+the pin placer's new draw (table below).
 
 Outline and pins
 ----------------
@@ -32,7 +34,7 @@ The table is measured from the final DEF of the top, the one that sign-off read,
 
 .. code-block:: text
 
-   python3 scripts/pin_table.py build/cunene_sf/final.def top_route_4 doc/integration_pins.rst
+   python3 scripts/pin_table.py build/cunene_sf/final.def top_route_11 doc/integration_pins.rst
 
 A range is the extent of the group's pin shapes along the edge, in um from the southwest corner.
 The script stops on a DEF that it cannot read in full, on a pin that no group takes and on a
@@ -177,24 +179,24 @@ tree allows, at every corner. A neighbour clocked near the pin's time instead wo
 the slice's outputs and hold on its inputs, and nothing in the slice's own sign-off would show it.
 
 The arrivals below are measured from the edge at the slice's ``clk`` pin by ``make port-clock`` on
-the final top of ``top_route_4``, with its extracted wires and each bank as its timing view of the
-corner. The same command gave the same figures again on the working copy of commit ``a9eb054``.
+the final top of ``top_route_11``, with its extracted wires and each bank as its timing view of the
+corner. Release 1.0 (``top_route_4``) gave 564.9, 435.6 and 362.0 ps for ``clk``.
 
-.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_route_4``)
+.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_route_11``)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``clk_axi``
    * - slow
-     - 564.9 ps
-     - 560.4 ps
+     - 568.0 ps
+     - 556.8 ps
    * - typical
-     - 435.6 ps
-     - 431.6 ps
+     - 437.2 ps
+     - 427.6 ps
    * - fast
-     - 362.0 ps
-     - 358.0 ps
+     - 362.6 ps
+     - 353.9 ps
 
 The figures change with every layout of the slice, and those of the released layout are the ones
 that count.
@@ -296,8 +298,9 @@ between registers of the slice, from the recall register and the register files 
 registers and from the acknowledge registers into the recall state.
 
 The floorplan plans the channel's wires on M4 and M6. A count of the routed wires in the final DEF
-of ``top_route_4`` finds 137 nets that cross the middle of the east column (x = 350 um) within the
-channel, 57 on M4, 42 on M6 and 38 on M2, so the router took M2 as well. The snoop of a victim is
+of ``top_route_11`` finds 137 nets that cross the middle of the east column (x = 350 um) within the
+channel, 66 on M4, 54 on M6 and 17 on M2 (57, 42 and 38 in release 1.0, before the corridor cut
+the channel's M2 capacity). The snoop of a victim is
 sampled by the mesh stop 4 cycles after the victim is chosen (the specification's bound is 8),
 provided a credit is held and the snoop queue is empty.
 
@@ -367,7 +370,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into ``build/handoff/<level>/`` from the final
-layouts (``bank_eco_1`` and ``top_route_4``): ``<level>.gds`` and ``<level>.v``, copies of the
+layouts (``bank_eco_1`` and ``top_route_11``): ``<level>.gds`` and ``<level>.v``, copies of the
 final GDS and netlist; ``<level>.lef``, the abstract; ``<level>_slow.lib``, ``_typical.lib`` and
 ``_fast.lib``, each written in a session with that corner's libraries alone, the top's with the
 bank's view of the same corner; ``<level>_slow.spef``, ``_typical.spef`` and ``_fast.spef``; and

@@ -20,7 +20,7 @@ check-tests:
 	tests/handoff/run.sh
 
 # Pin table of the integration notes, from the top's final DEF
-PIN_TABLE_RUN ?= top_route_10
+PIN_TABLE_RUN ?= top_route_11
 
 pin-table:
 	python3 scripts/pin_table.py $(TOP_DIR)/final.def $(PIN_TABLE_RUN) doc/integration_pins.rst

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 work=build/integration/pin_table
 mkdir -p "$work"
 def=${PIN_TABLE_DEF:-build/cunene_sf/final.def}
-run=${PIN_TABLE_RUN:-top_route_4}
+run=${PIN_TABLE_RUN:-top_route_11}
 [ -s "$def" ] || { echo "FAIL $def is missing"; exit 1; }
 
 failed=0
