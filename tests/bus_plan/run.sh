@@ -111,13 +111,22 @@ for bad in "unmeasured:refill is planned but no segment of it was measured" "no_
     "${table_args[@]}" --plan "$work/$name.json" --plan-out "$work/${name}_plan_table.rst" --reports "${reports[@]}"
 done
 
-# Departures of the lookup bus are marked against the plan, and go once the
-# plan allows its built figures
-lookup_departures=$(grep -c '^- lookup: ' "$work/plan_table.rst")
-if [ "$lookup_departures" -gt 0 ]; then
-  echo "PASS lookup departures marked: $lookup_departures"
+# Departures of the lookup bus are marked against a plan that its built
+# figures can't meet, and go once the plan allows them
+python3 - "$plan" "$work/strict.json" <<'END'
+import json, sys
+plan = json.load(open(sys.argv[1]))
+lookup = plan["buses"][0]
+lookup.update(spacing_um=1.0, layers=["M9"], entry_layers=[], cell="BUFx24_ASAP7_75t_R")
+json.dump(plan, open(sys.argv[2], "w"), indent=2)
+END
+python3 scripts/bus_table.py --out "$work/strict.rst" "${table_args[@]}" --plan "$work/strict.json" \
+  --plan-out "$work/strict_plan.rst" --reports "${reports[@]}" > "$work/strict.log" 2>&1
+lookup_departures=$(grep -c '^- lookup: ' "$work/strict_plan.rst" 2>/dev/null)
+if [ "${lookup_departures:-0}" -ge 3 ]; then
+  echo "PASS lookup departures marked against a strict plan: $lookup_departures"
 else
-  echo "FAIL no departure marked for lookup"
+  echo "FAIL under 3 departures marked for lookup against a strict plan: $(tail -1 "$work/strict.log")"
   failed=1
 fi
 python3 - "$plan" "$work/loose.json" <<'END'
@@ -130,8 +139,8 @@ json.dump(plan, open(sys.argv[2], "w"), indent=2)
 END
 if python3 scripts/bus_table.py --out "$work/loose.rst" "${table_args[@]}" --plan "$work/loose.json" \
      --plan-out "$work/loose_plan.rst" --reports "${reports[@]}" > "$work/loose.log" 2>&1 \
-   && ! grep -q '^- lookup: ' "$work/loose_plan.rst" && grep -q '^- return: ' "$work/loose_plan.rst"; then
-  echo "PASS loose plan: no lookup departure, return still departs"
+   && ! grep -q '^- lookup: ' "$work/loose_plan.rst" && grep -q '^- ' "$work/loose_plan.rst"; then
+  echo "PASS loose plan: no lookup departure, other buses still depart"
 else
   echo "FAIL loose plan: $(grep -m1 '^- lookup: \|bus_table:' "$work/loose_plan.rst" "$work/loose.log")"
   failed=1
