@@ -2,19 +2,19 @@ name,figure,value
 cunene_sf,bench_recall_latency_cycles,4
 cunene_sf,bench_request_latency_cycles,9
 cunene_sf,bench_requests_per_kcycle,995
-cunene_sf,cell_area_um2,8122.91
+cunene_sf,cell_area_um2,8330.15
 cunene_sf,core_area_um2,201107
 cunene_sf,die_area_um2,201107
 cunene_sf,excepted_endpoints,4
 cunene_sf,exceptions,9
-cunene_sf,hold_slack_ns,0.010364
+cunene_sf,hold_slack_ns,0.008766
 cunene_sf,max_delays_ns,0.4
 cunene_sf,period_ns,0.83333
-cunene_sf,power_mw,468.515
-cunene_sf,setup_slack_ns,0.019171
+cunene_sf,power_mw,469.572
+cunene_sf,setup_slack_ns,0.035272
 cunene_sf,synth_cells,46548
 cunene_sf,timed_endpoints,64799
-cunene_sf,wire_length_um,572102
+cunene_sf,wire_length_um,576154
 sf_bank,bench_recall_latency_cycles,4
 sf_bank,bench_request_latency_cycles,9
 sf_bank,bench_requests_per_kcycle,995

@@ -7,56 +7,80 @@ recalls victim lines with back-invalidation snoops to the mesh stop. Each bank i
 partition with eight 256x128 SRAM macros, instanced eight times in four mirrored pairs along a
 north-south spine that holds the in-flight table, the recall buffer and the snoop issue.
 
-![Routed top, run top_route_4](doc/images/cunene_sf_routed.png)
+![Routed top, run top_route_11](doc/images/cunene_sf_routed.png)
 
-*The routed top (run `top_route_4`): the eight banks in two columns of four, the spine between
+*The routed top (run `top_route_11`): the eight banks in two columns of four, the spine between
 them with the head and its two register files at the north end, the foot band along the south
-edge and the north channel to the mesh stop's pins at the northeast corner. The routed bank is in
+edge and the north channel to the mesh stop's pins at the northeast corner. The spine's long
+buses run on M5 (red) between their planned repeaters. The routed bank is in
 `doc/images/sf_bank_routed.png` (`bank_route_6`, whose wires the ECO `bank_eco_1` kept).*
 
-**Release 1.0: commit `01f39b2` (tag `v1.0`), signed off at both levels.** A fresh clone of that
-commit, with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release`: it rebuilt both
-levels to GDS, ran the gate-level simulations and the project's checks, and ended in SIGNOFF PASS
-under the release bars for the bank and for the top (`runs/release_1_0.rst`). The clean
-`make signoff` of commit `65d5aec` had passed before it with the same figures
-(`runs/clean_signoff.rst`). `signoff/pending` is empty. What is still open is listed below. RTL
-freeze is declared at commit `c8a67b5` (see below).
+**Release 1.1 is prepared on this commit; its release run is not yet recorded.** Release 1.1 plans
+the long buses: each lookup, return, recall, completion, snoop, acknowledge and credit net that
+reaches over 100 um gets a tree of LVT `BUFx12f` repeaters from `flow/cunene_sf/bus_plan.json`,
+which later repairs may not move or remove, and the banks' last reset stages are fixed beside their
+`rst_n` pins (`doc/bus_plan.rst`, `runs/spine_repeaters.rst`). The top's layout is now
+`top_route_11`. The bank's layout is unchanged (`bank_eco_1`), because none of the thirteen
+attempts to remove its global-route overflow was kept (`runs/bank_congestion.rst`). The top's
+figures below come from the stage reports, the project's checks and a sign-off run of the moved
+figures (`--record --only placement,routing,power,slack,constrained,exceptions`) on the working
+copy; the whole release run of the top has not been made on this layout yet.
+
+**Release 1.0: commit `01f39b2` (tag `v1.0`), signed off at both levels** (`runs/release_1_0.rst`).
+It stays buildable from its tag. `signoff/pending` is empty. RTL freeze is declared at commit
+`c8a67b5` (see below), and release 1.1 changes no RTL.
 
 The hand-off views of both levels come from `make handoff` (integration notes, section Hand-off
 views), the long buses are planned and measured in `doc/bus_plan.rst`, and the block's users
 should start from `doc/integration.rst`.
 
+### Moved since release 1.0
+
+| figure | release 1.0 (`top_route_4`) | release 1.1 (`top_route_11`) | where |
+|---|---|---|---|
+| planned repeaters on the long buses | none | 946, all LVT `BUFx12f`, every planned stage within 100 um | repeater check of `make top-route` |
+| longest stage of a long bus | 164.4 um (credit) | 115.7 um (recall, a repair buffer's net outside the plan) | `make bus-plan` |
+| bank reset stages from their `rst_n` pins | up to 129 um (bank 3) | 3.7 to 3.8 um | `make check-floorplan` |
+| top global-route overflow | 15 tracks | 1,570 tracks against the corridors' reduced capacity, all with free tracks | route stage |
+| bank global-route overflow | 538 tracks | 538 tracks (bank unchanged) | `runs/bank_congestion.rst` |
+| top routed stage report, setup / hold | +17.1 / +10.6 ps | +50.2 / +8.8 ps | `make top-route` |
+| top sign-off setup / hold | +19.2 / +10.4 ps | +35.3 / +8.8 ps | sign-off `slack` |
+| flat timing setup / hold | +5.9 / +10.6 ps | +5.9 / +8.9 ps | `make flat-timing` |
+| tightest bus segment, setup | +6.7 ps (acknowledge pins) | +32.1 ps (acknowledge pins) | `make bus-plan` |
+| top power | 468.5 mW | 469.6 mW | sign-off `power` |
+| SLVT share / hold buffers, top | 10.6% / 1.11% | 14.7% / 1.30% | `make vt-share` |
+
 ## Targets and results
 
-Figures come from the runs named; `runs/runs.csv` has every run, and `runs/release_sf_bank.txt`
-and `runs/release_cunene_sf.txt` hold the check lines of the release runs. "Sign-off" is the
-installed `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed
-off. The bank's layout is `bank_eco_1`; the top's is `top_route_4`, both rebuilt unchanged by the
-release run. The sign-off figures are those of the release run on commit `01f39b2` (RTL of
-`c8a67b5` with the bank's assertion change, see RTL freeze); the clean run on `65d5aec` and the
-working copy's whole runs on `5121098` gave the same figures.
+Figures come from the runs named; `runs/runs.csv` has every run. "Sign-off" is the installed
+`signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed off. The
+bank's layout is `bank_eco_1`, unchanged since release 1.0, and its sign-off figures are those of
+release 1.0's release run (`runs/release_sf_bank.txt`). The top's layout is `top_route_11`; its
+stage, check and bus figures come from the working copy of this commit, and its sign-off figures
+from the run that renewed `runs/signoff.csv` (`--only placement,routing,power,slack,constrained,exceptions`).
+The RTL, the benches and their figures are those of release 1.0.
 
 | target | limit | measured | where |
 |---|---|---|---|
 | bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `01f39b2`, `runs/release_sf_bank.txt` |
 | bank setup / hold | >= 0 | +25.5 ps / +10.5 ps | same run |
 | bank IR drop | <= 1.0% | 0.39% VDD, 0.36% VSS | same run |
-| top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | release run on `01f39b2`, `runs/release_cunene_sf.txt` |
-| top setup / hold, every mode | >= 0 | +19.2 ps (ack_resp[2], slow) / +10.4 ps (fast) | same run (`slack`) |
-| top IR drop | <= 2.0% | 1.58% VDD, 1.76% VSS, at a bank's terminal | same run (`ir`) |
-| top DRC | no marker beyond a stock block's | no judged marker on the 414 windows checked (the V1.S.1 markers of `top_route_2` are gone) | same run (`drc`) |
-| top power | reported | 468.5 mW | same run (`power`), banks at 52.82 mW each from their own run |
-| flat timing across both levels, slow and fast | >= 0 | setup +5.9 ps (acknowledge inputs), hold +10.6 ps | `make flat-timing` on `top_route_4` |
-| clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 592.2 ps / 48.1 ps (slow) | `make flat-timing` |
-| long buses, every segment, setup and hold at slow and fast | >= 0 | all 69 segments positive; tightest the acknowledge pins, +6.7 ps setup | `make bus-plan` in the release run, `doc/bus_plan.rst` |
-| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` in the release run |
-| mean clock arrival of the port budgets | reported | clk 564.9 / 435.6 / 362.0 ps (slow / typical / fast) | `make port-clock`, `doc/integration.rst` |
+| top sign-off, every check | SIGNOFF PASS | release 1.0: PASS (30 checks, release bars); release 1.1: not yet run as a whole | `runs/release_cunene_sf.txt` (release 1.0) |
+| top setup / hold, every mode | >= 0 | +35.3 ps (scan_in[6] into bank 6, capture, slow) / +8.8 ps | sign-off `slack` on `top_route_11`, working copy |
+| top IR drop | <= 2.0% | release 1.0: 1.58% VDD, 1.76% VSS, at a bank's terminal; not yet run on `top_route_11` | `runs/release_cunene_sf.txt` (`ir`) |
+| top DRC | no marker beyond a stock block's | release 1.0: no judged marker on the 414 windows checked; not yet run on `top_route_11` | `runs/release_cunene_sf.txt` (`drc`) |
+| top power | reported | 469.6 mW | sign-off `power` on `top_route_11`, banks at 52.82 mW each from their own run |
+| flat timing across both levels, slow and fast | >= 0 | setup +5.9 ps (inside bank 7, the victim select), hold +8.9 ps | `make flat-timing` on `top_route_11` |
+| clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 599.9 ps / 56.4 ps (slow) | `make flat-timing` |
+| long buses, every segment, setup and hold at slow and fast | >= 0 | all segments positive; tightest the acknowledge pins, +32.1 ps setup | `make bus-plan` on `top_route_11`, `doc/bus_plan.rst` |
+| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | release 1.0: 18 of 18 sessions pass; not yet run on `top_route_11` | `make check-handoff` in release 1.0's release run |
+| mean clock arrival of the port budgets | reported | clk 568.0 / 437.2 / 362.6 ps (slow / typical / fast) | `make port-clock` on `top_route_11` |
 | request latency, farthest bank, no contention | <= 12 cycles | 9 | bench `test=latency` |
 | recall latency, victim to first snoop | <= 8 cycles | 4 | bench `test=latency` |
 | throughput at uniform addresses | >= 990 per 1,000 cycles | 995 | bench `test=workload` |
-| SLVT share of cells | <= 28% | bank 0%, top 10.6% | `make vt-share` on the final databases |
-| hold buffers, share of cell area | < 7% | bank 1.48%, top 1.11% | `make vt-share` |
-| size, cells as placed, and macros | about 260,000 cells and 66 macros at `WAYS` = 16; the planned size corrected to the count (design plan, section Sizes) | bank 11,971, top 53,826, all 149,594 (eight banks and the top); 66 macros (64 SRAMs and 2 register files) | final databases of `bank_eco_1` and `top_route_4` |
+| SLVT share of cells | <= 28% | bank 0%, top 14.7% | `make vt-share` on the final databases |
+| hold buffers, share of cell area | < 7% | bank 1.48%, top 1.30% | `make vt-share` |
+| size, cells as placed, and macros | about 260,000 cells and 66 macros at `WAYS` = 16; the planned size corrected to the count (design plan, section Sizes) | bank 11,971, top 53,653, all 149,421 (eight banks and the top); 66 macros (64 SRAMs and 2 register files) | final databases of `bank_eco_1` and `top_route_11` |
 | outline | bank 19,820 to 19,940 um2, top <= 201,110 um2 | bank 214.056 x 92.88 um (19,881.5 um2), top 464.076 x 433.35 um (201,107.3 um2) | sign-off `goals` |
 | bank starting utilization | 62% | 62.17% | `make utilization` |
 | top plain channel | <= 12 um | 11.942 um | `make utilization` |
@@ -64,40 +88,44 @@ working copy's whole runs on `5121098` gave the same figures.
 | coverage, lines and branches | >= 90% | bank 100% / 100%, top 99.8% / 99.5% | whole runs |
 | scan shift, every chain, both routed netlists | pass | pass, no wrong bit | `make scan-sim` in CI, `doc/gate_sims.rst` |
 | control outputs known after reset, four-state | pass | pass on RTL, synthesized and routed top | `make reset-sim` in CI |
-| protocol models | pass | both pass, 10 failing variants seen | `make model`, `doc/models.rst` |
+| protocol models | pass | both pass (on commit `f5f93e5`), 10 failing variants seen | `make model`, `doc/models.rst` |
 
 ## Open
 
+- Release 1.1's whole sign-off runs: the release run from a fresh clone of this commit has not
+  been recorded yet. Until it is, the signed-off release is 1.0.
+- The bank still starts detailed routing with 538 tracks of global-route overflow, all on edges
+  with free tracks, in the band under its two middle macros (`doc/images/sf_bank_congestion.png`).
+  Thirteen attempts on the floorplan and the repair (a blockage, a corridor, and nine regions for
+  the shared logic, `bank_route_7` to `bank_route_19`) moved it or missed setup, and the result
+  turned on the placer's draw, so none was kept (`runs/bank_congestion.rst`). A trace of the
+  netlist found the cause: 903 nets from the slice registers go straight into gates that mix the
+  four channels. The two-level reduce in the RTL, which would cure it, was not made.
+- The foot's issue, return and completion registers still have no region of their own. A region
+  under the spine routed on its own (`top_route_8`, +14.0 ps), but beside the planned repeaters
+  it failed global route (`top_grt_9`: 2,278 nets across the lower spine against 1,952 tracks),
+  so it was left out (`runs/spine_repeaters.rst`).
+- The bus plan table lists seven departures: a recall stage of 115.7 um on a net that the plan did
+  not take, and every bus but lookup under 90% of its routed length on the planned layers, because
+  the corridors only cut the lower layers' capacity (`doc/bus_plan.rst`, Departures and their
+  causes).
+- The top's global route ends 1,503 tracks over the corridors' reduced capacity, all on edges with
+  free tracks; detailed routing ended with no violation (15 tracks in release 1.0).
 - The top's `drc` check runs the deck on a fifth of the die's 10 um windows (414 of 2,068), as the
-  sign-off command does for a die of this size. A second draw of 414 windows (`--seed 7`,
-  `runs/drc_seed_7.txt`) on the same layout found no judged marker either. How far the two draws
-  overlap was not measured, and at least 1,240 windows were in neither.
-- Routing of the top started with 15 tracks of global-route overflow on a few gcell edges, each
-  with free tracks nearby; detailed routing ended with no violation (sign-off `routing`).
-- The bank started detailed routing with 538 tracks of global-route overflow, all on edges with
-  free tracks, in the band under its two middle macros (`doc/images/sf_bank_congestion.png`,
-  `make bank-congestion`). Detailed routing ended clean, but an ECO there will find little room.
-  Three attempts to clear it (a blockage over the band, a routing corridor, the corridor with a
-  15 ps repair margin) missed setup or flipped the placement when the corridor moved by 8 nm, so
-  none was kept (`runs/bank_congestion.rst`). A fence for the shared registers was not tried.
+  sign-off command does for a die of this size. A second draw of 414 windows on release 1.0's
+  layout (`--seed 7`, `runs/drc_seed_7.txt`) found no judged marker either. How far the draws
+  overlap was not measured.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
-- The bus plan (`doc/bus_plan.rst`, `make bus-plan`) found three departures from the budgets
-  document that still meet timing: the banks' last reset stages are placed by nothing, and those
-  of banks 3 and 4 stand 129 and 83 um from their `rst_n` pins against the 60 um assumed; the
-  spine repeaters are mostly BUFx2, BUFx3 and small inverters in all three Vts, where LVT BUFx12f
-  about 100 um apart was assumed; and the foot's return and completion registers spread up the
-  spine, because the foot has no region of its own. The north channel's wires use M2 as well as
-  the planned M4 and M6.
 - The combined IR drop of both levels in the integration notes adds the worst node of each level,
   so it is an upper bound, and both analyses take the bumps as ideal supplies.
 - The lock check is not applicable in a clone that does not stand beside the locked originals, as
-  in CI and in the clean `make signoff` run of `65d5aec`; the release run's clone stood beside
-  them, and lock passed at both levels there.
+  in CI.
 - The top's Liberty view gives the reset pins setup and hold checks against `clk`, which the chip
   must set false (integration notes, section Hand-off views).
 - The bank's stage report and flat timing read the victim select 20 ps tighter than sign-off does;
   its last 0.5 ps were closed by the threshold-swap ECO (`runs/bank_handoff.rst`), which leaves
   5.9 ps in the stage report.
+- CI's aim of half an hour was not timed on an idle machine.
 
 ## RTL freeze
 
