@@ -48,9 +48,9 @@ must_fail empty_group "no pin in the group AXI phase"
 sed 's/\<scan_en\>/test_en/g' "$def" > "$work/ungrouped.def"
 must_fail ungrouped "pin test_en matches 0 groups"
 
-# A pin moved off the east edge, and one turned
+# A pin of the mesh group moved off the east edge, and the same pin turned
 sed 's/^        + PLACED ( 464041 424784 ) N ;$/        + PLACED ( 400000 424784 ) N ;/' "$def" > "$work/off_edge.def"
-must_fail off_edge "ack_id\[0\]: a M6 shape lies on no edge"
+must_fail off_edge "a M6 shape lies on no edge of the die"
 sed 's/^        + PLACED ( 464041 424784 ) N ;$/        + PLACED ( 464041 424784 ) FS ;/' "$def" > "$work/turned.def"
 must_fail turned "orientation FS is not handled"
 
