@@ -162,10 +162,12 @@ The top's reset pins are asynchronous and have no budget. Inside the slice each 
 400 ps from the pin to its synchronizer's first stage and to the reset registers that take the pin
 in ``scan_mode``, and in shift and capture the tester holds both pins high.
 
-The acknowledge inputs have the least margin of all port paths. In the top's sign-off run on
-``top_route_4``, ``ack_resp[2]`` keeps 19.2 ps of setup at the slow corner, and flat timing across
-both levels (``make flat-timing``) keeps 5.9 ps on the acknowledge inputs. The mesh stop must
-therefore keep its side of these paths within the 420 ps.
+The scan inputs into the far banks and the acknowledge inputs have the least margin of all port
+paths. In the top's sign-off of ``top_route_11``, ``scan_in[6]`` keeps 35.3 ps of setup at the slow
+corner into bank 6 and ``ack_src[4]`` 39.3 ps into its mesh register (release 1.0: ``ack_resp[2]``,
+19.2 ps), and the bus plan's flat timing across both levels (``make bus-plan``) keeps 32.1 ps on
+the acknowledge pins. The mesh stop must therefore keep its side of these paths within the 420 ps,
+and the tester its side of the scan inputs within their 300 ps.
 
 Clock arrival
 -------------
