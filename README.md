@@ -15,7 +15,13 @@ edge and the north channel to the mesh stop's pins at the northeast corner. The 
 buses run on M5 (red) between their planned repeaters. The routed bank is in
 `doc/images/sf_bank_routed.png` (`bank_route_6`, whose wires the ECO `bank_eco_1` kept).*
 
-**Release 1.1 is prepared on this commit; its release run is not yet recorded.** Release 1.1 plans
+**Release 1.1 is commit `5e02e03`; its release run has not finished.** A fresh clone of that
+commit beside the locked limits, with an empty build folder, ran `make signoff
+SIGNOFF_FLAGS=--release`. The bank ended in SIGNOFF PASS under the release bars
+(`runs/release_1_1_sf_bank.txt`). When this README was written, the top's release run had passed
+its first 22 checks (`slack`, `ir`, `power`, `routing`, `lvs` and `mutants` among them) and was
+still running `exceptions`, `constrained`, `clocks`, `sdc`, `drc`, `levels`, `goals` and `record`,
+so release 1.1 is not yet signed off (`runs/release_1_1.rst`). Release 1.1 plans
 the long buses: each lookup, return, recall, completion, snoop, acknowledge and credit net that
 reaches over 100 um gets a tree of LVT `BUFx12f` repeaters from `flow/cunene_sf/bus_plan.json`,
 which later repairs may not move or remove, and the banks' last reset stages are fixed beside their
@@ -92,8 +98,10 @@ The RTL, the benches and their figures are those of release 1.0.
 
 ## Open
 
-- Release 1.1's whole sign-off runs: the release run from a fresh clone of this commit has not
-  been recorded yet. Until it is, the signed-off release is 1.0.
+- Release 1.1's top release run: its last checks (`exceptions`, `constrained`, `clocks`, `sdc`,
+  `drc`, `levels`, `goals`, `record`) had not finished when this README was written, so the top
+  of release 1.1 is not signed off, and the tag `v1.1` is not set. The signed-off release is 1.0.
+- No DRC draw with a further seed was made on `top_route_11`.
 - The bank still starts detailed routing with 538 tracks of global-route overflow, all on edges
   with free tracks, in the band under its two middle macros (`doc/images/sf_bank_congestion.png`).
   Thirteen attempts on the floorplan and the repair (a blockage, a corridor, and nine regions for
