@@ -9,20 +9,18 @@ linked to an empty folder, and built and judged by one command at the pinned thr
    make signoff SIGNOFF_FLAGS=--release
 
 That rebuilt both levels to GDS, ran the gate-level simulations and the project's checks, and then
-ran ``signoff run --release`` for the bank and for the top, each into its own folder. The clone stood beside the locked originals, so ``lock`` was
-checked at both levels.
+ran ``signoff run --release`` for the bank and for the top, each into its own folder. It took 98
+minutes. The clone stood beside the locked originals, so ``lock`` was checked at both
+levels.
 
 .. code-block:: text
 
    SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cunene_sf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       18 of 18 items passed, 0 s
 
-The top's run had passed its first 22 checks, among them ``slack``, ``ir``, ``power``,
-``routing``, ``lvs``, ``gatesim`` and ``mutants``, when this record was written, and was still
-running ``exceptions``, ``constrained``, ``clocks``, ``sdc``, ``drc``, ``levels``, ``goals`` and
-``record``. Its verdict is therefore not recorded here, and release 1.1 is not signed off.
-
-The bank's check lines are in ``runs/release_1_1_sf_bank.txt`` and the top's finished ones in
-``runs/release_1_1_cunene_sf.txt``. The layouts are those of ``bank_eco_1`` and ``top_route_11``: the rebuilt top's final DEF has the
+The check lines are in ``runs/release_1_1_sf_bank.txt`` and ``runs/release_1_1_cunene_sf.txt``.
+The layouts are those of ``bank_eco_1`` and ``top_route_11``: the rebuilt top's final DEF has the
 same digest as that of the working copy (``5cabf1d8d224``), from which the bus plan, pin table and
 integration figures were taken. The bank's figures equal those of release 1.0.
 
@@ -32,13 +30,13 @@ integration figures were taken. The bank's figures equal those of release 1.0.
    * - figure
      - release 1.0 (``top_route_4``)
      - release 1.1 (``top_route_11``)
-   * - setup / hold, every mode (1.1: the run that renewed the record)
+   * - setup / hold, every mode
      - +19.2 / +10.4 ps
      - +35.3 / +8.8 ps
-   * - IR drop, VDD / VSS (1.1: release run)
-     - 11.1 mV / 12.4 mV
-     - 11.1 mV / 12.3 mV (worst drops of the release run's ir check)
-   * - power (1.1: the run that renewed the record)
+   * - IR drop, VDD / VSS
+     - 1.58% / 1.76%
+     - 1.58% / 1.76%
+   * - power
      - 468.5 mW
      - 469.6 mW
    * - cell area

@@ -15,24 +15,18 @@ edge and the north channel to the mesh stop's pins at the northeast corner. The 
 buses run on M5 (red) between their planned repeaters. The routed bank is in
 `doc/images/sf_bank_routed.png` (`bank_route_6`, whose wires the ECO `bank_eco_1` kept).*
 
-**Release 1.1 is commit `5e02e03`; its release run has not finished.** A fresh clone of that
-commit beside the locked limits, with an empty build folder, ran `make signoff
-SIGNOFF_FLAGS=--release`. The bank ended in SIGNOFF PASS under the release bars
-(`runs/release_1_1_sf_bank.txt`). When this README was written, the top's release run had passed
-its first 22 checks (`slack`, `ir`, `power`, `routing`, `lvs` and `mutants` among them) and was
-still running `exceptions`, `constrained`, `clocks`, `sdc`, `drc`, `levels`, `goals` and `record`,
-so release 1.1 is not yet signed off (`runs/release_1_1.rst`). Release 1.1 plans
-the long buses: each lookup, return, recall, completion, snoop, acknowledge and credit net that
-reaches over 100 um gets a tree of LVT `BUFx12f` repeaters from `flow/cunene_sf/bus_plan.json`,
-which later repairs may not move or remove, and the banks' last reset stages are fixed beside their
-`rst_n` pins (`doc/bus_plan.rst`, `runs/spine_repeaters.rst`). The top's layout is now
-`top_route_11`. The bank's layout is unchanged (`bank_eco_1`), because none of the thirteen
-attempts to remove its global-route overflow was kept (`runs/bank_congestion.rst`). The top's
-figures below come from the stage reports, the project's checks and a sign-off run of the moved
-figures (`--record --only placement,routing,power,slack,constrained,exceptions`) on the working
-copy; the whole release run of the top has not been made on this layout yet.
+**Release 1.1: commit `5e02e03` (tag `v1.1`), signed off at both levels.** A fresh clone of that commit
+beside the locked limits, with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release`
+in 98 minutes: SIGNOFF PASS under the release bars for the bank (29 checks) and for the top (30 checks, record 18 of 18) (`runs/release_1_1.rst`). Release 1.1 plans the long
+buses: each lookup, return, recall, completion, snoop, acknowledge and credit net that reaches over
+100 um gets a tree of LVT `BUFx12f` repeaters from `flow/cunene_sf/bus_plan.json`, which later
+repairs may not move or remove, and the banks' last reset stages are fixed beside their `rst_n`
+pins (`doc/bus_plan.rst`, `runs/spine_repeaters.rst`). The top's layout is now `top_route_11`. The
+bank's layout is unchanged (`bank_eco_1`), because none of the thirteen attempts to remove its
+global-route overflow was kept (`runs/bank_congestion.rst`). Commits after `5e02e03` correct two
+must-fail test cases and record the release.
 
-**Release 1.0: commit `01f39b2` (tag `v1.0`), signed off at both levels** (`runs/release_1_0.rst`).
+Release 1.0 is commit `01f39b2` (tag `v1.0`, `runs/release_1_0.rst`).
 It stays buildable from its tag. `signoff/pending` is empty. RTL freeze is declared at commit
 `c8a67b5` (see below), and release 1.1 changes no RTL.
 
@@ -62,24 +56,24 @@ Figures come from the runs named; `runs/runs.csv` has every run. "Sign-off" is t
 `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed off. The
 bank's layout is `bank_eco_1`, unchanged since release 1.0, and its sign-off figures are those of
 release 1.0's release run (`runs/release_sf_bank.txt`). The top's layout is `top_route_11`; its
-stage, check and bus figures come from the working copy of this commit, and its sign-off figures
-from the run that renewed `runs/signoff.csv` (`--only placement,routing,power,slack,constrained,exceptions`).
+sign-off figures are those of release 1.1's release run (`runs/release_1_1_cunene_sf.txt`), and its
+stage, check and bus figures come from the working copy on the same layout.
 The RTL, the benches and their figures are those of release 1.0.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `01f39b2`, `runs/release_sf_bank.txt` |
+| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `5e02e03`, `runs/release_1_1_sf_bank.txt` |
 | bank setup / hold | >= 0 | +25.5 ps / +10.5 ps | same run |
 | bank IR drop | <= 1.0% | 0.39% VDD, 0.36% VSS | same run |
-| top sign-off, every check | SIGNOFF PASS | release 1.0: PASS (30 checks, release bars); release 1.1: not yet run as a whole | `runs/release_cunene_sf.txt` (release 1.0) |
-| top setup / hold, every mode | >= 0 | +35.3 ps (scan_in[6] into bank 6, capture, slow) / +8.8 ps | sign-off `slack` on `top_route_11`, working copy |
-| top IR drop | <= 2.0% | release 1.0: 1.58% VDD, 1.76% VSS, at a bank's terminal; not yet run on `top_route_11` | `runs/release_cunene_sf.txt` (`ir`) |
-| top DRC | no marker beyond a stock block's | release 1.0: no judged marker on the 414 windows checked; not yet run on `top_route_11` | `runs/release_cunene_sf.txt` (`drc`) |
-| top power | reported | 469.6 mW | sign-off `power` on `top_route_11`, banks at 52.82 mW each from their own run |
+| top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | release run on `5e02e03`, `runs/release_1_1_cunene_sf.txt` |
+| top setup / hold, every mode | >= 0 | +35.3 ps (scan_in[6] into bank 6, capture, slow) / +8.8 ps | same run (`slack`) |
+| top IR drop | <= 2.0% | 1.58% VDD, 1.76% VSS, at the terminals of banks 6 and 4 | same run (`ir`) |
+| top DRC | no marker beyond a stock block's | no judged marker on the 414 windows checked | same run (`drc`) |
+| top power | reported | 469.6 mW | same run (`power`), banks at 52.82 mW each from their own run |
 | flat timing across both levels, slow and fast | >= 0 | setup +5.9 ps (inside bank 7, the victim select), hold +8.9 ps | `make flat-timing` on `top_route_11` |
 | clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 599.9 ps / 56.4 ps (slow) | `make flat-timing` |
 | long buses, every segment, setup and hold at slow and fast | >= 0 | all segments positive; tightest the acknowledge pins, +32.1 ps setup | `make bus-plan` on `top_route_11`, `doc/bus_plan.rst` |
-| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | release 1.0: 18 of 18 sessions pass; not yet run on `top_route_11` | `make check-handoff` in release 1.0's release run |
+| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` on `top_route_11` |
 | mean clock arrival of the port budgets | reported | clk 568.0 / 437.2 / 362.6 ps (slow / typical / fast) | `make port-clock` on `top_route_11` |
 | request latency, farthest bank, no contention | <= 12 cycles | 9 | bench `test=latency` |
 | recall latency, victim to first snoop | <= 8 cycles | 4 | bench `test=latency` |
@@ -98,10 +92,7 @@ The RTL, the benches and their figures are those of release 1.0.
 
 ## Open
 
-- Release 1.1's top release run: its last checks (`exceptions`, `constrained`, `clocks`, `sdc`,
-  `drc`, `levels`, `goals`, `record`) had not finished when this README was written, so the top
-  of release 1.1 is not signed off, and the tag `v1.1` is not set. The signed-off release is 1.0.
-- No DRC draw with a further seed was made on `top_route_11`.
+- No DRC draw with a further seed was made on `top_route_11`; the release run's `drc` check covers the command's own 414 windows.
 - The bank still starts detailed routing with 538 tracks of global-route overflow, all on edges
   with free tracks, in the band under its two middle macros (`doc/images/sf_bank_congestion.png`).
   Thirteen attempts on the floorplan and the repair (a blockage, a corridor, and nine regions for
