@@ -25,6 +25,7 @@
     "rtl/sf_head_recall.sv",
     "rtl/sf_head.sv",
     "rtl/sf_bank_slice.sv",
+    "rtl/sf_bank_reduce_channel.sv",
     "rtl/sf_bank_reduce.sv",
     "rtl/sf_bank_sweep.sv",
     "rtl/sf_bank.sv",

@@ -6,6 +6,7 @@
     "rtl/sf_sram_256x128.sv",
     "rtl/sf_bank_sweep.sv",
     "rtl/sf_bank_slice.sv",
+    "rtl/sf_bank_reduce_channel.sv",
     "rtl/sf_bank_reduce.sv",
     "rtl/sf_bank.sv"
   ],

@@ -167,11 +167,26 @@ macro's merged row at B4, in the odd cycle between reads. The bank asserts that 
 write cycle, and that no lookup reads a set whose write is still pending. After ``rst_n``, it
 writes every row of every macro to zero, one row a cycle, and then raises ``init_done``.
 
+Each macro's clock pin is driven by its own ``sf_clock_gate``, enabled by that macro's read or
+write of the same cycle, the signal that also drives its ``ce_in``, so the pin toggles only in a
+cycle in which the macro is read or written. The macros get a gate each because no two share an
+enable: all read together, but each is written alone. The gate's test enable is ``scan_en`` (see
+Clocks and resets).
+
 The B2 slice of each macro checks the parity of both ways, compares both tags and counts both
 ways' sharers, and holds the row in clock-gated registers for the merge. The B3 reduction picks, in
 this order, the lowest way with a tag parity error, the lowest with a state or sharer parity error,
 the hitting way, the lowest invalid way, and the way with the fewest sharers (lowest index on a
-tie), and registers the new entry, the chosen way and the return. Each slice keeps its own copy
+tie), and registers the new entry, the chosen way and the return. It does so in two levels in the
+same cycle. A channel is the two macros that face each other across the channel between them,
+which is four ways (ways 4\ *c* to 4\ *c*\ +3 in channel *c*). Each channel's
+``sf_bank_reduce_channel`` picks its own candidate in the same order and sends the second level
+its flags (any tag error, any state or sharer error, any hit, any invalid way), the candidate's
+way within the channel, its fewest-sharers key and the candidate's tag, state and sharers, 72
+wires in all. The second level takes the lowest channel that has the kind of way that the order
+picks, or in a full set with no error and no hit the channel with the smallest key (lowest channel
+on a tie), which gives the same way as one reduce over all ways, since the lowest way of a kind
+lies in the lowest channel that has one. Each slice keeps its own copy
 of the lookup's tag, registered at B1, so the compares start from local flip-flops, and in the B4
 cycle it merges the new entry into its held row in front of the macro's write data.
 
@@ -292,7 +307,9 @@ that have not yet acknowledged. The context (line, targets, opcode, entry) is wr
 ``sf_regfile_64x64`` at the recall register's edge. The snoop queue holds recall indexes in start
 order. When the queue is empty and a credit is held, the snoop is built straight from the recall
 register; otherwise the queue head's context is read from the register files and the snoop leaves
-a cycle later. An acknowledge that passes its checks clears its target's bit, and when the vector
+a cycle later. The read clock and the write clock of each register file are driven by their own
+``sf_clock_gate``, enabled by the read enable and the write enable of the same cycle, with
+``scan_en`` as the test enable. An acknowledge that passes its checks clears its target's bit, and when the vector
 becomes zero the head sends the index down the completion bus and clears the active bit.
 
 Configuration and events
@@ -331,6 +348,20 @@ Clocks and resets
 The modes are ``func`` (``scan_mode`` 0, ``scan_en`` 0), ``shift`` (``scan_mode`` 1, ``scan_en``
 1, ``clk`` at 10 ns) and ``capture`` (``scan_mode`` 1, ``scan_en`` 0, at the functional period). In
 shift the ``clk_axi`` gate is open, so every register shifts on ``clk``.
+
+Every clock gate of the design takes ``scan_en`` as its test enable, the gates of the bank's
+macros and of the head's register files too. In shift every gate is open, so the macro and
+register-file clocks run every cycle, as before they were gated. Their enables then come from
+flip-flops that are shifting, so the macros and register files read and write arbitrary rows in
+shift, which no chain observes, since no chain passes through them and no register captures
+functional data in shift; what they hold after shift is undefined, as it is after power-up. With
+``scan_en`` as the test enable, each gate's latch is open in every shift cycle and at the capture
+edge holds the enable that the chains loaded, so the gates are in a known state at every edge. In
+capture (``scan_en`` 0) each macro and register-file clock pulses only where the loaded enable
+asks for it, as in functional operation, so capture tests the enables and the gates. A test pin
+alone could not keep the macro clocks off in shift, because the enables come from shifting
+flip-flops. Keeping them off in shift would need each enable gated by ``scan_en`` as well, a gate
+on the enable path that buys only shift power, which no limit asks for, so it was not added.
 
 ``rst_n`` and ``rst_axi_n`` are each synchronized by an ``sf_sync`` on ``clk`` near the west edge.
 The synchronized main reset is the synchronous reset of the top's main-domain registers and

@@ -1,8 +1,10 @@
-// B3 reduction of the bank. We pick the way that a lookup acts on, in the order tag parity error,
-// state or sharer parity error, hit and fill, and build its new entry and the return. A fill takes
-// the lowest invalid way, or, in a full set, the way with the fewest sharers from a balanced tree
-// of four-way picks, whose groups carry their winner's entry along for the victim. Only the chosen
-// way and the new entry leave here for the write, and the slices merge them into the row in B4.
+// B3 reduction of the bank, in two levels in the same cycle. We pick the way that a lookup acts on,
+// in the order tag parity error, state or sharer parity error, hit and fill, and build its new entry
+// and the return. A fill takes the lowest invalid way, or, in a full set, the way with the fewest
+// sharers, the lowest way on a tie. Each channel (the four ways of the two macros that face each
+// other across it) first picks its own candidate in sf_bank_reduce_channel, and only the channels'
+// flags, indices, fewest-sharer keys and candidate fields meet here. Only the chosen way and the new
+// entry leave here for the write, and the slices merge them into the row in B4.
 module sf_bank_reduce
   import sf_pkg::*;
 (
@@ -32,35 +34,35 @@ module sf_bank_reduce
   output logic [1:0]                          ret_vic_opcode
 );
 
-  localparam int GROUPS = (WAYS + 3) / 4;
+  localparam int CHANNELS = (MACROS + 1) / 2;
 
   if (WAYS < 8 || WAYS > 16 || WAYS % 2 != 0) begin : g_ways_check
     $error("WAYS must be even and from 8 to 16");
   end
 
-  // Lowest set bit, with the prefix OR built by doubling
-  function automatic logic [WAYS-1:0] lowest(input logic [WAYS-1:0] request);
-    logic [WAYS-1:0] below;
+  // Lowest set bit of the channels
+  function automatic logic [CHANNELS-1:0] lowest(input logic [CHANNELS-1:0] request);
+    logic [CHANNELS-1:0] below;
     below = request << 1;
-    for (int d = 1; d < WAYS; d = 2 * d) begin
+    for (int d = 1; d < CHANNELS; d = 2 * d) begin
       below = below | (below << d);
     end
     return request & ~below;
   endfunction
 
-  // Smallest of four keys, the lowest index on a tie
-  function automatic logic [3:0] smallest(input logic [3:0][5:0] candidate);
-    logic [3:0][3:0] later_smaller;
-    logic [3:0] win;
+  // Smallest of the channels' keys, the lowest channel on a tie
+  function automatic logic [CHANNELS-1:0] smallest(input logic [CHANNELS-1:0][5:0] candidate);
+    logic [CHANNELS-1:0][CHANNELS-1:0] later_smaller;
+    logic [CHANNELS-1:0] win;
     later_smaller = '0;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
+    for (int i = 0; i < CHANNELS; i++) begin
+      for (int j = i + 1; j < CHANNELS; j++) begin
         later_smaller[i][j] = candidate[j] < candidate[i];
       end
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < CHANNELS; i++) begin
       win[i] = 1'b1;
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < CHANNELS; j++) begin
         if (j < i) begin
           win[i] = win[i] & later_smaller[j][i];
         end
@@ -72,41 +74,118 @@ module sf_bank_reduce
     return win;
   endfunction
 
-  logic [WAYS-1:0][ENTRY_WIDTH-1:0] entry;
+  // First level: the channels. A last channel with one macro is padded with two ways that are
+  // valid, hold no error or hit and carry the largest key, so that they are never picked.
+  logic [4*CHANNELS-1:0][ENTRY_WIDTH-1:0] pad_entry;
+  logic [4*CHANNELS-1:0] pad_tag_error;
+  logic [4*CHANNELS-1:0] pad_row_error;
+  logic [4*CHANNELS-1:0] pad_valid;
+  logic [4*CHANNELS-1:0] pad_hit;
+  logic [4*CHANNELS-1:0][5:0] pad_key;
+
+  always_comb begin
+    pad_entry = '0;
+    pad_tag_error = '0;
+    pad_row_error = '0;
+    pad_valid = '1;
+    pad_hit = '0;
+    pad_key = '1;
+    pad_entry[WAYS-1:0] = rows;
+    pad_tag_error[WAYS-1:0] = tag_error;
+    pad_row_error[WAYS-1:0] = row_error;
+    pad_valid[WAYS-1:0] = way_valid;
+    pad_hit[WAYS-1:0] = hit;
+    pad_key[WAYS-1:0] = key;
+  end
+
+  // The channels' outputs are kept as nets, so that synthesis keeps the first level apart and only
+  // these wires cross between the channels.
+  (* keep *) logic [CHANNELS-1:0] ch_tag_error;
+  (* keep *) logic [CHANNELS-1:0] ch_row_error;
+  (* keep *) logic [CHANNELS-1:0] ch_hit;
+  (* keep *) logic [CHANNELS-1:0] ch_invalid;
+  (* keep *) logic [CHANNELS-1:0][1:0] ch_index;
+  (* keep *) logic [CHANNELS-1:0][5:0] ch_key;
+  (* keep *) logic [CHANNELS-1:0][TAG_BITS-1:0] ch_tag;
+  (* keep *) logic [CHANNELS-1:0][1:0] ch_state;
+  (* keep *) logic [CHANNELS-1:0][CORES-1:0] ch_sharers;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    sf_bank_reduce_channel u_channel (
+      .entry         (pad_entry[4*c +: 4]),
+      .tag_error     (pad_tag_error[4*c +: 4]),
+      .row_error     (pad_row_error[4*c +: 4]),
+      .way_valid     (pad_valid[4*c +: 4]),
+      .hit           (pad_hit[4*c +: 4]),
+      .key           (pad_key[4*c +: 4]),
+      .any_tag_error (ch_tag_error[c]),
+      .any_row_error (ch_row_error[c]),
+      .any_hit       (ch_hit[c]),
+      .any_invalid   (ch_invalid[c]),
+      .index         (ch_index[c]),
+      .fewest_key    (ch_key[c]),
+      .cand_tag      (ch_tag[c]),
+      .cand_state    (ch_state[c]),
+      .cand_sharers  (ch_sharers[c])
+    );
+  end
+
+  // Second level: the kind of pick from the channels' flags, then the channel
   logic any_tag_error;
   logic any_row_error;
   logic any_hit;
+  logic any_invalid;
   logic allocating;
   logic pick_tag;
   logic pick_row;
   logic pick_hit;
   logic pick_alloc;
+  logic picked;
   logic early_writes;
   logic recall;
-  logic [WAYS-1:0] tag_way;
-  logic [WAYS-1:0] row_way;
-  logic [WAYS-1:0] hit_way;
-  logic [WAYS-1:0] early_way;
+  logic [CHANNELS-1:0] fill_channel;
+  logic [CHANNELS-1:0] channel;
 
-  assign entry = rows;
-
-  // Priority picks
-  assign tag_way = lowest(tag_error);
-  assign row_way = lowest(row_error);
-  assign hit_way = lowest(hit);
-  assign any_tag_error = |tag_error;
-  assign any_row_error = |row_error;
-  assign any_hit = |hit;
+  assign any_tag_error = |ch_tag_error;
+  assign any_row_error = |ch_row_error;
+  assign any_hit = |ch_hit;
+  assign any_invalid = |ch_invalid;
   assign allocating = op == LOOKUP_READ_SHARED || op == LOOKUP_READ_UNIQUE;
   assign pick_tag = valid && any_tag_error;
   assign pick_row = valid && !any_tag_error && any_row_error;
   assign pick_hit = valid && !any_tag_error && !any_row_error && any_hit;
   assign pick_alloc = valid && !any_tag_error && !any_row_error && !any_hit && allocating;
+  assign picked = pick_tag || pick_row || pick_hit || pick_alloc;
   assign early_writes = pick_tag || pick_row || (pick_hit && op != LOOKUP_QUERY);
-  assign recall = pick_row || (pick_alloc && &way_valid);
-  assign early_way = ({WAYS{pick_tag}} & tag_way)
-                   | ({WAYS{pick_row}} & row_way)
-                   | ({WAYS{pick_hit}} & hit_way);
+  assign recall = pick_row || (pick_alloc && !any_invalid);
+  assign fill_channel = any_invalid ? lowest(ch_invalid) : smallest(ch_key);
+  assign channel = ({CHANNELS{pick_tag}} & lowest(ch_tag_error))
+                 | ({CHANNELS{pick_row}} & lowest(ch_row_error))
+                 | ({CHANNELS{pick_hit}} & lowest(ch_hit))
+                 | ({CHANNELS{pick_alloc}} & fill_channel);
+
+  // The chosen way, its number and the candidate's fields
+  logic [4*CHANNELS-1:0] chosen_way;
+  logic [3:0] chosen_index;
+  logic [TAG_BITS-1:0] chosen_tag;
+  logic [1:0] chosen_state;
+  logic [CORES-1:0] chosen_sharers;
+
+  always_comb begin
+    chosen_index = '0;
+    chosen_tag = '0;
+    chosen_state = '0;
+    chosen_sharers = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 4; i++) begin
+        chosen_way[4*c+i] = channel[c] && ch_index[c] == 2'(i);
+      end
+      chosen_index = chosen_index | ({4{channel[c]}} & {2'(c), ch_index[c]});
+      chosen_tag = chosen_tag | ({TAG_BITS{channel[c]}} & ch_tag[c]);
+      chosen_state = chosen_state | ({2{channel[c]}} & ch_state[c]);
+      chosen_sharers = chosen_sharers | ({CORES{channel[c]}} & ch_sharers[c]);
+    end
+  end
 
   // Entry written on a fill
   logic [CORES-1:0] requester;
@@ -124,29 +203,15 @@ module sf_bank_reduce
     fill_entry[PARITY_LSB+3] = ^requester[31:16];
   end
 
-  // Entry written on a hit or a parity error
-  logic [ENTRY_WIDTH-1:0] hit_entry;
-  logic [ENTRY_WIDTH-1:0] row_entry;
-  logic [ENTRY_WIDTH-1:0] tag_entry;
+  // Entry written on a hit. A way with bad parity is written invalid.
   logic [CORES-1:0] old_sharers;
   logic [1:0] old_state;
   logic [CORES-1:0] new_sharers;
   logic [1:0] new_state;
   logic [ENTRY_WIDTH-1:0] early_entry;
 
-  always_comb begin
-    hit_entry = '0;
-    row_entry = '0;
-    tag_entry = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      hit_entry = hit_entry | ({ENTRY_WIDTH{hit_way[w]}} & entry[w]);
-      row_entry = row_entry | ({ENTRY_WIDTH{row_way[w]}} & entry[w]);
-      tag_entry = tag_entry | ({ENTRY_WIDTH{tag_way[w]}} & entry[w]);
-    end
-  end
-
-  assign old_sharers = hit_entry[SHARERS_LSB +: CORES];
-  assign old_state = hit_entry[STATE_LSB +: 2];
+  assign old_sharers = chosen_sharers;
+  assign old_state = chosen_state;
 
   always_comb begin
     new_sharers = requester;
@@ -182,127 +247,41 @@ module sf_bank_reduce
     end
   end
 
-  // Macro and way index for a hit or a parity error
-  logic [MACROS-1:0] early_macro;
-  logic [3:0] early_index;
-
-  always_comb begin
-    early_index = '0;
-    for (int m = 0; m < MACROS; m++) begin
-      early_macro[m] = early_way[2*m] || early_way[2*m+1];
-    end
-    for (int w = 0; w < WAYS; w++) begin
-      early_index = early_index | ({4{early_way[w]}} & 4'(w));
-    end
-  end
-
-  // Lowest invalid way
-  logic any_invalid;
-  logic [WAYS-1:0] invalid_way;
-  logic [MACROS-1:0] invalid_macro;
-  logic [3:0] invalid_index;
-
-  assign any_invalid = !(&way_valid);
-  assign invalid_way = lowest(~way_valid);
-
-  always_comb begin
-    invalid_index = '0;
-    for (int m = 0; m < MACROS; m++) begin
-      invalid_macro[m] = invalid_way[2*m] || invalid_way[2*m+1];
-    end
-    for (int w = 0; w < WAYS; w++) begin
-      invalid_index = invalid_index | ({4{invalid_way[w]}} & 4'(w));
-    end
-  end
-
-  // Fewest-sharers tree, whose winner counts only in a full set
-  logic [4*GROUPS-1:0][5:0] leaf_key;
-  logic [4*GROUPS-1:0][ENTRY_WIDTH-1:0] leaf_entry;
-  logic [GROUPS-1:0][3:0] leaf_win;
-  logic [3:0][5:0] group_key;
-  logic [GROUPS-1:0][ENTRY_WIDTH-1:0] group_victim;
-  logic [GROUPS-1:0][1:0] group_index;
-  logic [3:0] group_win;
-
-  always_comb begin
-    leaf_key = '1;
-    leaf_key[WAYS-1:0] = key;
-    leaf_entry = '0;
-    leaf_entry[WAYS-1:0] = entry;
-    group_key = '1;
-    for (int g = 0; g < GROUPS; g++) begin
-      leaf_win[g] = smallest(leaf_key[4*g +: 4]);
-      group_key[g] = '0;
-      group_victim[g] = '0;
-      group_index[g] = '0;
-      for (int i = 0; i < 4; i++) begin
-        group_key[g] = group_key[g] | ({6{leaf_win[g][i]}} & leaf_key[4*g+i]);
-        group_victim[g] = group_victim[g] | ({ENTRY_WIDTH{leaf_win[g][i]}} & leaf_entry[4*g+i]);
-        group_index[g] = group_index[g] | ({2{leaf_win[g][i]}} & 2'(i));
-      end
-    end
-    group_win = smallest(group_key);
-  end
-
-  logic [WAYS-1:0] fewest_way;
-  logic [MACROS-1:0] fewest_macro;
-  logic [3:0] fewest_index;
-  logic [ENTRY_WIDTH-1:0] fill_victim;
-
-  always_comb begin
-    fill_victim = '0;
-    fewest_index = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      fewest_way[w] = group_win[w/4] && leaf_win[w/4][w%4];
-    end
-    for (int g = 0; g < GROUPS; g++) begin
-      fill_victim = fill_victim | ({ENTRY_WIDTH{group_win[g]}} & group_victim[g]);
-      fewest_index = fewest_index | ({4{group_win[g]}} & {2'(g), group_index[g]});
-    end
-    for (int m = 0; m < MACROS; m++) begin
-      fewest_macro[m] = group_win[m/2] && (leaf_win[m/2][2*(m%2)] || leaf_win[m/2][2*(m%2)+1]);
-    end
-  end
-
-  // Way, macro and index for a fill
-  logic [WAYS-1:0] fill_way;
-  logic [MACROS-1:0] fill_macro;
-  logic [3:0] fill_index;
-
-  assign fill_way = any_invalid ? invalid_way : fewest_way;
-  assign fill_macro = any_invalid ? invalid_macro : fewest_macro;
-  assign fill_index = any_invalid ? invalid_index : fewest_index;
-
   // Write
-  assign write_way = ({WAYS{pick_alloc}} & fill_way) | ({WAYS{early_writes}} & early_way);
-  assign write_macro = ({MACROS{pick_alloc}} & fill_macro) | ({MACROS{early_writes}} & early_macro);
+  logic writes;
+
+  assign writes = pick_alloc || early_writes;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      write_way[w] = writes && chosen_way[w];
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      write_macro[m] = writes && (chosen_way[2*m] || chosen_way[2*m+1]);
+    end
+  end
+
   assign write_entry = ({ENTRY_WIDTH{pick_alloc}} & fill_entry) | early_entry;
 
-  // Return
-  logic [ENTRY_WIDTH-1:0] victim_entry;
-
-  assign victim_entry = ({ENTRY_WIDTH{pick_row}} & row_entry)
-                      | ({ENTRY_WIDTH{pick_alloc && &way_valid}} & fill_victim);
+  // Return. A tag parity error sends the bad way's tag, as read, for the error capture, and a victim
+  // in state 3, which is never written, is recalled as possibly dirty.
   assign ret_hit = pick_hit;
   assign ret_alloc = pick_alloc;
   assign ret_sharers = {CORES{pick_hit}} & old_sharers;
   assign ret_err_tag = pick_tag;
   assign ret_err_row = pick_row;
-  assign ret_way = ({4{pick_alloc}} & fill_index) | early_index;
+  assign ret_way = {4{picked}} & chosen_index;
   assign ret_vic_valid = recall;
-  // A tag parity error sends the bad way's tag, as read, for the error capture
-  assign ret_vic_tag = victim_entry[TAG_LSB +: TAG_BITS]
-                     | ({TAG_BITS{pick_tag}} & tag_entry[TAG_LSB +: TAG_BITS]);
-  assign ret_vic_sharers = {CORES{pick_row}} | victim_entry[SHARERS_LSB +: CORES];
+  assign ret_vic_tag = {TAG_BITS{recall || pick_tag}} & chosen_tag;
+  assign ret_vic_sharers = {CORES{pick_row}} | ({CORES{recall}} & chosen_sharers);
 
-  // A victim in state 3, which is never written, is recalled as possibly dirty.
   always_comb begin
     ret_vic_opcode = 2'd0;
     if (pick_row) begin
       ret_vic_opcode = SNOOP_INVALIDATE_ERROR;
     end
     else if (recall) begin
-      ret_vic_opcode = victim_entry[STATE_LSB+1] ? SNOOP_INVALIDATE_DIRTY : SNOOP_INVALIDATE;
+      ret_vic_opcode = chosen_state[1] ? SNOOP_INVALIDATE_DIRTY : SNOOP_INVALIDATE;
     end
   end
 

@@ -48,7 +48,8 @@ module sf_bank_slice
   assign address = write ? write_set : read_set;
 
   sf_sram_256x128 u_sram (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .read       (read),
     .write      (write),
     .address    (address),

@@ -105,6 +105,7 @@ module sf_head
   // Recall context, written from the recall bus
   sf_regfile_64x64 u_context_line (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (context_read),
     .read_address  (context_read_index),
     .read_data     (line_word),
@@ -115,6 +116,7 @@ module sf_head
 
   sf_regfile_64x64 u_context_targets (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (context_read),
     .read_address  (context_read_index),
     .read_data     (target_word),
@@ -123,8 +125,8 @@ module sf_head
     .write_data    ({TARGET_SPARE'(0), rc_targets})
   );
 
-  // The stored entry and the spare bits have no reader, and the head has no clock gate for scan_en
-  assign unused_bits = ^{scan_en, line_word[63:LINE_BITS+2], target_word[63:CORES]};
+  // The stored entry and the spare bits have no reader
+  assign unused_bits = ^{line_word[63:LINE_BITS+2], target_word[63:CORES]};
 
   sf_head_snoop u_snoop (
     .clk                (clk),

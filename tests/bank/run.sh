@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 build=${BUILD:-build/bank_unit}
 seed=${SEED:-1}
 lookups=${LOOKUPS:-20000}
-rtl="rtl/sf_bank.sv rtl/sf_bank_slice.sv rtl/sf_bank_reduce.sv rtl/sf_bank_sweep.sv"
+rtl="rtl/sf_bank.sv rtl/sf_bank_slice.sv rtl/sf_bank_reduce_channel.sv rtl/sf_bank_reduce.sv rtl/sf_bank_sweep.sv"
 rtl="$rtl rtl/sf_sram_256x128.sv rtl/sf_clock_gate.sv"
 models="tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v"
 lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM

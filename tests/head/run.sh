@@ -9,12 +9,14 @@ mkdir -p "$build"
 
 sources=(
   "$rtl/sf_pkg.sv"
+  "$rtl/sf_clock_gate.sv"
   "$rtl/sf_regfile_64x64.sv"
   "$rtl/sf_head_queue.sv"
   "$rtl/sf_head_snoop.sv"
   "$rtl/sf_head_recall.sv"
   "$rtl/sf_head.sv"
   "$root/tb/models/fakeregfile_64x64.v"
+  "$root/tb/models/ICGx1_ASAP7_75t_R.v"
   "$root/tests/head/head_tb.sv"
 )
 
