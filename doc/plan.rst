@@ -170,7 +170,8 @@ writes every row of every macro to zero, one row a cycle, and then raises ``init
 Each macro's clock pin is driven by its own ``sf_clock_gate``, enabled by that macro's read or
 write of the same cycle, the signal that also drives its ``ce_in``, so the pin toggles only in a
 cycle in which the macro is read or written. The macros get a gate each because no two share an
-enable: all read together, but each is written alone. The gate's test enable is ``scan_en`` (see
+enable: all read together, but a lookup writes only one (the sweep after reset writes all of
+them in the same cycles). The gate's test enable is ``scan_en`` (see
 Clocks and resets).
 
 The B2 slice of each macro checks the parity of both ways, compares both tags and counts both
@@ -182,8 +183,10 @@ same cycle. A channel is the two macros that face each other across the channel 
 which is four ways (ways 4\ *c* to 4\ *c*\ +3 in channel *c*). Each channel's
 ``sf_bank_reduce_channel`` picks its own candidate in the same order and sends the second level
 its flags (any tag error, any state or sharer error, any hit, any invalid way), the candidate's
-way within the channel, its fewest-sharers key and the candidate's tag, state and sharers, 72
-wires in all. The second level takes the lowest channel that has the kind of way that the order
+way within the channel, its fewest-sharers key, the candidate's tag, sharers and the high bit of
+its state, and the lowest hitting way's state and sharers, 105 wires in all. The hitting way's
+fields go separately because the new entry of a hit is the bank's longest path, and the
+candidate's pick waits for the key compare. The second level takes the lowest channel that has the kind of way that the order
 picks, or in a full set with no error and no hit the channel with the smallest key (lowest channel
 on a tie), which gives the same way as one reduce over all ways, since the lowest way of a kind
 lies in the lowest channel that has one. Each slice keeps its own copy

@@ -38,7 +38,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(BANK_ORFS_DIR) -f $(FLOW_HOME)/Mak
             DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) WORK_HOME=$(abspath $(BANK_ORFS_DIR)) \
             NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco final views spine-wire bank-congestion FORCE
+.PHONY: synth floorplan place cts route eco final views spine-wire bank-congestion channel-cells FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -150,6 +150,10 @@ build/flow/sf_bank/congestion.png: $(BANK_DIR)/routed.odb scripts/congestion_map
 	mkdir -p $(@D)
 	python3 scripts/congestion_map.py $(BANK_ORFS_DIR)/reports/asap7/sf_bank/base/congestion.rpt \
 	  $(BANK_DIR)/routed.def $(BANK_LEFS) -o $@ --band 8.88
+
+# Where the first-level reduce of each channel was placed
+channel-cells: $(BANK_DIR)/routed.odb
+	LEFS='$(BANK_LEFS)' DEF_IN=$(BANK_DIR)/routed.def $(IMAGE_CMD) scripts/channel_cells.tcl | tee $(BANK_DIR)/channel_cells.txt
 
 # ECO on the routed database: cells of the last failing setup paths move from
 # RVT to LVT, which share their footprint, so no wire moves (flow/vt_swap.tcl)

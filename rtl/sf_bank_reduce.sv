@@ -3,7 +3,7 @@
 // and the return. A fill takes the lowest invalid way, or, in a full set, the way with the fewest
 // sharers, the lowest way on a tie. Each channel (the four ways of the two macros that face each
 // other across it) first picks its own candidate in sf_bank_reduce_channel, and only the channels'
-// flags, indices, fewest-sharer keys and candidate fields meet here. Only the chosen way and the new
+// flags, indices, fewest-sharer keys, candidate fields and hit fields meet here. Only the chosen way and the new
 // entry leave here for the write, and the slices merge them into the row in B4.
 module sf_bank_reduce
   import sf_pkg::*;
@@ -107,8 +107,10 @@ module sf_bank_reduce
   (* keep *) logic [CHANNELS-1:0][1:0] ch_index;
   (* keep *) logic [CHANNELS-1:0][5:0] ch_key;
   (* keep *) logic [CHANNELS-1:0][TAG_BITS-1:0] ch_tag;
-  (* keep *) logic [CHANNELS-1:0][1:0] ch_state;
+  (* keep *) logic [CHANNELS-1:0] ch_unique;
   (* keep *) logic [CHANNELS-1:0][CORES-1:0] ch_sharers;
+  (* keep *) logic [CHANNELS-1:0][1:0] ch_hit_state;
+  (* keep *) logic [CHANNELS-1:0][CORES-1:0] ch_hit_sharers;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     sf_bank_reduce_channel u_channel (
@@ -125,8 +127,10 @@ module sf_bank_reduce
       .index         (ch_index[c]),
       .fewest_key    (ch_key[c]),
       .cand_tag      (ch_tag[c]),
-      .cand_state    (ch_state[c]),
-      .cand_sharers  (ch_sharers[c])
+      .cand_unique   (ch_unique[c]),
+      .cand_sharers  (ch_sharers[c]),
+      .hit_state     (ch_hit_state[c]),
+      .hit_sharers   (ch_hit_sharers[c])
     );
   end
 
@@ -168,13 +172,13 @@ module sf_bank_reduce
   logic [4*CHANNELS-1:0] chosen_way;
   logic [3:0] chosen_index;
   logic [TAG_BITS-1:0] chosen_tag;
-  logic [1:0] chosen_state;
+  logic chosen_unique;
   logic [CORES-1:0] chosen_sharers;
 
   always_comb begin
     chosen_index = '0;
     chosen_tag = '0;
-    chosen_state = '0;
+    chosen_unique = 1'b0;
     chosen_sharers = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int i = 0; i < 4; i++) begin
@@ -182,7 +186,7 @@ module sf_bank_reduce
       end
       chosen_index = chosen_index | ({4{channel[c]}} & {2'(c), ch_index[c]});
       chosen_tag = chosen_tag | ({TAG_BITS{channel[c]}} & ch_tag[c]);
-      chosen_state = chosen_state | ({2{channel[c]}} & ch_state[c]);
+      chosen_unique = chosen_unique | (channel[c] && ch_unique[c]);
       chosen_sharers = chosen_sharers | ({CORES{channel[c]}} & ch_sharers[c]);
     end
   end
@@ -210,8 +214,18 @@ module sf_bank_reduce
   logic [1:0] new_state;
   logic [ENTRY_WIDTH-1:0] early_entry;
 
-  assign old_sharers = chosen_sharers;
-  assign old_state = chosen_state;
+  logic [CHANNELS-1:0] hit_channel;
+
+  assign hit_channel = lowest(ch_hit);
+
+  always_comb begin
+    old_sharers = '0;
+    old_state = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      old_sharers = old_sharers | ({CORES{hit_channel[c]}} & ch_hit_sharers[c]);
+      old_state = old_state | ({2{hit_channel[c]}} & ch_hit_state[c]);
+    end
+  end
 
   always_comb begin
     new_sharers = requester;
@@ -281,7 +295,7 @@ module sf_bank_reduce
       ret_vic_opcode = SNOOP_INVALIDATE_ERROR;
     end
     else if (recall) begin
-      ret_vic_opcode = chosen_state[1] ? SNOOP_INVALIDATE_DIRTY : SNOOP_INVALIDATE;
+      ret_vic_opcode = chosen_unique ? SNOOP_INVALIDATE_DIRTY : SNOOP_INVALIDATE;
     end
   end
 

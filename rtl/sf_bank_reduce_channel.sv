@@ -24,8 +24,10 @@ module sf_bank_reduce_channel
   output logic [1:0]                  index,
   output logic [5:0]                  fewest_key,
   output logic [TAG_BITS-1:0]         cand_tag,
-  output logic [1:0]                  cand_state,
-  output logic [CORES-1:0]            cand_sharers
+  output logic                        cand_unique,
+  output logic [CORES-1:0]            cand_sharers,
+  output logic [1:0]                  hit_state,
+  output logic [CORES-1:0]            hit_sharers
 );
 
   // Lowest set bit of four
@@ -84,19 +86,35 @@ module sf_bank_reduce_channel
     end
   end
 
+  // The hitting way's state and sharers also go out on their own, picked by the hit flags alone,
+  // because the new entry of a hit is the bank's longest path and must not wait for the key compare
+  // that the candidate's pick includes.
+  logic [3:0] hit_way;
+
+  assign hit_way = lowest(hit);
+
+  always_comb begin
+    hit_state = '0;
+    hit_sharers = '0;
+    for (int i = 0; i < 4; i++) begin
+      hit_state = hit_state | ({2{hit_way[i]}} & entry[i][STATE_LSB +: 2]);
+      hit_sharers = hit_sharers | ({CORES{hit_way[i]}} & entry[i][SHARERS_LSB +: CORES]);
+    end
+  end
+
   // The key goes out as the fewest-sharers way's whatever the pick, since the second level reads it
   // only in a full set with no error and no hit, where the pick is that way.
   always_comb begin
     index = '0;
     fewest_key = '0;
     cand_tag = '0;
-    cand_state = '0;
+    cand_unique = 1'b0;
     cand_sharers = '0;
     for (int i = 0; i < 4; i++) begin
       index = index | ({2{pick[i]}} & 2'(i));
       fewest_key = fewest_key | ({6{fewest_way[i]}} & key[i]);
       cand_tag = cand_tag | ({TAG_BITS{pick[i]}} & entry[i][TAG_LSB +: TAG_BITS]);
-      cand_state = cand_state | ({2{pick[i]}} & entry[i][STATE_LSB +: 2]);
+      cand_unique = cand_unique | (pick[i] && entry[i][STATE_LSB+1]);
       cand_sharers = cand_sharers | ({CORES{pick[i]}} & entry[i][SHARERS_LSB +: CORES]);
     end
   end

@@ -58,7 +58,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SF_ROOT)/flow/sf_bank/macro_clock_detach.tcl
 export POST_CTS_TCL = $(SF_ROOT)/flow/sf_bank/post_cts.tcl
 export MACRO_CLOCK_LEAD = 60
-export MACRO_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export MACRO_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Each macro's clock gate, fixed beside its clock pin by the floorplan script:
+# 30 ps and a 37 ps edge into the macro's pin at the slow corner
+export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 
 # Routing
 export MIN_ROUTING_LAYER = M2

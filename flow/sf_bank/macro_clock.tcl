@@ -1,10 +1,11 @@
 # Early clock branch of the macros, hung on the register tree after it is built
 #
-# The macros' clock pins lie at their top edge, 84 um above the band, so each
-# pair gets a buffer at the foot of its channel and one beside its pins. A root
-# buffer in the band feeds the pairs, and it is tapped from the tree net that
-# brings the macros closest to MACRO_CLOCK_LEAD ps ahead of the registers' mean
-# arrival at the slow corner. The repair must not resize or remove the branch,
+# The macros' clock pins lie at their top edge, 84 um above the band, each with
+# its clock gate beside it, so each pair gets a buffer at the foot of its
+# channel and one beside its gates. A root buffer in the band feeds the pairs,
+# and it is tapped from the tree net that brings the macro pins, behind their
+# gates, closest to MACRO_CLOCK_LEAD ps ahead of the registers' mean arrival at
+# the slow corner. The repair must not resize or remove the branch,
 # so it is marked dont_touch.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -64,12 +65,13 @@ set cluster_span 25.0
 set pins {}
 set macro_bottom [expr {double([[$block getDieArea] yMax]) / $dbu}]
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name
+  lassign $entry inst_name pin_name net_name macro_pin
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   lassign [$iterm getAvgXY] found x y
-  lappend pins [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
-  set macro_bottom [expr {min($macro_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+  lappend pins [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm $macro_pin]
+  set macro [$block findInst [file dirname $macro_pin]]
+  set macro_bottom [expr {min($macro_bottom, double([[$macro getBBox] yMin]) / $dbu)}]
 }
 set clusters {}
 set cluster {}
@@ -82,7 +84,8 @@ foreach pin [lsort -real -index 0 $pins] {
 }
 lappend clusters $cluster
 
-# Root in the band, a buffer at the foot of each channel and one beside the pins
+# Root in the band, a buffer at the foot of each channel and, where a third
+# master is given, one beside the gates
 set root [new_buffer $root_master clkbuf_macro_root 0 0]
 set root_net [[$root findITerm Y] getNet]
 set branch [list $root]
@@ -94,16 +97,21 @@ foreach cluster $clusters {
   set x [mean [lmap pin $cluster {lindex $pin 0}]]
   set y [mean [lmap pin $cluster {lindex $pin 1}]]
   set foot [new_buffer $foot_master clkbuf_macro_foot_$index $x [expr {$macro_bottom - 1.0}]]
-  set top [new_buffer $top_master clkbuf_macro_top_$index $x [expr {$y - 1.5}]]
   [$foot findITerm A] connect $root_net
-  [$top findITerm A] connect [[$foot findITerm Y] getNet]
+  set last $foot
+  lappend branch $foot
+  lappend foot_insts $foot
+  if {$top_master ne ""} {
+    set top [new_buffer $top_master clkbuf_macro_top_$index $x [expr {$y - 1.5}]]
+    [$top findITerm A] connect [[$foot findITerm Y] getNet]
+    set last $top
+    lappend branch $top
+    lappend top_insts $top
+  }
   foreach pin $cluster {
-    [lindex $pin 2] connect [[$top findITerm Y] getNet]
+    [lindex $pin 2] connect [[$last findITerm Y] getNet]
   }
   lappend feet $x
-  lappend branch $foot $top
-  lappend foot_insts $foot
-  lappend top_insts $top
   incr index
 }
 place_at $root [mean $feet] [expr {$macro_bottom - 1.0}]
@@ -131,10 +139,10 @@ if {![llength $taps]} {
   error "macro_clock: the clock tree has no buffers"
 }
 
+# Arrivals at the macros' own clock pins, behind their gates
 proc macro_arrivals {pins scene} {
   lmap pin $pins {
-    set iterm [lindex $pin 2]
-    rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $scene
+    rise_arrival [get_pins [lindex $pin 3]] $scene
   }
 }
 
@@ -161,9 +169,14 @@ proc use_masters {stages masters} {
   }
 }
 
-set stages [list [list $root] $foot_insts $top_insts]
+set stages [list [list $root] $foot_insts]
+set masters [list $root_master $foot_master]
+if {$top_master ne ""} {
+  lappend stages $top_insts
+  lappend masters $top_master
+}
 set combos {{}}
-foreach master [list $root_master $foot_master $top_master] {
+foreach master $masters {
   set longer {}
   foreach combo $combos {
     foreach variant [vt_variants $master] {
@@ -187,7 +200,7 @@ proc tap_arrivals {clock_net scene} {
 }
 
 set tap [lindex $taps 0 0]
-set choice [list $root_master $foot_master $top_master]
+set choice $masters
 [$root findITerm A] connect [$block findNet $tap]
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
@@ -230,6 +243,13 @@ estimate_parasitics -placement
 foreach inst $branch {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
+foreach pin $pins {
+  set gate [[lindex $pin 2] getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    set_dont_touch [get_cells [$gate getName]]
+    set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
+  }
 }
 
 puts [format "macro_clock: root on %s, %d clusters, cells %s" $tap [llength $clusters] $choice]

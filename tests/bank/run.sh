@@ -117,5 +117,48 @@ else
   fail "broken inputs, no testbench at 16 ways"
 fi
 
+# Survivors of the sign-off's mutation runs on the bank's RTL, made by hand in
+# copies: the unit bench must fail on each.
+mutant() {
+  local name=$1
+  local file=$2
+  local from=$3
+  local to=$4
+  local dir=$build/mutant_$name
+  mkdir -p "$dir/rtl"
+  cp $rtl "$dir/rtl/"
+  sed "s/$from/$to/" "rtl/$file" > "$dir/rtl/$file"
+  if cmp -s "rtl/$file" "$dir/rtl/$file"; then
+    fail "mutant $name: the edit changed nothing"
+    return
+  fi
+  local copies=""
+  for source in $rtl; do
+    copies="$copies $dir/rtl/$(basename "$source")"
+  done
+  if ! verilator --binary --timing --assert -Wno-fatal --x-initial unique --x-assign unique -j 2 \
+      --top-module sf_bank_unit_tb -Mdir "$dir/obj" -o sf_bank_unit_tb \
+      rtl/sf_pkg.sv $copies $models tests/bank/sf_bank_unit_tb.sv > "$dir/build.log" 2>&1; then
+    tail -5 "$dir/build.log"
+    fail "mutant $name: no build"
+    return
+  fi
+  timeout 300 "$dir/obj/sf_bank_unit_tb" +verilator+rand+reset+2 +verilator+seed+$seed \
+    +lookups=$lookups > "$dir/run.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -q -e "^FAIL" -e "%Error" "$dir/run.log"; then
+    echo "  $(grep -m1 -e "^FAIL" -e "%Error" "$dir/run.log")"
+    pass "mutant $name is caught"
+  else
+    tail -3 "$dir/run.log"
+    fail "mutant $name is caught"
+  fi
+}
+
+# A state or sharer error taken ahead of a tag error in another way
+mutant row_ahead_of_tag sf_bank_reduce.sv \
+  "assign pick_row = valid \&\& !any_tag_error \&\& any_row_error;" \
+  "assign pick_row = valid \&\& any_row_error;"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
