@@ -18,7 +18,7 @@ TOP_SIGNOFF := signoff/cunene_sf.toml
 
 help:
 	@echo "make bench            top-level testbench, every run"
-	@echo "make units            unit benches of bank, foot, head and registers"
+	@echo "make units            unit benches of bank, foot, head, registers and gated clocks"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make synth|floorplan|place|cts|route|eco|final|views   the bank"
 	@echo "make top-synth|top-floorplan|top-place              the top, from the bank's views"
@@ -54,6 +54,7 @@ units:
 	tests/foot/run.sh
 	tests/head/run.sh
 	tests/config/run.sh
+	tests/clock_edges/run.sh
 
 # Floorplan rules of the placed levels
 check-floorplan: $(BANK_DIR)/placed.def $(TOP_DIR)/placed_report.txt

@@ -18,6 +18,7 @@ check-tests:
 	tests/repeaters/run.sh
 	tests/pin_table/run.sh
 	tests/handoff/run.sh
+	tests/power_groups/run.sh
 
 # Pin table of the integration notes, from the top's final DEF
 PIN_TABLE_RUN ?= top_route_11
