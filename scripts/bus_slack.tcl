@@ -267,6 +267,20 @@ if {$mode eq "func"} {
   segment recall "foot to head" [list -from [registers {u_foot.* u_config.*}] -to $recall_ends] \
     {backward logic} [data_pins $recall_ends] {u_foot.* u_config.*} {setup hold}
 
+  # The recall's write enable also reaches the register files' write clock
+  # gates, whose clock pins stand on an earlier net of the tree, and the read
+  # data leaves the register files for the head's snoop.
+  set write_enables [get_pins u_head.u_context_*.u_write_gate.u_icg/ENA]
+  if {![llength $write_enables]} {
+    error "bus_slack: no register-file write clock gate"
+  }
+  segment recall "foot to the register files' write gates" \
+    [list -from [registers {u_foot.* u_config.*}] -to $write_enables] {backward logic} $write_enables \
+    {u_foot.* u_config.*} {setup hold}
+  set regfiles [get_cells u_head.u_context_*.u_macro]
+  segment recall "register files to the head" [list -from $regfiles] {forward logic} [output_pins $regfiles] \
+    {} {setup hold}
+
   set completion_ends [registers {u_foot.completion_*}]
   segment completion "head to foot" [list -from [registers {u_head.u_recall.cp_*}] -to $completion_ends] \
     {backward logic} [data_pins $completion_ends] {u_head.u_recall.cp_*} {setup hold}

@@ -253,6 +253,7 @@ def analyse(run, level, limits):
     sram_pins = []
     split_internal = 0.0
     hard_blocks = []
+    block_instances = []
     notes = []
     unclassified = []
     for instance, cell, internal, switching, leakage in rows:
@@ -289,6 +290,7 @@ def analyse(run, level, limits):
                 kind = "block"
                 groups["blocks"] += internal + switching
                 hard_blocks.append(cell)
+                block_instances.append(instance)
             else:
                 unclassified.append(f"{instance} ({cell}, from {library})")
                 continue
@@ -364,8 +366,15 @@ def analyse(run, level, limits):
     for instance, cell, duty, pins, clock in sram_pins:
         gated = sum(energy * 2 * frequency * duty for energy in pins.values()) * 1e3
         enables.append((instance, duty, clock, gated))
+    # Lookup duty of each bank at the top, the read duty of every macro in it
+    lookups = []
+    for block in sorted(block_instances):
+        pin = f"{block}.lk_valid"
+        if pin not in activity:
+            raise Failure(f"{run}: no activity for {pin}")
+        lookups.append((block, activity[pin][1]))
     return {"run": run, "groups": groups, "total": total, "figure": figure, "notes": notes,
-            "enables": enables, "blocks": sorted(set(hard_blocks)), "counts": counts}
+            "enables": enables, "blocks": sorted(set(hard_blocks)), "counts": counts, "lookups": lookups}
 
 
 # Table
@@ -420,6 +429,13 @@ def render(results, labels):
             f"{sum(e[3] for e in result['enables']):.2f}" for result in results])
         lines += [""] + list_table("Macro enable duty (fraction of cycles with ce_in high)",
                                    ["Macro"] + labels, rows)
+    blocks = sorted({lookup[0] for result in results for lookup in result["lookups"]})
+    if blocks:
+        by_run = [dict(result["lookups"]) for result in results]
+        rows = [[f"``{block}``"] + [f"{run[block]:.3f}" if block in run else "--" for run in by_run]
+                for block in blocks]
+        lines += [""] + list_table("Lookup duty of each bank (fraction of cycles with lk_valid high)",
+                                   ["Bank"] + labels, rows)
     return "\n".join(lines) + "\n"
 
 

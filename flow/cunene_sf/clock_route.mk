@@ -17,6 +17,10 @@ export TOP_TRUNK_STEP = 130
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export TOP_CLOCK_MAX_SKEW = 40
 export TOP_GATE_REACH = 60
+export TOP_GATE_TOLERANCE = 20
+# The register files' clock pins lead the registers as they did ungated, since
+# their read path into the snoop count and their write pins' hold need it
+export TOP_REGFILE_LEAD = 12
 export TOP_BANK_INSERTION = $(SF_ROOT)/build/cunene_sf/bank_insertion.txt
 
 # Global route: the repair takes the layout tool's settings, the bus corridors

@@ -51,6 +51,8 @@ export SCAN_PLAIN_FLOPS = *_sync.stage*
 # 0.5 the taller region spread the head and lost about 100 ps on the snoop
 # and reset paths, and at 0.7 the placed head fills about 80% of its rows.
 export TOP_HEAD_DENSITY = 0.7
+# Each register-file clock gate, fixed beside its clock pin by the floorplan
+export TOP_REGFILE_GATE = ICGx8DC_ASAP7_75t_L
 export TOP_MESH_DENSITY = 0.3
 export PDN_TCL = $(SF_ROOT)/flow/cunene_sf/pdn.tcl
 

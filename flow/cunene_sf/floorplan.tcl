@@ -408,6 +408,48 @@ set shared_y [expr {($north_y + $source_y + abs($north_x - $centre_x) - ($centre
 lassign [size_of $shared_stage] stage_width stage_height
 place_cell $shared_stage [expr {$centre_x - $stage_width / 2}] [expr {$shared_y - $stage_height / 2}]
 
+# Register-file clock gates. Each clock pin of a register file has its own
+# gate, fixed beside the pin in the rows between the files, and takes the
+# stronger gate of TOP_REGFILE_GATE: the RTL's ICGx1 into the pin's 25 fF would
+# take about 180 ps and give a 357 ps edge at the slow corner.
+set gate_master [[ord::get_db] findMaster $::env(TOP_REGFILE_GATE)]
+if {$gate_master eq "NULL"} {
+  error "floorplan: no master $::env(TOP_REGFILE_GATE)"
+}
+lassign [size_of [lindex $regfiles 0 1]] regfile_width regfile_height
+set regfile_gates 0
+foreach entry $regfiles {
+  lassign $entry name inst
+  set row_offset 0
+  foreach pin {rclk wclk} {
+    set net [[$inst findITerm $pin] getNet]
+    set gate ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$iterm getInst]
+        }
+      }
+    }
+    if {$gate eq ""} {
+      error "floorplan: $name/$pin has no clock gate"
+    }
+    $gate swapMaster $gate_master
+    lassign [pin_centre $inst $pin] pin_x pin_y
+    lassign [size_of $gate] gate_width gate_height
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x [expr {double([$box xMax]) / $dbu + $row_margin}]
+    } else {
+      set x [expr {double([$box xMin]) / $dbu - $row_margin - $gate_width}]
+    }
+    place_cell $gate $x [expr {$pin_y - $row_offset * $gate_height}]
+    incr row_offset
+    incr regfile_gates
+  }
+}
+puts "floorplan: $regfile_gates register-file clock gates fixed"
+
 # Head region at the north end of the spine. Most logic cells lost their
 # module's name in synthesis, so the region takes the head's cells by name and
 # then, round by round, every logic cell whose loads all lie in the region, or
