@@ -31,6 +31,7 @@ help:
 	@echo "make flat-timing      timing across both levels from extracted parasitics, slow and fast"
 	@echo "make vt-share         SLVT share and hold-buffer share of each level"
 	@echo "make utilization      bank starting utilization and the top's plain channels"
+	@echo "make channel-cells    where the bank's first-level reduce was placed"
 	@echo "make port-clock       mean clock arrival of the port budgets at each corner"
 	@echo "make handoff          hand-off views of both levels in build/handoff"
 	@echo "make check-handoff    read the hand-off views back in OpenROAD"
@@ -100,7 +101,7 @@ ci-flow:
 
 # The project's checks, where a failing one stops the build unless signoff/pending lists it by name
 checks-listed:
-	$(MAKE) --no-print-directory vt-share utilization port-clock
+	$(MAKE) --no-print-directory vt-share utilization port-clock channel-cells
 	$(MAKE) --no-print-directory flat-timing || { grep -q '^flat_timing ' signoff/pending && echo "flat-timing failed, listed in signoff/pending"; }
 
 # Every level from a clean build to GDS, the project's checks, then the whole

@@ -182,3 +182,64 @@ plan added the rows marked R2. Where the covering test does not exist yet, the r
        that arrival, per corner, with the figures of ``make port-clock``.
      - sign-off ``sdc`` and ``clocks`` (port registers near the mean); ``make port-clock``, whose
        slow, typical and fast arrivals stand in the integration notes
+
+Release 1.2 gates the clocks of the bank's macros and of the head's register files by their
+enables and splits the bank's reduce into two levels. That change was read the same way against
+the requirements and the released design before it was made, and the rows below are its
+findings, with the runs that now cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The macros hang on an early branch 60 ps ahead of the registers' mean, which the B1 to B2
+       read path and the macros' 50 ps input hold need. With a gate in front of each macro, the
+       detach step of the bank's tree finds no macro clock pin on the source net and stops the
+       stage. Balancing the macros with the registers instead cost -4.8 ps of setup and 1,477
+       hold buffers at release 1.0.
+     - serious
+     - Each gate stands on the early branch: the branch drives the gate and the gate its macro.
+       The detach step takes the gates' clock pins, and the lead is tuned at the macro pins,
+       behind the gates. The branch lost its top stage to keep the lead with the gate's delay
+       in it.
+     - bank clock report (lead 65.4 ps slow and 19.9 ps fast at the tree, 71.9 and 25.8 ps
+       routed, ``bank_route_21``); bank sign-off setup +16.0 ps and hold +9.9 ps; hold buffers
+       1.99% of cell area
+   * - 18
+     - The wrapper's ``ICGx1`` into a macro's 25 fF clock pin takes about 180 ps and gives a
+       357 ps edge at the slow corner, past the constraints' 320 ps and the macros' 227 ps. The
+       lead becomes a lag of about 120 ps.
+     - serious
+     - The floorplan script swaps each macro's gate, and each register file's, for
+       ``ICGx8DC_ASAP7_75t_L`` (about 30 ps and a 37 ps edge into 23 fF) and fixes it beside the
+       clock pin. The RTL keeps ``ICGx1``, whose model the locked bench uses.
+     - sign-off ``electrical`` and ``clocks`` at both levels; flat timing insertion 581.1 ps
+       (``top_route_12``)
+   * - 19
+     - The top's clock-gate script keeps only register sinks below a gate, so a gate that drives
+       only a register file gives an empty list and divides by zero. The register files lead the
+       registers by 12 ps, and their read path and write-pin hold can't take an unsized gate's
+       delay.
+     - serious
+     - The script counts register-file pins as sinks, aims a register file's gate 12 ps ahead of
+       the registers' mean from an earlier net of the tree (tap nets included), and the gates
+       are sized and fixed by the floorplan. ``make bus-plan`` times the recall's write enable
+       into the write gates and the register files' read data into the head.
+     - top clock report (the four gates within 8.3 ps of their aim, ``top_cts_9``); bus-plan
+       segments into and out of the register files; sign-off slack
+   * - 20
+     - The bank's three surviving mutants of release 1.1 all lay in the reduce, and the new
+       reduce draws them again. An extra bench does not count at a release, and the testbench is
+       locked.
+     - serious
+     - Bench, mutants and coverage of both levels ran on the new RTL before any layout. A
+       survivor that the locked bench can't reach gets a case in the bank's unit test.
+     - sign-off ``mutants`` on the new RTL: bank 30 of 30 and 19 of 20, top 29 of 30 and 19 of
+       20; the bank's control survivor (a state or sharer error taken ahead of a tag error in
+       another way) caught by ``tests/bank``

@@ -181,24 +181,25 @@ tree allows, at every corner. A neighbour clocked near the pin's time instead wo
 the slice's outputs and hold on its inputs, and nothing in the slice's own sign-off would show it.
 
 The arrivals below are measured from the edge at the slice's ``clk`` pin by ``make port-clock`` on
-the final top of ``top_route_11``, with its extracted wires and each bank as its timing view of the
-corner. Release 1.0 (``top_route_4``) gave 564.9, 435.6 and 362.0 ps for ``clk``.
+the final top of ``top_route_12`` (release 1.2), with its extracted wires and each bank as its
+timing view of the corner. Release 1.1 (``top_route_11``) gave 568.0, 437.2 and 362.6 ps for
+``clk``.
 
-.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_route_11``)
+.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_route_12``)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``clk_axi``
    * - slow
-     - 568.0 ps
-     - 556.8 ps
+     - 559.8 ps
+     - 555.0 ps
    * - typical
-     - 437.2 ps
-     - 427.6 ps
+     - 430.3 ps
+     - 433.0 ps
    * - fast
+     - 356.8 ps
      - 362.6 ps
-     - 353.9 ps
 
 The figures change with every layout of the slice, and those of the released layout are the ones
 that count.

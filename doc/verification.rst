@@ -247,9 +247,12 @@ and the top now wait until the reset has been held for four edges in a row, and 
 Mutants
 -------
 
-``signoff run signoff/sf_bank.toml --only lock,design,bench,mutants --out build/signoff_quick_bank``
-and the same for ``signoff/cunene_sf.toml`` (``--out build/signoff_quick_top``), on the RTL of
-commit ``e2ac9aa`` with this bench, pass both bars at both levels:
+Release 1.2 changed the RTL (the macro and register-file clock gates and the two-level reduce),
+and the testbench is locked at its release 1.1 content, so the bench, mutants and coverage of
+both levels were run on the new RTL before any layout:
+``signoff run signoff/sf_bank.toml --only lock,design,bench,mutants,coverage --out build/q12_bank``
+and the same for ``signoff/cunene_sf.toml`` (``--out build/q12_top``), on the RTL of commit
+``c6ce2fc`` (the RTL of release 1.2). Both pass both bars:
 
 .. list-table::
    :header-rows: 1
@@ -259,31 +262,22 @@ commit ``e2ac9aa`` with this bench, pass both bars at both levels:
      - control (bar 14 of 20)
      - time
    * - bank (through the top's bench)
-     - 27 of 30
+     - 30 of 30
      - 19 of 20
-     - 131 s
+     - 282 s
    * - top
      - 29 of 30, 1 proved equivalent and replaced
      - 19 of 20
-     - 400 s
+     - 614 s
 
-The whole sign-off runs on commit ``5121098`` (``bank_eco_1`` and ``top_route_4``) repeat these
-counts with the same survivors: bank 27 of 30 and 19 of 20, top 29 of 30 (one proved equivalent)
-and 19 of 20. Their coverage is 100% of the bank's 215 lines and 53 branches, and 99.8% of the
-top's lines (966 of 968) and 99.5% of its branches (399 of 401), with the same places left.
+The mutation tool set aside, without proof, the mutants that hold a macro's clock-gate enable at
+1 ("changes only a RAM's idle pins"), since they change power and not behaviour;
+``tests/clock_edges`` catches that fault (below). The survivors:
 
-Before these runs the bank caught 24 of 30. The victim table of ``sharers`` catches bit 0 of a
-sharer count stuck at 1 and a four-way compare of the victim tree stuck at 0, the errors at every
-way of ``parity`` catch bit 3 of ``rt_way`` stuck at 0, and the CAM rounds of ``reserve`` catch
-bit 5 of the key of CAM entry 27 stuck at 1. The survivors:
-
-* Bank, ``sf_bank_reduce.sv`` lines 214, 274 and 241: bit 1 of the lowest invalid way's number
-  stuck at 1, bit 2 of the fewest-sharers way's number stuck at 1, and way 9's pick lost from its
-  group's number. Each changes only ``rt_way`` of an allocation, which the top does not use (see
-  Limits). The bank's unit bench catches all three, measured on hand-made copies of the mutants.
-* Bank, ``sf_bank_reduce.sv`` line 102 (control): a state or sharer error taken ahead of a tag
-  error in another way. It needs two bad ways in one set; the unit bench's two-bad-ways case
-  catches it.
+* Bank, ``sf_bank_reduce.sv`` line 159 (control): a state or sharer error taken ahead of a tag
+  error in another way (``any_tag_error`` stuck at 0 in ``pick_row``). It needs two bad ways in
+  one set. The bank's unit bench (``tests/bank``) builds this mutant by hand in a copy of the RTL
+  and catches it (``FAIL cycle 1007: return valid 1``).
 * Top, ``sf_axi_slave.sv`` line 135: the held value of the access's write flag inverted at every
   ``clk_axi`` edge without an issue. Nothing reads the held value: the main domain takes the
   access at the first ``clk`` edge after the issue, and the slave reads the flag while busy, which
@@ -295,15 +289,34 @@ bit 5 of the key of CAM entry 27 stuck at 1. The survivors:
   lasts at least eight and the result registers behind it are reset. A main reset with lookups in
   every stage does not reach it; only a reset shorter than the interface document allows would.
 
-The bank's unit bench is not a sign-off bench, because it loads the macros behind the bank.
+The first version of the two-level reduce (commit ``dda16de``) left a second bank survivor, bit 0
+of channel 3's candidate state stuck at 1, which changed the state written on a hit in channel 3.
+That field no longer exists: the hit's state now comes from each channel's own hit fields.
+
+Release 1.1's three bank survivors (allocation way numbers) are gone with the old reduce. The
+bank's unit bench is not a sign-off bench, because it loads the macros behind the bank.
+
+Clock gates
+-----------
+
+The locked bench can't see a clock edge that the gates let through, since the macros' and
+register files' outputs are the same with or without it. ``tests/clock_edges`` (``make units``)
+counts the rising edges at every macro's clock pin in every cycle of 5,000 random lookups, the
+sweep after each reset and 41 shift cycles, and at both clock pins of a register file over 20,000
+random cycles: one edge in a cycle with the macro's read or write (or the port's enable), none
+without, and one in every shift cycle. It compares the bank's returns, cycle by cycle, with a copy
+of the bank whose macros take the clock ungated, and the register file's read data with an array.
+Seven broken copies of the wrappers (made by ``sed`` in the build folder) must each fail it: a
+gate's enable tied high (macro, read, write), a gate on the wrong enable, and the test enable tied
+low. All seven fail, and the run fails if any passes.
 
 Coverage
 --------
 
-``signoff run signoff/cunene_sf.toml --only coverage --out build/signoff_coverage_top`` on the
-same RTL and bench: 99.8% of lines (963 of 965) and 99.5% of branches (400 of 402), against 90%.
-``signoff/sf_bank.toml`` (``--out build/signoff_coverage_bank``): 100% of lines (210) and of
-branches (50). What is left is assertion bookkeeping outside synthesis, which no input reaches:
+The same runs on the RTL of release 1.2 (``build/q12_top`` and ``build/q12_bank``): the top
+covers 99.8% of lines (1,000 of 1,002) and 99.5% of branches (404 of 406), against 90%, and the
+bank 100% of its 249 lines and 58 branches. What is left is assertion bookkeeping outside
+synthesis, which no input reaches:
 
 * ``sf_foot.sv`` 487 and 488, the pair compare behind the foot's assertion that no two issued
   lookups share a bank and set, which the design never lets happen.

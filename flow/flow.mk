@@ -152,8 +152,11 @@ build/flow/sf_bank/congestion.png: $(BANK_DIR)/routed.odb scripts/congestion_map
 	  $(BANK_DIR)/routed.def $(BANK_LEFS) -o $@ --band 8.88
 
 # Where the first-level reduce of each channel was placed
+CHANNEL_SHARE_MIN ?= 90
 channel-cells: $(BANK_DIR)/routed.odb
-	LEFS='$(BANK_LEFS)' DEF_IN=$(BANK_DIR)/routed.def $(IMAGE_CMD) scripts/channel_cells.tcl | tee $(BANK_DIR)/channel_cells.txt
+	LEFS='$(BANK_LEFS)' DEF_IN=$(BANK_DIR)/routed.def CHANNEL_SHARE_MIN=$(CHANNEL_SHARE_MIN) \
+	  $(IMAGE_CMD) scripts/channel_cells.tcl > $(BANK_DIR)/channel_cells.txt; status=$$?; \
+	  grep -v '^\[' $(BANK_DIR)/channel_cells.txt; exit $$status
 
 # ECO on the routed database: cells of the last failing setup paths move from
 # RVT to LVT, which share their footprint, so no wire moves (flow/vt_swap.tcl)

@@ -1,15 +1,127 @@
 Bank global-route overflow
 ==========================
 
-``bank_route_6``, whose wires the signed-off ``bank_eco_1`` keeps, started detailed routing with
-538 tracks of global-route overflow on 417 gcell edges. Every one of those edges had free tracks
-left, and detailed routing ended with no violation, but the overflow marks the stretch of the bank
-that has no routing room for a later ECO. These runs looked for where it lies and tried to remove
-it at its cause without an RTL change. None of the three attempts was kept, and the bank is still
-the layout of ``bank_eco_1``.
+Release 1.2 removed the bank's global-route overflow at its cause, the reduce, which now works in
+two levels within the same cycle. ``bank_route_21`` starts detailed routing with no overflow at
+all, where ``bank_route_6`` (the wires of release 1.0 and 1.1, kept by ``bank_eco_1``) had 538
+tracks over on 417 gcell edges, and it meets setup and hold with no ECO swap. The sections after
+the first record how the overflow was traced and the thirteen attempts of release 1.1 that did not
+remove it.
 
-Where the overflow lies
------------------------
+The reduce in two levels
+------------------------
+
+A channel is the two macros that face each other across the channel between them, which hold four
+ways. Each channel's ``sf_bank_reduce_channel`` picks its own candidate in the order of the whole
+reduce and sends the second level, in the band, its flags, the candidate's way, its
+fewest-sharers key and the fields that the return and the write need. The channels' outputs are
+kept as nets through synthesis, so the first level stays apart from the second, and
+``make channel-cells`` reads where its cells were placed. No region was needed: the placer put
+every first-level cell within its own pair of macros, because all of its inputs come from that
+pair's slice registers.
+
+.. code-block:: text
+
+   channel 0: 526 cells, 48.0 um2, 99.9% of it between x = 0.00 and 53.51 um
+   channel 1: 511 cells, 46.9 um2, 100.0% of it between x = 53.51 and 107.03 um
+   channel 2: 504 cells, 45.8 um2, 100.0% of it between x = 107.03 and 160.54 um
+   channel 3: 547 cells, 48.4 um2, 100.0% of it between x = 160.54 and 214.06 um
+   channels: 420 kept outputs, 189.1 um2 of first-level logic, 100.0% within its own pair
+
+(``make channel-cells`` on ``bank_route_21``, whose channels send 105 wires each.)
+
+The first version (``bank_route_20``) sent 72 wires a channel: four flags, the way within the
+channel, the fewest-sharers key, and the candidate's tag, sharers and the high bit of its state.
+Global routing ended with no overflow, but the new entry of a hit now waited for the channels'
+key compare, because the candidate that carried the hitting way's sharers was picked by a select
+that includes the fewest-sharers pick. Setup missed by 52.6 ps on 32 ends:
+
+.. code-block:: text
+
+   Startpoint: g_slice[0].u_slice.key[2]$_DFF_P_
+   Endpoint: wr_entry[63]$_SDFF_PP0_
+   ...
+                             -52.6   slack (VIOLATED)
+
+Logically the key never reaches ``wr_entry``, since a hit's channel picks its hitting way whatever
+the keys, but the path is real to timing. ``bank_route_21`` sends each channel's hitting way's
+state and sharers as well, picked by the hit flags alone, 105 wires a channel in all (about 290
+crossed the band before), and the second level takes the hit fields from the lowest hitting
+channel. That met timing with no overflow:
+
+.. list-table:: First global route and routed stage report
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow, tracks
+     - setup, slow
+     - hold, fast
+     - cell area
+   * - ``bank_route_6``
+     - release 1.1 (signed off as ``bank_eco_1``)
+     - 538
+     - -0.5 ps (+5.9 after the ECO)
+     - 6.5 ps
+     - 1,734.7 um2
+   * - ``bank_route_20``
+     - two levels, 72 wires a channel, macro clock gates
+     - 0
+     - -52.6 ps
+     - 10.0 ps
+     - 1,653.4 um2
+   * - ``bank_route_21``
+     - hit fields sent apart, 105 wires a channel
+     - 0
+     - +3.6 ps
+     - 10.0 ps
+     - 1,709.5 um2
+
+``bank_route_21`` routed with no violation, and the threshold-swap ECO found nothing to swap
+(``bank_eco_2``, against four cells in ``bank_eco_1``). The same floorplan at 4 threads in place of
+6 gave the identical routed DEF, and a second detailed-routing seed (7) gave other wires with the
+same slack and no violation. The router writes no congestion report when nothing overflows, so
+the overflow picture of the earlier runs has no successor; the routed bank is shown instead, with
+the first-level logic in the channels and the band left to the return registers and the wires
+that cross it.
+
+.. image:: ../doc/images/sf_bank_routed.png
+   :alt: Routed bank of bank_route_21
+
+*``bank_route_21`` routed, north up: the eight macros (green), the logic in the four channels and
+the band along the south edge, whose east end holds the pins.*
+
+The victim select is still the bank's tightest path: +3.6 ps in the stage report and in flat timing
+(``g_slice[0].u_slice.key[7]`` to ``rt_vic_sharers[31]`` in every bank), +16.0 ps in the bank's
+sign-off run, against +5.9 and +25.5 ps in release 1.1.
+
+Pin places
+----------
+
+The bank's outline is that of release 1.1, but ``bank_route_21`` lets the pin placer order the
+pins within their band on the east edge, as every earlier bank run did. Against release 1.1's LEF,
+110 of the 154 signal pins moved along the edge, by 0.50 um on average and at most 4.03 um
+(``lk_tag[15]``), and 43 of them changed between M4 and M6; ``clk`` stayed. The top was rebuilt on
+these pins (``top_route_12``), and its floorplan, its bus plan and the repeater trees of release
+1.1 stand on them: every planned repeater was placed, ``make bus-plan`` passes, and the top met
+timing.
+
+Fixing every pin at its release 1.1 place was tried, with ``place_pin`` from a table read out of
+the 1.1 LEF, in seven runs (``bank_route_22`` to ``bank_route_28``). The first missed setup by
+20.4 ps on the victim select, because the tree builder spread the registers over 35 ps on the new
+placement. Bounding the tree's skew, and repair margins of 15, 25 and 35 ps, gave -20.7, -22.3,
+-7.6, -5.6 and +6.9 ps. The run that met (``bank_route_27``) had its M6 pins 1 nm past the die
+edge, since a 69 nm pin centred on a half nanometre rounds outward, and forcing the pins onto the
+edge (``bank_route_28``, 70 nm pins) moved the placement enough to miss by 7.3 ps again. The
+victim select has too little margin for the placement to take a fixed pin order, so the pins
+were left free and the move is listed in the README as a departure from the outline and pins of
+release 1.1.
+
+Release 1.1's attempts
+======================
+
+Where the overflow lay
+----------------------
 
 ``scripts/congestion_map.py`` draws the router's congestion report over the DEF's macros and cells
 and sums the overflow by region:
@@ -216,14 +328,12 @@ about 290. It is an RTL change after the freeze that may cost a bank cycle, and 
 The layouts of these runs were not committed, the ECO was not run on them, and their routed cell
 area was not read out.
 
-What stays open
----------------
+What stayed open in release 1.1
+-------------------------------
 
-The bank keeps the layout of ``bank_eco_1`` and the overflow of ``bank_route_6``, all of it on edges
-with free tracks, and its routed layout has no DRC violation (sign-off ``routing`` and ``drc`` on
-``bank_eco_1``). An ECO in the band between x = 90 and 124 um will find little room. Thirteen attempts
-on the floorplan and the repair, four of them above and nine with a region, did not remove it. The
-two-level reduce in the RTL is the remaining cure.
+Release 1.1 kept the layout of ``bank_eco_1`` and the overflow of ``bank_route_6``. Thirteen
+attempts on the floorplan and the repair, four of them above and nine with a region, did not
+remove it, and the two-level reduce of release 1.2 above did.
 
 The trials also showed a fault in the ECO script: a failing path that ends at an output port
 stopped it, because the port's pin has no cell. The script now passes over port pins and stops

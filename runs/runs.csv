@@ -82,3 +82,17 @@ top_grt_10,2026-12-24,cunene_sf,grt,-71.6,-98.4,1.0,1503,,,,,"1,503 tracks over 
 top_route_10,2026-12-24,cunene_sf,route,20.8,0.0,8.8,1503,0,8349.7,53694,83.6,"946 planned repeaters, all BUFx12f LVT, FIRM and dont_touch after routing, every stage within 100 um; flat timing +0.2 ps setup, +8.9 ps hold; sign-off slack -6.5 ps on scan_in[6] into bank 6 (func and capture, slow), read through the bank's timing view, so not kept; SLVT 16.3%, hold buffers 1.29%"
 top_grt_11,2026-12-24,cunene_sf,grt,-42.0,,1.0,1570,,,,,"top_cts_8 with the repair after the global route aiming 25 ps further; 1,570 tracks over the adjusted capacity on 1,300 edges, all with free tracks"
 top_route_11,2026-12-24,cunene_sf,route,50.2,0.0,8.8,1570,0,8330.2,53653,83.5,"kept for release 1.1; 946 planned repeaters as in top_route_10, every stage within 100 um; reset stages 3.7 to 3.8 um from their pins; SLVT 14.7%, hold buffers 1.30%; flat timing +5.9 ps setup (inside bank 7), +8.9 ps hold; insertion 599.9 ps, skew 56.4 ps"
+bank_route_20,2026-12-24,sf_bank,route,-52.6,-1036.9,10.0,0,0,1653.4,11217,65.2,"release 1.2 RTL, first version: macro clock gates (ICGx8DC beside each clock pin) and the reduce in two levels, 72 wires a channel; early branch from clknet_0_clk without its top stage, lead 62.9 ps slow and 16.0 ps fast at the tree; no global-route overflow; the hit entry waited for the channels' key compare (key to wr_entry, 32 ends); not kept"
+bank_route_21,2026-12-24,sf_bank,route,3.6,0.0,10.0,0,0,1709.5,11533,65.5,"each channel sends its hitting way's state and sharers apart, 105 wires a channel; lead 65.4 / 19.9 ps at the tree and 71.9 / 25.8 ps routed; hold buffers 1.99%; first-level logic 100% within its own pair (make channel-cells); the same floorplan at 4 threads gave the identical DEF, and router seed 7 other wires with the same slack and no violation"
+bank_eco_2,2026-12-24,sf_bank,eco,3.6,0.0,10.0,,0,1709.5,11533,65.5,"threshold-swap ECO on bank_route_21 found no cell to swap (0 swaps, 4 in bank_eco_1); sign-off whole run: setup +16.0 ps, hold +9.9 ps, IR 0.38%, 30.63 mW, all checks but record pass before the record was renewed"
+top_place_15,2026-12-24,cunene_sf,place,18.4,0.0,8.4,,,8029.4,51384,83.4,"bank views of bank_eco_2; the four register-file clock gates (ICGx8DC) fixed beside their pins; 946 planned repeaters as in release 1.1; SLVT 7.0%"
+top_cts_9,2026-12-24,cunene_sf,cts,-61.8,-106.8,3.6,,,8201.8,52483,83.5,"register-file gates tapped 12 ps ahead of the registers' mean (-8.3 to +0.9 ps off the aim); the clk_axi gate 19.2 ps late after the reach doubling (109.5 ps at a 60 um reach); SLVT 13.3%, hold buffers 0.64%"
+top_grt_12,2026-12-24,cunene_sf,grt,-29.4,-43.7,3.0,1445,,,,,"1,445 tracks over the adjusted capacity in the final congestion report, 1,899 after the incremental reroutes of the repair, all with free tracks"
+top_route_12,2026-12-24,cunene_sf,route,23.0,0.0,4.0,1445,0,8364.4,53153,83.6,"946 planned repeaters, two snoop stages from the head's logic at 101.6 and 100.2 um; flat timing +3.6 ps setup (inside each bank, victim select) and +4.0 ps hold, insertion 581.1 ps, skew 49.7 ps; SLVT 15.6%, hold buffers 1.10%"
+bank_route_22,2026-12-24,sf_bank,route,-20.4,-180.2,10.3,0,0,1733.9,11854,65.6,"bank_route_21 with every pin fixed at its release 1.1 place (place_pin from the 1.1 LEF); the tree builder spread the registers over 284 to 319 ps (skew 34.6 ps, 9.2 ps in bank_route_21); victim select to rt_vic_opcode; not kept"
+bank_route_23,2026-12-24,sf_bank,route,-20.7,-263.2,8.6,1,0,1724.1,11674,65.6,"as 22 with the tree's skew bounded at 10 ps: registers at 305 to 311 ps, victim select still short; not kept"
+bank_route_24,2026-12-24,sf_bank,route,-22.3,-464.1,8.6,0,0,1702.7,11386,65.5,"as 23 with a 15 ps setup margin in the repairs; not kept"
+bank_route_25,2026-12-24,sf_bank,route,-7.6,-12.3,10.8,,0,1730.7,11816,65.6,"pins fixed, skew unbounded, 15 ps setup margin; three ends short (rt_way[0] -7.6 ps); the threshold-swap ECO found no cell to swap; hold buffers 3.22%; not kept"
+bank_route_26,2026-12-24,sf_bank,route,-5.6,-27.2,10.6,,0,1742.3,12071,65.7,"as 25 with a 25 ps margin; hold buffers 3.28%; not kept"
+bank_route_27,2026-12-24,sf_bank,route,6.9,0.0,5.4,0,0,1715.5,11633,65.5,"as 25 with a 35 ps margin; met, but its M6 pins reached 1 nm past the die edge (the pin's 69 nm width centred on a half nanometre); not kept"
+bank_route_28,2026-12-24,sf_bank,route,-7.3,-47.6,9.9,0,0,1727.7,11752,65.6,"as 27 with each pin forced onto the die edge (M6 pins 70 nm wide); the 1 nm change moved the placement and setup by 14 ps; the same at 4 and 6 threads; not kept, the bank returns to bank_route_21 and its pins"

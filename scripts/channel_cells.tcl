@@ -1,7 +1,7 @@
 # Where the bank's first-level reduce was placed: for each channel, the logic
 # cells in the fan-in of its kept outputs (u_reduce.ch_*), back to registers,
 # and the share of their area within the channel's pair of macros (the channel
-# between them and the band below them).
+# between them and the band below them), which must reach CHANNEL_SHARE_MIN %.
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -86,8 +86,15 @@ for {set c 0} {$c < $channels} {incr c} {
   puts [format "channel %d: %d cells, %.1f um2, %.1f%% of it between x = %.2f and %.2f um" \
     $c $cells $area [expr {100.0 * $inside / $area}] [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}]]
 }
+set share [expr {$total_area > 0 ? 100.0 * $total_inside / $total_area : 0.0}]
 puts [format "channels: %d kept outputs, %.1f um2 of first-level logic, %.1f%% within its own pair" \
-  $kept $total_area [expr {$total_area > 0 ? 100.0 * $total_inside / $total_area : 0.0}]]
+  $kept $total_area $share]
+set least $::env(CHANNEL_SHARE_MIN)
+if {$share < $least} {
+  puts [format "FAIL first-level logic %.1f%% within its own pair, at least %s%%" $share $least]
+  incr failed
+}
 if {$failed} {
   exit 1
 }
+puts "channel_cells: PASS"

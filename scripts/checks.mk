@@ -10,7 +10,7 @@ SET_RC := $(ASAP7_DIR)/setRC.tcl
 
 .PHONY: flat-timing vt-share utilization port-clock checks check-tests pin-table
 
-checks: flat-timing vt-share utilization port-clock
+checks: flat-timing vt-share utilization port-clock channel-cells
 
 check-tests:
 	tests/checks/run.sh
@@ -19,9 +19,10 @@ check-tests:
 	tests/pin_table/run.sh
 	tests/handoff/run.sh
 	tests/power_groups/run.sh
+	tests/channel_cells/run.sh
 
 # Pin table of the integration notes, from the top's final DEF
-PIN_TABLE_RUN ?= top_route_11
+PIN_TABLE_RUN ?= top_route_12
 
 pin-table:
 	python3 scripts/pin_table.py $(TOP_DIR)/final.def $(PIN_TABLE_RUN) doc/integration_pins.rst
