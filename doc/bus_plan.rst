@@ -11,8 +11,9 @@ The plan of each long bus, that is its stations, layers, repeaters and feedthrou
 ``flow/cunene_sf/bus_plan.json``. The top's repeater script builds from it, and ``make bus-plan``
 reads it again to set the built figures of the final layouts beside it, in the table of section
 Built against the plan. Figures in the text come from the layouts of release 1.1 (runs
-``top_route_11`` and ``bank_eco_1``) unless marked (release 1.0), and the generated tables are read
-again from each new layout.
+``top_route_11`` and ``bank_eco_1``) unless marked (release 1.0), except the section Departures and
+their causes, which reads release 1.2's (``top_route_12`` and ``bank_eco_2``). The generated tables
+are read again from each new layout.
 
 Buses
 -----
@@ -373,25 +374,33 @@ bus-plan``, which fails only on negative slack or on inputs that it can't read.
 Departures and their causes
 ---------------------------
 
-On the layouts of release 1.1 (``top_route_11`` with ``bank_eco_1``) every planned repeater is in
-place with its planned cell, and every stage of every planned tree is within 100 um (the repeater
-check of ``make top-route``). The table above lists seven departures, with these causes:
+On the layouts of release 1.2 (``top_route_12`` with ``bank_eco_2``) every planned repeater is in
+place with its planned cell (the repeater check of ``make top-route``). The table above lists
+seven departures, and the repeater check two more, with these causes:
 
-- Recall, a stage of 115.7 um. It is driven by a buffer of the setup repair (``rebuffer3039``) on
-  a recall net that was under 100 um when the plan was built, and so had no planned tree. The
-  repair and the legalization after it lengthened the net. The repeater script plans only nets
-  longer than the spacing, and nothing bounds the later repairs.
+- Recall, a stage of 113.3 um (115.7 um in release 1.1). It is driven by a buffer of the setup
+  repair (``rebuffer2316``) on a recall net that was under 100 um when the plan was built, and so
+  had no planned tree. The repair and the legalization after it lengthened the net. The repeater
+  script plans only nets longer than the spacing, and nothing bounds the later repairs.
+- Snoop, two planned stages of 101.6 and 100.2 um, from gates of the head's snoop logic to the
+  first repeaters of two snoop trees (the repeater check's "stage over the spacing"). The trees
+  were planned on the placement before the setup repair, which moved those gates about 2 um
+  further from the channel. Release 1.1 had every planned stage within 100 um.
 - Too little on the planned layers, on every bus but lookup. The corridors cut the lower layers'
   capacity by 80% but do not close them, and no layer range can be set for one net. The return
   bus keeps about a quarter of its length on M3 on the nets from the bank pins to its OR gates,
   which are under 100 um and keep their placement buffers. The channel buses' vertical runs out
   of the head and into the mesh registers lie on M3, M5 and M7, which the plan does not count for
   them, and their local wires use M2 beside the mesh fence, where the corridor stops.
-- The snoop segment of the table ends at the gates beside the mesh registers, so it counts only 6
-  of the snoop's 208 planned repeaters. The repeater check counts all of them.
+- The snoop segment of the table ends at the gates beside the mesh registers, so it counts only 2
+  of the snoop's 210 planned repeaters. The repeater check counts all of them.
 
 Every segment still meets setup and hold at both corners. The thinnest is the acknowledge pins
-into their mesh registers, with +32.1 ps of setup at the slow corner (+6.7 ps in release 1.0).
+into their mesh registers, with +21.2 ps of setup at the slow corner (+32.1 ps in release 1.1).
+Release 1.2 adds two recall segments at the register files, whose clocks are now gated: the
+recall's write enable into the write clock gates, whose clock pins stand on an earlier net of the
+tree (+187.6 ps setup, +223.8 ps hold), and the register files' read data into the head
+(+47.4 ps setup, the tightest path into the snoop count, and +251.9 ps hold).
 
 The foot's bus registers have no region of their own and are free to stand up the spine, as in
 release 1.0, because a region for them failed global route beside the planned repeaters

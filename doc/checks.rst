@@ -150,6 +150,29 @@ inside the spine, up to the top of the north pair, belongs to the spine, and a g
 lowest pair belongs to the foot band. Both hold logic and are listed but not judged. Every other
 gap is a plain channel and must be 12 um wide at most.
 
+First-level reduce by channel
+-----------------------------
+
+``make channel-cells`` reads the bank's routed DEF, finds the outputs of each channel's first-level
+reduce by their kept names (``u_reduce.ch_*``, whose bit index gives the channel), and walks back
+from them through every logic cell to the registers. It fails unless at least
+``CHANNEL_SHARE_MIN`` percent (90) of those cells' area lies within the channel's own pair of
+macros, the channel between them and the band below, and also fails on a DEF without macros or
+without the kept outputs. ``tests/channel_cells/run.sh`` shows it failing on a copy of the DEF with
+the outputs renamed and on a share of 100.1%, and passing on the routed bank. On ``bank_route_21``
+all 420 outputs are found and 100.0% of the 189.1 um2 lies within its own pair.
+
+Power groups
+------------
+
+``scripts/power_groups.py`` is no check of its own but a table: it groups a sign-off run's
+``power/instances.tsv`` into the macros' clock pins (each clock pin's Liberty energy per edge times
+its toggle rate in the run's activity), macro access, the specification's added macro power,
+register files, clock tree, sequential, combinational and leakage, and fails unless the groups add
+up to the run's power figure within 0.1 mW, every cell has a group and every file it needs is
+read. ``tests/power_groups/run.sh`` (in ``make check-tests``) shows it failing on a cut row, an
+unknown cell, missing activity, a clock split over the instance's power and a missing column.
+
 Results
 -------
 

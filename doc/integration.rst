@@ -7,11 +7,13 @@ north end, and the AXI4-Lite master, the resets and the tester on its west edge.
 does at its ports is in the interface document (*Cunene-SF interface*), and how it is built is in
 the design plan (*Cunene-SF design plan*) and the floorplan document (*Floorplan*).
 
-Every figure here belongs to the layout of release 1.1, which is the top of run ``top_route_11``
-with the banks of run ``bank_eco_1``, unless a release 1.0 figure is named (top ``top_route_4``).
-Release 1.1 plans the long buses' repeaters and fixes the banks' reset stages (*Bus plan*). Its
-pins, budgets and bumps are those of release 1.0, and the pins' places along the edges moved by
-the pin placer's new draw (table below).
+Every figure here belongs to the layout of release 1.2, which is the top of run ``top_route_12``
+with the banks of run ``bank_eco_2``, unless an earlier release's figure is named (release 1.1:
+top ``top_route_11``, banks ``bank_eco_1``; release 1.0: top ``top_route_4``). Release 1.2 gates
+the clocks of the banks' macros and of the head's register files, which took the slice from
+469.6 mW to 279.5 mW at the workload (see `Power`_), and rebuilt the bank. Its budgets and bumps
+are those of release 1.0, and the pins' places along the edges moved by the pin placer's new draw
+(table below).
 
 Outline and pins
 ----------------
@@ -34,7 +36,7 @@ The table is measured from the final DEF of the top, the one that sign-off read,
 
 .. code-block:: text
 
-   python3 scripts/pin_table.py build/cunene_sf/final.def top_route_11 doc/integration_pins.rst
+   python3 scripts/pin_table.py build/cunene_sf/final.def top_route_12 doc/integration_pins.rst
 
 A range is the extent of the group's pin shapes along the edge, in um from the southwest corner.
 The script stops on a DEF that it cannot read in full, on a pin that no group takes and on a
@@ -163,11 +165,11 @@ The top's reset pins are asynchronous and have no budget. Inside the slice each 
 in ``scan_mode``, and in shift and capture the tester holds both pins high.
 
 The scan inputs into the far banks and the acknowledge inputs have the least margin of all port
-paths. In the top's sign-off of ``top_route_11``, ``scan_in[6]`` keeps 35.3 ps of setup at the slow
-corner into bank 6 and ``ack_src[4]`` 39.3 ps into its mesh register (release 1.0: ``ack_resp[2]``,
-19.2 ps), and the bus plan's flat timing across both levels (``make bus-plan``) keeps 32.1 ps on
-the acknowledge pins. The mesh stop must therefore keep its side of these paths within the 420 ps,
-and the tester its side of the scan inputs within their 300 ps.
+paths. In the top's sign-off of ``top_route_12``, ``scan_in[7]`` keeps 14.5 ps of setup at the slow
+corner into bank 7 (release 1.1: ``scan_in[6]``, 35.3 ps), and the bus plan's flat timing across
+both levels (``make bus-plan``) keeps 21.2 ps on the acknowledge pins (release 1.1: 32.1 ps). The
+mesh stop must therefore keep its side of these paths within the 420 ps, and the tester its side
+of the scan inputs within their 300 ps.
 
 Clock arrival
 -------------
@@ -249,7 +251,7 @@ banks' terminals. The locked limits give the bank 1.0% and the top 2.0%. Both an
 static, with ideal supplies at the bank's M6 supply stripes and at the top's bump feed points, so
 any drop in the package and in the chip's grid above the bumps is not in these figures.
 
-.. list-table:: Static IR drop against each level's share (whole sign-off runs, commit ``5121098``)
+.. list-table:: Static IR drop against each level's share (sign-off runs of release 1.2)
    :header-rows: 1
 
    * - level
@@ -260,32 +262,212 @@ any drop in the package and in the chip's grid above the bumps is not in these f
      - run
    * - bank
      - 1.0%
-     - 0.39% (2.7 mV)
-     - 0.36% (2.52 mV)
-     - ``clkbuf_macro_top_3``, near the bank's north edge
-     - ``bank_eco_1``
+     - 0.38% (2.66 mV)
+     - 0.36% (2.54 mV)
+     - ``clkbuf_leaf_7_clk``, in the band under channel 3
+     - ``bank_eco_2``
    * - top
      - 2.0%
-     - 1.58% (11.1 mV)
-     - 1.76% (12.4 mV)
-     - the terminals of ``u_bank6`` (VDD) and ``u_bank4`` (VSS)
-     - ``top_route_4``
+     - 1.11% (7.78 mV)
+     - 1.25% (8.72 mV)
+     - ``clkbuf_2_0_0_clknet_tap_3``, a clock buffer of tap 3 in the spine
+     - ``top_route_12``
    * - both
      - 3%
-     - 1.97%
-     - 2.12%
+     - 1.49%
+     - 1.61%
      - sum of the two worst nodes
      -
 
 The sum takes the bank's worst node as if it lay at the top's worst terminal, so it is an upper
-bound on the drop of the two levels together.
+bound on the drop of the two levels together. The drop analyses carry the specification's 3 mW
+for each 256x128 macro and 1.5 mW for each 64x64 register file on top of the simulated power.
 
-The top's sign-off run puts the slice at 468.5 mW, in func at the typical corner, on the
-testbench's workload run. Each bank counts in it with the 52.82 mW of its own run, 422.6 mW for
-all eight, and 50.91 mW of each bank's figure is its macros. The activity comes from a simulation
-without cell delays, so glitch power is left out. The kit's memory macros have only the power
-that their Liberty files and the specification's per-macro figures give them, so the power and
-the drop are estimates.
+Release 1.2 gates the clock of every bank macro and of both register-file ports by their enables,
+which brought the slice's power down by about 40%. The sign-off's power check runs in func at the
+typical corner on the testbench's workload run (uniform addresses, about one lookup in nine cycles
+per bank), with the macros' power as their Liberty files give it and the specification's per-macro
+figures added. Each bank counts at the top with the power of its own run, whose activity is that
+of bank 6 in the same workload.
+
+Grouped by ``scripts/power_groups.py`` from the sign-off runs' ``power/instances.tsv``: the bank of release 1.1 rebuilt from tag ``v1.1`` (``signoff run --only power``, 52.82 mW as released) and release 1.1's top run on ``top_route_11`` (Before), against the sign-off runs of ``bank_eco_2`` and ``top_route_12`` (After).
+
+.. Tables generated by scripts/power_groups.py from /work/wt_v11/build/p11_bank and build/signoff/sf_bank
+
+.. list-table:: Power on the workload run
+   :header-rows: 1
+
+   * - Group
+     - Before (mW)
+     - After (mW)
+   * - Macro clock pins
+     - 25.80
+     - 3.76
+   * - Macro access, less the clock pins
+     - 0.08
+     - 0.08
+   * - Added macro power of the specification
+     - 24.00
+     - 24.00
+   * - Clock tree (buffers and gates)
+     - 0.73
+     - 0.64
+   * - Flip-flops and latches
+     - 0.73
+     - 0.70
+   * - Combinational cells
+     - 0.44
+     - 0.43
+   * - Leakage, all cells and macros
+     - 1.04
+     - 1.04
+   * - **Total**
+     - **52.82**
+     - **30.63**
+   * - Sign-off power figure
+     - 52.82
+     - 30.63
+
+.. list-table:: Macro enable duty (fraction of cycles with ce_in high)
+   :header-rows: 1
+
+   * - Macro
+     - Before
+     - After
+   * - ``g_slice[0].u_slice.u_sram.u_macro``
+     - 0.172
+     - 0.172
+   * - ``g_slice[1].u_slice.u_sram.u_macro``
+     - 0.150
+     - 0.150
+   * - ``g_slice[2].u_slice.u_sram.u_macro``
+     - 0.142
+     - 0.142
+   * - ``g_slice[3].u_slice.u_sram.u_macro``
+     - 0.140
+     - 0.140
+   * - ``g_slice[4].u_slice.u_sram.u_macro``
+     - 0.141
+     - 0.141
+   * - ``g_slice[5].u_slice.u_sram.u_macro``
+     - 0.140
+     - 0.140
+   * - ``g_slice[6].u_slice.u_sram.u_macro``
+     - 0.140
+     - 0.140
+   * - ``g_slice[7].u_slice.u_sram.u_macro``
+     - 0.139
+     - 0.139
+   * - Mean
+     - 0.146
+     - 0.146
+   * - Macro clock pins as run (mW)
+     - 25.80
+     - 3.76
+   * - Macro clock pins gated at this duty, Liberty estimate (mW)
+     - 3.76
+     - 3.76
+
+.. generated by scripts/power_groups.py from build/signoff_record_top and build/signoff/cunene_sf
+
+.. list-table:: Power on the workload run
+   :header-rows: 1
+
+   * - Group
+     - Before (mW)
+     - After (mW)
+   * - Macro clock pins
+     - 12.90
+     - 0.63
+   * - Of these, register-file clock pins
+     - 12.90
+     - 0.63
+   * - Added macro power of the specification
+     - 3.00
+     - 3.00
+   * - Register files, less the clock pins
+     - 0.00
+     - 0.00
+   * - Banks, at the power of their own runs
+     - 422.53
+     - 245.08
+   * - Clock tree (buffers and gates)
+     - 7.54
+     - 7.22
+   * - Flip-flops and latches
+     - 16.33
+     - 16.39
+   * - Combinational cells
+     - 6.88
+     - 6.81
+   * - Leakage, all cells and macros
+     - 0.39
+     - 0.41
+   * - **Total**
+     - **469.57**
+     - **279.54**
+   * - Sign-off power figure
+     - 469.57
+     - 279.54
+
+.. list-table:: Lookup duty of each bank (fraction of cycles with lk_valid high)
+   :header-rows: 1
+
+   * - Bank
+     - Before
+     - After
+   * - ``u_bank0``
+     - 0.111
+     - 0.111
+   * - ``u_bank1``
+     - 0.113
+     - 0.113
+   * - ``u_bank2``
+     - 0.117
+     - 0.117
+   * - ``u_bank3``
+     - 0.111
+     - 0.111
+   * - ``u_bank4``
+     - 0.118
+     - 0.118
+   * - ``u_bank5``
+     - 0.107
+     - 0.107
+   * - ``u_bank6``
+     - 0.114
+     - 0.114
+   * - ``u_bank7``
+     - 0.110
+     - 0.110
+
+
+The macros' clock pins now take exactly the Liberty estimate at the measured enable duty (two
+edges of 1.345 pJ each in every enabled cycle): the gap between estimate and run is under 0.1%, so
+no cause is left to name. Each bank's macros are enabled in 14 to 17% of the cycles, the lookup's
+read of all eight macros in every lookup cycle plus the write of one. The lookup duty of every bank
+at the top is 0.107 to 0.118, so the other banks' macros are enabled about as often as bank 6's,
+whose power stands for all eight; their writes are not visible at the top and were not measured.
+
+.. list-table:: Power at this workload
+   :header-rows: 1
+
+   * - scope
+     - release 1.1
+     - release 1.2
+   * - one bank
+     - 52.82 mW
+     - 30.63 mW
+   * - one slice (eight banks and the top's own logic)
+     - 469.6 mW
+     - 279.5 mW
+   * - 32 slices
+     - 15.03 W
+     - 8.95 W
+
+The activity comes from a simulation without cell delays, so glitch power is left out. The kit's
+memory macros have only the power that their Liberty files and the specification's per-macro
+figures give them, so the power and the drop are estimates.
 
 Snoop path
 ----------
@@ -373,14 +555,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into ``build/handoff/<level>/`` from the final
-layouts (``bank_eco_1`` and ``top_route_11``): ``<level>.gds`` and ``<level>.v``, copies of the
+layouts (``bank_eco_2`` and ``top_route_12`` in release 1.2): ``<level>.gds`` and ``<level>.v``, copies of the
 final GDS and netlist; ``<level>.lef``, the abstract; ``<level>_slow.lib``, ``_typical.lib`` and
 ``_fast.lib``, each written in a session with that corner's libraries alone, the top's with the
 bank's view of the same corner; ``<level>_slow.spef``, ``_typical.spef`` and ``_fast.spef``; and
 ``<level>_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``. The bank's Liberty files are the ones
-that the top was built against. With the kit's one set of extraction rules the three SPEFs differ
-only where a pin splits a wire (1 of the bank's 13,044 nets, 7 to 10 of the top's 54,928), with
-the same capacitance on every net. The SDCs stand alone: each port budget counts from the clock
+that the top was built against. With the kit's one set of extraction rules the bank's three SPEFs
+are the same, and the top's differ only where a pin splits a wire (486 and 679 of 3,211,526 lines
+at typical and fast), with the same capacitance on every net. The SDCs stand alone: each port budget counts from the clock
 pin of the register nearest the mean arrival at the slow corner (``-reference_pin``), which is
 within 0.6 ps of the mean at typical and fast too.
 

@@ -149,7 +149,8 @@ bank-congestion: build/flow/sf_bank/congestion.png
 build/flow/sf_bank/congestion.png: $(BANK_DIR)/routed.odb scripts/congestion_map.py
 	mkdir -p $(@D)
 	python3 scripts/congestion_map.py $(BANK_ORFS_DIR)/reports/asap7/sf_bank/base/congestion.rpt \
-	  $(BANK_DIR)/routed.def $(BANK_LEFS) -o $@ --band 8.88
+	  $(BANK_DIR)/routed.def $(BANK_LEFS) -o $@ --band 8.88 \
+	  --grt-log $(BANK_ORFS_DIR)/logs/asap7/sf_bank/base/5_1_grt.log
 
 # Where the first-level reduce of each channel was placed
 CHANNEL_SHARE_MIN ?= 90

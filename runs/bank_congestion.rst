@@ -81,9 +81,11 @@ channel. That met timing with no overflow:
 (``bank_eco_2``, against four cells in ``bank_eco_1``). The same floorplan at 4 threads in place of
 6 gave the identical routed DEF, and a second detailed-routing seed (7) gave other wires with the
 same slack and no violation. The router writes no congestion report when nothing overflows, so
-the overflow picture of the earlier runs has no successor; the routed bank is shown instead, with
-the first-level logic in the channels and the band left to the return registers and the wires
-that cross it.
+``make bank-congestion`` now reads the global route's log instead and draws the picture only if
+the log's final congestion table gives no overflow (it fails on a log with overflow, on a log
+that it cannot read and without a log, as ``tests/checks/run.sh`` shows). On ``bank_route_21`` it
+reads ``0 / 0 / 0`` and marks no edge, so the routed bank is shown instead, with the first-level
+logic in the channels and the band left to the return registers and the wires that cross it.
 
 .. image:: ../doc/images/sf_bank_routed.png
    :alt: Routed bank of bank_route_21

@@ -11,6 +11,7 @@ region, and fails on an entry, a component or a size that it cannot read.
 """
 
 import argparse
+import os
 import re
 import struct
 import sys
@@ -95,6 +96,29 @@ def read_congestion(path):
     return edges
 
 
+def final_overflow(path):
+    # The last Total line of the global route's final congestion report
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) / +(\d+) / +(\d+)\s*$", open(path).read(), re.M)
+    if not totals:
+        fail(f"{path}: no final congestion table")
+    return tuple(int(value) for value in totals[-1])
+
+
+def read_edges(report, grt_log):
+    # The router writes no report when nothing overflows, so its log must say so.
+    if os.path.exists(report):
+        return read_congestion(report)
+    if not grt_log:
+        fail(f"{report} is missing, and no global route log was given")
+    if not os.path.exists(grt_log):
+        fail(f"{report} and {grt_log} are missing")
+    horizontal, vertical, total = final_overflow(grt_log)
+    if total or horizontal or vertical:
+        fail(f"{report} is missing, but {grt_log} gives an overflow of {total} tracks")
+    print(f"congestion_map: no report, and {grt_log} gives no overflow")
+    return []
+
+
 # PNG without libraries
 def write_png(path, width, height, rows):
     raw = b"".join(b"\x00" + bytes(row) for row in rows)
@@ -118,11 +142,12 @@ def main():
     parser.add_argument("-o", "--out", required=True)
     parser.add_argument("--scale", type=float, default=5.0)
     parser.add_argument("--band", type=float, default=0.0, help="height of the band along the south edge, for the summary")
+    parser.add_argument("--grt-log", help="global route log, read where the router wrote no report")
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lefs)
     die, macros, cells = read_def(args.def_file, sizes, classes)
-    edges = read_congestion(args.congestion)
+    edges = read_edges(args.congestion, args.grt_log)
 
     scale = args.scale
     width = int((die[2] - die[0]) * scale) + 1

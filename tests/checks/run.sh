@@ -98,21 +98,42 @@ fi
 awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' "$port_spef" > "$build/port_short.spef"
 must_fail port_short_spef "drivers have no parasitics" PORT_TOP_SPEF="$build/port_short.spef" port-clock
 
-# Congestion picture from a report with one entry cut short
-report=build/sf_bank/orfs/reports/asap7/sf_bank/base/congestion.rpt
-if [ -s "$report" ]; then
-  awk '/comment:/ && !cut { cut = 1; next } { print }' "$report" > "$build/congestion_cut.rpt"
-  if python3 scripts/congestion_map.py "$build/congestion_cut.rpt" build/sf_bank/routed.def \
-      $(make --no-print-directory -s print-bank-lefs) -o "$build/congestion_cut.png" > "$build/congestion_cut.log" 2>&1; then
-    echo "FAIL congestion_cut passed"
+# Congestion picture from a report with one entry cut short, and without a
+# report from a global route log that shows overflow or can't be read. The
+# real bank has no overflow, so the report is made up in the router's format.
+lefs=$(make --no-print-directory -s print-bank-lefs)
+congestion_case() {
+  local name=$1
+  local message=$2
+  shift 2
+  if python3 scripts/congestion_map.py "$@" build/sf_bank/routed.def $lefs -o "$build/$name.png" \
+      > "$build/$name.log" 2>&1; then
+    echo "FAIL $name passed"
     failed=1
+  elif grep -q "$message" "$build/$name.log"; then
+    echo "PASS $name caught: $(tail -1 "$build/$name.log")"
   else
-    echo "PASS congestion_cut caught: $(tail -1 "$build/congestion_cut.log")"
+    echo "FAIL $name failed without the expected message: $(tail -1 "$build/$name.log")"
+    failed=1
   fi
-else
-  echo "FAIL $report is missing"
-  failed=1
-fi
+}
+cat > "$build/congestion_made.rpt" <<'RPT'
+violation type: Horizontal congestion
+	srcs: net:a
+	comment: capacity:10 usage:12 congestion:2
+	bbox = (100.0, 2.0) - (101.0, 3.0) on Layer M4
+violation type: Horizontal congestion
+	srcs: net:b
+	comment: capacity:10 usage:11 congestion:1
+	bbox = (101.0, 2.0) - (102.0, 3.0) on Layer M4
+RPT
+awk '/comment:/ && !cut { cut = 1; next } { print }' "$build/congestion_made.rpt" > "$build/congestion_cut.rpt"
+congestion_case congestion_cut "read 1 of 2 entries" "$build/congestion_cut.rpt"
+printf 'Total          1546393        294405           19.04%%             3 /  1 /  7\n' > "$build/grt_over.log"
+congestion_case congestion_missing_with_overflow "gives an overflow of 7 tracks" "$build/none.rpt" --grt-log "$build/grt_over.log"
+printf 'no table here\n' > "$build/grt_bad.log"
+congestion_case congestion_missing_unread_log "no final congestion table" "$build/none.rpt" --grt-log "$build/grt_bad.log"
+congestion_case congestion_missing_no_log "no global route log was given" "$build/none.rpt"
 
 # Real layouts
 real_run bank_congestion bank-congestion

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 work=build/integration/pin_table
 mkdir -p "$work"
 def=${PIN_TABLE_DEF:-build/cunene_sf/final.def}
-run=${PIN_TABLE_RUN:-top_route_11}
+run=${PIN_TABLE_RUN:-$(sed -n 's/^PIN_TABLE_RUN ?= *//p' scripts/checks.mk)}
 [ -s "$def" ] || { echo "FAIL $def is missing"; exit 1; }
 
 failed=0
@@ -48,10 +48,12 @@ must_fail empty_group "no pin in the group AXI phase"
 sed 's/\<scan_en\>/test_en/g' "$def" > "$work/ungrouped.def"
 must_fail ungrouped "pin test_en matches 0 groups"
 
-# A pin of the mesh group moved off the east edge, and the same pin turned
-sed 's/^        + PLACED ( 464041 424784 ) N ;$/        + PLACED ( 400000 424784 ) N ;/' "$def" > "$work/off_edge.def"
+# The first M6 pin of the mesh group (ack_id) moved off the east edge, and the same pin turned
+placed=$(awk '/^    - ack_id\[/{pin=1} pin && /LAYER M6/{m6=1} pin && /PLACED/{if (m6) {print NR; exit} pin=0; m6=0}' "$def")
+[ -n "$placed" ] || { echo "FAIL no M6 pin of ack_id in $def"; exit 1; }
+sed "${placed}s/PLACED ( [0-9]* \([0-9]*\) ) N ;/PLACED ( 400000 \1 ) N ;/" "$def" > "$work/off_edge.def"
 must_fail off_edge "a M6 shape lies on no edge of the die"
-sed 's/^        + PLACED ( 464041 424784 ) N ;$/        + PLACED ( 464041 424784 ) FS ;/' "$def" > "$work/turned.def"
+sed "${placed}s/) N ;\$/) FS ;/" "$def" > "$work/turned.def"
 must_fail turned "orientation FS is not handled"
 
 # A DEF cut short inside PINS
