@@ -15,12 +15,12 @@ edge and the north channel to the mesh stop's pins at the northeast corner. The 
 buses run on M5 (red) between their planned repeaters. The routed bank is in
 `doc/images/sf_bank_routed.png` (`bank_route_21`, which the ECO `bank_eco_2` kept unchanged).*
 
-**Release 1.2 is being made from this commit.** The working copy's whole sign-off runs on the layouts of this commit (`bank_eco_2` and `top_route_12`) end in SIGNOFF PASS at both levels (28 and 29 checks, renewing `runs/signoff.csv` with `--record`), with both locked power goals met. The release run from a fresh clone is recorded in `runs/release_1_2.rst` once it has run.
+**Release 1.2: commit `79be4bc` (tag `v1.2`), signed off at both levels.** A fresh clone of that commit beside the locked limits and bench, with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release` in 104 minutes: SIGNOFF PASS under the release bars for the bank (29 checks, record 17 of 17) and for the top (30 checks, record 18 of 18), with both locked power goals met, 30.63 mW for a bank and 279.5 mW for the slice (`runs/release_1_2.rst`). The rebuilt final DEFs have the same digests as the working copy's. Commits after `79be4bc` record the release.
 
 Release 1.2 gates the clock pin of every bank macro by its read or write, and the read and write
 clocks of the head's two register files by their enables, each through a kit clock gate that the
 layout scripts size (`ICGx8DC`) and fix beside the clock pin, on the early clock branch that the
-macros need (`doc/plan.rst`, sections Bank and Clocks and resets). It also splits the bank's B3
+macros need (design plan, sections Bank and Clocks and resets). It also splits the bank's B3
 reduce into two levels in the same cycle, so that each channel picks its own candidate and only
 105 wires a channel cross the band, which removed the bank's global-route overflow at its cause
 (`runs/bank_congestion.rst`). No cycle of either level changed: the locked testbench passes with
@@ -46,7 +46,7 @@ should start from `doc/integration.rst`.
 | top sign-off setup / hold | +35.3 / +8.8 ps | +14.5 / +2.1 ps | sign-off `slack` |
 | flat timing setup / hold | +5.9 / +8.9 ps | +3.6 / +4.0 ps | `make flat-timing` |
 | insertion / skew over both levels' registers, slow | 599.9 / 56.4 ps | 581.1 / 49.7 ps | `make flat-timing` |
-| bank macro clock lead, slow / fast (routed) | about 60 / 21 ps | 71.9 / 25.8 ps | bank stage report |
+| bank macro clock lead over the registers' mean, slow / fast, at the tree stage | 58.9 / 20.8 ps | 65.4 / 19.9 ps, behind the gates | bank tree stage (`runs/bank_handoff.rst` for 1.1) |
 | bank IR drop VDD / VSS | 0.39% / 0.36% | 0.38% / 0.36% | sign-off `ir` |
 | top IR drop VDD / VSS | 1.58% / 1.76% | 1.11% / 1.25% | sign-off `ir` |
 | cells, bank / top (placed) | 11,971 / 53,653 | 11,533 / 53,153 | final databases |
@@ -126,16 +126,16 @@ Grouped by `scripts/power_groups.py` from the sign-off runs' `power/instances.ts
 
 Figures come from the runs named; `runs/runs.csv` has every run. "Sign-off" is the installed
 `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed off. The
-layouts are `bank_eco_2` and `top_route_12`. The sign-off figures are those of the working copy's whole sign-off runs with `--record` (`build/signoff/sf_bank` and `build/signoff/cunene_sf`). The stage, check and bus figures come
+layouts are `bank_eco_2` and `top_route_12`. The sign-off figures are those of release 1.2's release run on commit `79be4bc` (`runs/release_1_2_sf_bank.txt`, `runs/release_1_2_cunene_sf.txt`), which equal the working copy's record runs. The stage, check and bus figures come
 from the working copy on the same layouts, whose final DEFs have the same digests.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (28 checks) | whole run of the working copy on `bank_eco_2` |
+| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `79be4bc`, `runs/release_1_2_sf_bank.txt` |
 | bank setup / hold | >= 0 | +16.0 ps / +9.9 ps | same run (`slack`) |
 | bank IR drop | <= 1.0% | 0.38% VDD, 0.36% VSS (2.66 mV) | same run (`ir`) |
 | bank power (locked goal) | <= 36 mW | 30.63 mW | same run (`power`, `goals`) |
-| top sign-off, every check | SIGNOFF PASS | PASS (29 checks) | whole run of the working copy on `top_route_12` |
+| top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | release run on `79be4bc`, `runs/release_1_2_cunene_sf.txt` |
 | top setup / hold, every mode | >= 0 | +14.5 ps (scan_in[7] into bank 7, slow) / +2.1 ps (a foot scan input, fast) | same run (`slack`) |
 | top IR drop | <= 2.0% | 1.11% VDD, 1.25% VSS (8.7 mV), at a clock buffer of tap 3 in the spine | same run (`ir`) |
 | top DRC | no marker beyond a stock block's | no judged marker on the 414 windows checked | same run (`drc`) |
@@ -161,7 +161,7 @@ from the working copy on the same layouts, whose final DEFs have the same digest
 | gated clock edges | one edge per enabled cycle, none otherwise | pass, 7 broken copies caught | `tests/clock_edges` (`make units`) |
 | scan shift, every chain, both routed netlists | pass | pass, no wrong bit | `make scan-sim` in CI, `doc/gate_sims.rst` |
 | control outputs known after reset, four-state | pass | pass on RTL, synthesized and routed top | `make reset-sim` in CI |
-| protocol models | pass | both pass (on commit `f5f93e5`; the models are unchanged since) | `make model`, `doc/models.rst` |
+| protocol models | pass | both pass in the release clone of `79be4bc` | `make model`, `doc/models.rst` |
 
 ## Open
 
