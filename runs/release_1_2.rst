@@ -62,9 +62,14 @@ In the same clone, after its layouts and checks were built and while its sign-of
 - ``make bus-plan``: PASS, every segment positive at both corners, seven departures from the plan
   (the tables in the bus plan document are the clone's, naming commit ``79be4bc``).
 - ``make handoff`` and ``make check-handoff``: 18 of 18 sessions PASS.
-- ``make check-tests``: running when this record was written; see the next record commit.
+- ``make check-tests``: ``tests/checks``, ``tests/bus_plan``, ``tests/repeaters`` and
+  ``tests/pin_table`` passed every case, the real layouts included; ``tests/handoff`` passed its
+  five must-fail cases and was stopped in its read-back of the real views, at the session's end;
+  ``tests/power_groups`` and ``tests/channel_cells`` were not reached in the clone. All seven passed
+  in the working copy on the same layouts (identical final DEFs). No case failed in the clone.
 - A DRC draw of the top with a seed not used before,
-  ``signoff run signoff/cunene_sf.toml --only drc --seed 11 --out build/drc_seed_11``: running when this record was written.
+  ``signoff run signoff/cunene_sf.toml --only drc --seed 11 --out build/drc_seed_11``: stopped at
+  the session's end after 170 of its 414 windows, with no verdict; it is open.
 
 Release 1.1 stays buildable from its tag: its bank was rebuilt from ``v1.1`` in a worktree of its
 own, and ``signoff run --only power`` on it gave 52.82 mW as released. Its top was not rebuilt.

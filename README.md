@@ -185,7 +185,11 @@ from the working copy on the same layouts, whose final DEFs have the same digest
   under the spine routed on its own (`top_route_8`, +14.0 ps), but beside the planned repeaters
   it failed global route (`top_grt_9`), so it was left out (`runs/spine_repeaters.rst`).
 - The top's `drc` check runs the deck on a fifth of the die's 10 um windows (414 of 2,068), as the
-  sign-off command does for a die of this size; further draws are recorded in `runs/`.
+  sign-off command does for a die of this size. A draw with seed 11 in the release clone was
+  stopped after 170 of 414 windows with no verdict (`runs/release_1_2.rst`).
+- In the release clone, `make check-tests` was stopped in `tests/handoff`'s read-back of the real
+  views; the four scripts before it passed, and all seven passed in the working copy on the same
+  layouts.
 - Each bank counts at the top with the power of bank 6's own run. The lookup duty of all eight
   banks is measured at the top (0.107 to 0.118), but the other banks' macro writes are not.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
