@@ -188,7 +188,8 @@ times them in the segment tables.
      - how the repeater script finds the bus's nets and where it builds their trees (see
        Repeaters)
 
-The file also has a one-line ``description``, the trunks and the routing corridors.
+The file also has a one-line ``description``, the trunks that the repeater trees follow and the
+routing corridors (see Trunks and corridors).
 
 Spine buses
 ~~~~~~~~~~~
@@ -326,15 +327,81 @@ if it stands inside one. It is then fixed (FIRM), and the repeaters and the nets
 marked dont_touch, so that no later repair moves, resizes or removes them or buffers their wires.
 ``make top-route`` checks this on the routed database against the places that the placement
 recorded (``build/cunene_sf/routed_repeaters.txt``) and lists every stage longer than the
-spacing. ``tests/repeaters/run.sh`` shows the script stopping on a bus whose pins match no net,
-and the check failing on a moved, resized or missing repeater and on a table cut short. A pipeline
-station would cost a cycle of the latency bounds. None is planned, and the script refuses a plan
-that names one.
+spacing, and it checks the trunks and corridors again on the routed floorplan.
+``tests/repeaters/run.sh`` shows the script stopping on a bus whose pins match no net, and the
+check failing on a moved, resized or missing repeater, on a table cut short and on a spine trunk
+pinned over the east column. A pipeline station would cost a cycle of the latency bounds. None is
+planned, and the script refuses a plan that names one.
 
 There is no layer range for a signal net, so the global route takes 80% of the M3 capacity in the
 spine and 80% of the M2 capacity in the north channel between the spine and the mesh fence
 (``flow/cunene_sf/global_route.tcl``), which moves the long runs up to M5 and M7 in the spine and
 to M4 and M6 in the channel.
+
+Trunks and corridors
+~~~~~~~~~~~~~~~~~~~~
+
+The trunks and corridors follow the floorplan. Each one names the feature that it runs along
+(``along``), and the scripts that read the plan place it on the database in hand, from the die,
+the placed ``sf_bank`` instances and the ``mesh`` region. When the foot band, the pairs or the
+channel move, the trunks and corridors move with them and the plan file stays as it is. Only the
+widths, layers and capacity cuts are typed.
+
+.. list-table:: Features of the floorplan
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - ``along``
+     - trunk
+     - corridor
+   * - ``spine``
+     - vertical, on the spine's centre line, midway between the east edge of the west column and
+       the west edge of the east column
+     - from the east edge of the west column to the west edge of the east column, and from the
+       lowest bank's south edge to the highest bank's north edge
+   * - ``north_channel``
+     - horizontal, in the middle of the channel's rows, which start a macro halo (2 um)
+       above the north pair and end at the die's top edge
+     - from the spine's east edge to 2 um west of the ``mesh`` region, and from the north pair's
+       top to the die's top edge
+
+The channel corridor stops short of the mesh fence because a cut that reached into the fence
+also took M2 from the port registers' own wiring (*Spine and channel repeaters by plan*). On the
+layout of release 1.2 (``top_route_12``) the figures come out as follows, next to the typed ones
+that the plan held up to that release.
+
+.. list-table:: Trunks and corridors on the final database of release 1.2, in um
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - trunk or corridor
+     - placed on the floorplan
+     - typed in release 1.2
+   * - spine trunk, 24 um wide
+     - x 232.038
+     - x 232.038
+   * - channel trunk, 8 um wide
+     - y 428.395
+     - y 428.4
+   * - spine corridor, M3
+     - (214.056, 49.92) to (250.02, 421.44)
+     - (214.056, 49.92) to (250.02, 421.44)
+   * - channel corridor, M2
+     - (250.02, 421.44) to (444.076, 433.35)
+     - (250.02, 421.44) to (444.0, 433.35)
+
+A trunk or corridor can still be pinned by a typed ``at_um`` or ``box_um``, which then takes the
+place of the feature's figure, and a trunk without ``along`` also needs its ``direction``. Pinned
+or placed, each one is checked before use. A trunk's band (``at_um`` plus and minus half of
+``width_um``, across the whole die) and a corridor's box must lie inside the die and clear of
+every bank, and a trunk must lie inside the feature that it runs along. ``derive_bus_plan`` in
+``flow/cunene_sf/bus_plan.tcl`` does the placing and the checks for the repeater script, the
+global route settings and the repeater check, and it stops with one line for each trunk or
+corridor that does not fit, for example:
+
+.. code-block:: text
+
+   bus_plan: channel trunk at y 448.350 lies outside the die (0.000 to 433.350)
 
 Built against the plan
 ----------------------
@@ -430,15 +497,21 @@ Per-bank rows of the lookup and return buses share the tree and the OR chain, so
 can't be added up.
 
 The plan file is read strictly. ``make bus-plan`` fails if the file is missing, if it isn't valid
-JSON, if it lacks the description or a key of a bus other than ``repeater_prefix``, if a key has
-the wrong type, or if it plans a bus of which no segment was measured. All but the last are
-checked before the timing sessions start.
+JSON, if it lacks the description, the trunks, the corridors or a key of a bus other than
+``repeater_prefix``, if a key has the wrong type, if a trunk or corridor neither runs along a
+feature nor has typed figures, if a trunk or corridor does not fit the floorplan of the top's
+final database, or if it plans a bus of which no segment was measured. All but the last are
+checked before the parasitics are extracted, the floorplan by ``scripts/bus_floorplan.tcl``.
 
 ``tests/bus_plan/run.sh`` runs the target once on the layouts and then checks that it fails on a
 netlist whose completion registers are renamed, on missing top parasitics, on a slack report that
 is cut short or holds a line that can't be read, and on a plan file that is missing, cut in the
-middle, lacks a bus's spacing or plans a bus that was never measured. It also checks that the
-lookup bus's departures are listed, and that they go when a plan allows its built figures.
+middle, lacks a bus's spacing, plans a bus that was never measured or has a trunk or corridor
+with no place. Two more plans must stop the target before the parasitics: one with the channel
+trunk and corridor of release 1.2 pinned 15 um above the top edge of the die in use (read from
+the database's DEF), and one with the spine corridor pinned over the whole die, across the banks.
+The test also checks that the lookup bus's departures are listed, and that they go when a plan
+allows its built figures.
 
 Not measured here: the shift and capture modes (scan segments are timed at the functional period,
 which is stricter than shift), setup of ``scan_en`` (it is false at the functional period in impl

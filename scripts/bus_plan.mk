@@ -4,6 +4,8 @@
 # fast corners, with the wires by layer and the repeaters of each segment,
 # written to BUS_TABLE, and each bus of BUS_PLAN against its built figures,
 # written to BUS_PLAN_TABLE. Both are included in the bus plan document.
+# The plan's trunks and corridors are placed on the top's final floorplan
+# first, and one that lies off the die or over a bank stops the target.
 
 BUS_DIR ?= build/bus_plan
 BUS_TABLE ?= doc/bus_plan_slack.rst
@@ -29,6 +31,11 @@ bus-plan:
 	@$(call need_inputs,$(BANK_DIR)/final.odb $(BANK_DIR)/final.v $(BANK_DIR)/final.def \
 	  $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(BUS_TOP_NETLIST) $(TOP_SDC) $(BUS_PLAN))
 	@python3 scripts/bus_table.py --plan $(BUS_PLAN) --check-plan
+	@ODB_IN=$(TOP_DIR)/final.odb BUS_PLAN=$(BUS_PLAN) \
+	  $(PNR_CMD) scripts/bus_floorplan.tcl > $(BUS_DIR)/bus_floorplan.log 2>&1 \
+	  || { grep '^bus_plan:' $(BUS_DIR)/bus_floorplan.log || tail -5 $(BUS_DIR)/bus_floorplan.log; \
+	       echo "bus-plan: FAIL, the trunks and corridors do not fit the floorplan of $(TOP_DIR)/final.odb"; exit 1; }
+	@grep '^bus_plan:' $(BUS_DIR)/bus_floorplan.log
 	@if [ "$(BUS_BANK_SPEF)" = "$(BUS_DIR)/sf_bank.spef" ]; then \
 	  ODB_IN=$(BANK_DIR)/final.odb PARASITICS=extracted RCX_RULES=$(RCX_RULES) SPEF_OUT=$(BUS_BANK_SPEF) \
 	  $(PNR_CMD) scripts/level_parasitics.tcl > $(BUS_DIR)/sf_bank_spef.log 2>&1 \

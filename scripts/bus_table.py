@@ -90,6 +90,62 @@ PLAN_KEYS = {
     "feedthrough": str,
 }
 
+# Floorplan features that a trunk or corridor can run along, by direction
+FEATURES = {"spine": "vertical", "north_channel": "horizontal"}
+
+
+def is_number(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool)
+
+
+# Trunks and corridors, each along a feature or pinned by typed figures
+def check_floorplan_keys(path, plan):
+    trunks = plan.get("trunks")
+    if not isinstance(trunks, dict) or not trunks:
+        raise TableError(f"{path}: no trunks")
+    for name, trunk in trunks.items():
+        label = f"{name} trunk"
+        if not isinstance(trunk, dict):
+            raise TableError(f"{path}: {label} is not an object")
+        if not is_number(trunk.get("width_um")) or not trunk["width_um"] > 0:
+            raise TableError(f"{path}: {label}: width_um is {trunk.get('width_um')!r}")
+        along = trunk.get("along")
+        if along is not None and along not in FEATURES:
+            raise TableError(f"{path}: {label} runs along {along!r}, not one of {', '.join(FEATURES)}")
+        if "at_um" in trunk and not is_number(trunk["at_um"]):
+            raise TableError(f"{path}: {label}: at_um is {trunk['at_um']!r}")
+        if "direction" in trunk and trunk["direction"] not in ("vertical", "horizontal"):
+            raise TableError(f"{path}: {label}: direction is {trunk['direction']!r}")
+        if along is None and ("at_um" not in trunk or "direction" not in trunk):
+            raise TableError(f"{path}: {label} runs along no feature and has no at_um and direction")
+    corridors = plan.get("corridors")
+    if not isinstance(corridors, list) or not corridors:
+        raise TableError(f"{path}: no corridors")
+    names = set()
+    for index, corridor in enumerate(corridors):
+        if not isinstance(corridor, dict):
+            raise TableError(f"{path}: corridor {index + 1} is not an object")
+        label = f"{corridor.get('name', index + 1)} corridor"
+        if not isinstance(corridor.get("name"), str) or corridor["name"] in names:
+            raise TableError(f"{path}: {label} has no name of its own")
+        names.add(corridor["name"])
+        if not isinstance(corridor.get("layer"), str) or not re.fullmatch(r"M\d+", corridor["layer"]):
+            raise TableError(f"{path}: {label}: layer is {corridor.get('layer')!r}")
+        if not is_number(corridor.get("adjustment")) or not 0 < corridor["adjustment"] <= 1:
+            raise TableError(f"{path}: {label}: adjustment is {corridor.get('adjustment')!r}")
+        along = corridor.get("along")
+        if along is not None and along not in FEATURES:
+            raise TableError(f"{path}: {label} runs along {along!r}, not one of {', '.join(FEATURES)}")
+        box = corridor.get("box_um")
+        if box is not None and not (isinstance(box, list) and len(box) == 4 and all(map(is_number, box))
+                                    and box[0] < box[2] and box[1] < box[3]):
+            raise TableError(f"{path}: {label}: box_um is {box!r}")
+        if along is None and box is None:
+            raise TableError(f"{path}: {label} runs along no feature and has no box_um")
+    for bus in plan["buses"]:
+        if isinstance(bus, dict) and "trunk" in bus and bus["trunk"] not in trunks:
+            raise TableError(f"{path}: {bus.get('name')} runs on trunk {bus['trunk']!r}, which is not planned")
+
 
 def read_plan(path):
     try:
@@ -104,6 +160,7 @@ def read_plan(path):
         raise TableError(f"{path}: no description")
     if not isinstance(plan.get("buses"), list) or not plan["buses"]:
         raise TableError(f"{path}: no buses")
+    check_floorplan_keys(path, plan)
     buses = {}
     for index, bus in enumerate(plan["buses"]):
         if not isinstance(bus, dict):

@@ -13,3 +13,182 @@ proc read_bus_plan {path} {
   close $channel
   return $plan
 }
+
+# Trunks and corridors placed on the block's floorplan. One that names a
+# feature (along) is placed on it unless a typed at_um or box_um pins it. The
+# error lists every one that leaves the die or its feature or crosses a bank.
+proc derive_bus_plan {plan block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+  lassign $die_box die_x0 die_y0 die_x1 die_y1
+
+  # Banks and the spine between their columns
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sf_bank"} continue
+    set box [$inst getBBox]
+    lappend banks [list [$inst getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      {expr {double($value) / $dbu}}]]
+  }
+  if {![llength $banks]} {
+    error "bus_plan: no sf_bank instance in the block, so the spine can't be found"
+  }
+  set middle [expr {($die_x0 + $die_x1) / 2}]
+  set spine_west ""
+  set spine_east ""
+  foreach bank $banks {
+    lassign $bank name x0 y0 x1 y1
+    if {($x0 + $x1) / 2 < $middle} {
+      set spine_west [expr {$spine_west eq "" ? $x1 : max($spine_west, $x1)}]
+    } else {
+      set spine_east [expr {$spine_east eq "" ? $x0 : min($spine_east, $x0)}]
+    }
+  }
+  if {$spine_west eq "" || $spine_east eq "" || $spine_east <= $spine_west} {
+    error "bus_plan: the banks stand in no two columns, so the spine can't be found"
+  }
+  set banks_south [tcl::mathfunc::min {*}[lmap bank $banks {lindex $bank 2}]]
+  set banks_north [tcl::mathfunc::max {*}[lmap bank $banks {lindex $bank 4}]]
+
+  # The north channel's rows, which start a macro halo above the north pair
+  set rows_south ""
+  foreach row [$block getRows] {
+    set y [expr {double([[$row getBBox] yMin]) / $dbu}]
+    if {$y >= $banks_north && ($rows_south eq "" || $y < $rows_south)} {
+      set rows_south $y
+    }
+  }
+
+  # The channel corridor stops 2 um short of the mesh fence. A cut that
+  # reached into the fence also took M2 from the port registers' own wiring.
+  set mesh_west ""
+  set mesh [$block findRegion mesh]
+  if {$mesh ne "NULL"} {
+    foreach box [$mesh getBoundaries] {
+      set x [expr {double([$box xMin]) / $dbu}]
+      set mesh_west [expr {$mesh_west eq "" ? $x : min($mesh_west, $x)}]
+    }
+  }
+
+  set features [dict create \
+    spine [dict create direction vertical across [list $spine_west $spine_east] \
+      box [list $spine_west $banks_south $spine_east $banks_north]] \
+    north_channel [dict create direction horizontal]]
+  if {$rows_south ne ""} {
+    dict set features north_channel across [list $rows_south $die_y1]
+  }
+  if {$mesh_west ne ""} {
+    dict set features north_channel box [list $spine_east $banks_north [expr {$mesh_west - 2.0}] $die_y1]
+  }
+  set missing [dict create across "the block has no row above the north pair" box "the block has no mesh region"]
+
+  set failures {}
+
+  # Trunks
+  dict for {name trunk} [dict get $plan trunks] {
+    set label "$name trunk"
+    set width [expr {double([dict get $trunk width_um])}]
+    if {[dict exists $trunk along]} {
+      set along [dict get $trunk along]
+      if {![dict exists $features $along]} {
+        lappend failures "bus_plan: $label runs along $along, which is no feature of the floorplan"
+        continue
+      }
+      set feature [dict get $features $along]
+      dict set trunk direction [dict get $feature direction]
+      if {![dict exists $feature across]} {
+        lappend failures "bus_plan: $label can't be placed along the [string map {_ " "} $along], [dict get $missing across]"
+        continue
+      }
+      lassign [dict get $feature across] low high
+      if {![dict exists $trunk at_um]} {
+        dict set trunk at_um [expr {($low + $high) / 2}]
+      }
+    } elseif {![dict exists $trunk at_um] || ![dict exists $trunk direction]} {
+      lappend failures "bus_plan: $label runs along no feature and has no at_um and direction"
+      continue
+    }
+    set at [dict get $trunk at_um]
+    if {[dict get $trunk direction] eq "vertical"} {
+      set axis x
+      set band [list [expr {$at - $width / 2}] $die_y0 [expr {$at + $width / 2}] $die_y1]
+      set die_low $die_x0
+      set die_high $die_x1
+    } else {
+      set axis y
+      set band [list $die_x0 [expr {$at - $width / 2}] $die_x1 [expr {$at + $width / 2}]]
+      set die_low $die_y0
+      set die_high $die_y1
+    }
+    set place [format "%s at %s %.3f" $label $axis $at]
+    if {$at - $width / 2 < $die_low || $at + $width / 2 > $die_high} {
+      lappend failures [format "bus_plan: %s lies outside the die (%.3f to %.3f)" $place $die_low $die_high]
+    }
+    lassign $band band_x0 band_y0 band_x1 band_y1
+    set crossed {}
+    foreach bank $banks {
+      lassign $bank bank_name x0 y0 x1 y1
+      if {$band_x0 < $x1 && $band_x1 > $x0 && $band_y0 < $y1 && $band_y1 > $y0} {
+        lappend crossed $bank_name
+      }
+    }
+    if {[llength $crossed]} {
+      lappend failures [format "bus_plan: %s, %.1f um wide, overlaps %s" $place $width [join $crossed ", "]]
+    }
+    if {[dict exists $trunk along]} {
+      lassign [dict get $features [dict get $trunk along] across] low high
+      if {$at - $width / 2 < $low - 1e-6 || $at + $width / 2 > $high + 1e-6} {
+        lappend failures [format "bus_plan: %s, %.1f um wide, is not inside the %s (%.3f to %.3f)" \
+          $place $width [string map {_ " "} [dict get $trunk along]] $low $high]
+      }
+    }
+    dict set plan trunks $name $trunk
+  }
+
+  # Corridors
+  set corridors {}
+  foreach corridor [dict get $plan corridors] {
+    set label "[dict get $corridor name] corridor"
+    if {![dict exists $corridor box_um]} {
+      if {![dict exists $corridor along]} {
+        lappend failures "bus_plan: $label runs along no feature and has no box_um"
+        continue
+      }
+      set along [dict get $corridor along]
+      if {![dict exists $features $along]} {
+        lappend failures "bus_plan: $label runs along $along, which is no feature of the floorplan"
+        continue
+      }
+      if {![dict exists $features $along box]} {
+        lappend failures "bus_plan: $label can't be placed along the [string map {_ " "} $along], [dict get $missing box]"
+        continue
+      }
+      dict set corridor box_um [dict get $features $along box]
+    }
+    lassign [dict get $corridor box_um] x0 y0 x1 y1
+    set place [format "%s (%.3f, %.3f) to (%.3f, %.3f)" $label $x0 $y0 $x1 $y1]
+    if {$x1 <= $x0 || $y1 <= $y0} {
+      lappend failures "bus_plan: $place is empty"
+    } elseif {$x0 < $die_x0 || $y0 < $die_y0 || $x1 > $die_x1 || $y1 > $die_y1} {
+      lappend failures [format "bus_plan: %s lies outside the die (%.3f, %.3f) to (%.3f, %.3f)" $place {*}$die_box]
+    }
+    set crossed {}
+    foreach bank $banks {
+      lassign $bank bank_name bank_x0 bank_y0 bank_x1 bank_y1
+      if {$x0 < $bank_x1 && $x1 > $bank_x0 && $y0 < $bank_y1 && $y1 > $bank_y0} {
+        lappend crossed $bank_name
+      }
+    }
+    if {[llength $crossed]} {
+      lappend failures "bus_plan: $place overlaps [join $crossed {, }]"
+    }
+    lappend corridors $corridor
+  }
+  dict set plan corridors $corridors
+
+  if {[llength $failures]} {
+    error [join $failures \n]
+  }
+  return $plan
+}

@@ -1,7 +1,7 @@
 # Global route settings of the top
 source [file join [file dirname [info script]] repair_options.tcl]
 source [file join [file dirname [info script]] bus_plan.tcl]
-set plan [read_bus_plan $::env(BUS_PLAN)]
+set plan [derive_bus_plan [read_bus_plan $::env(BUS_PLAN)] [ord::get_db_block]]
 
 # Bus corridors. There is no layer range for a signal net, so the spine's M3
 # and the north channel's M2 lose most of their capacity instead, which moves
@@ -9,7 +9,8 @@ set plan [read_bus_plan $::env(BUS_PLAN)]
 foreach corridor [dict get $plan corridors] {
   set_global_routing_region_adjustment [dict get $corridor box_um] \
     -layer [dict get $corridor layer] -adjustment [dict get $corridor adjustment]
-  puts "global_route: [dict get $corridor name] corridor, [dict get $corridor layer] capacity cut by [dict get $corridor adjustment]"
+  puts [format "global_route: %s corridor (%.3f, %.3f) to (%.3f, %.3f), %s capacity cut by %s" \
+    [dict get $corridor name] {*}[dict get $corridor box_um] [dict get $corridor layer] [dict get $corridor adjustment]]
 }
 
 # Sign-off times the port paths from a later reference register than the

@@ -15,6 +15,14 @@ if {[lindex $lines 0] ne [join {bus instance cell planned_x planned_y x y} "\t"]
 
 set failures {}
 set planned [dict create]
+
+# Trunks and corridors still on the routed floorplan
+if {[catch {derive_bus_plan $plan $block} message]} {
+  foreach line [split $message \n] {
+    lappend failures [string map {"bus_plan: " ""} $line]
+  }
+}
+
 foreach line [lrange $lines 1 end] {
   set fields [split $line \t]
   if {[llength $fields] != 7} {

@@ -4,9 +4,13 @@
 # procedures below share are declared global.
 global plan block dbu margin buffer_masters rows row_height taken region_boxes
 source [file join [file dirname [info script]] bus_plan.tcl]
-set plan [read_bus_plan $::env(BUS_PLAN)]
-
 set block [ord::get_db_block]
+set plan [derive_bus_plan [read_bus_plan $::env(BUS_PLAN)] $block]
+dict for {name trunk} [dict get $plan trunks] {
+  puts [format "repeaters: %s trunk %s at %.3f um, %.1f um wide" $name [dict get $trunk direction] \
+    [dict get $trunk at_um] [dict get $trunk width_um]]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set margin [dict get $plan legal_margin_um]
 
@@ -212,6 +216,10 @@ proc legal_place {x y width} {
             set moved 1
             break
           }
+        }
+        if {!$moved && [straddles $left $row_y $width]} {
+          set left [expr {$left + $direction * $site}]
+          set moved 1
         }
       }
       if {$left < $row_x0 || $left + $width > $row_x1 || [straddles $left $row_y $width]} continue

@@ -210,7 +210,8 @@ $(TOP_DIR)/routed_report.txt: $(TOP_DIR)/routed.odb
 
 # Planned repeaters after every repair, where the placement put them
 $(TOP_DIR)/routed_repeaters.txt: $(TOP_DIR)/routed.odb $(TOP_DIR)/repeaters.tsv flow/cunene_sf/repeater_check.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json
-	BUS_PLAN=flow/cunene_sf/bus_plan.json REPEATER_TABLE=$(TOP_DIR)/repeaters.tsv ODB_IN=$< REPORT_OUT=$@.new \
+	BUS_PLAN=flow/cunene_sf/bus_plan.json \
+	REPEATER_TABLE=$(TOP_DIR)/repeaters.tsv ODB_IN=$< REPORT_OUT=$@.new \
 	$(PNR_CMD) flow/cunene_sf/repeater_check.tcl > $(TOP_DIR)/routed_repeaters.log 2>&1 || { tail -5 $@.new; tail -3 $(TOP_DIR)/routed_repeaters.log; exit 1; }
 	mv $@.new $@
 	@cat $@

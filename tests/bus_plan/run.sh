@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The bus plan must fail on a bus it can't find, a missing parasitics file, a cut report and a bad plan file, and pass on the real layouts
+# The bus plan must fail on a bus it can't find, a missing parasitics file, a cut report, a bad plan file and a trunk or corridor off the floorplan, and pass on the real layouts
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -87,12 +87,19 @@ must_fail garbled_report "no slack for lookup u_bank3" python3 scripts/bus_table
   --reports "$work/garbled.txt" $normal/bus_fast_func.txt $normal/bus_slow_impl.txt $normal/bus_fast_impl.txt
 
 # Plan files that the table must refuse: a bus that was never measured, a
-# bus without its spacing, JSON cut in the middle, and a path that isn't there
+# bus without its spacing, a trunk and a corridor with no place, JSON cut in
+# the middle, and a path that isn't there
 python3 - "$plan" "$work" <<'END'
-import json, sys
+import copy, json, sys
 plan = json.load(open(sys.argv[1]))
 extra = dict(plan, buses=plan["buses"] + [dict(plan["buses"][0], name="refill")])
 json.dump(extra, open(f"{sys.argv[2]}/unmeasured.json", "w"), indent=2)
+unplaced = copy.deepcopy(plan)
+del unplaced["trunks"]["channel"]["along"]
+json.dump(unplaced, open(f"{sys.argv[2]}/unplaced_trunk.json", "w"), indent=2)
+unplaced = copy.deepcopy(plan)
+del unplaced["corridors"][0]["along"]
+json.dump(unplaced, open(f"{sys.argv[2]}/unplaced_corridor.json", "w"), indent=2)
 del plan["buses"][0]["spacing_um"]
 json.dump(plan, open(f"{sys.argv[2]}/no_spacing.json", "w"), indent=2)
 END
@@ -105,10 +112,47 @@ if [ -e $work/cut_plan_make/bus_slow_func.log ]; then
   failed=1
 fi
 for bad in "unmeasured:refill is planned but no segment of it was measured" "no_spacing:lookup has no spacing_um" \
+           "unplaced_trunk:channel trunk runs along no feature" "unplaced_corridor:spine corridor runs along no feature" \
            "cut:not valid JSON" "absent:absent.json: No such file"; do
   name=${bad%%:*}
   must_fail "${name}_plan" "${bad#*:}" python3 scripts/bus_table.py --out "$work/${name}_plan_slack.rst" \
     "${table_args[@]}" --plan "$work/$name.json" --plan-out "$work/${name}_plan_table.rst" --reports "${reports[@]}"
+done
+
+# Trunks and corridors that the top's floorplan can't hold. The channel trunk
+# and corridor of release 1.2 are pinned 15 um above the die of the database
+# in use, and the spine corridor is pinned over the whole die.
+python3 - "$plan" "$work" build/cunene_sf/final.def <<'END'
+import copy, json, re, sys
+plan = json.load(open(sys.argv[1]))
+text = open(sys.argv[3]).read(100000)
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+x0, y0, x1, y1 = (int(value) / units for value in
+                  re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
+pinned = copy.deepcopy(plan)
+shift = y1 + 15.0 - 428.4
+pinned["trunks"]["channel"]["at_um"] = y1 + 15.0
+channel = next(corridor for corridor in pinned["corridors"] if corridor["name"] == "channel")
+channel["box_um"] = [250.02, 421.44 + shift, 444.0, 433.35 + shift]
+json.dump(pinned, open(f"{sys.argv[2]}/off_die.json", "w"), indent=2)
+over = copy.deepcopy(plan)
+spine = next(corridor for corridor in over["corridors"] if corridor["name"] == "spine")
+spine["box_um"] = [x0, y0, x1, y1]
+json.dump(over, open(f"{sys.argv[2]}/over_banks.json", "w"), indent=2)
+END
+must_fail off_die "channel trunk at y [0-9.]* lies outside the die" \
+  run_make BUS_DIR=$work/off_die BUS_TABLE=$work/off_die.rst BUS_PLAN_TABLE=$work/off_die_plan.rst \
+  BUS_PLAN=$work/off_die.json "${spefs[@]}" bus-plan
+grep -q "channel corridor .* lies outside the die" "$work/off_die.log" \
+  || { echo "FAIL the off_die case did not name the channel corridor"; failed=1; }
+must_fail over_banks "spine corridor .* overlaps u_bank" \
+  run_make BUS_DIR=$work/over_banks BUS_TABLE=$work/over_banks.rst BUS_PLAN_TABLE=$work/over_banks_plan.rst \
+  BUS_PLAN=$work/over_banks.json "${spefs[@]}" bus-plan
+for name in off_die over_banks; do
+  if [ -e $work/$name/bus_slow_func.log ]; then
+    echo "FAIL the $name plan was checked only after the timing sessions"
+    failed=1
+  fi
 done
 
 # Departures of the lookup bus are marked against a plan that its built
@@ -146,12 +190,12 @@ else
   failed=1
 fi
 
-for table in cut renamed missing garbled no_plan cut_plan_make; do
+for table in cut renamed missing garbled no_plan cut_plan_make off_die over_banks; do
   for file in "$work/$table.rst" "$work/${table}_plan.rst"; do
     [ -e "$file" ] && { echo "FAIL the $table case wrote $file"; failed=1; }
   done
 done
-for name in unmeasured no_spacing cut absent; do
+for name in unmeasured no_spacing unplaced_trunk unplaced_corridor cut absent; do
   for file in "$work/${name}_plan_slack.rst" "$work/${name}_plan_table.rst"; do
     [ -e "$file" ] && { echo "FAIL the ${name} plan case wrote $file"; failed=1; }
   done

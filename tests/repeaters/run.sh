@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The repeater plan must stop on a bus that matches no net, and the repeater check on a moved, resized or missing repeater
+# The repeater plan must stop on a bus that matches no net, and the repeater check on a moved, resized or missing repeater or a trunk over the banks
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -59,9 +59,10 @@ fi
 must_fail misspelt_bus "the completion bus matches no net" \
   env BUS_PLAN=$work/misspelt.json REPEATER_TABLE=$work/misspelt.tsv $pnr "$work/plan.tcl"
 
-# The routed top against tables that differ from it in one repeater
+# The routed top against tables that differ from it in one repeater, and
+# against a plan whose spine trunk is pinned onto the east column
 check() {
-  env BUS_PLAN=$plan REPEATER_TABLE="$1" ODB_IN=$routed REPORT_OUT="$work/$2.txt" $pnr flow/cunene_sf/repeater_check.tcl
+  env BUS_PLAN=${3:-$plan} REPEATER_TABLE="$1" ODB_IN=$routed REPORT_OUT="$work/$2.txt" $pnr flow/cunene_sf/repeater_check.tcl
 }
 if check "$table" real > "$work/check_real.log" 2>&1; then
   echo "PASS routed top: $(tail -1 "$work/check_real.log")"
@@ -78,5 +79,12 @@ awk -F'\t' 'BEGIN { OFS = "\t" } { print } END { print "lookup", "spine_lookup_a
 must_fail missing "spine_lookup_absent is gone" check "$work/missing.tsv" missing
 { head -3 "$table"; sed -n 4p "$table" | cut -f1-4; } > "$work/cut.tsv"
 must_fail cut_table "unparsed line" check "$work/cut.tsv" cut
+python3 - "$plan" "$work/east_trunk.json" <<'PYTHON'
+import json, sys
+plan = json.load(open(sys.argv[1]))
+plan["trunks"]["spine"]["at_um"] = 300.0
+json.dump(plan, open(sys.argv[2], "w"), indent=2)
+PYTHON
+must_fail east_trunk "spine trunk at x 300.000, 24.0 um wide, overlaps u_bank1" check "$table" east_trunk "$work/east_trunk.json"
 
 exit $failed
