@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/cunene_sf/rules.mk
 include scripts/handoff.mk
 include scripts/checks.mk
+include scripts/foot.mk
 include scripts/bus_plan.mk
 include tools/equiv.mk
 include tools/sim.mk
@@ -36,6 +37,7 @@ help:
 	@echo "make handoff          hand-off views of both levels in build/handoff"
 	@echo "make check-handoff    read the hand-off views back in OpenROAD"
 	@echo "make bus-plan         routed slack, layers and repeaters of the long buses"
+	@echo "make foot-report      placed area, spread and worst paths of the top's foot"
 	@echo "make pin-table        pin table of the integration notes"
 	@echo "make bank-congestion  picture of the bank's global-route overflow"
 	@echo "make check-tests      must-fail tests of the project's checks"

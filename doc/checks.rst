@@ -379,3 +379,110 @@ is missing, a clock has no arrival, or more than 1% of the drivers have no paras
 (``port_short_spef`` above). Flat timing computes its own mean over the registers of both levels,
 which comes out a few picoseconds later, because the bank's registers sit behind the bank's own
 tree.
+
+Foot report
+-----------
+
+The foot band's height is derived from the foot as it is placed, so we measure the foot on each
+floorplan trial and on the routed top. ``make foot-report`` reads a placed or routed top (``FOOT_ODB``, by default
+``build/cunene_sf/routed.odb``) and writes ``FOOT_REPORT`` (``build/foot/foot_report.txt``). With
+``FOOT_EXTRACT=1`` the wires are extracted, and with ``FOOT_EXTRACT=0`` they are estimated from the
+placement, which suits a placed trial. The clocks are propagated when the database holds a clock
+tree and ideal otherwise. The slow session writes the areas, the placement and the setup paths,
+and the fast session the hold paths, reading the SPEF that the slow one extracted. A placed top
+takes about 10 seconds and the routed one about 20.
+
+Every standard cell of the top belongs to exactly one unit, given by the first rule that takes it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - cells
+   * - planned repeaters
+     - names with a prefix of the bus plan, or listed in the repeater table
+   * - clock and reset
+     - buffers, inverters and clock gates on the clock nets from ``clk``, and ``u_clock_reset.*``
+   * - port registers
+     - registers within two gates of a ``req_*`` input (buffers and inverters not counted) or
+       driving ``rsp_*`` or ``req_ready`` through single-input cells, with the cells between
+   * - foot bus registers
+     - the foot's registers behind the banks' ``lk_*`` pins and behind their ``rt_*`` pins, traced
+       through the logic between, and ``u_foot.completion_*``
+   * - sf_config and AXI slave
+     - ``u_config.*``, ``u_axi_slave.*``
+   * - sf_foot, head
+     - ``u_foot.*``, ``u_head.*``
+
+Most logic cells lost their module's name in synthesis. Such a cell goes to the unit that holds
+most of the ends of its fan-out cone, traced through logic alone. The ends are registers and clock
+gates (their own unit), output ports (``req_*`` and ``rsp_*`` count for the port registers,
+``axi_*`` for config and AXI, ``snp_*`` for the head), the banks' ``lk_*`` pins (foot bus) and the
+register files' pins (head). A register's scan enable pin counts for no unit, so the scan enable
+tree stays unattributed, and the report gives that share.
+
+Placement is counted by cell centre in two zones: the foot band, from y = 0 to the lowest bank,
+and the spine's lowest 50 um, between the bank columns above the band. Each zone is cut into
+columns of 10 um from its west edge. The foot units are sf_foot, config and AXI, the port
+registers and the foot bus registers. A unit's reach is measured from the spine foot, the point on
+the spine's centre line at the band's top edge.
+
+The worst path of each class is taken at setup (slow) and hold (fast). A path ends on a register's
+data pin or an output port, never on a scan input or scan enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - class
+     - paths
+   * - ``check_port``
+     - the port register (``u_foot.u_port.port_*``) to the table, CAM and age registers
+       (``u_foot.u_table.*``, ``u_foot.u_cam.*``, ``u_foot.u_age.*``)
+   * - ``check_replay``
+     - the replay source (``u_foot.u_table.replay_pick*``, ``u_foot.u_table.entry_key*``) to the same
+   * - ``request``, ``result``
+     - from the ``req_*`` inputs, to the ``rsp_*`` outputs
+   * - ``axi_inputs``, ``axi_outputs``
+     - from the AXI inputs (``axi_phase`` belongs to the cache pipeline), to the ``axi_*`` outputs
+   * - ``axi_registers``
+     - among the registers of ``u_axi_slave`` and ``u_config``
+   * - ``issue_in``, ``issue_out``
+     - into the issue registers, and from them to the top's own registers
+   * - ``return_out``, ``completion_out``
+     - from the return registers, from ``u_foot.completion_*``
+
+The check compares the port register, a new request or a replay, with the table's entries and the
+CAM's victims in one cycle and writes its outcome into the table. A replay loads the port register
+from the table's replay pick and entry keys, which is why they are the check's second source.
+
+The report fails on a missing input, an unparsed line of the repeater table, a unit rule or class
+that matches nothing and a class without a timed path. ``tests/foot_report/run.sh`` (in ``make
+check-tests``) runs it on the placed top and shows it failing on a missing database, on a copy of
+the database with the port registers renamed and on constraints that take the request inputs off
+timing.
+
+On the routed top of release 1.2 (``top_route_12``), the top's 53,153 cells hold 8,364 um2, of
+which 5,846 um2 belong to the foot units and 0.7% stays unattributed.
+
+.. list-table:: Foot of ``top_route_12``
+   :header-rows: 1
+
+   * -
+     - foot band
+     - spine, lowest 50 um
+   * - cell area, all units
+     - 2,918 um2 (13% of the band)
+     - 556 um2 (31%)
+   * - cell area, foot units
+     - 2,861 um2
+     - 540 um2
+   * - columns with cells of more than 40% of their area
+     - x = 190 to 280 um
+     - x = 214 to 234 um
+
+sf_foot's centroid lies 51 um above the spine foot, and 2,026 of its 4,745 um2 stand higher up the
+spine than both zones. The tightest classes at setup are ``request`` (+38.0 ps),
+``issue_in`` (+47.3 ps) and ``check_port`` (+47.8 ps, over 226 um between its ends), and at hold
+``axi_inputs`` (+17.2 ps).

@@ -20,6 +20,7 @@ check-tests:
 	tests/handoff/run.sh
 	tests/power_groups/run.sh
 	tests/channel_cells/run.sh
+	tests/foot_report/run.sh
 
 # Pin table of the integration notes, from the top's final DEF
 PIN_TABLE_RUN ?= top_route_12
