@@ -750,35 +750,5 @@ sources.VSS = [
   ["M9", 423.200, 372.000],
   ["M9", 423.200, 378.000],
   ["M9", 423.200, 384.000],
-  ["M9", 34.400, 415.200],
-  ["M9", 34.400, 421.200],
-  ["M9", 34.400, 427.200],
-  ["M9", 77.600, 415.200],
-  ["M9", 77.600, 421.200],
-  ["M9", 77.600, 427.200],
-  ["M9", 120.800, 415.200],
-  ["M9", 120.800, 421.200],
-  ["M9", 120.800, 427.200],
-  ["M9", 164.000, 415.200],
-  ["M9", 164.000, 421.200],
-  ["M9", 164.000, 427.200],
-  ["M9", 207.200, 415.200],
-  ["M9", 207.200, 421.200],
-  ["M9", 207.200, 427.200],
-  ["M9", 250.400, 415.200],
-  ["M9", 250.400, 421.200],
-  ["M9", 250.400, 427.200],
-  ["M9", 293.600, 415.200],
-  ["M9", 293.600, 421.200],
-  ["M9", 293.600, 427.200],
-  ["M9", 336.800, 415.200],
-  ["M9", 336.800, 421.200],
-  ["M9", 336.800, 427.200],
-  ["M9", 380.000, 415.200],
-  ["M9", 380.000, 421.200],
-  ["M9", 380.000, 427.200],
-  ["M9", 423.200, 415.200],
-  ["M9", 423.200, 421.200],
-  ["M9", 423.200, 427.200],
 ]
 # End of bumps

@@ -2,13 +2,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The head's region has served the placer. Left in place it would keep the
-# clock and repair buffers out of the head, away from the registers they drive.
-set head_group [$block findGroup head]
-if {$head_group ne "NULL"} {
-  set head_region [$head_group getRegion]
-  odb::dbGroup_destroy $head_group
-  odb::dbRegion_destroy $head_region
+# The head's and the foot's regions have served the placer. Left in place they
+# would keep the clock and repair buffers away from the registers they drive.
+foreach name {head foot} {
+  set group [$block findGroup $name]
+  if {$group ne "NULL"} {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]

@@ -29,8 +29,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # The foot band is a whole multiple of 0.192 um, the common period of the M4
 # and M6 tracks, so that the lowest pair's pins land on the top's tracks.
 export TOP_SPINE_WIDTH = 36.0
-export TOP_FOOT_HEIGHT = 49.92
-export TOP_CHANNEL_HEIGHT = 12.0
+export TOP_FOOT_HEIGHT = 30.528
+export TOP_CHANNEL_HEIGHT = 11.6
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 BANK_SIZE := $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(TOP_BANK_LEF) | head -1)
@@ -54,10 +54,16 @@ export TOP_HEAD_DENSITY = 0.7
 # Each register-file clock gate, fixed beside its clock pin by the floorplan
 export TOP_REGFILE_GATE = ICGx8DC_ASAP7_75t_L
 export TOP_MESH_DENSITY = 0.3
+# The foot's region is sized for its synthesized cells at this density, and
+# leaves a lane along each bank edge of the spine for the bus registers, the
+# planned repeaters and the port cells of the lowest pair, which stay free
+export TOP_FOOT_DENSITY = 0.6
+export TOP_FOOT_LANE = 4.0
 export PDN_TCL = $(SF_ROOT)/flow/cunene_sf/pdn.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SF_ROOT)/flow/cunene_sf/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SF_ROOT)/flow/cunene_sf/port_buffers.tcl
 export PRE_IO_PLACEMENT_TCL = $(SF_ROOT)/flow/cunene_sf/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5

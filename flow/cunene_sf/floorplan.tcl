@@ -528,5 +528,139 @@ foreach member [dict keys $members] {
 puts [format "floorplan: head region from (%.2f, %.2f) to (%.2f, %.2f) holds %d cells of %.0f um2, %d of them by name" \
   {*}$head_box [dict size $members] $head_area $named]
 
+# Foot region around the spine foot. The foot's one-cycle check runs from the
+# port register through the table and the victim CAM and back, so the foot is
+# kept compact: the region takes the band's rows beside the spine foot and the
+# spine's lowest rows together, with the band part and the spine part sized so
+# that their farthest places lie equally far from the spine foot. The spine
+# part leaves a lane of TOP_FOOT_LANE along each bank, because the placer keeps
+# every other cell out of a region, and the bus registers, which loop back into
+# the scheduler, would otherwise stand above it. A region
+# along the whole band spread the foot and lost about 850 ps. The foot's
+# issue, return and completion bus registers stay out of it and free, because
+# holding them at the foot crowded the lower spine's edge beyond its tracks.
+proc registers_ahead {net levels found_name} {
+  upvar $found_name found
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [[$driver getMaster] getType] ne "CORE"} return
+  dict set found [$driver getName] 1
+  if {[[$driver getMaster] isSequential] || $levels == 0 || ![single_input $driver]} return
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      registers_ahead [$iterm getNet] [expr {$levels - 1}] found
+    }
+  }
+}
+
+set bus_cells [dict create]
+foreach entry $banks {
+  foreach iterm [[lindex $entry 1] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[string match lk_* $pin]} {
+      registers_ahead $net 4 bus_cells
+    } elseif {[string match rt_* $pin]} {
+      registers_behind $net {} 3 bus_cells
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_foot.completion_* [$inst getName]]} {
+    dict set bus_cells [$inst getName] 1
+  }
+}
+set bus_registers 0
+dict for {name value} $bus_cells {
+  if {[[[$block findInst $name] getMaster] isSequential]} {
+    incr bus_registers
+  }
+}
+if {$bus_registers == 0} {
+  error "floorplan: no bus register of the foot found from the banks' lk_* and rt_* pins"
+}
+
+set foot_members [dict create]
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[dict exists $mesh $name] || [dict exists $axi_outputs $name] || [dict exists $resets $name]
+      || [dict exists $members $name] || [dict exists $bus_cells $name] || [$inst isFixed]} continue
+  if {[string match u_foot.* $name]} {
+    dict set foot_members $name 1
+  } elseif {![$master isSequential]} {
+    lappend candidates $inst
+  }
+}
+set foot_named [dict size $foot_members]
+if {$foot_named == 0} {
+  error "floorplan: no cell of u_foot"
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  set rest {}
+  foreach inst $candidates {
+    set loads_inside 1
+    set drivers_inside 1
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[$iterm isOutputSignal]} {
+        set drives 1
+        if {![net_side_inside $net loads $foot_members]} {
+          set loads_inside 0
+        }
+      } elseif {![net_side_inside $net drivers $foot_members]} {
+        set drivers_inside 0
+      }
+    }
+    if {$drives && ($loads_inside || $drivers_inside)} {
+      dict set foot_members [$inst getName] 1
+      set changed 1
+    } else {
+      lappend rest $inst
+    }
+  }
+  set candidates $rest
+}
+
+# Band part W wide and spine part S tall, with W / 2 + F = S + spine / 2 for a
+# band of F, and their rows holding the foot at TOP_FOOT_DENSITY.
+set foot_area [area_of $block $foot_members]
+set foot_rows [expr {$foot - $halo}]
+set lane $::env(TOP_FOOT_LANE)
+set spine_rows [expr {$spine - 2 * $halo - 2 * $lane}]
+set capacity [expr {$foot_area / $::env(TOP_FOOT_DENSITY)}]
+set foot_width [expr {($capacity - $spine_rows * ($foot - $spine / 2)) / ($foot_rows + $spine_rows / 2)}]
+set foot_width [expr {min(max($foot_width, $spine), $die_width)}]
+set foot_spine [expr {max(0.0, ($capacity - $foot_width * $foot_rows) / $spine_rows)}]
+if {$foot_spine > 2 * $bank_height} {
+  error [format "floorplan: the foot region would reach %.1f um up the spine, above the second pair" $foot_spine]
+}
+set foot_west [expr {max(0.0, $centre_x - $foot_width / 2)}]
+set foot_east [expr {min($die_width, $centre_x + $foot_width / 2)}]
+set region [odb::dbRegion_create $block foot]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value [list $foot_west 0.0 $foot_east $foot] {expr {round($value * $dbu)}}]
+odb::dbBox_create $region {*}[lmap value [list [expr {$bank_width + $halo + $lane}] $foot \
+  [expr {$bank_width + $spine - $halo - $lane}] [expr {$foot + $foot_spine}]] \
+  {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region foot]
+foreach member [dict keys $foot_members] {
+  $group addInst [$block findInst $member]
+}
+puts [format "floorplan: foot region from x %.2f to %.2f in the band and up to y %.2f in the spine holds %d cells of %.0f um2 (%d by name), reach %.1f um; %d bus registers and %d cells on their paths left free" \
+  $foot_west $foot_east [expr {$foot + $foot_spine}] [dict size $foot_members] $foot_area $foot_named \
+  [expr {max($foot_width / 2 + $foot, $foot_spine + $spine / 2)}] $bus_registers [expr {[dict size $bus_cells] - $bus_registers}]]
+
 puts [format "floorplan: die %.2f x %.2f um, foot band %.2f um, %d pairs of %.2f x %.2f um, spine %.2f um, north channel %.2f um" \
   $die_width $die_height $foot $pairs $bank_width $bank_height $spine $channel]
