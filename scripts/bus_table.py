@@ -142,6 +142,9 @@ def check_floorplan_keys(path, plan):
             raise TableError(f"{path}: {label}: box_um is {box!r}")
         if along is None and box is None:
             raise TableError(f"{path}: {label} runs along no feature and has no box_um")
+        pair = corridor.get("from_pair")
+        if pair is not None and (not isinstance(pair, int) or isinstance(pair, bool) or pair < 0):
+            raise TableError(f"{path}: {label}: from_pair is {pair!r}, not a pair number")
     for bus in plan["buses"]:
         if isinstance(bus, dict) and "trunk" in bus and bus["trunk"] not in trunks:
             raise TableError(f"{path}: {bus.get('name')} runs on trunk {bus['trunk']!r}, which is not planned")

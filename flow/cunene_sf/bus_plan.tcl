@@ -164,7 +164,19 @@ proc derive_bus_plan {plan block} {
         lappend failures "bus_plan: $label can't be placed along the [string map {_ " "} $along], [dict get $missing box]"
         continue
       }
-      dict set corridor box_um [dict get $features $along box]
+      set box [dict get $features $along box]
+      # A corridor may start at a higher pair, leaving the spine beside the
+      # lower ones to the logic that stands there
+      if {[dict exists $corridor from_pair]} {
+        set pair [dict get $corridor from_pair]
+        set pair_souths [lsort -real -unique [lmap bank $banks {lindex $bank 2}]]
+        if {![string is integer -strict $pair] || $pair < 0 || $pair >= [llength $pair_souths]} {
+          lappend failures "bus_plan: $label starts at pair $pair, and the floorplan has [llength $pair_souths] pairs"
+          continue
+        }
+        lset box 1 [lindex $pair_souths $pair]
+      }
+      dict set corridor box_um $box
     }
     lassign [dict get $corridor box_um] x0 y0 x1 y1
     set place [format "%s (%.3f, %.3f) to (%.3f, %.3f)" $label $x0 $y0 $x1 $y1]
