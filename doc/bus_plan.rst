@@ -366,9 +366,16 @@ widths, layers and capacity cuts are typed.
        top to the die's top edge
 
 The channel corridor stops short of the mesh fence because a cut that reached into the fence
-also took M2 from the port registers' own wiring (*Spine and channel repeaters by plan*). On the
-layout of release 1.2 (``top_route_12``) the figures come out as follows, next to the typed ones
-that the plan held up to that release.
+also took M2 from the port registers' own wiring (*Spine and channel repeaters by plan*). A
+corridor along the spine may start at a higher pair (``from_pair``, pairs counted from 0 at the
+south). Since release 1.3 the spine corridor starts at the second pair, because the foot's region
+fills the spine beside the lowest pair and its own wiring needs M3 there. With the cut down to the
+band, the first global route of the lower band (``top_grt_13``) ended 2,736 tracks over the cut
+capacity in the spine's lowest 115 um, against 1,199 in release 1.2.
+
+On the layout of release 1.2 (``top_route_12``), with the corridor from the lowest pair as it then
+was, the figures come out as follows, next to the typed ones that the plan held up to that
+release.
 
 .. list-table:: Trunks and corridors on the final database of release 1.2, in um
    :header-rows: 1

@@ -21,19 +21,19 @@ Outline
      - y
    * - foot band
      - 0 to 464.076
-     - 0 to 49.92
+     - 0 to 30.528
    * - west column, banks 0, 2, 4, 6 (R0)
      - 0 to 214.056
-     - 49.92 to 421.44
+     - 30.528 to 402.048
    * - spine
      - 214.056 to 250.02
-     - 49.92 to 421.44
+     - 30.528 to 402.048
    * - east column, banks 1, 3, 5, 7 (MY)
      - 250.02 to 464.076
-     - 49.92 to 421.44
+     - 30.528 to 402.048
    * - north channel
      - 0 to 464.076
-     - 421.44 to 433.35
+     - 402.048 to 413.64
 
 Bank *b* sits in pair *b*/2, counted from the south, and vertically adjacent banks abut. The east
 bank of each pair is the mirror image of its west partner, so both have their pins on the edge
@@ -60,19 +60,105 @@ therefore 464.076 um wide and the spine 35.964 um.
 Height
 ------
 
-The foot, with the configuration registers and the AXI4-Lite slave, takes about A = 5,000 um2 of
-cells once placed. At the placement density d = 0.6 in a band of height F, it spreads over a
-width of A / (d F), so its farthest cell lies about A / (2 d F) + F from the spine foot. That
-distance is least at F = sqrt(A / (2 d)) = 65 um, where it is 129 um. The band is 49.92 um high,
-which gives 133 um, only 3% more, for 15 um less die height. 49.92 um is also 260 periods of
-0.192 um, the common period of the M4 (0.048 um) and M6 (0.064 um) tracks, so the lowest pair's
-pins lie on the top's tracks.
+The die is 464.076 x 413.64 um (191,960 um2). The four pairs take 4 x 92.88 = 371.52 um, and the
+foot band and the north channel share the rest. The band's height comes from the foot as it is
+placed, measured with ``make foot-report`` on the routed top of release 1.2 (``top_route_12``, band
+49.92 um):
 
-The four pairs take 4 x 92.88 = 371.52 um. The north channel may be 12 um at most. It carries the
-131 snoop and acknowledge wires on M4 and M6, which have about 410 free horizontal tracks in
-12 um once the M6 straps are taken off, so the buses need about a third of them and the rest is
-left for their repeaters' connections. The sum of 433.44 um is cut to 1,605 whole rows of 0.27 um,
-so the die is 433.35 um high and the channel 11.91 um.
+.. list-table:: Placed area of the foot by unit, ``top_route_12``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - area, um2
+     - in the band
+     - in the spine's lowest 50 um
+   * - sf_foot
+     - 4,744.8
+     - 2,308.4
+     - 410.0
+   * - sf_config and the AXI slave
+     - 514.5
+     - 164.1
+     - 84.4
+   * - port registers (request and result)
+     - 291.9
+     - 181.0
+     - 30.5
+   * - bus registers (issue, return, completion)
+     - 295.1
+     - 207.7
+     - 14.7
+   * - planned repeaters
+     - 253.8
+     - 0.0
+     - 3.9
+   * - clock and reset cells
+     - 111.5
+     - 32.8
+     - 7.1
+
+All the band's cells stood between x = 180 and 290 um, at 45 to 63% of each 10 um column from
+x = 190 to 280 um, and the band west and east of them was empty but for the west pins' registers.
+The rest of sf_foot (2,026 um2) stood higher up the spine, with the victim CAM around y = 200 um
+and some port key copies at y = 233 um. The one-cycle check therefore spanned up to 226 um there,
+and its worst routed path kept +47.8 ps.
+
+So the foot does not need a tall band. It needs a compact place around the spine foot, which
+the ``foot`` region gives it (below). The region takes the foot's cells at the floorplan, 4,912
+um2 of synthesized cells, at a density of 0.55, so it needs about 8,930 um2 of rows. It has a
+part of width W in the band, whose rows are F - 2 um high under a band of F, and a part of height S
+in the spine, whose rows are 24 um wide once a lane of 4 um is left along each bank. The two parts
+are sized so that their farthest places lie equally far from the spine foot (W / 2 + F = S + 18
+um). The reach that follows changes little with the band:
+
+.. list-table:: Foot region against the band height, at density 0.55
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - band F, um
+     - band part W, um
+     - spine part S, um
+     - reach, um
+   * - 49.92
+     - 136.3
+     - 100.1
+     - 118.1
+   * - 40.128
+     - 167.6
+     - 105.9
+     - 123.9
+   * - 30.528
+     - 212.9
+     - 119.0
+     - 137.0
+   * - 20.16
+     - 294.4
+     - 149.4
+     - 167.4
+
+From 49.92 to 30.528 um the reach grows by 19 um, about 15 ps at 0.78 ps per um of repeated
+wire, within the +45.6 ps that the check kept at the first placement trials. Below about 25 um
+the band part runs under most of both columns. The band is therefore as low as the die goal
+allows with a channel as tall as before. 192,000 um2 allows 413.73 um of height, or 1,532 rows of
+0.27 um (413.64 um), which leaves 42.12 um for the band and the channel together.
+
+The density is 0.55 and not the placer's 0.6 because of the band's horizontal tracks. At 0.6 the
+band part was 195 um wide, its rows 58 to 67% full, and the first global route ended 298 to 488
+tracks over capacity on horizontal edges at its west end (x 140 to 200 um), where the foot's own
+wires meet those from the west pins (``top_grt_13``, ``top_grt_15``). At 0.55 that fell to 8
+(``top_grt_14``).
+
+The band is 30.528 um, 159 periods of 0.192 um, the common period of the M4 (0.048 um) and M6
+(0.064 um) tracks, so the lowest pair's pins lie on the top's tracks. The north channel takes the
+other 11.592 um. It carries the 131 snoop and acknowledge wires on M4 and M6, which have about
+400 free horizontal tracks there once the M6 straps are taken off, so the buses need about a third
+of them and the rest is left for their repeaters' connections. The channel setting
+(``TOP_CHANNEL_HEIGHT``) is 11.6 um. The die height is the band, the pairs and the setting cut to
+whole rows, and with 12.0 um it would round to 1,533 rows and 192,086 um2, over the goal.
+
+The placed trial of this floorplan (``top_place_17``) kept the foot within its region, and every
+class of the foot's paths gained on release 1.2 (``runs/top_foot_trials.rst``).
 
 The bank's height of 92.88 um is 483.75 track periods, so the pins of the upper three pairs lie
 16, 32 and 48 nm off the top's M6 tracks (330 of the 1,232 bank pins), and the router reaches
@@ -85,7 +171,7 @@ Head
 ----
 
 The register files stand at the north end of the spine, with their top edges 32 nm below the top of
-the north pair (421.44 um), which puts their M4 pins on the top's M4 tracks, the west one mirrored against bank 6 and the east one upright against
+the north pair (402.048 um), which puts their M4 pins on the top's M4 tracks, the west one mirrored against bank 6 and the east one upright against
 bank 7. The head's cells are kept in a region of the spine from the die's north edge down to the
 top of pair 2 (328.56 um). The region takes the head's cells by name and the logic cells whose
 loads or drivers all lie in the head, and its height gives them a density of 0.7 beside the rows
@@ -94,8 +180,32 @@ below).
 
 Without the region the placer spread the head over the whole spine and sometimes into the foot
 band, up to 550 um from the east pins, and the snoop outputs and acknowledge inputs missed their
-budgets by up to 390 ps. A region for the foot, built the same way, spread the foot along the
-whole band and lost about 850 ps, so the foot is left to the placer.
+budgets by up to 390 ps. A region for the foot along the whole band spread the foot and lost
+about 850 ps.
+
+Foot
+----
+
+The foot's region is built the same way as the head's, from the cells of ``u_foot`` and the logic
+cells whose loads or drivers all lie in it. It is centred on the spine foot and takes the band's
+rows beside the spine foot together with the spine's lowest rows, sized as derived under Height
+(x 125.51 to 338.56 um in the band and up to y 149.60 um in the spine). The placer keeps every
+other cell out of a region, so the region leaves a lane of 4 um along each bank edge of the spine
+(``TOP_FOOT_LANE``). The lanes take the foot's issue, return and completion bus registers, the cells
+on their paths to the bank pins, and the planned repeaters. Those 159 registers stay out of the
+region and free to stand up the spine, as in release 1.2, because holding them at the foot
+(``top_grt_9``) put 2,278 nets across the lower spine's edge against 1,952 tracks. Without the lanes
+the issue registers, whose valid bits feed back into the scheduler, stood above the region and
+the scheduler's paths lost up to 90 ps at placement. The configuration registers and the AXI
+slave stay free, near the AXI pins and the spine.
+
+The port buffers are added just before global placement and join no group, so at first the
+request and result buffers stood 90 um from their pins, at the region's edge. A hook after global
+placement (``flow/cunene_sf/port_buffers.tcl``) puts each port buffer into the region of the
+register that it serves and starts it at its pin, which keeps the request and result port
+registers beside their pins at the spine foot. The same hook serves the ``mesh``, ``axi_outputs``
+and ``resets`` regions. The foot's and the head's regions are removed before the clock tree, so
+that clock and repair buffers can stand beside the registers they serve.
 
 Port registers
 --------------
@@ -117,7 +227,7 @@ serve to the pins would take too much of their port budgets or bounds.
        0.3 (18 um); at 0.5 global routing overflowed at the fence (``top_grt_2``)
    * - ``axi_outputs``
      - the AXI slave's output registers (38 registers)
-     - two flops wide (3 um) against the west edge, over the west pins' span (2 to 48.92 um)
+     - two flops wide (3 um) against the west edge, over the west pins' span (2 to 29.53 um)
    * - ``resets``
      - the synchronizers' first stages, the reset registers behind them (the main one, its
        ``clk_axi`` copy for the AXI readies and the AXI one) and the scan bypass gates (5 registers)
@@ -162,12 +272,12 @@ Pins
    * - ``snp_*``, ``ack_*``
      - 131
      - east
-     - 422.44 to 432.35
+     - 403.05 to 412.64
      - M4, M6
    * - ``axi_*``, ``rst_n``, ``rst_axi_n``, ``scan_*``
      - 127
      - west
-     - 2.0 to 48.92
+     - 2.0 to 29.53
      - M4, M6
 
 The request and result pins span exactly the spine's foot. The pins on the west and east edges

@@ -96,3 +96,10 @@ bank_route_25,2026-12-24,sf_bank,route,-7.6,-12.3,10.8,,0,1730.7,11816,65.6,"pin
 bank_route_26,2026-12-24,sf_bank,route,-5.6,-27.2,10.6,,0,1742.3,12071,65.7,"as 25 with a 25 ps margin; hold buffers 3.28%; not kept"
 bank_route_27,2026-12-24,sf_bank,route,6.9,0.0,5.4,0,0,1715.5,11633,65.5,"as 25 with a 35 ps margin; met, but its M6 pins reached 1 nm past the die edge (the pin's 69 nm width centred on a half nanometre); not kept"
 bank_route_28,2026-12-24,sf_bank,route,-7.3,-47.6,9.9,0,0,1727.7,11752,65.6,"as 27 with each pin forced onto the die edge (M6 pins 70 nm wide); the 1 nm change moved the placement and setup by 14 ps; the same at 4 and 6 threads; not kept, the bank returns to bank_route_21 and its pins"
+top_place_16,2026-12-25,cunene_sf,place,39.3,0.0,0.3,,,8155.6,52386,87.4,"foot band 30.528 um, channel 11.592 um, die 191,960 um2; foot region at density 0.6 (x 134.7 to 329.4 in the band, up to y 140.4 in the spine, 4 um lanes); port buffers in their regions; in-flight check +41.4 ps (release 1.2 placed: +18.4); SLVT 8.3%"
+top_cts_10,2026-12-25,cunene_sf,cts,-41.6,-69.7,-1.8,,,8575.9,53419,87.6,"on top_place_16; insertion 541.8 ps mean at the slow corner (release 1.2: 567.6)"
+top_grt_13,2026-12-25,cunene_sf,grt,-20.2,-560.8,-6.6,3486,,,,,"spine corridor from the band: 2,736 tracks over the cut M3 in the spine's lowest 115 um (release 1.2: 1,199) and 488 horizontal in the band at x 140 to 200, the west end of the foot region; not routed"
+top_place_17,2026-12-25,cunene_sf,place,26.2,0.0,0.4,,,8133.2,52655,87.4,"foot region at density 0.55 (x 125.5 to 338.6, up to y 149.6, reach 137.1 um); in-flight check +56.7 ps, request +118.3, issue +43.8; SLVT 8.5%"
+top_cts_11,2026-12-25,cunene_sf,cts,-52.4,-91.4,5.5,,,8515.3,53552,87.6,"on top_place_17; SLVT 24.6% after the tree's repair"
+top_grt_14,2026-12-25,cunene_sf,grt,21.1,0.0,10.4,278,,,,,"spine corridor from the second pair; 141 tracks over in the spine's lowest 115 um (at its new edge, y 120 to 140), 8 in the band, 129 at the head; routed as top_route_13"
+top_grt_15,2026-12-25,cunene_sf,grt,-9.7,-9.7,-10.6,593,,,,,"top_place_16 (density 0.6) with the corridor from the second pair: 160 tracks over in the lower spine, but still 298 horizontal in the band at the foot region's west end; not routed"

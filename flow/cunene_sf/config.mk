@@ -57,7 +57,7 @@ export TOP_MESH_DENSITY = 0.3
 # The foot's region is sized for its synthesized cells at this density, and
 # leaves a lane along each bank edge of the spine for the bus registers, the
 # planned repeaters and the port cells of the lowest pair, which stay free
-export TOP_FOOT_DENSITY = 0.6
+export TOP_FOOT_DENSITY = 0.55
 export TOP_FOOT_LANE = 4.0
 export PDN_TCL = $(SF_ROOT)/flow/cunene_sf/pdn.tcl
 
