@@ -54,7 +54,33 @@ set clearance 1.0
 # start at the southwest corner.
 constrain [ports_matching $block {^clk$}] left 0.3 $clearance
 
-constrain [ports_matching $block {^(req|rsp)_}] bottom $spine_west $spine_east
+# The request and result pins keep the places of release 1.2 on the south
+# edge, which did not move with the foot band, so that the home node's cache
+# pipeline meets them where it did.
+set south_table [file join [file dirname [info script]] south_pins.tsv]
+set south_places [dict create]
+set channel [open $south_table]
+foreach line [split [read $channel] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line "\t"] name layer x y width height
+  dict set south_places $name [list $layer $x $y $width $height]
+}
+close $channel
+foreach name [ports_matching $block {^(req|rsp)_}] {
+  if {![dict exists $south_places $name]} {
+    error "pins: $name has no place in $south_table"
+  }
+  lassign [dict get $south_places $name] layer x y width height
+  if {$x < $spine_west || $x > $spine_east || $y > 1.0} {
+    error "pins: $name at ($x, $y) lies off the spine's foot ($spine_west to $spine_east on the south edge)"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict unset south_places $name
+}
+if {[dict size $south_places]} {
+  error "pins: $south_table places ports that the top does not have: [join [dict keys $south_places] {, }]"
+}
+puts "pins: [llength [ports_matching $block {^(req|rsp)_}]] request and result ports at their places in $south_table"
 
 constrain [ports_matching $block {^(snp|ack)_}] right [expr {$bank_north + $clearance}] [expr {$die_height - $clearance}]
 

@@ -78,7 +78,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
 	ODB_IN=$@ DEF_OUT=$(TOP_DIR)/floorplan.def $(PNR_CMD) flow/write_def.tcl > $(TOP_DIR)/floorplan_def.log 2>&1
 
 # Placement: chains, pins, global and detailed placement
-$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/scan_stitch.tcl flow/cunene_sf/repeaters.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json flow/cunene_sf/place_repair.tcl $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/south_pins.tsv flow/cunene_sf/port_buffers.tcl flow/cunene_sf/scan_stitch.tcl flow/cunene_sf/repeaters.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json flow/cunene_sf/place_repair.tcl $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
 
 top-place: $(TOP_DIR)/placed_report.txt $(TOP_DIR)/scan_ends.txt $(TOP_DIR)/placed.png
 
