@@ -45,7 +45,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_ORFS_DIR) -f $(FLOW_HOME)/Makef
            TOP_BANK_SLOW_LIB=$(abspath $(TOP_BANK_SLOW_LIB)) TOP_BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB)) \
            TOP_BANK_GDS=$(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-bumps top-early top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-bumps top-early top-cts top-grt top-route top-eco top-final
 
 # The bank's views come from the bank flow, and nothing here rebuilds them.
 $(TOP_BANK_VIEWS) $(TOP_BANK_GDS) $(TOP_BANK_ODB) $(TOP_BANK_VIEW_SDC):
@@ -216,10 +216,29 @@ $(TOP_DIR)/routed_repeaters.txt: $(TOP_DIR)/routed.odb $(TOP_DIR)/repeaters.tsv 
 	mv $@.new $@
 	@cat $@
 
+# Slew ECO on the routed top: a small buffer beside each bank pin whose long
+# wire into a planned repeater reads over the target at the slow corner, 20 ps
+# under the constraints' 320 ps, since the routed wires read a little slower
+# than the global route's estimate that the last repair saw
+TOP_ECO_SLEW_TARGET ?= 300
+TOP_ECO_BUFFER ?= BUFx4f_ASAP7_75t_L
+$(eval $(call content_stamp,$(TOP_DIR)/eco.hash,$(TOP_DIR)/routed.odb $(TOP_CONFIG) flow/cunene_sf/slew_eco.tcl flow/extract_wires.tcl $(TOP_SDC),$(TOP_ECO_SLEW_TARGET) $(TOP_ECO_BUFFER)))
+
+top-eco: $(TOP_DIR)/eco.odb
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash
+	SDC_MODE=func SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' \
+	ODB_IN=$(TOP_DIR)/routed.odb SDC_IN=$(TOP_SDC) ODB_OUT=$@ ECO_REPORT=$(TOP_DIR)/eco.txt \
+	ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) ECO_SLEW_LIMIT=320 ECO_BUFFER=$(TOP_ECO_BUFFER) \
+	MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(TOP_CONFIG)) \
+	MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_CONFIG)) \
+	$(PNR_CMD) flow/cunene_sf/slew_eco.tcl > $(TOP_DIR)/eco.log 2>&1 || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
+	@cat $(TOP_DIR)/eco.txt
+
 # Final stage: filler, final database, DEF and netlist, and the GDS with the
 # cells' and the banks' layouts merged. The kit has no layout of the register
 # files, so their cells stay empty (GDS_ALLOW_EMPTY).
-TOP_FINAL_SOURCE ?= $(TOP_DIR)/routed.odb
+TOP_FINAL_SOURCE ?= $(TOP_DIR)/eco.odb
 $(eval $(call content_stamp,$(TOP_DIR)/final.hash,$(TOP_FINAL_SOURCE) $(TOP_CONFIG) $(TOP_LATE_CONFIG),$(FLOW_DONT_USE) $(TOP_BANK_GDS)))
 
 top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png
