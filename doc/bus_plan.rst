@@ -408,7 +408,7 @@ corridor that does not fit, for example:
 
 .. code-block:: text
 
-   bus_plan: channel trunk at y 448.350 lies outside the die (0.000 to 433.350)
+   bus_plan: channel trunk at y 428.640 lies outside the die (0.000 to 413.640)
 
 Built against the plan
 ----------------------

@@ -305,10 +305,10 @@ after routing (+66.9 and +60.9 ps).
      - 66% (65.76%)
      - not judged
    * - widest plain channel, top's final DEF
-     - 11.942 um (north channel above the register files; 11.91 above the banks)
+     - 11.624 um (north channel above the register files; 11.592 above the banks)
      - pass
    * - spine, between the register files, foot band
-     - 35.964, 19.244 and 49.92 um
+     - 35.964, 19.244 and 30.528 um
      - not judged
 
 The floorplan DEF reads two points above the starting figure. By their LEF outlines its cells

@@ -243,3 +243,55 @@ findings, with the runs that now cover them.
      - sign-off ``mutants`` on the new RTL: bank 30 of 30 and 19 of 20, top 29 of 30 and 19 of
        20; the bank's control survivor (a state or sharer error taken ahead of a tag error in
        another way) caught by ``tests/bank``
+   * - 21
+     - Lowering the foot band invites holding the foot's issue, return and completion bus
+       registers at the foot, so that the lower spine carries only stations and repeaters. That
+       is the layout of ``top_grt_9``, where 2,278 nets had to cross the lower spine's edge
+       against 1,952 tracks and global routing failed. A lower band does not widen the spine,
+       and the regions are built before the repeaters, which start from each register's place.
+     - serious
+     - The bus registers stay free, as in release 1.2. The foot's region leaves a 4 um lane
+       along each bank edge of the spine for them, because the placer keeps every cell that is
+       not a member out of a region.
+     - first global route of the top (``top_grt_14``): 141 tracks over the cut capacity in the
+       spine's lowest 115 um, against 1,199 in release 1.2
+   * - 22
+     - At a 30.528 um band the rows stop 2 um under the banks (28.5 um), and the foot's cells
+       that stood beside the spine in the band's upper 19.4 um must move. The floorplan's own
+       spread model (5,000 um2 at 0.6) gives a region 292 um wide and a farthest cell 175 um
+       from the spine foot, against 133 um. The one-cycle check kept +45.6 ps at the first
+       placement trials at about 0.78 ps per um, a foot region along the band once lost about
+       850 ps, and the locked bench fixes 9 cycles, so no station can be added.
+     - serious
+     - The foot's area is measured by unit first (``make foot-report``). Its region takes the
+       band's rows and the spine's lowest rows together, centred on the spine foot, with both
+       parts sized to the same reach (137 um at density 0.55). A placed trial at the chosen
+       height, read at the check, the port paths and the AXI paths, came before the rest of the
+       top was rebuilt.
+     - placed trials ``top_place_16`` and ``top_place_17`` (in-flight check +41.4 and +56.7 ps,
+       against +18.4 in release 1.2); sign-off setup and hold; locked bench latency
+   * - 23
+     - The bus plan's trunks and corridors are typed numbers. At 413.64 um the channel trunk
+       (y 428.4 um) and the channel's M2 corridor (421.44 to 433.35 um) lie off the die, so the
+       snoop, acknowledge and credit repeater trees step toward points off the die, and the
+       spine's M3 corridor misses its lowest 19.4 um, the part at its routing limit.
+     - serious
+     - The trunks and corridors name the floorplan feature that they follow and are placed on
+       the database by the scripts that read them. ``make bus-plan`` fails on a trunk or corridor
+       outside the die or over a bank.
+     - ``make bus-plan`` on the new top; its must-fail cases ``off_die`` and ``over_banks`` in
+       ``tests/bus_plan``
+   * - 24
+     - The die height is the band, the pairs and a 12.0 um channel rounded down to rows. With a
+       30.528 um band that gives 1,533 rows and 464.076 x 413.91 = 192,086 um2, over the
+       192,000 um2 goal.
+     - minor
+     - The channel setting is 11.6 um, which gives 1,532 rows, a channel of 11.592 um and
+       191,960 um2.
+     - sign-off goal ``die_area_um2``
+   * - 25
+     - The plan said that the band and the channel share 42.1 um. 192,000 / 464.076 is
+       413.73 um, which leaves 42.21 um, and 42.12 um holds only after rounding to rows.
+     - minor
+     - The floorplan document states the row-rounded figure.
+     - none needed

@@ -7,20 +7,21 @@ north end, and the AXI4-Lite master, the resets and the tester on its west edge.
 does at its ports is in the interface document (*Cunene-SF interface*), and how it is built is in
 the design plan (*Cunene-SF design plan*) and the floorplan document (*Floorplan*).
 
-Every figure here belongs to the layout of release 1.2, which is the top of run ``top_route_12``
-with the banks of run ``bank_eco_2``, unless an earlier release's figure is named (release 1.1:
-top ``top_route_11``, banks ``bank_eco_1``; release 1.0: top ``top_route_4``). Release 1.2 gates
-the clocks of the banks' macros and of the head's register files, which took the slice from
-469.6 mW to 279.5 mW at the workload (see `Power`_), and rebuilt the bank. Its budgets and bumps
-are those of release 1.0, and the pins' places along the edges moved by the pin placer's new draw
-(table below).
+Every figure here belongs to the layout of release 1.3, which is the top of run ``top_eco_1`` (the
+slew ECO on ``top_route_14``) with the banks of run ``bank_eco_2``, unless an earlier release's figure is named (release 1.2:
+top ``top_route_12``; release 1.1: top ``top_route_11``, banks ``bank_eco_1``; release 1.0: top
+``top_route_4``). Release 1.3 lowers the top's foot band from 49.92 to 30.528 um, which takes the
+slice from 201,107 to 191,960 um2, with the same RTL and the same bank as release 1.2. The west and
+east pins moved with the new outline, the south pins kept their places, and the bump array lost
+its top row (tables below). Release 1.2 gated the clocks of the banks' macros and of the head's
+register files, which took the slice from 469.6 mW to 279.5 mW at the workload (see `Power`_).
 
 Outline and pins
 ----------------
 
-The slice is a rectangle of 464.076 um by 433.35 um with no core margin, because the top has no
+The slice is a rectangle of 464.076 um by 413.64 um with no core margin, because the top has no
 ring and its core is the whole die. The banks lie flush with the west and east edges, the foot
-band takes the lowest 49.92 um across the die and the north channel the highest 11.91 um (the
+band takes the lowest 30.528 um across the die and the north channel the highest 11.592 um (the
 floorplan document, section Outline). The top routes signals on M1 to M7 and the banks on M1 to
 M6. M8 and M9 hold the slice's own supply straps and carry no signal.
 
@@ -36,7 +37,7 @@ The table is measured from the final DEF of the top, the one that sign-off read,
 
 .. code-block:: text
 
-   python3 scripts/pin_table.py build/cunene_sf/final.def top_route_12 doc/integration_pins.rst
+   python3 scripts/pin_table.py build/cunene_sf/final.def top_eco_1 doc/integration_pins.rst
 
 A range is the extent of the group's pin shapes along the edge, in um from the southwest corner.
 The script stops on a DEF that it cannot read in full, on a pin that no group takes and on a
@@ -44,6 +45,12 @@ signal pin that lies off the die's edges. ``tests/pin_table/run.sh`` shows each 
 on a broken copy of the DEF, and then checks that the committed table matches the real DEF.
 
 .. include:: integration_pins.rst
+
+Against release 1.2, the request and result pins on the south edge kept their places exactly,
+since the band was lowered from the south edge up. They are fixed from a table written from
+release 1.2's final DEF (``flow/cunene_sf/south_pins.tsv``). The west pins moved down into the
+lower band (2.0 to 29.53 um in place of 2.0 to 48.92 um), and the east pins moved down with the
+north channel (403.05 to 412.64 um in place of 422.44 to 432.35 um).
 
 Port budgets
 ------------
@@ -183,25 +190,25 @@ tree allows, at every corner. A neighbour clocked near the pin's time instead wo
 the slice's outputs and hold on its inputs, and nothing in the slice's own sign-off would show it.
 
 The arrivals below are measured from the edge at the slice's ``clk`` pin by ``make port-clock`` on
-the final top of ``top_route_12`` (release 1.2), with its extracted wires and each bank as its
-timing view of the corner. Release 1.1 (``top_route_11``) gave 568.0, 437.2 and 362.6 ps for
-``clk``.
+the final top of ``top_eco_1`` (release 1.3), with its extracted wires and each bank as its
+timing view of the corner. Release 1.2 (``top_route_12``) gave 559.8, 430.3 and 356.8 ps for
+``clk``, and release 1.1 (``top_route_11``) 568.0, 437.2 and 362.6 ps.
 
-.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_route_12``)
+.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_eco_1``)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``clk_axi``
    * - slow
-     - 559.8 ps
-     - 555.0 ps
+     - 542.3 ps
+     - 520.5 ps
    * - typical
-     - 430.3 ps
-     - 433.0 ps
+     - 417.5 ps
+     - 400.1 ps
    * - fast
-     - 356.8 ps
-     - 362.6 ps
+     - 346.4 ps
+     - 331.1 ps
 
 The figures change with every layout of the slice, and those of the released layout are the ones
 that count.
@@ -220,7 +227,7 @@ net and feeds it at its centre and 6 um to either side, under its 16 um pad.
 ``flow/cunene_sf/bumps.tcl`` (``make top-bumps``) writes these feed points into the top's
 sign-off configuration, and the drop analysis feeds the grid at them and nowhere else.
 
-.. list-table:: Bumps (sign-off configuration of the top, run ``top_route_4``)
+.. list-table:: Bumps (sign-off configuration of the top, written on the floorplan of ``top_eco_1``)
    :header-rows: 1
 
    * - rail
@@ -236,11 +243,14 @@ sign-off configuration, and the drop analysis feeds the grid at them and nowhere
      - 10.8 to 399.6
      - 330
    * - VSS
-     - 100
-     - 10 by 10
+     - 90
+     - 10 by 9
      - 34.4 to 423.2
-     - 32.4 to 421.2
-     - 300
+     - 32.4 to 378.0
+     - 270
+
+Release 1.2's array had a tenth row of VSS bumps at y = 421.2 um, which the lower die no longer
+holds, so the slice has 200 bumps in place of 210.
 
 The M8 and M9 straps are 1.6 um wide at a pitch of 5.4 um, with VDD and VSS 1.1 um apart, over
 the whole die (``flow/cunene_sf/pdn.tcl``). The lower layers of the grid, and why M8 and M9 have
