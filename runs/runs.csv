@@ -103,3 +103,11 @@ top_place_17,2026-12-25,cunene_sf,place,26.2,0.0,0.4,,,8133.2,52655,87.4,"foot r
 top_cts_11,2026-12-25,cunene_sf,cts,-52.4,-91.4,5.5,,,8515.3,53552,87.6,"on top_place_17; SLVT 24.6% after the tree's repair"
 top_grt_14,2026-12-25,cunene_sf,grt,21.1,0.0,10.4,278,,,,,"spine corridor from the second pair; 141 tracks over in the spine's lowest 115 um (at its new edge, y 120 to 140), 8 in the band, 129 at the head; routed as top_route_13"
 top_grt_15,2026-12-25,cunene_sf,grt,-9.7,-9.7,-10.6,593,,,,,"top_place_16 (density 0.6) with the corridor from the second pair: 160 tracks over in the lower spine, but still 298 horizontal in the band at the foot region's west end; not routed"
+top_route_13,2026-12-25,cunene_sf,route,45.6,0.0,3.1,278,0,8425.4,54162,87.6,"on top_grt_14; sign-off PASS (29 checks, +47.7 / +7.3 ps, 280.17 mW, IR 0.91% / 1.02%); flat timing +3.6 / +3.9 ps; the pin placer had moved all 147 request and result pins against release 1.2, so not kept"
+top_place_18,2026-12-25,cunene_sf,place,16.0,0.0,0.0,,,8150.5,52915,87.4,"as top_place_17 with the request and result pins at their release 1.2 places from flow/cunene_sf/south_pins.tsv; in-flight check +27.7 ps, issue registers +21.0 ps; SLVT 8.4%"
+top_cts_12,2026-12-25,cunene_sf,cts,-47.9,-94.8,10.1,,,8302.2,53576,87.5,"on top_place_18; SLVT 11.8%, hold buffers 0.56%"
+top_grt_16,2026-12-25,cunene_sf,grt,4.9,0.0,10.5,327,,,,,"217 tracks over the cut capacity in the spine's lowest 115 um (release 1.2: 1,199), 5 in the band, 103 at the head; the same at 4 and 8 threads"
+top_route_14,2026-12-25,cunene_sf,route,18.1,0.0,4.9,327,0,8392.2,54055,87.5,"kept for release 1.3; final DEF 70ff624cf3c4 at 4 and 8 threads; flat timing +0.8 ps setup (ack_node[3] into its mesh register, behind 8 hold buffers) and +5.1 ps hold, insertion 571.5 ps, skew 50.6 ps; SLVT 15.9%, hold buffers 0.90%; bus plan tightest the acknowledge pins, +0.8 ps"
+top_grt_17,2026-12-25,cunene_sf,grt,5.9,0.0,10.3,,,,,,"top_place_18 with a 5% slew margin in the repair after the global route; the bank pins' nets into the planned return repeaters were left as they were"
+top_route_15,2026-12-25,cunene_sf,route,16.9,0.0,4.4,,0,8429.7,53880,87.6,"on top_grt_17; the worst of those nets read 323.8 ps of slew (spine_return_145_18283/A), worse than top_route_14; not kept"
+top_eco_1,2026-12-25,cunene_sf,eco,18.1,0.0,4.9,,0,8392.8,54060,87.5,"slew ECO on top_route_14: five BUFx4f beside bank 0's return pins in two rounds, no load over 300 ps after it; same database at 4 and 8 threads; final DEF a471de6a2cb7; sign-off electrical, slack, power, routing, ir pass (+18.1 / +5.7 ps, 279.89 mW, IR 0.91% / 1.02%); kept for release 1.3"

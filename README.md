@@ -7,58 +7,69 @@ recalls victim lines with back-invalidation snoops to the mesh stop. Each bank i
 partition with eight 256x128 SRAM macros, instanced eight times in four mirrored pairs along a
 north-south spine that holds the in-flight table, the recall buffer and the snoop issue.
 
-![Routed top, run top_route_12](doc/images/cunene_sf_routed.png)
+![Routed top, run top_eco_1](doc/images/cunene_sf_routed.png)
 
-*The routed top (run `top_route_12`): the eight banks in two columns of four, the spine between
-them with the head and its two register files at the north end, the foot band along the south
-edge and the north channel to the mesh stop's pins at the northeast corner. The spine's long
-buses run on M5 (red) between their planned repeaters. The routed bank is in
-`doc/images/sf_bank_routed.png` (`bank_route_21`, which the ECO `bank_eco_2` kept unchanged).*
+*The routed top (run `top_eco_1`, the slew ECO on `top_route_14`): the eight banks in two columns
+of four, the spine between them with the head and its two register files at the north end, the
+foot band along the south edge with the foot's cells around the spine foot, and the north channel
+to the mesh stop's pins at the northeast corner. The spine's long buses run on M5 (red) between
+their planned repeaters. The routed bank is in `doc/images/sf_bank_routed.png` (`bank_route_21`,
+which the ECO `bank_eco_2` kept unchanged).*
 
-**Release 1.2: commit `79be4bc` (tag `v1.2`), signed off at both levels.** A fresh clone of that commit beside the locked limits and bench, with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release` in 104 minutes: SIGNOFF PASS under the release bars for the bank (29 checks, record 17 of 17) and for the top (30 checks, record 18 of 18), with both locked power goals met, 30.63 mW for a bank and 279.5 mW for the slice (`runs/release_1_2.rst`). The rebuilt final DEFs have the same digests as the working copy's. Commits after `79be4bc` record the release.
+**Release 1.3 is prepared on this commit; the release run from a fresh clone is recorded in the
+commits after it.** Before it, the working copy's sign-off of `top_route_14` passed the 20 checks
+that it reached but one slew item of `electrical` (320.5 ps against 320 ps), which the ECO closed,
+and was stopped before `exceptions`, `clocks`, `constrained`, `sdc`, `mutants` and `drc`. Those six
+passed on `top_route_13`, the same floorplan with the south pins drawn anew (29 checks, SIGNOFF
+PASS). The checks that the ECO can move (`electrical`, `slack`, `power`, `routing`, `ir`, `size`,
+`placement`) passed on `top_eco_1`, whose figures renewed `runs/signoff.csv`.
 
-Release 1.2 gates the clock pin of every bank macro by its read or write, and the read and write
-clocks of the head's two register files by their enables, each through a kit clock gate that the
-layout scripts size (`ICGx8DC`) and fix beside the clock pin, on the early clock branch that the
-macros need (design plan, sections Bank and Clocks and resets). It also splits the bank's B3
-reduce into two levels in the same cycle, so that each channel picks its own candidate and only
-105 wires a channel cross the band, which removed the bank's global-route overflow at its cause
-(`runs/bank_congestion.rst`). No cycle of either level changed: the locked testbench passes with
-9 request and 4 recall cycles. The top keeps release 1.1's repeater plan.
+Release 1.3 lowers the top's foot band from 49.92 to 30.528 um, which takes the slice from
+201,107 to 191,960 um2 (464.076 x 413.64 um), under the locked goal of 192,000 um2. The RTL and
+the bank are those of release 1.2. The band's height comes from the foot's placed area, measured
+by unit with `make foot-report` (floorplan document, section Height): the foot now sits in a
+region of its own around the spine foot, which takes the band's rows and the spine's lowest rows
+together at a density of 0.55 and leaves lanes along the banks for the bus registers, which stay
+free. The request and result pins keep their release 1.2 places on the south edge, the west and
+east pins moved with the outline, and the bus plan's trunks and corridors now follow the
+floorplan instead of typed figures. A slew ECO on the routed top (`make top-eco`) buffers five of
+bank 0's return pins, whose wires into their repeaters read just over the limit in sign-off. The
+trials are recorded in `runs/top_foot_trials.rst`.
 
-Release 1.1 is commit `5e02e03` (tag `v1.1`, `runs/release_1_1.rst`) and release 1.0 is commit
-`01f39b2` (tag `v1.0`, `runs/release_1_0.rst`). Both stay buildable from their tags.
-`signoff/pending` is empty.
+Release 1.2 is commit `79be4bc` (tag `v1.2`, `runs/release_1_2.rst`), release 1.1 commit
+`5e02e03` (tag `v1.1`) and release 1.0 commit `01f39b2` (tag `v1.0`). All stay buildable from
+their tags. `signoff/pending` is empty.
 
 The hand-off views of both levels come from `make handoff` (integration notes, section Hand-off
 views), the long buses are planned and measured in `doc/bus_plan.rst`, and the block's users
 should start from `doc/integration.rst`.
 
-### Moved since release 1.1
+### Moved since release 1.2
 
-| figure | release 1.1 (`bank_eco_1`, `top_route_11`) | release 1.2 (`bank_eco_2`, `top_route_12`) | where |
+| figure | release 1.2 (`top_route_12`) | release 1.3 (`top_eco_1`) | where |
 |---|---|---|---|
-| bank power | 52.82 mW | 30.63 mW | sign-off `power` |
-| top power (the slice) | 469.6 mW | 279.5 mW | sign-off `power` |
-| bank global-route overflow | 538 tracks | none | first global route of the bank |
-| top global-route overflow (against the corridors' reduced capacity) | 1,570 tracks | 1,445 tracks in the final report, 1,899 after the repair's reroutes | route stage |
-| bank sign-off setup / hold | +25.5 / +10.5 ps | +16.0 / +9.9 ps | sign-off `slack` |
-| top sign-off setup / hold | +35.3 / +8.8 ps | +14.5 / +2.1 ps | sign-off `slack` |
-| flat timing setup / hold | +5.9 / +8.9 ps | +3.6 / +4.0 ps | `make flat-timing` |
-| insertion / skew over both levels' registers, slow | 599.9 / 56.4 ps | 581.1 / 49.7 ps | `make flat-timing` |
-| bank macro clock lead over the registers' mean, slow / fast, at the tree stage | 58.9 / 20.8 ps | 65.4 / 19.9 ps, behind the gates | bank tree stage (`runs/bank_handoff.rst` for 1.1) |
-| bank IR drop VDD / VSS | 0.39% / 0.36% | 0.38% / 0.36% | sign-off `ir` |
-| top IR drop VDD / VSS | 1.58% / 1.76% | 1.11% / 1.25% | sign-off `ir` |
-| cells, bank / top (placed) | 11,971 / 53,653 | 11,533 / 53,153 | final databases |
-| bank synthesized cells | 9,322 | 9,966 | synthesis |
-| bank starting / final utilization | 62.17% / 65.6% | 62.49% / 65.5% | `make utilization` |
-| hold buffers, bank / top | 1.48% / 1.30% | 1.99% / 1.10% | `make vt-share` |
-| SLVT share, bank / top | 0% / 14.7% | 0% / 15.6% | `make vt-share` |
-| bank ECO swaps | 4 | 0 | `make eco` |
-| tightest bus segment, setup | +32.1 ps (acknowledge pins) | +21.2 ps (acknowledge pins) | `make bus-plan` |
-| bank pins against release 1.1 | | 110 of 154 moved along the east edge's band, up to 4.03 um; outline unchanged | `runs/bank_congestion.rst` |
+| die area | 201,107.3 um2 (464.076 x 433.35 um) | 191,960.4 um2 (464.076 x 413.64 um) | sign-off `goals` |
+| foot band / north channel | 49.92 / 11.91 um | 30.528 / 11.592 um | floorplan |
+| top utilization at the final stage (cells, taps and macros over the core) | 83.6% | 87.5% | stage reports |
+| sf_foot placed area / its centroid from the spine foot | 4,744.8 um2 / 51.4 um | 4,796.4 um2 / 11.3 um | `make foot-report` on the routed tops |
+| band's cells / their share of the band | 2,917.8 um2 / 13% | 3,823.0 um2 / 27% | `make foot-report` |
+| first global route, tracks over the adjusted capacity: lower spine / band / all | 1,199 / 3 / 1,445 | 217 / 5 / 327 | final congestion report (`runs/top_foot_trials.rst`) |
+| in-flight check, routed setup, slow | +47.8 ps | +75.0 ps | `make foot-report` |
+| request pins / result pins, routed setup, slow | +38.0 / +102.2 ps | +55.1 / +112.0 ps | `make foot-report` |
+| top sign-off setup / hold | +14.5 / +2.1 ps | +18.1 / +5.7 ps | sign-off `slack` |
+| flat timing setup / hold | +3.6 / +4.0 ps | +0.8 / +5.1 ps | `make flat-timing` |
+| insertion / skew over both levels' registers, slow | 581.1 / 49.7 ps | 571.5 / 50.6 ps | `make flat-timing` |
+| top IR drop VDD / VSS, bumps | 1.11% / 1.25%, 210 bumps | 0.91% / 1.02%, 200 bumps | sign-off `ir` |
+| top power | 279.5 mW | 279.9 mW | sign-off `power` |
+| top cells / SLVT share / hold buffers | 53,153 / 15.6% / 1.10% | 54,060 / 15.9% / 0.90% | final database, `make vt-share` |
+| bus plan: tightest segment / departures | +21.2 ps (acknowledge pins) / 7 | +0.8 ps (acknowledge pins) / 8 | `make bus-plan` |
 
-### Power by group
+The top's hold margin in sign-off moved from a scan input into the foot (+2.1 ps in release 1.2)
+to short paths inside the foot's table (`entry_core[253]` into `entry_txn[497]`, +5.7 ps at the
+fast corner, where the stage report read +4.9 ps). No scan path is among the ten worst hold paths
+of this run.
+
+### Power by group (release 1.2)
 
 Grouped by `scripts/power_groups.py` from the sign-off runs' `power/instances.tsv`: release 1.1's bank rebuilt from tag `v1.1` (`signoff run --only power`, power 52.82 mW as released) and release 1.1's top record run of `top_route_11`, against the working copy's sign-off runs of `bank_eco_2` and `top_route_12`. Before is release 1.1, after is release 1.2.
 
@@ -126,8 +137,10 @@ Grouped by `scripts/power_groups.py` from the sign-off runs' `power/instances.ts
 
 Figures come from the runs named; `runs/runs.csv` has every run. "Sign-off" is the installed
 `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed off. The
-layouts are `bank_eco_2` and `top_route_12`. The sign-off figures are those of release 1.2's release run on commit `79be4bc` (`runs/release_1_2_sf_bank.txt`, `runs/release_1_2_cunene_sf.txt`), which equal the working copy's record runs. The stage, check and bus figures come
-from the working copy on the same layouts, whose final DEFs have the same digests.
+layouts are `bank_eco_2` and `top_eco_1`. The bank's sign-off figures are those of release 1.2's
+release run (`runs/release_1_2_sf_bank.txt`), since the bank did not change. The top's are those of
+the working copy's sign-off runs of `top_eco_1` (the whole run of `top_route_14` and the run of the checks that the ECO can move, `runs/top_foot_trials.rst`). The stage, check and bus
+figures come from the working copy on the same layouts.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -135,26 +148,27 @@ from the working copy on the same layouts, whose final DEFs have the same digest
 | bank setup / hold | >= 0 | +16.0 ps / +9.9 ps | same run (`slack`) |
 | bank IR drop | <= 1.0% | 0.38% VDD, 0.36% VSS (2.66 mV) | same run (`ir`) |
 | bank power (locked goal) | <= 36 mW | 30.63 mW | same run (`power`, `goals`) |
-| top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | release run on `79be4bc`, `runs/release_1_2_cunene_sf.txt` |
-| top setup / hold, every mode | >= 0 | +14.5 ps (scan_in[7] into bank 7, slow) / +2.1 ps (a foot scan input, fast) | same run (`slack`) |
-| top IR drop | <= 2.0% | 1.11% VDD, 1.25% VSS (8.7 mV), at a clock buffer of tap 3 in the spine | same run (`ir`) |
-| top DRC | no marker beyond a stock block's | no judged marker on the 414 windows checked | same run (`drc`) |
-| top power (locked goal) | <= 330 mW | 279.5 mW | same run (`power`, `goals`), banks at 30.63 mW each from their own run |
-| flat timing across both levels, slow and fast | >= 0 | setup +3.6 ps (inside each bank, the victim select), hold +4.0 ps (inside each bank) | `make flat-timing` on `top_route_12` |
-| clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 581.1 ps / 49.7 ps (slow); bank macros at 484 to 494 ps and register files at 546 to 548 ps, reported apart | `make flat-timing` |
+| top sign-off, every check | SIGNOFF PASS | not yet run whole on `top_eco_1`: see the release line above | working copy, `runs/top_foot_trials.rst` |
+| top setup / hold, every mode | >= 0 | +18.1 ps (`ack_src[3]` into its mesh register, slow) / +5.7 ps (inside the foot's table, fast) | sign-off `slack` on `top_eco_1` |
+| top IR drop | <= 2.0% | 0.91% VDD, 1.02% VSS (7.1 mV), 200 bumps | sign-off `ir` on `top_eco_1` |
+| top DRC | no marker beyond a stock block's | no judged marker on the 395 windows checked | sign-off `drc` on `top_route_13` |
+| top power (locked goal) | <= 330 mW | 279.9 mW | sign-off `power` on `top_eco_1`, banks at 30.63 mW each from their own run |
+| top die area (locked goal) | <= 192,000 um2 | 191,960.4 um2 (464.076 x 413.64 um) | sign-off `goals` |
+| flat timing across both levels, slow and fast | >= 0 | setup +0.8 ps (`ack_node[3]` into its mesh register), hold +5.1 ps (fast) | `make flat-timing` on `top_route_14` |
+| clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 571.5 ps / 50.6 ps (slow) | `make flat-timing` on `top_route_14` |
 | bank macro clock lead over the bank's registers, slow / fast | about 60 ps (`MACRO_CLOCK_LEAD`) | 71.9 / 25.8 ps, behind the gates | bank stage report of `bank_route_21` |
-| long buses, every segment, setup and hold at slow and fast | >= 0 | all segments positive; tightest the acknowledge pins, +21.2 ps setup | `make bus-plan` on `top_route_12`, `doc/bus_plan.rst` |
-| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` on `top_route_12` |
-| mean clock arrival of the port budgets | reported | clk 559.8 / 430.3 / 356.8 ps (slow / typical / fast) | `make port-clock` on `top_route_12` |
+| long buses, every segment, setup and hold at slow and fast | >= 0 | all 72 segments positive; tightest the acknowledge pins, +0.8 ps setup | `make bus-plan` on `top_eco_1`, `doc/bus_plan.rst` |
+| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` on `top_route_14` |
+| mean clock arrival of the port budgets | reported | clk 542.3 / 417.5 / 346.4 ps (slow / typical / fast) | `make port-clock` on `top_eco_1` |
 | request latency, farthest bank, no contention | <= 12 cycles | 9 | bench `test=latency` |
 | recall latency, victim to first snoop | <= 8 cycles | 4 | bench `test=latency` |
 | throughput at uniform addresses | >= 990 per 1,000 cycles | 995 | bench `test=workload` |
-| SLVT share of cells | <= 28% | bank 0%, top 15.6% | `make vt-share` on the final databases |
-| hold buffers, share of cell area | < 7% | bank 1.99%, top 1.10% | `make vt-share` |
-| size, cells as placed, and macros | about 260,000 cells and 66 macros at `WAYS` = 16; the planned size corrected to the count (design plan, section Sizes) | bank 11,533, top 53,153, all 145,417 (eight banks and the top); 66 macros (64 SRAMs and 2 register files) | final databases of `bank_eco_2` and `top_route_12` |
-| outline | bank 19,820 to 19,940 um2, top <= 201,110 um2 | bank 214.056 x 92.88 um (19,881.5 um2), top 464.076 x 433.35 um (201,107.3 um2) | sign-off `goals` |
+| SLVT share of cells | <= 28% | bank 0%, top 15.9% | `make vt-share` on the final databases |
+| hold buffers, share of cell area | < 7% | bank 1.99%, top 0.90% | `make vt-share` |
+| size, cells as placed, and macros | about 260,000 cells and 66 macros at `WAYS` = 16; the planned size corrected to the count (design plan, section Sizes) | bank 11,533, top 54,060, all 146,324 (eight banks and the top); 66 macros (64 SRAMs and 2 register files) | final databases of `bank_eco_2` and `top_eco_1` |
+| outline | bank 19,820 to 19,940 um2, top <= 192,000 um2 | bank 214.056 x 92.88 um (19,881.5 um2), top 464.076 x 413.64 um (191,960.4 um2) | sign-off `goals` |
 | bank starting utilization | 62% | 62.49% at the new cell count | `make utilization` |
-| top plain channel | <= 12 um | 11.942 um | `make utilization` |
+| top plain channel | <= 12 um | 11.624 um | `make utilization` |
 | first-level reduce within its channel's pair | >= 90% of its area | 100.0% | `make channel-cells` on `bank_route_21` |
 | mutants | 26 of 30, 14 of 20 control | bank 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | runs on the release 1.2 RTL before layout, and the sign-off runs; survivors in `doc/verification.rst` |
 | coverage, lines and branches | >= 90% | bank 100% / 100%, top 99.8% / 99.5% | same runs |
@@ -172,24 +186,33 @@ from the working copy on the same layouts, whose final DEFs have the same digest
   placement to take a fixed pin order (`runs/bank_congestion.rst`, section Pin places).
 - The victim select is still the bank's tightest path: +3.6 ps in the stage report and in flat
   timing, +16.0 ps in sign-off, which reads it about 12 ps looser.
-- Top hold in sign-off is +2.1 ps (a scan input in the foot, fast corner) and flat hold +4.0 ps
-  (inside each bank), against +8.8 and +8.9 ps in release 1.1.
-- The bus plan lists departures: a recall stage of 113.3 um on a net that the plan did not take,
-  two planned snoop stages of 101.6 and 100.2 um from the head's logic, and every bus but lookup
-  under 90% of its routed length on the planned layers (`doc/bus_plan.rst`, Departures and their
-  causes).
-- The top's global route ends 1,445 tracks over the corridors' reduced capacity in its final
-  report, and 1,899 after the repair's reroutes, all on edges with free tracks; detailed routing
-  ended with no violation.
-- The foot's issue, return and completion registers still have no region of their own. A region
-  under the spine routed on its own (`top_route_8`, +14.0 ps), but beside the planned repeaters
-  it failed global route (`top_grt_9`), so it was left out (`runs/spine_repeaters.rst`).
-- The top's `drc` check runs the deck on a fifth of the die's 10 um windows (414 of 2,068), as the
-  sign-off command does for a die of this size. A draw with seed 11 in the release clone was
-  stopped after 170 of 414 windows with no verdict (`runs/release_1_2.rst`).
-- In the release clone, `make check-tests` was stopped in `tests/handoff`'s read-back of the real
-  views; the four scripts before it passed, and all seven passed in the working copy on the same
-  layouts.
+- Flat timing's setup is +0.8 ps, on `ack_node[3]` into its mesh register, which stands behind
+  eight hold buffers; the bus plan gives the acknowledge pins the same +0.8 ps. Sign-off reads the
+  acknowledge inputs at +18.1 ps from its own port reference. Release 1.2 had +3.6 ps flat (the
+  bank's victim select) and +21.2 ps on the acknowledge pins.
+- Top hold in sign-off is +5.7 ps (inside the foot's table, fast corner) and flat hold +5.1 ps,
+  against +8.8 and +8.9 ps in release 1.1.
+- The bus plan lists departures: a recall stage of 109.7 um on a net that the plan did not take,
+  every bus but lookup under 90% of its routed length on the planned layers, and no planned snoop
+  repeater in the snoop segment that the table measures, which ends at the gates beside the mesh
+  registers (`doc/bus_plan.rst`, Departures and their causes).
+- The top's first global route ends 327 tracks over the corridors' reduced capacity in its final
+  report (release 1.2: 1,445), all on edges with free tracks; detailed routing ended with no
+  violation.
+- The east part of the foot band (x 340 to 464 um) stays empty, as in release 1.2; the band's
+  height is set by the foot region's reach and the die goal, not by its width.
+- The top needs a slew ECO after routing (five buffers at bank 0's return pins), because the
+  planned return repeaters are kept out of the repair that would have buffered those nets. A
+  plan that starts the return bus nearer the lowest pair's pins would not need it; that was not
+  tried in this release.
+- The foot's issue, return and completion registers stay free, beside the foot region in its
+  lanes. A region of their own under the spine failed global route beside the planned repeaters
+  (`top_grt_9`, `runs/spine_repeaters.rst`).
+- The top's `drc` check runs the deck on a fifth of the die's 10 um windows (395 of 1,974), as
+  the sign-off command does for a die of this size. Release 1.2's draw with seed 11 was stopped
+  after 170 of 414 windows with no verdict; release 1.3's clone draws seed 13.
+- Release 1.2's clone stopped `make check-tests` in `tests/handoff`; release 1.3's clone runs it
+  in full.
 - Each bank counts at the top with the power of bank 6's own run. The lookup duty of all eight
   banks is measured at the top (0.107 to 0.118), but the other banks' macro writes are not.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
@@ -224,6 +247,9 @@ test. These followed:
   the slice registers straight into gates that mix the four channels, which put 538 tracks of
   global-route overflow under the bank's middle macros. No register or cycle was added, and the
   locked testbench passes unchanged.
+
+Release 1.3 changes no RTL at either level: it is a change of the top's floorplan, pins, bus plan
+scripts and a slew ECO after routing.
 
 ## Layout of the repository
 
