@@ -261,7 +261,7 @@ banks' terminals. The locked limits give the bank 1.0% and the top 2.0%. Both an
 static, with ideal supplies at the bank's M6 supply stripes and at the top's bump feed points, so
 any drop in the package and in the chip's grid above the bumps is not in these figures.
 
-.. list-table:: Static IR drop against each level's share (sign-off runs of release 1.2)
+.. list-table:: Static IR drop against each level's share (sign-off runs of release 1.3)
    :header-rows: 1
 
    * - level
@@ -278,14 +278,15 @@ any drop in the package and in the chip's grid above the bumps is not in these f
      - ``bank_eco_2``
    * - top
      - 2.0%
-     - 1.11% (7.78 mV)
-     - 1.25% (8.72 mV)
-     - ``clkbuf_2_0_0_clknet_tap_3``, a clock buffer of tap 3 in the spine
-     - ``top_route_12``
+     - 0.91% (6.40 mV)
+     - 1.02% (7.12 mV)
+     - a terminal of ``u_bank4`` (VDD) and of ``u_bank0`` (VSS), both at x = 107.0 um in the
+       banks' middle
+     - ``top_eco_1``
    * - both
      - 3%
-     - 1.49%
-     - 1.61%
+     - 1.29%
+     - 1.38%
      - sum of the two worst nodes
      -
 
@@ -465,15 +466,19 @@ whose power stands for all eight; their writes are not visible at the top and we
    * - scope
      - release 1.1
      - release 1.2
+     - release 1.3
    * - one bank
      - 52.82 mW
+     - 30.63 mW
      - 30.63 mW
    * - one slice (eight banks and the top's own logic)
      - 469.6 mW
      - 279.5 mW
+     - 279.9 mW
    * - 32 slices
      - 15.03 W
      - 8.95 W
+     - 8.96 W
 
 The activity comes from a simulation without cell delays, so glitch power is left out. The kit's
 memory macros have only the power that their Liberty files and the specification's per-macro
@@ -565,14 +570,16 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into ``build/handoff/<level>/`` from the final
-layouts (``bank_eco_2`` and ``top_route_12`` in release 1.2): ``<level>.gds`` and ``<level>.v``, copies of the
+layouts (``bank_eco_2`` and ``top_eco_1`` in release 1.3): ``<level>.gds`` and ``<level>.v``, copies of the
 final GDS and netlist; ``<level>.lef``, the abstract; ``<level>_slow.lib``, ``_typical.lib`` and
 ``_fast.lib``, each written in a session with that corner's libraries alone, the top's with the
 bank's view of the same corner; ``<level>_slow.spef``, ``_typical.spef`` and ``_fast.spef``; and
 ``<level>_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``. The bank's Liberty files are the ones
 that the top was built against. With the kit's one set of extraction rules the bank's three SPEFs
-are the same, and the top's differ only where a pin splits a wire (486 and 679 of 3,211,526 lines
-at typical and fast), with the same capacitance on every net. The SDCs stand alone: each port budget counts from the clock
+are the same, and the top's differ only where a pin splits a wire (87 and 510 of 3,530,553 lines
+at typical and fast on ``top_route_14``), with the same capacitance on every net. The top's abstract
+is 464.076 by 413.64 um (``SIZE 464.076 BY 413.64`` in its LEF), and its pins stand as in the
+table above. The SDCs stand alone: each port budget counts from the clock
 pin of the register nearest the mean arrival at the slow corner (``-reference_pin``), which is
 within 0.6 ps of the mean at typical and fast too.
 
