@@ -80,7 +80,7 @@ must_fail vt_slvt_limit "FAIL cunene_sf (final.odb) SLVT" VT_SLVT_LIMIT=1 vt-sha
 # Top die 2 um taller, so that the north channel grows by as much
 top_def=build/cunene_sf/final.def
 [ -s "$top_def" ] || top_def=build/cunene_sf/placed.def
-sed 's/^DIEAREA ( 0 0 ) ( 464076 433350 ) ;$/DIEAREA ( 0 0 ) ( 464076 435350 ) ;/' "$top_def" > "$build/tall.def"
+awk '/^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;$/ { $8 += 2000 } { print }' "$top_def" > "$build/tall.def"
 cmp -s "$top_def" "$build/tall.def" && { echo "FAIL the die area was not changed"; exit 1; }
 must_fail channel_tall_die "FAIL widest plain channel" CHANNEL_DEF="$build/tall.def" utilization
 
