@@ -386,9 +386,10 @@ so that step is a hold path, which the hold repair after the clock tree covers.
 Utilization
 -----------
 
-The banks and register files cover 159,520 um2 of the 201,107 um2 core. The top's own cells take
-7,857 um2 after placement (``top_place_6``), which brings cells, taps and macros to 83.3% of the
-core and the top's cells to about a fifth of the rows that the macros leave free. The top is
-therefore not sized by its utilization but by the banks, the foot's spread and the channel.
+The banks and register files cover 159,520 um2 of the 191,960 um2 core. The top's own cells take
+8,393 um2 in the final top of release 1.3 (``top_eco_1``), which brings cells, taps and macros to
+87.5% of the core and the top's cells to about a quarter of the rows that the macros leave free.
+The top is therefore not sized by its utilization but by the banks, the foot's reach and the
+channel. Release 1.2, with its band of 49.92 um, had 83.6% (``top_route_12``).
 
-These figures use the bank's routed views (``bank_route_5``).
+These figures use the bank's views of ``bank_eco_2``.

@@ -16,13 +16,14 @@ to the mesh stop's pins at the northeast corner. The spine's long buses run on M
 their planned repeaters. The routed bank is in `doc/images/sf_bank_routed.png` (`bank_route_21`,
 which the ECO `bank_eco_2` kept unchanged).*
 
-**Release 1.3 is prepared on this commit; the release run from a fresh clone is recorded in the
-commits after it.** Before it, the working copy's sign-off of `top_route_14` passed the 20 checks
-that it reached but one slew item of `electrical` (320.5 ps against 320 ps), which the ECO closed,
-and was stopped before `exceptions`, `clocks`, `constrained`, `sdc`, `mutants` and `drc`. Those six
-passed on `top_route_13`, the same floorplan with the south pins drawn anew (29 checks, SIGNOFF
-PASS). The checks that the ECO can move (`electrical`, `slack`, `power`, `routing`, `ir`, `size`,
-`placement`) passed on `top_eco_1`, whose figures renewed `runs/signoff.csv`.
+**Release 1.3: commit `cb4baac` (tag `v1.3`), signed off at both levels.** A fresh clone of that
+commit beside the locked limits and bench, with an empty build folder, ran
+`make signoff SIGNOFF_FLAGS=--release` in 97 minutes: SIGNOFF PASS under the release bars for the
+bank (29 checks, record 17 of 17) and for the top (30 checks, record 18 of 18), with every locked
+goal met, the top's die area of 191,960 um2 (at most 192,000) and 279.9 mW (at most 330) among them
+(`runs/release_1_3.rst`). The rebuilt final DEFs have the same digests as the working copy's.
+Commits after `cb4baac` record the release; one of them fixes a must-fail case of `tests/checks`
+that stopped `make check-tests` in the clone (see Open).
 
 Release 1.3 lowers the top's foot band from 49.92 to 30.528 um, which takes the slice from
 201,107 to 191,960 um2 (464.076 x 413.64 um), under the locked goal of 192,000 um2. The RTL and
@@ -137,22 +138,22 @@ Grouped by `scripts/power_groups.py` from the sign-off runs' `power/instances.ts
 
 Figures come from the runs named; `runs/runs.csv` has every run. "Sign-off" is the installed
 `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed off. The
-layouts are `bank_eco_2` and `top_eco_1`. The bank's sign-off figures are those of release 1.2's
-release run (`runs/release_1_2_sf_bank.txt`), since the bank did not change. The top's are those of
-the working copy's sign-off runs of `top_eco_1` (the whole run of `top_route_14` and the run of the checks that the ECO can move, `runs/top_foot_trials.rst`). The stage, check and bus
-figures come from the working copy on the same layouts.
+layouts are `bank_eco_2` and `top_eco_1`. The sign-off figures are those of release 1.3's release
+run on commit `cb4baac` (`runs/release_1_3_sf_bank.txt`, `runs/release_1_3_cunene_sf.txt`), which
+equal the working copy's record runs. The stage, check and bus figures come from the working copy
+on the same layouts, whose final DEFs have the same digests.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `79be4bc`, `runs/release_1_2_sf_bank.txt` |
+| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `cb4baac`, `runs/release_1_3_sf_bank.txt` |
 | bank setup / hold | >= 0 | +16.0 ps / +9.9 ps | same run (`slack`) |
 | bank IR drop | <= 1.0% | 0.38% VDD, 0.36% VSS (2.66 mV) | same run (`ir`) |
 | bank power (locked goal) | <= 36 mW | 30.63 mW | same run (`power`, `goals`) |
-| top sign-off, every check | SIGNOFF PASS | not yet run whole on `top_eco_1`: see the release line above | working copy, `runs/top_foot_trials.rst` |
-| top setup / hold, every mode | >= 0 | +18.1 ps (`ack_src[3]` into its mesh register, slow) / +5.7 ps (inside the foot's table, fast) | sign-off `slack` on `top_eco_1` |
-| top IR drop | <= 2.0% | 0.91% VDD, 1.02% VSS (7.1 mV), 200 bumps | sign-off `ir` on `top_eco_1` |
-| top DRC | no marker beyond a stock block's | no judged marker on the 395 windows checked | sign-off `drc` on `top_route_13` |
-| top power (locked goal) | <= 330 mW | 279.9 mW | sign-off `power` on `top_eco_1`, banks at 30.63 mW each from their own run |
+| top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | release run on `cb4baac`, `runs/release_1_3_cunene_sf.txt` |
+| top setup / hold, every mode | >= 0 | +18.1 ps (`ack_src[3]` into its mesh register, slow) / +5.7 ps (inside the foot's table, fast) | same run (`slack`) |
+| top IR drop | <= 2.0% | 0.91% VDD, 1.02% VSS (7.1 mV), 200 bumps | same run (`ir`) |
+| top DRC | no marker beyond a stock block's | no judged marker on the 395 windows checked | same run (`drc`) |
+| top power (locked goal) | <= 330 mW | 279.9 mW | same run (`power`, `goals`), banks at 30.63 mW each from their own run |
 | top die area (locked goal) | <= 192,000 um2 | 191,960.4 um2 (464.076 x 413.64 um) | sign-off `goals` |
 | flat timing across both levels, slow and fast | >= 0 | setup +0.8 ps (`ack_node[3]` into its mesh register), hold +5.1 ps (fast) | `make flat-timing` on `top_route_14` |
 | clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 571.5 ps / 50.6 ps (slow) | `make flat-timing` on `top_route_14` |
@@ -175,7 +176,7 @@ figures come from the working copy on the same layouts.
 | gated clock edges | one edge per enabled cycle, none otherwise | pass, 7 broken copies caught | `tests/clock_edges` (`make units`) |
 | scan shift, every chain, both routed netlists | pass | pass, no wrong bit | `make scan-sim` in CI, `doc/gate_sims.rst` |
 | control outputs known after reset, four-state | pass | pass on RTL, synthesized and routed top | `make reset-sim` in CI |
-| protocol models | pass | both pass in the release clone of `79be4bc` | `make model`, `doc/models.rst` |
+| protocol models | pass | both pass in the release clone of `cb4baac` | `make model`, `doc/models.rst` |
 
 ## Open
 
@@ -211,8 +212,12 @@ figures come from the working copy on the same layouts.
 - The top's `drc` check runs the deck on a fifth of the die's 10 um windows (395 of 1,974), as
   the sign-off command does for a die of this size. Release 1.2's draw with seed 11 was stopped
   after 170 of 414 windows with no verdict; release 1.3's clone draws seed 13.
-- Release 1.2's clone stopped `make check-tests` in `tests/handoff`; release 1.3's clone runs it
-  in full.
+- In the release clone of `cb4baac`, `make check-tests` stopped in its first script: the tall-die
+  case of `tests/checks` still edited release 1.2's die height into the DEF, so it changed nothing
+  (`FAIL the die area was not changed`). The other seven scripts passed there one by one,
+  `tests/handoff`'s read-back of the real views included, and the fixed `tests/checks` (commit
+  `8f6818a`, which reads the die from the DEF) passed every case in the same clone on the release's
+  layouts. The release commit itself still holds the stale case.
 - Each bank counts at the top with the power of bank 6's own run. The lookup duty of all eight
   banks is measured at the top (0.107 to 0.118), but the other banks' macro writes are not.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
