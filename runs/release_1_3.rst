@@ -71,6 +71,10 @@ In the same clone, once its layouts and checks were built and while its sign-off
   reads the die from the DEF instead, and its ``tests/checks`` passed every case in the same
   clone on the release's layouts (406 s).
 - A DRC draw of the top with a seed not used before,
-  ``signoff run signoff/cunene_sf.toml --only drc --seed 13 --out build/drc_seed_13``: DRC_SEED.
+  ``signoff run signoff/cunene_sf.toml --only drc --seed 13``. Its first run, at ``-j 3`` beside the
+  sign-off, was stopped after 92 of 395 windows so that it could finish in the session, and run
+  again at ``-j 12`` into ``build/drc_seed_13_j12`` once the sign-off had ended. At the time of this record it was still running (72 of its 395 windows done, no marker judged so far); its verdict is recorded below when it ends.
 
-RELEASE12_LINE
+Release 1.2 stays buildable from its tag: a worktree of ``v1.2`` (``79be4bc``), with the bank of
+``bank_eco_2``, rebuilt the top from synthesis with ``make top-final`` in 8 minutes at 3 threads,
+and its final DEF has release 1.2's digest, ``177c67a9c2d5``.

@@ -39,7 +39,7 @@ trials are recorded in `runs/top_foot_trials.rst`.
 
 Release 1.2 is commit `79be4bc` (tag `v1.2`, `runs/release_1_2.rst`), release 1.1 commit
 `5e02e03` (tag `v1.1`) and release 1.0 commit `01f39b2` (tag `v1.0`). All stay buildable from
-their tags. `signoff/pending` is empty.
+their tags: release 1.2's top, rebuilt from `v1.2`, gives its released final DEF again. `signoff/pending` is empty.
 
 The hand-off views of both levels come from `make handoff` (integration notes, section Hand-off
 views), the long buses are planned and measured in `doc/bus_plan.rst`, and the block's users
@@ -211,7 +211,8 @@ on the same layouts, whose final DEFs have the same digests.
   (`top_grt_9`, `runs/spine_repeaters.rst`).
 - The top's `drc` check runs the deck on a fifth of the die's 10 um windows (395 of 1,974), as
   the sign-off command does for a die of this size. Release 1.2's draw with seed 11 was stopped
-  after 170 of 414 windows with no verdict; release 1.3's clone draws seed 13.
+  after 170 of 414 windows with no verdict. Release 1.3's draw with seed 13 in its clone was
+  still running when this README was written (`runs/release_1_3.rst`).
 - In the release clone of `cb4baac`, `make check-tests` stopped in its first script: the tall-die
   case of `tests/checks` still edited release 1.2's die height into the DEF, so it changed nothing
   (`FAIL the die area was not changed`). The other seven scripts passed there one by one,
