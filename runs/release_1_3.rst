@@ -73,7 +73,13 @@ In the same clone, once its layouts and checks were built and while its sign-off
 - A DRC draw of the top with a seed not used before,
   ``signoff run signoff/cunene_sf.toml --only drc --seed 13``. Its first run, at ``-j 3`` beside the
   sign-off, was stopped after 92 of 395 windows so that it could finish in the session, and run
-  again at ``-j 12`` into ``build/drc_seed_13_j12`` once the sign-off had ended. At the time of this record it was still running (72 of its 395 windows done, no marker judged so far); its verdict is recorded below when it ends.
+  again at ``-j 12`` into ``build/drc_seed_13_j12`` once the sign-off had ended. It ended in 1,986 s with a verdict:
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 1983 s
+             note: the deck ran on 395 of the die's 1974 windows; --seed draws others
+             note: 366522 markers lie in 15 rules that stock blocks break too, and are not judged
 
 Release 1.2 stays buildable from its tag: a worktree of ``v1.2`` (``79be4bc``), with the bank of
 ``bank_eco_2``, rebuilt the top from synthesis with ``make top-final`` in 8 minutes at 3 threads,

@@ -211,8 +211,8 @@ on the same layouts, whose final DEFs have the same digests.
   (`top_grt_9`, `runs/spine_repeaters.rst`).
 - The top's `drc` check runs the deck on a fifth of the die's 10 um windows (395 of 1,974), as
   the sign-off command does for a die of this size. Release 1.2's draw with seed 11 was stopped
-  after 170 of 414 windows with no verdict. Release 1.3's draw with seed 13 in its clone was
-  still running when this README was written (`runs/release_1_3.rst`).
+  after 170 of 414 windows with no verdict. Release 1.3's draw with seed 13 in its clone passed
+  on its 395 windows (`runs/release_1_3.rst`); the rest of the die's windows were not checked.
 - In the release clone of `cb4baac`, `make check-tests` stopped in its first script: the tall-die
   case of `tests/checks` still edited release 1.2's die height into the DEF, so it changed nothing
   (`FAIL the die area was not changed`). The other seven scripts passed there one by one,
