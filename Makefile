@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 BANK_SIGNOFF := signoff/sf_bank.toml
 TOP_SIGNOFF := signoff/cunene_sf.toml
 
-.PHONY: help model bench units check-floorplan early quick slack-gate checks-listed ci ci-quick ci-flow signoff print-bank-lefs print-pnr-cmd
+.PHONY: help model bench units check-floorplan early quick slack-gate checks-listed ci ci-quick ci-flow signoff print-bank-lefs print-pnr-cmd print-top-slow-libs
 
 help:
 	@echo "make bench            top-level testbench, every run"
@@ -123,3 +123,6 @@ print-bank-lefs:
 
 print-pnr-cmd:
 	@echo $(PNR_CMD)
+
+print-top-slow-libs:
+	@echo $(TOP_SLOW_LIBS)

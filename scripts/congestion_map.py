@@ -143,6 +143,8 @@ def main():
     parser.add_argument("--scale", type=float, default=5.0)
     parser.add_argument("--band", type=float, default=0.0, help="height of the band along the south edge, for the summary")
     parser.add_argument("--grt-log", help="global route log, read where the router wrote no report")
+    parser.add_argument("--pin-band", type=float, default=0.0,
+                        help="height of each pair's pin band, for a summary by spine and channel region")
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lefs)
@@ -190,7 +192,49 @@ def main():
         columns[column] = columns.get(column, 0) + over
     print("congestion_map: tracks over by 20 um column: "
           + " ".join(f"{int(c * step)}:{columns[c]}" for c in sorted(columns)))
+    if args.pin_band > 0:
+        region_summary(die, macros, edges, args.pin_band)
     print(f"congestion_map: wrote {args.out} ({width} x {height})")
+
+
+# Overflow by region of the spine floorplan: the banks are the largest
+# macros, in two columns, and the spine lies between them
+def region_summary(die, macros, edges, pin_band):
+    largest = max((box[2] - box[0]) * (box[3] - box[1]) for box in macros)
+    banks = [box for box in macros if (box[2] - box[0]) * (box[3] - box[1]) > 0.99 * largest]
+    middle = (die[0] + die[2]) / 2
+    west = [box for box in banks if box[2] <= middle]
+    east = [box for box in banks if box[0] >= middle]
+    if not west or not east:
+        fail("the banks stand in no two columns")
+    spine = (max(box[2] for box in west), min(box[0] for box in east))
+    pairs = sorted({round(box[1], 3) for box in banks})
+    north = max(box[3] for box in banks)
+    regions = ["foot band", "lower spine"] + [f"pin band {index}" for index in range(len(pairs))] \
+        + ["upper spine", "north channel", "over the banks"]
+    sums = {region: {} for region in regions}
+    for kind, over, box in edges:
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        if y < pairs[0]:
+            region = "foot band"
+        elif y >= north:
+            region = "north channel"
+        elif not spine[0] <= x <= spine[1]:
+            region = "over the banks"
+        else:
+            band = [index for index, south in enumerate(pairs) if south <= y < south + pin_band]
+            if band:
+                region = f"pin band {band[0]}"
+            elif len(pairs) > 1 and y < pairs[1]:
+                region = "lower spine"
+            else:
+                region = "upper spine"
+        sums[region][kind] = sums[region].get(kind, 0) + over
+    for region in regions:
+        counts = sums[region]
+        print(f"congestion_map: {region:15s} {sum(counts.values()):5d} tracks over, "
+              f"horizontal {counts.get('Horizontal', 0)}, vertical {counts.get('Vertical', 0)}")
 
 
 if __name__ == "__main__":

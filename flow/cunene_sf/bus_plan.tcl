@@ -204,3 +204,100 @@ proc derive_bus_plan {plan block} {
   }
   return $plan
 }
+
+# Cell kinds
+set ::buffer_masters [dict create]
+proc is_buffer {master} {
+  global buffer_masters
+  set name [$master getName]
+  if {![dict exists $buffer_masters $name]} {
+    set lib_cell [lindex [get_lib_cells -quiet $name] 0]
+    dict set buffer_masters $name [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
+  }
+  return [dict get $buffer_masters $name]
+}
+
+proc is_stop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]}]
+}
+
+proc is_signal {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] eq "SIGNAL"}]
+}
+
+proc position {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[$iterm getBlock] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Pins of a bus by name, as instance/pin patterns
+proc bus_pins {block patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set slash [string last / $pattern]
+    set inst_pattern [string range $pattern 0 [expr {$slash - 1}]]
+    set pin_pattern [string range $pattern [expr {$slash + 1}] end]
+    foreach inst [$block getInsts] {
+      if {![string match $inst_pattern [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[string match $pin_pattern [[$iterm getMTerm] getName]] && [is_signal [$iterm getNet]]} {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Nets of a bus: from its pins backward to the drivers or forward to the
+# loads, through buffers and at most the given number of gates, up to
+# registers, macros, clock gates and ports. Cells marked dont_touch end the
+# walk too, unless it is to pass through the planned repeaters.
+proc bus_nets {seeds walk gates {through_kept 0}} {
+  set nets [dict create]
+  set queue {}
+  foreach iterm $seeds {
+    lappend queue [list [$iterm getNet] 0]
+  }
+  while {[llength $queue]} {
+    lassign [lindex $queue end] net depth
+    set queue [lrange $queue 0 end-1]
+    set name [$net getName]
+    if {[dict exists $nets $name] && [lindex [dict get $nets $name] 0] <= $depth} continue
+    dict set nets $name [list $depth $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$walk eq "backward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+      if {[is_stop $inst] || ([$inst isDoNotTouch] && !($through_kept && [is_buffer $master]))} continue
+      set next_depth [expr {$depth + ([is_buffer $master] ? 0 : 1)}]
+      if {$next_depth > $gates} continue
+      foreach next [$inst getITerms] {
+        if {($walk eq "backward" ? [$next isInputSignal] : [$next isOutputSignal]) && [is_signal [$next getNet]]} {
+          lappend queue [list [$next getNet] $next_depth]
+        }
+      }
+    }
+  }
+  return [lmap entry [dict values $nets] {lindex $entry 1}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}

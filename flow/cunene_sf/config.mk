@@ -74,10 +74,14 @@ export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(SF_ROOT)/flow/cunene_sf/place_repair.tcl
 export BUS_PLAN = $(SF_ROOT)/flow/cunene_sf/bus_plan.json
 export REPEATER_TABLE = $(SF_ROOT)/build/cunene_sf/repeaters.tsv
+# Lists of the long runs that get the plan's layer range, one for each stage
+# from placement to the ECO (long_nets_place.tsv and so on)
+export LONG_NETS_DIR = $(SF_ROOT)/build/cunene_sf
 
 # Routing: signals stay on M2 to M7, and M8 and M9 carry the grid alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_DETAIL_ROUTE_TCL = $(SF_ROOT)/flow/cunene_sf/detail_route.tcl
 export PRE_FINAL_REPORT_TCL = $(SF_ROOT)/flow/cunene_sf/layer_rc.tcl
 
 # Timing repair at both corners

@@ -3,14 +3,18 @@ source [file join [file dirname [info script]] repair_options.tcl]
 source [file join [file dirname [info script]] bus_plan.tcl]
 set plan [derive_bus_plan [read_bus_plan $::env(BUS_PLAN)] [ord::get_db_block]]
 
-# Bus corridors. There is no layer range for a signal net, so the spine's M3
-# and the north channel's M2 lose most of their capacity instead, which moves
-# the long runs up to M5 and M7 in the spine and to M4 and M6 in the channel.
-foreach corridor [dict get $plan corridors] {
-  set_global_routing_region_adjustment [dict get $corridor box_um] \
-    -layer [dict get $corridor layer] -adjustment [dict get $corridor adjustment]
-  puts [format "global_route: %s corridor (%.3f, %.3f) to (%.3f, %.3f), %s capacity cut by %s" \
-    [dict get $corridor name] {*}[dict get $corridor box_um] [dict get $corridor layer] [dict get $corridor adjustment]]
+# Long runs of the buses, resets, init_done and scan on their planned layers,
+# by a range for each net where the layout tool has one. Without it, the
+# corridors' capacity cuts move the long runs off M3 in the spine and off
+# M2 in the north channel instead, for every net in those boxes.
+source [file join [file dirname [info script]] long_nets.tcl]
+if {![range_long_nets grt]} {
+  foreach corridor [dict get $plan corridors] {
+    set_global_routing_region_adjustment [dict get $corridor box_um] \
+      -layer [dict get $corridor layer] -adjustment [dict get $corridor adjustment]
+    puts [format "global_route: %s corridor (%.3f, %.3f) to (%.3f, %.3f), %s capacity cut by %s" \
+      [dict get $corridor name] {*}[dict get $corridor box_um] [dict get $corridor layer] [dict get $corridor adjustment]]
+  }
 }
 
 # Sign-off times the port paths from a later reference register than the

@@ -13,3 +13,8 @@ repair_timing_helper -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# Layer ranges of the long runs, kept with the nets in the database, so that
+# the buffers of the tree's repairs pass them on
+source [file join [file dirname [info script]] long_nets.tcl]
+range_long_nets place

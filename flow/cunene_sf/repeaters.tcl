@@ -14,94 +14,6 @@ dict for {name trunk} [dict get $plan trunks] {
 set dbu [$block getDbUnitsPerMicron]
 set margin [dict get $plan legal_margin_um]
 
-# Cell kinds
-set buffer_masters [dict create]
-proc is_buffer {master} {
-  global buffer_masters
-  set name [$master getName]
-  if {![dict exists $buffer_masters $name]} {
-    set lib_cell [lindex [get_lib_cells -quiet $name] 0]
-    dict set buffer_masters $name [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
-  }
-  return [dict get $buffer_masters $name]
-}
-
-proc is_stop {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]}]
-}
-
-proc is_signal {net} {
-  return [expr {$net ne "NULL" && [$net getSigType] eq "SIGNAL"}]
-}
-
-proc position {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  global dbu
-  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-# Pins of a bus by name, as instance/pin patterns
-proc bus_pins {block patterns} {
-  set found {}
-  foreach pattern $patterns {
-    set slash [string last / $pattern]
-    set inst_pattern [string range $pattern 0 [expr {$slash - 1}]]
-    set pin_pattern [string range $pattern [expr {$slash + 1}] end]
-    foreach inst [$block getInsts] {
-      if {![string match $inst_pattern [$inst getName]]} continue
-      foreach iterm [$inst getITerms] {
-        if {[string match $pin_pattern [[$iterm getMTerm] getName]] && [is_signal [$iterm getNet]]} {
-          lappend found $iterm
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Nets of a bus: from its pins backward to the drivers or forward to the
-# loads, through buffers and at most the given number of gates, up to
-# registers, macros, clock gates and ports
-proc bus_nets {seeds walk gates} {
-  set nets [dict create]
-  set queue {}
-  foreach iterm $seeds {
-    lappend queue [list [$iterm getNet] 0]
-  }
-  while {[llength $queue]} {
-    lassign [lindex $queue end] net depth
-    set queue [lrange $queue 0 end-1]
-    set name [$net getName]
-    if {[dict exists $nets $name] && [dict get $nets $name] <= $depth} continue
-    dict set nets $name $depth
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {$walk eq "backward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
-      if {[is_stop $inst] || [$inst isDoNotTouch]} continue
-      set next_depth [expr {$depth + ([is_buffer $master] ? 0 : 1)}]
-      if {$next_depth > $gates} continue
-      foreach next [$inst getITerms] {
-        if {($walk eq "backward" ? [$next isInputSignal] : [$next isOutputSignal]) && [is_signal [$next getNet]]} {
-          lappend queue [list [$next getNet] $next_depth]
-        }
-      }
-    }
-  }
-  global block
-  return [lmap name [dict keys $nets] {$block findNet $name}]
-}
-
 # A net with its buffer tree: the driver, the buffers and the loads beyond them
 proc buffer_tree {net} {
   set buffers {}
@@ -130,14 +42,6 @@ proc buffer_tree {net} {
   return [list $buffers $loads $ports]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 # Rows and the fixed cells in them, for legal places
 set rows {}
@@ -292,15 +196,16 @@ proc farthest {place members} {
   return $far
 }
 
-# Repeater tree of one net. The driver serves the loads within the spacing,
-# less half the margin that legal places and pin offsets take.
-# The others are grouped by place, and each group is reached from the
-# nearest element so far, first onto the trunk and along it, then straight
-# across. Returns the elements as {place parent loads}, the driver first.
+# Repeater tree of one net. The driver serves the loads within the spacing
+# less the margin, which leaves the later repairs and legalization room to
+# move a stage's ends. The others are grouped by place, and each group is
+# reached from the nearest element so far, first onto the trunk and along
+# it, then straight across. Returns the elements as {place parent loads},
+# the driver first.
 proc plan_tree {trunk driver loads spacing} {
   global margin
-  set reach [expr {$spacing - $margin}]
-  set serve [expr {$spacing - $margin / 2}]
+  set reach [expr {$spacing - 1.5 * $margin}]
+  set serve [expr {$spacing - $margin}]
   set source [lindex $driver 1]
   set elements [list [list $source -1 {}]]
   set groups {}
@@ -365,6 +270,7 @@ proc pin_of {iterm} {
 # latency bounds, so the plan holds none yet and the script adds none.
 set placed_list {}
 set report_lines {}
+set chained_nets [dict create]
 foreach bus [dict get $plan buses] {
   set name [dict get $bus name]
   set prefix [dict get $bus prefix]
@@ -392,6 +298,7 @@ foreach bus [dict get $plan buses] {
   foreach net [bus_nets $seeds [dict get $bus walk] [dict get $bus gates]] {
     set driver [driver_of $net]
     if {$driver eq "" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    if {[dict exists $chained_nets [$net getName]]} continue
     if {[is_buffer [[$driver getInst] getMaster]] && ![[$driver getInst] isDoNotTouch]} continue
     lassign [buffer_tree $net] buffers loads ports
     if {$ports || [llength $loads] > $max_loads} continue
@@ -400,7 +307,7 @@ foreach bus [dict get $plan buses] {
     foreach load $loads {
       set far [expr {max($far, [distance $source [position $load]])}]
     }
-    if {$far <= $spacing} continue
+    if {$far <= $spacing - $margin} continue
     lappend drivers $driver
     lappend removed {*}$buffers
   }
@@ -456,9 +363,10 @@ foreach bus [dict get $plan buses] {
       incr count
     }
 
-    # Every repeater and net of the tree is kept as built. A repeater can't
-    # be marked before the last one is inserted, because insert_buffer refuses
-    # to drive a pin of a marked cell.
+    # The repeaters are kept as built, and their nets stay open to the
+    # repairs, so that hold buffers can still stand at the tree's loads. A
+    # repeater can't be marked before the last one is inserted, because
+    # insert_buffer refuses to drive a pin of a marked cell.
     if {[llength $kept]} {
       set_dont_touch $kept
     }
@@ -473,7 +381,7 @@ foreach bus [dict get $plan buses] {
       }
     }
     foreach chain_net $chain_nets {
-      $chain_net setDoNotTouch 1
+      dict set chained_nets [$chain_net getName] 1
       set source ""
       set reach 0.0
       foreach iterm [$chain_net getITerms] {

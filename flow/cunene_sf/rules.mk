@@ -77,8 +77,12 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
 	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/floorplan.sdc
 	ODB_IN=$@ DEF_OUT=$(TOP_DIR)/floorplan.def $(PNR_CMD) flow/write_def.tcl > $(TOP_DIR)/floorplan_def.log 2>&1
 
+# Layer ranges of the long runs, set at placement and again in every
+# session that routes: the net list and the layout tool's hook, if any
+TOP_LAYER_RANGES := flow/cunene_sf/long_nets.tcl $(NET_LAYERS_TCL)
+
 # Placement: chains, pins, global and detailed placement
-$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/south_pins.tsv flow/cunene_sf/port_buffers.tcl flow/cunene_sf/scan_stitch.tcl flow/cunene_sf/repeaters.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json flow/cunene_sf/place_repair.tcl $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_DIR)/place.hash,$(TOP_DIR)/floorplan.odb $(TOP_CONFIG) flow/cunene_sf/pins.tcl flow/cunene_sf/south_pins.tsv flow/cunene_sf/port_buffers.tcl flow/cunene_sf/scan_stitch.tcl flow/cunene_sf/repeaters.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json flow/cunene_sf/place_repair.tcl $(TOP_LAYER_RANGES) $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
 
 top-place: $(TOP_DIR)/placed_report.txt $(TOP_DIR)/scan_ends.txt $(TOP_DIR)/placed.png
 
@@ -166,7 +170,7 @@ $(TOP_DIR)/cts.png: $(TOP_DIR)/cts.odb
 
 # Global route with repair, judged before detailed routing. Its report is
 # written in the routing session, on the router's wires.
-$(eval $(call content_stamp,$(TOP_DIR)/grt.hash,$(TOP_DIR)/cts.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) flow/cunene_sf/grt_report.tcl flow/cunene_sf/clock_report.tcl flow/cunene_sf/global_route.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json flow/cunene_sf/repair_options.tcl tools/layout.mk $(REPAIR_OPTIONS_TCL) $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_DIR)/grt.hash,$(TOP_DIR)/cts.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) flow/cunene_sf/grt_report.tcl flow/cunene_sf/clock_report.tcl flow/cunene_sf/global_route.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json flow/cunene_sf/repair_options.tcl tools/layout.mk $(REPAIR_OPTIONS_TCL) $(TOP_LAYER_RANGES) $(TOP_BANK_VIEWS),$(FLOW_DONT_USE)))
 
 top-grt: $(TOP_DIR)/grt.odb
 
@@ -185,9 +189,9 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.hash
 	@grep -i 'overflow' $(TOP_LOGS)/5_1_grt.log | tail -3
 
 # Detailed routing of the global routes
-$(eval $(call content_stamp,$(TOP_DIR)/route.hash,$(TOP_DIR)/grt.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_DIR)/route.hash,$(TOP_DIR)/grt.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) flow/cunene_sf/detail_route.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json $(TOP_LAYER_RANGES),$(FLOW_DONT_USE)))
 
-top-route: $(TOP_DIR)/routed_report.txt $(TOP_DIR)/routed_repeaters.txt
+top-route: $(TOP_DIR)/routed_report.txt $(TOP_DIR)/routed_repeaters.txt $(TOP_DIR)/routed_layers.txt
 
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.hash
 	mkdir -p $(TOP_RESULTS)
@@ -216,24 +220,61 @@ $(TOP_DIR)/routed_repeaters.txt: $(TOP_DIR)/routed.odb $(TOP_DIR)/repeaters.tsv 
 	mv $@.new $@
 	@cat $@
 
-# Slew ECO on the routed top: a small buffer beside each bank pin whose long
-# wire into a planned repeater reads over the target at the slow corner, 20 ps
-# under the constraints' 320 ps, since the routed wires read a little slower
-# than the global route's estimate that the last repair saw
+# Ranged nets with wire under their range beyond pin access, from the list
+# that the stage's session gave its router
+TOP_ACCESS_UM = 1.0
+
+$(TOP_DIR)/routed_layers.txt: $(TOP_DIR)/routed.odb flow/cunene_sf/layer_check.tcl
+	ODB_IN=$< LONG_NETS=$(TOP_DIR)/long_nets_route.tsv ACCESS_UM=$(TOP_ACCESS_UM) REPORT_OUT=$@.new \
+	$(PNR_CMD) flow/cunene_sf/layer_check.tcl > $(TOP_DIR)/routed_layers.log 2>&1 || { tail -3 $(TOP_DIR)/routed_layers.log; exit 1; }
+	mv $@.new $@
+	@head -2 $@
+
+$(TOP_DIR)/eco_layers.txt: $(TOP_DIR)/eco.odb flow/cunene_sf/layer_check.tcl
+	ODB_IN=$< LONG_NETS=$(TOP_DIR)/long_nets_hold.tsv ACCESS_UM=$(TOP_ACCESS_UM) REPORT_OUT=$@.new \
+	$(PNR_CMD) flow/cunene_sf/layer_check.tcl > $(TOP_DIR)/eco_layers.log 2>&1 || { tail -3 $(TOP_DIR)/eco_layers.log; exit 1; }
+	mv $@.new $@
+	@head -2 $@
+
+# ECO on the routed top, in three sessions. The slew step puts a small buffer
+# beside each bank pin whose long wire into a planned repeater reads over the
+# target at the slow corner, 20 ps under the constraints' 320 ps, since the
+# routed wires read a little slower than the global route's estimate that the
+# last repair saw. The length step puts a repeater on each net of the seven
+# buses whose driver reaches a load over 98 um away, which the plan left to
+# the repairs. The hold step puts a delay buffer ahead of each endpoint under
+# 5 ps at the fast corner whose setup slack is over 30 ps.
 TOP_ECO_SLEW_TARGET ?= 300
 TOP_ECO_BUFFER ?= BUFx4f_ASAP7_75t_L
-$(eval $(call content_stamp,$(TOP_DIR)/eco.hash,$(TOP_DIR)/routed.odb $(TOP_CONFIG) flow/cunene_sf/slew_eco.tcl flow/extract_wires.tcl $(TOP_SDC),$(TOP_ECO_SLEW_TARGET) $(TOP_ECO_BUFFER)))
+TOP_ECO_STAGE_LIMIT ?= 98
+TOP_ECO_STAGE_STEP ?= 90
+TOP_ECO_BUFFER_LENGTH ?= BUFx12f_ASAP7_75t_L
+TOP_ECO_HOLD_TARGET ?= 5
+TOP_ECO_SETUP_FLOOR ?= 30
+TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+TOP_ECO_SETTINGS = $(TOP_ECO_SLEW_TARGET) $(TOP_ECO_BUFFER) $(TOP_ECO_STAGE_LIMIT) $(TOP_ECO_STAGE_STEP) $(TOP_ECO_BUFFER_LENGTH) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_SETUP_FLOOR) $(TOP_ECO_HOLD_BUFFER)
+$(eval $(call content_stamp,$(TOP_DIR)/eco.hash,$(TOP_DIR)/routed.odb $(TOP_CONFIG) flow/cunene_sf/slew_eco.tcl flow/cunene_sf/length_eco.tcl flow/cunene_sf/hold_eco.tcl flow/extract_wires.tcl $(TOP_SDC) flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json $(TOP_LAYER_RANGES),$(TOP_ECO_SETTINGS)))
 
-top-eco: $(TOP_DIR)/eco.odb
+top-eco: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_layers.txt
+
+TOP_ECO_ENV = SDC_MODE=func SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' SDC_IN=$(TOP_SDC) \
+  BUS_PLAN=flow/cunene_sf/bus_plan.json LONG_NETS_DIR=$(TOP_DIR) \
+  MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(TOP_CONFIG)) \
+  MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_CONFIG))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash
-	SDC_MODE=func SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' \
-	ODB_IN=$(TOP_DIR)/routed.odb SDC_IN=$(TOP_SDC) ODB_OUT=$@ ECO_REPORT=$(TOP_DIR)/eco.txt \
+	$(TOP_ECO_ENV) ODB_IN=$(TOP_DIR)/routed.odb ODB_OUT=$(TOP_DIR)/eco_slew.odb ECO_REPORT=$(TOP_DIR)/eco.txt \
 	ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) ECO_SLEW_LIMIT=320 ECO_BUFFER=$(TOP_ECO_BUFFER) \
-	MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(TOP_CONFIG)) \
-	MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_CONFIG)) \
 	$(PNR_CMD) flow/cunene_sf/slew_eco.tcl > $(TOP_DIR)/eco.log 2>&1 || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
 	@cat $(TOP_DIR)/eco.txt
+	$(TOP_ECO_ENV) ODB_IN=$(TOP_DIR)/eco_slew.odb ODB_OUT=$(TOP_DIR)/eco_length.odb ECO_REPORT=$(TOP_DIR)/eco_length.txt \
+	ECO_STAGE_LIMIT=$(TOP_ECO_STAGE_LIMIT) ECO_STAGE_STEP=$(TOP_ECO_STAGE_STEP) ECO_STAGE_BUFFER=$(TOP_ECO_BUFFER_LENGTH) \
+	$(PNR_CMD) flow/cunene_sf/length_eco.tcl > $(TOP_DIR)/eco_length.log 2>&1 || { tail -20 $(TOP_DIR)/eco_length.log; exit 1; }
+	@grep -v '^  ' $(TOP_DIR)/eco_length.txt
+	$(TOP_ECO_ENV) ODB_IN=$(TOP_DIR)/eco_length.odb ODB_OUT=$@ ECO_REPORT=$(TOP_DIR)/eco_hold.txt \
+	ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
+	$(PNR_CMD) flow/cunene_sf/hold_eco.tcl > $(TOP_DIR)/eco_hold.log 2>&1 || { tail -20 $(TOP_DIR)/eco_hold.log; exit 1; }
+	@cat $(TOP_DIR)/eco_hold.txt
 
 # Final stage: filler, final database, DEF and netlist, and the GDS with the
 # cells' and the banks' layouts merged. The kit has no layout of the register
@@ -241,7 +282,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash
 TOP_FINAL_SOURCE ?= $(TOP_DIR)/eco.odb
 $(eval $(call content_stamp,$(TOP_DIR)/final.hash,$(TOP_FINAL_SOURCE) $(TOP_CONFIG) $(TOP_LATE_CONFIG),$(FLOW_DONT_USE) $(TOP_BANK_GDS)))
 
-top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png $(TOP_DIR)/routed_repeaters.txt $(TOP_DIR)/routed_layers.txt $(TOP_DIR)/eco_layers.txt
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.hash $(TOP_BANK_GDS)
 	mkdir -p $(TOP_RESULTS)

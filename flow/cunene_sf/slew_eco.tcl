@@ -55,6 +55,10 @@ proc bank_driver {net} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Layer ranges of the long runs for the nets routed again
+source [file join [file dirname [info script]] long_nets.tcl]
+range_long_nets slew
+
 # Rerouting moves neighbouring wires too, so the check is repeated on the new
 # wires, for at most three rounds
 set index 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The repeater plan must stop on a bus that matches no net, and the repeater check on a moved, resized or missing repeater or a trunk over the banks
+# The repeater plan must stop on a bus that matches no net, the repeater check on a moved, resized or missing repeater or a trunk over the banks, the long-net list on a group that matches no pin, and the layer check on a list that is cut or names a net that isn't there
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -11,7 +11,8 @@ plan=flow/cunene_sf/bus_plan.json
 floorplan=build/cunene_sf/floorplan.odb
 routed=build/cunene_sf/routed.odb
 table=build/cunene_sf/repeaters.tsv
-for input in "$floorplan" "$routed" "$table"; do
+long_nets=build/cunene_sf/long_nets_route.tsv
+for input in "$floorplan" "$routed" "$table" "$long_nets"; do
   [ -s "$input" ] || { echo "FAIL $input is missing"; exit 1; }
 done
 
@@ -86,5 +87,40 @@ plan["trunks"]["spine"]["at_um"] = 300.0
 json.dump(plan, open(sys.argv[2], "w"), indent=2)
 PYTHON
 must_fail east_trunk "spine trunk at x 300.000, 24.0 um wide, overlaps u_bank1" check "$table" east_trunk "$work/east_trunk.json"
+
+# Long-net list of the routed top, and a plan with a group that matches nothing
+libs=$(make -s --no-print-directory print-top-slow-libs)
+list_nets() {
+  env LIBS="$libs" LONG_NETS_ODB=$routed BUS_PLAN="$1" LONG_NETS_OUT="$2" $pnr flow/cunene_sf/long_nets.tcl
+}
+if list_nets "$plan" "$work/long_nets.tsv" > "$work/long_nets.log" 2>&1; then
+  echo "PASS long-net list: $(grep -m1 'nets in' "$work/long_nets.log")"
+else
+  echo "FAIL long-net list: $(grep -m1 'rror' "$work/long_nets.log")"
+  failed=1
+fi
+python3 - "$plan" "$work/no_group.json" <<'PYTHON'
+import json, sys
+plan = json.load(open(sys.argv[1]))
+plan["long_nets"]["groups"][0]["pins"] = ["u_foot.u_outcome.bus_*/Q*"]
+json.dump(plan, open(sys.argv[2], "w"), indent=2)
+PYTHON
+must_fail no_group "result matches no pin" list_nets "$work/no_group.json" "$work/no_group.tsv"
+
+# Layer check of the routed top on its own list, then on a cut list and on
+# one with a net that the database lacks
+layers() {
+  env ODB_IN=$routed LONG_NETS="$1" ACCESS_UM=1.0 REPORT_OUT="$work/$2.txt" $pnr flow/cunene_sf/layer_check.tcl
+}
+if layers "$long_nets" layers_real > "$work/layers_real.log" 2>&1; then
+  echo "PASS layer check: $(sed -n 2p "$work/layers_real.txt")"
+else
+  echo "FAIL layer check: $(grep -m1 'rror' "$work/layers_real.log")"
+  failed=1
+fi
+{ head -3 "$long_nets"; sed -n 4p "$long_nets" | cut -f1-3; } > "$work/cut_nets.tsv"
+must_fail cut_list "unparsed line" layers "$work/cut_nets.tsv" cut_list
+{ cat "$long_nets"; printf 'net_absent\tlookup\tlong\t50.0\tM4-M7\n'; } > "$work/absent_net.tsv"
+must_fail absent_net "net_absent is not in" layers "$work/absent_net.tsv" absent_net
 
 exit $failed
