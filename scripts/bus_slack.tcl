@@ -5,9 +5,19 @@ set mode $::env(SDC_MODE)
 set banks {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}
 set failures {}
 
-foreach input [list $::env(BANK_NETLIST) $::env(BANK_SPEF) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(TOP_SDC)] {
+foreach input [list $::env(BANK_NETLIST) $::env(BANK_SPEF) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(TOP_SDC) \
+                 $::env(BUS_PLAN)] {
   if {![file readable $input] || [file size $input] == 0} {
     error "bus_slack: $input is missing"
+  }
+}
+
+# Repeater prefix of each planned bus
+source [file join [file dirname [info script]] .. flow cunene_sf bus_plan.tcl]
+set prefixes [dict create]
+foreach bus [dict get [read_bus_plan $::env(BUS_PLAN)] buses] {
+  if {[dict exists $bus prefix] && [dict get $bus prefix] ne ""} {
+    dict set prefixes [dict get $bus name] [dict get $bus prefix]
   }
 }
 
@@ -128,6 +138,7 @@ proc element {object} {
 
 proc trace {direction through seeds starts_pattern} {
   set nets [dict create]
+  set net_objects [dict create]
   set cells [dict create]
   set edges [dict create]
   set terminals [dict create]
@@ -146,6 +157,7 @@ proc trace {direction through seeds starts_pattern} {
     set name [get_full_name $net]
     if {[dict exists $nets $name]} continue
     dict set nets $name 1
+    dict set net_objects $name $net
     set driver ""
     set loads {}
     set objects [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]]
@@ -227,6 +239,95 @@ proc trace {direction through seeds starts_pattern} {
   dict for {cell ref} $cells {
     lappend kinds [list $cell $ref [expr {[is_repeater [get_cells $cell]] ? "repeater" : "logic"}]]
   }
+  return [list $result $kinds [dict filter $net_objects script {name net} {dict exists $edges $name}]]
+}
+
+# A planned tree also feeds loads off its bus, such as a scan input or a gate
+# of the foot. Those branches are followed from every traced net of the bus,
+# with the net that feeds each branch, so that every planned repeater and
+# stage of the tree is measured once.
+proc net_ends {net} {
+  set driver ""
+  set loads {}
+  foreach object [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+    set is_port [is_port $object]
+    if {[get_property $object direction] eq ($is_port ? "input" : "output")} {
+      set driver [element $object]
+    } else {
+      lappend loads [element $object]
+    }
+  }
+  return [list $driver $loads]
+}
+
+# A net with a planned repeater among its loads, or behind at most depth
+# more buffers
+proc reaches_planned {net prefix depth} {
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[string match $prefix* [get_full_name $cell]]} {
+      return 1
+    }
+    if {$depth > 0} {
+      set lib_cell [get_lib_cells -quiet -of_objects $cell]
+      if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} continue
+      set next [get_nets -quiet -of_objects [output_pins $cell]]
+      if {[llength $next] && [reaches_planned $next $prefix [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc planned_branches {traced_nets traced_cells prefix} {
+  set cells $traced_cells
+  set known $traced_nets
+  set queue [dict keys $traced_nets]
+  set result {}
+  set kinds {}
+  while {[llength $queue]} {
+    set name [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [dict get $known $name]
+    set branches {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_hierarchical]} continue
+      set cell [get_cells -of_objects $pin]
+      set here [get_full_name $cell]
+      if {[dict exists $cells $here]} continue
+      if {![string match $prefix* $here]} {
+        # A repair buffer ahead of a planned repeater
+        set lib_cell [get_lib_cells -quiet -of_objects $cell]
+        if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} continue
+        set next [get_nets -quiet -of_objects [output_pins $cell]]
+        if {![llength $next] || [dict exists $known [get_full_name $next]]} continue
+        if {![reaches_planned $next $prefix 2]} continue
+        dict set cells $here 1
+        lappend branches $here
+        dict set known [get_full_name $next] $next
+        lappend queue [get_full_name $next]
+        continue
+      }
+      dict set cells $here 1
+      lappend kinds [list $here [get_property $cell ref_name] repeater]
+      lappend branches $here
+      foreach output [output_pins $cell] {
+        set next [get_nets -quiet -of_objects $output]
+        if {[llength $next] && ![dict exists $known [get_full_name $next]]} {
+          dict set known [get_full_name $next] $next
+          lappend queue [get_full_name $next]
+        }
+      }
+    }
+    if {[dict exists $traced_nets $name]} {
+      if {[llength $branches]} {
+        lappend result [list $name [lindex [net_ends $net] 0] $branches]
+      }
+    } else {
+      lappend result [list $name {*}[net_ends $net]]
+    }
+  }
   return [list $result $kinds]
 }
 
@@ -268,8 +369,7 @@ if {$mode eq "func"} {
     {backward logic} [data_pins $recall_ends] {u_foot.* u_config.*} {setup hold}
 
   # The recall's write enable also reaches the register files' write clock
-  # gates, whose clock pins stand on an earlier net of the tree, and the read
-  # data leaves the register files for the head's snoop.
+  # gates, whose clock pins stand on an earlier net of the tree.
   set write_enables [get_pins u_head.u_context_*.u_write_gate.u_icg/ENA]
   if {![llength $write_enables]} {
     error "bus_slack: no register-file write clock gate"
@@ -277,17 +377,28 @@ if {$mode eq "func"} {
   segment recall "foot to the register files' write gates" \
     [list -from [registers {u_foot.* u_config.*}] -to $write_enables] {backward logic} $write_enables \
     {u_foot.* u_config.*} {setup hold}
-  set regfiles [get_cells u_head.u_context_*.u_macro]
-  segment recall "register files to the head" [list -from $regfiles] {forward logic} [output_pins $regfiles] \
-    {} {setup hold}
 
   set completion_ends [registers {u_foot.completion_*}]
   segment completion "head to foot" [list -from [registers {u_head.u_recall.cp_*}] -to $completion_ends] \
     {backward logic} [data_pins $completion_ends] {u_head.u_recall.cp_*} {setup hold}
 
+  # The snoop is built from the recall register or from the register files'
+  # read data, and its node field comes from the configuration at the foot.
+  # Each source is traced back from the snoop output registers on its own.
   set snoop_registers [registers {u_head.u_snoop.snp_*}]
-  segment snoop "head to the mesh registers" [list -to $snoop_registers] {backward repeaters} \
-    [data_pins $snoop_registers] {} {setup hold}
+  set snoop_data [data_pins $snoop_registers]
+  set regfiles [get_cells u_head.u_context_*.u_macro]
+  if {[llength $regfiles] != 2} {
+    error "bus_slack: found [llength $regfiles] context register files, expected 2"
+  }
+  segment snoop "recall register to the mesh registers" \
+    [list -from [registers {u_head.recall_*}] -to $snoop_registers] {backward logic} $snoop_data \
+    {u_head.recall_*} {setup hold}
+  segment snoop "register files to the mesh registers" [list -from $regfiles -to $snoop_registers] \
+    {backward logic} $snoop_data {u_head.u_context_*.u_macro} {setup hold}
+  segment snoop "node ID to the mesh registers" \
+    [list -from [registers {u_config.cfg_node_id*}] -to $snoop_registers] {backward logic} $snoop_data \
+    {u_config.cfg_node_id*} {setup hold}
   set snoop_ports [ports_of snp_* output]
   segment snoop "mesh registers to the pins" [list -to $snoop_ports] {backward logic} $snoop_ports {} {setup hold}
 
@@ -490,10 +601,19 @@ close $report
 # Nets, repeaters and logic of each segment, for the wire and repeater table
 if {[info exists ::env(WIRES_OUT)] && $::env(WIRES_OUT) ne ""} {
   set wires [open $::env(WIRES_OUT) w]
+  set bus_nets [dict create]
+  set bus_cells [dict create]
   foreach segment $segments {
+    set bus [dict get $segment bus]
     lassign [trace [dict get $segment direction] [dict get $segment through] [dict get $segment seeds] \
-      [dict get $segment starts]] nets kinds
-    set key [list [dict get $segment bus] [dict get $segment name]]
+      [dict get $segment starts]] nets kinds objects
+    dict for {name object} $objects {
+      dict set bus_nets $bus $name $object
+    }
+    foreach kind $kinds {
+      dict set bus_cells $bus [lindex $kind 0] 1
+    }
+    set key [list $bus [dict get $segment name]]
     puts $wires [join [list segment {*}$key top [llength $nets]] "\t"]
     foreach net $nets {
       lassign $net name driver loads
@@ -503,6 +623,21 @@ if {[info exists ::env(WIRES_OUT)] && $::env(WIRES_OUT) ne ""} {
       puts $wires [join [list cell {*}$key top {*}$kind] "\t"]
     }
   }
+  dict for {bus prefix} $prefixes {
+    if {![dict exists $bus_nets $bus]} continue
+    lassign [planned_branches [dict get $bus_nets $bus] [dict get $bus_cells $bus] $prefix] nets kinds
+    if {![llength $kinds]} continue
+    set key [list $bus "planned branches off the bus"]
+    puts $wires [join [list segment {*}$key top [llength $nets]] "\t"]
+    foreach net $nets {
+      lassign $net name driver loads
+      puts $wires [join [list net {*}$key top $name $driver [join $loads " "]] "\t"]
+    }
+    foreach kind $kinds {
+      puts $wires [join [list cell {*}$key top {*}$kind] "\t"]
+    }
+  }
+
   foreach group $bank_groups {
     lassign $group bus name direction seeds
     lassign [trace $direction logic $seeds {}] nets kinds

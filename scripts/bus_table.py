@@ -193,6 +193,61 @@ def read_plan(path):
     return buses
 
 
+# Repeater table of the placement: planned repeaters by bus
+REPEATER_COLUMNS = ["bus", "instance", "cell", "planned_x", "planned_y", "x", "y"]
+
+
+def read_repeater_table(path, plan):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise TableError(f"{path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != REPEATER_COLUMNS:
+        raise TableError(f"{path}: no header line ({' '.join(REPEATER_COLUMNS)})")
+    counts = Counter()
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(REPEATER_COLUMNS) or not fields[1]:
+            raise TableError(f"{path}: unparsed line: {line}")
+        if fields[0] not in plan:
+            raise TableError(f"{path}: {fields[1]} belongs to {fields[0]}, which is not planned")
+        counts[fields[0]] += 1
+    if not counts:
+        raise TableError(f"{path}: no repeater")
+    return counts
+
+
+# Long-run nets of the flow, each with its bus and the layer range that it was given
+LONG_NET_COLUMNS = ["net", "bus", "kind", "reach_um", "layers"]
+LONG_NET_BUSES = {"lookup", "return", "recall", "completion", "snoop", "acknowledge", "credit", "result",
+                  "init_done", "reset", "scan", "config"}
+
+
+def read_long_nets(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise TableError(f"{path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != LONG_NET_COLUMNS:
+        raise TableError(f"{path}: no header line ({' '.join(LONG_NET_COLUMNS)})")
+    buses = defaultdict(set)
+    listed = Counter()
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if (len(fields) != len(LONG_NET_COLUMNS) or not fields[0] or fields[1] not in LONG_NET_BUSES
+                or fields[2] not in ("tree", "long") or not re.fullmatch(r"\d+(\.\d+)?", fields[3])
+                or not re.fullmatch(r"M\d+(-M\d+)?", fields[4])):
+            raise TableError(f"{path}: unparsed line: {line}")
+        name = plain(fields[0])
+        if fields[1] in buses[name]:
+            raise TableError(f"{path}: {fields[0]} is listed twice for {fields[1]}")
+        buses[name].add(fields[1])
+        listed[fields[1]] += 1
+    if not buses:
+        raise TableError(f"{path}: lists no net")
+    return buses, listed
+
+
 # DEF: placement, pins and routed length by layer of the wanted nets
 def plain(name):
     return name.replace("\\", "")
@@ -202,6 +257,7 @@ def read_def(path, wanted):
     components = {}
     pins = {}
     lengths = {}
+    names = set()
     die = None
     units = None
     section = None
@@ -240,6 +296,7 @@ def read_def(path, wanted):
             elif section == "NETS":
                 if text.startswith("- "):
                     name = plain(text.split()[1])
+                    names.add(name)
                     current = name if name in wanted else None
                     if current:
                         lengths[current] = Counter()
@@ -259,6 +316,7 @@ def read_def(path, wanted):
         "components": components,
         "pins": pins,
         "lengths": {name: {layer: value * scale for layer, value in counter.items()} for name, counter in lengths.items()},
+        "names": names,
         "die": (die[0] * scale, die[1] * scale),
         "scale": scale,
     }
@@ -475,31 +533,40 @@ def feedthroughs(path):
 
 
 # Built figures of one planned bus over its segments at the top level. Nets
-# that the per-bank segments share count once.
-def plan_row(bus, planned, keys, nets, cells, figures, slacks, top, layer_share):
-    layers = Counter()
+# that the per-bank segments share count once. The layer shares cover only
+# the traced nets that the flow lists as long runs.
+def plan_row(bus, planned, keys, nets, cells, figures, slacks, top, layer_share, long_nets, prefixes):
     counted = set()
     repeaters = {}
     for key in keys:
         for name, _, _ in nets[key]:
-            if name not in counted:
-                counted.add(name)
-                layers.update(top["lengths"][name])
+            counted.add(name)
         for cell, ref, kind in cells[key]:
             if kind == "repeater":
                 repeaters[cell] = ref
-    planned_layers = set(planned["layers"]) | set(planned["entry_layers"])
+    measured = sorted(name for name in counted if plain(name) in long_nets)
+    elsewhere = sum(1 for name in measured if bus not in long_nets[plain(name)])
+    layers = Counter()
+    for name in measured:
+        layers.update(top["lengths"][name])
     total = sum(layers.values())
-    share = 100 * sum(length for layer, length in layers.items() if layer in planned_layers) / total if total else 0.0
+    run_layers = set(planned["layers"])
+    planned_layers = run_layers | set(planned["entry_layers"])
+    if not total:
+        raise TableError(f"{bus}: no routed net of the bus is in the long-run list")
+    share = 100 * sum(length for layer, length in layers.items() if layer in planned_layers) / total
+    run_share = 100 * sum(length for layer, length in layers.items() if layer in run_layers) / total
     stage, driver, segment = max(figures[key]["longest_stage"] + (key[1],) for key in keys)
 
     prefix = planned["repeater_prefix"]
     ours = Counter(ref for cell, ref in repeaters.items() if prefix and cell.startswith(prefix))
     others = Counter(ref for cell, ref in repeaters.items() if not (prefix and cell.startswith(prefix)))
+    foreign = Counter(owner for cell in repeaters for owner, owner_prefix in prefixes.items()
+                      if owner != bus and cell.startswith(owner_prefix))
 
     def worst(corner, column):
         timed = [(float(slacks[(bus, key[1])][corner][column]), key[1]) for key in keys
-                 if slacks[(bus, key[1])][corner][column] != "untimed"]
+                 if (bus, key[1]) in slacks and slacks[(bus, key[1])][corner][column] != "untimed"]
         return f"{min(timed)[0]:.1f} ({min(timed)[1]})" if timed else "--"
 
     departures = []
@@ -511,8 +578,8 @@ def plan_row(bus, planned, keys, nets, cells, figures, slacks, top, layer_share)
     share_text = f"{share:.0f}%"
     if share < layer_share:
         share_text = f"**{share_text}**"
-        departures.append(f"{share:.0f}% of the routed length on {' '.join(sorted(planned_layers))}, "
-                          f"below {layer_share:g}%")
+        departures.append(f"{share:.0f}% of the routed length of its {len(measured)} long-run nets on "
+                          f"{' '.join(sorted(planned_layers, key=lambda layer: int(layer[1:])))}, below {layer_share:g}%")
     ours_text = f"{sum(ours.values())}" + (f": {cells_text(ours)}" if ours else "")
     if not prefix:
         ours_text = "no prefix planned"
@@ -535,13 +602,25 @@ def plan_row(bus, planned, keys, nets, cells, figures, slacks, top, layer_share)
         f"{short(planned['cell'])}, {planned['spacing_um']:g}",
         planned["feedthrough"],
         stage_text,
+        f"{len(measured)}, {number(total)}",
         share_text,
+        f"{run_share:.0f}%",
         ours_text,
         others_text,
         worst("slow", 0),
         worst("fast", 1),
     ]
-    return row, departures
+    return {
+        "row": row,
+        "departures": departures,
+        "found": sum(ours.values()),
+        "foreign": foreign,
+        "measured": len(measured),
+        "elsewhere": elsewhere,
+        "length": total,
+        "share": share,
+        "run_share": run_share,
+    }
 
 
 # Table text
@@ -615,14 +694,23 @@ def main():
     parser.add_argument("--plan-out", help="plan against built figures")
     parser.add_argument("--layer-share", type=float,
                         help="least share of a bus's routed length on its planned layers, percent")
+    parser.add_argument("--repeaters", help="repeater table of the placement")
+    parser.add_argument("--long-nets", help="long-run nets of the flow, with their buses and layer ranges")
     arguments = parser.parse_args()
     plan = read_plan(arguments.plan)
     if arguments.check_plan:
         print(f"bus_table: {len(plan)} buses planned in {arguments.plan}")
+        if arguments.long_nets:
+            _, listed = read_long_nets(arguments.long_nets)
+            print(f"bus_table: {sum(listed.values())} long-run nets in {arguments.long_nets}, "
+                  + ", ".join(f"{bus} {count}" for bus, count in sorted(listed.items())))
         return
-    for option in ("reports", "wires", "top_def", "bank_def", "source", "out", "plan_out", "layer_share"):
+    for option in ("reports", "wires", "top_def", "bank_def", "source", "out", "plan_out", "layer_share",
+                   "repeaters", "long_nets"):
         if getattr(arguments, option) is None:
             parser.error(f"--{option.replace('_', '-')} is required")
+    table_counts = read_repeater_table(arguments.repeaters, plan)
+    long_nets, listed = read_long_nets(arguments.long_nets)
 
     # Slack by segment, corner and mode
     slacks = defaultdict(dict)
@@ -704,7 +792,14 @@ def main():
     out.append("     - repeater cells")
     out.append("     - stage, mean / longest, um")
     out.append("     - reach, um")
-    keys = [(bus, name, "top") for bus, name in order] + [key for key in segments if key[2] == "bank"]
+    # Segments traced but not timed, such as the planned branches off a bus,
+    # follow the timed ones of their bus
+    keys = []
+    for bus, name in order:
+        keys.append((bus, name, "top"))
+        if not any(later[0] == bus for later in order[order.index((bus, name)) + 1:]):
+            keys.extend(key for key in segments if key[0] == bus and key[2] == "top" and key[:2] not in slacks)
+    keys.extend(key for key in segments if key[2] == "bank")
     for key in keys:
         item = figures[key]
         stages = item["stages"]
@@ -774,21 +869,25 @@ def main():
     plan_out.append("")
     plan_out.append(".. list-table:: Plan and built figures of each long bus, top level, departures in bold")
     plan_out.append("   :header-rows: 1")
-    plan_out.append("   :widths: 8 12 8 9 6 7 6 9 15 10 10")
+    plan_out.append("   :widths: 7 8 8 8 6 6 9 6 6 9 13 8 8")
     plan_out.append("")
     headings = ["bus", "planned stations", "planned layers, run / entry", "planned repeater, spacing in um",
-                "planned feedthrough pins", "longest stage, um", "share on planned layers",
-                "planned repeaters found", "other buffers and inverters", "worst setup, slow, ps (segment)",
-                "worst hold, fast, ps (segment)"]
+                "planned feedthrough pins", "longest stage, um", "long-run nets traced, routed um",
+                "share on run and entry layers", "share on run layers", "planned repeaters found",
+                "other buffers and inverters", "worst setup, slow, ps (segment)", "worst hold, fast, ps (segment)"]
     plan_out.append(f"   * - {headings[0]}")
     plan_out.extend(f"     - {heading}" for heading in headings[1:])
+    prefixes = {bus: planned["repeater_prefix"] for bus, planned in plan.items() if planned["repeater_prefix"]}
     departures = []
+    results = {}
     for bus, planned in plan.items():
-        bus_keys = [(name_bus, name, "top") for name_bus, name in order if name_bus == bus]
-        row, found = plan_row(bus, planned, bus_keys, nets, cells, figures, slacks, top, arguments.layer_share)
-        plan_out.append(f"   * - {row[0]}")
-        plan_out.extend(f"     - {cell}" for cell in row[1:])
-        departures.extend(f"{bus}: {text}" for text in found)
+        bus_keys = [key for key in keys if key[0] == bus and key[2] == "top"]
+        result = plan_row(bus, planned, bus_keys, nets, cells, figures, slacks, top, arguments.layer_share,
+                          long_nets, prefixes)
+        results[bus] = result
+        plan_out.append(f"   * - {result['row'][0]}")
+        plan_out.extend(f"     - {cell}" for cell in result["row"][1:])
+        departures.extend(f"{bus}: {text}" for text in result["departures"])
     if through and any(planned["feedthrough"] == "none" for planned in plan.values()):
         departures.append(f"bank: {through} nets of the bank's final DEF join two of its pins")
     plan_out.append("")
@@ -799,6 +898,44 @@ def main():
     else:
         plan_out.append("No built figure departs from the plan.")
     plan_out.append("")
+
+    # Long-run nets behind the shares
+    absent = sorted(name for name in long_nets if name not in top["names"])
+    plan_out.append(".. list-table:: Long-run nets of the flow's list on each planned bus")
+    plan_out.append("   :header-rows: 1")
+    plan_out.append("")
+    plan_out.append("   * - bus")
+    plan_out.append("     - listed for the bus")
+    plan_out.append("     - traced on the bus and listed")
+    plan_out.append("     - of those, listed for another bus")
+    plan_out.append("     - routed length, um")
+    for bus, result in results.items():
+        plan_out.append(f"   * - {bus}")
+        plan_out.append(f"     - {listed[bus]}")
+        plan_out.append(f"     - {result['measured']}")
+        plan_out.append(f"     - {result['elsewhere']}")
+        plan_out.append(f"     - {number(result['length'])}")
+    plan_out.append("")
+    plan_out.append(f"The list names {len(long_nets)} nets, of which {len(absent) or 'none'} "
+                    f"{'is' if len(absent) == 1 else 'are'} missing from the top's final DEF.")
+    plan_out.append("")
+
+    # Planned repeaters against the placement's table
+    mismatches = []
+    for bus, result in results.items():
+        print(f"bus_table: {bus}: {result['measured']} traced long-run nets ({listed[bus]} listed for the bus), "
+              f"{number(result['length'])} um, {result['share']:.0f}% on run and entry layers, "
+              f"{result['run_share']:.0f}% on run layers; planned repeaters {result['found']} found, "
+              f"{table_counts[bus]} in the repeater table")
+        if result["found"] != table_counts[bus]:
+            mismatches.append(f"{bus} has {result['found']} planned repeaters on its segments and "
+                              f"{table_counts[bus]} in {arguments.repeaters}")
+        for owner, count in sorted(result["foreign"].items()):
+            mismatches.append(f"{bus} has {count} planned repeaters of {owner} on its segments")
+    print(f"bus_table: {len(absent)} of {len(long_nets)} long-run nets are not in {arguments.top_def}"
+          + (f", first {absent[0]}" if absent else ""))
+    if mismatches:
+        raise TableError("; ".join(mismatches))
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(out))

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The bus plan must fail on a bus it can't find, a missing parasitics file, a cut report, a bad plan file and a trunk or corridor off the floorplan, and pass on the real layouts
+# The bus plan must fail on a bus it can't find, a missing parasitics file, a cut report, a bad plan file, a trunk or corridor off the floorplan, planned repeaters that the repeater table doesn't match and a long-run list that is missing, cut or empty, and pass on the real layouts
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -75,7 +75,8 @@ must_fail no_plan "absent.json is missing" \
 # A slow report cut before its failure count, and one with a line the table can't read
 head -n -3 $normal/bus_slow_func.txt > "$work/cut.txt"
 table_args=(--wires $normal/wires_func.tsv $normal/wires_impl.tsv --top-def build/cunene_sf/final.def
-            --bank-def build/sf_bank/final.def --source test --layer-share 90)
+            --bank-def build/sf_bank/final.def --source test --layer-share 90
+            --repeaters build/cunene_sf/repeaters.tsv --long-nets $normal/long_nets.tsv)
 plan=flow/cunene_sf/bus_plan.json
 reports=($normal/bus_slow_func.txt $normal/bus_fast_func.txt $normal/bus_slow_impl.txt $normal/bus_fast_impl.txt)
 must_fail cut_report "cut short" python3 scripts/bus_table.py --out "$work/cut.rst" "${table_args[@]}" \
@@ -178,7 +179,6 @@ import json, sys
 plan = json.load(open(sys.argv[1]))
 lookup = plan["buses"][0]
 lookup.update(spacing_um=1000.0, layers=[f"M{index}" for index in range(1, 10)])
-del lookup["prefix"]
 json.dump(plan, open(sys.argv[2], "w"), indent=2)
 END
 if python3 scripts/bus_table.py --out "$work/loose.rst" "${table_args[@]}" --plan "$work/loose.json" \
@@ -190,7 +190,84 @@ else
   failed=1
 fi
 
-for table in cut renamed missing garbled no_plan cut_plan_make off_die over_banks; do
+# Planned repeaters against the placement's repeater table: the table
+# missing or cut, one snoop repeater short of the bus, and the register
+# files' read data counted on recall as well, as the measurement of release
+# 1.2 did
+must_fail no_repeaters "absent_repeaters.tsv is missing" \
+  run_make BUS_DIR=$work/no_repeaters BUS_TABLE=$work/no_repeaters.rst BUS_PLAN_TABLE=$work/no_repeaters_plan.rst \
+  BUS_REPEATERS=$work/absent_repeaters.tsv "${spefs[@]}" bus-plan
+snoop_rows=$(grep -c '^snoop	' build/cunene_sf/repeaters.tsv)
+awk -F'\t' '$1 == "snoop" && !dropped { dropped = 1; next } { print }' build/cunene_sf/repeaters.tsv > "$work/short_repeaters.tsv"
+must_fail short_repeaters "snoop has $snoop_rows planned repeaters on its segments and $((snoop_rows - 1)) in" \
+  python3 scripts/bus_table.py --out "$work/short_repeaters.rst" "${table_args[@]}" --plan $plan \
+  --plan-out "$work/short_repeaters_plan.rst" --reports "${reports[@]}" --repeaters "$work/short_repeaters.tsv"
+{ head -n 100 build/cunene_sf/repeaters.tsv; sed -n 101p build/cunene_sf/repeaters.tsv | cut -f1-3; } \
+  > "$work/cut_repeaters.tsv"
+must_fail cut_repeaters "cut_repeaters.tsv: unparsed line" \
+  python3 scripts/bus_table.py --out "$work/cut_repeaters.rst" "${table_args[@]}" --plan $plan \
+  --plan-out "$work/cut_repeaters_plan.rst" --reports "${reports[@]}" --repeaters "$work/cut_repeaters.tsv"
+awk -F'\t' -v OFS='\t' '{ print } $2 == "snoop" && $3 == "register files to the mesh registers" {
+  $2 = "recall"; $3 = "register files to the head"; print }' $normal/wires_func.tsv > "$work/relabelled_wires.tsv"
+must_fail relabelled_wires "recall has [0-9]* planned repeaters of snoop" \
+  python3 scripts/bus_table.py --out "$work/relabelled_wires.rst" "${table_args[@]}" --plan $plan \
+  --plan-out "$work/relabelled_wires_plan.rst" --reports "${reports[@]}" \
+  --wires "$work/relabelled_wires.tsv" $normal/wires_impl.tsv
+
+# Long-run lists that the target must refuse before the timing sessions: a
+# list that is missing, one cut in the middle of a line, and an empty one
+# from a script that writes only the header
+long_nets=$normal/long_nets.tsv
+{ head -n 200 $long_nets; sed -n 201p $long_nets | cut -c1-12 | tr -d '\n'; } > "$work/cut_nets.tsv"
+printf 'set list [open $::env(LONG_NETS_OUT) w]\nputs $list "net\\tbus\\tkind\\treach_um\\tlayers"\nclose $list\n' \
+  > "$work/empty_nets.tcl"
+must_fail no_nets "absent_nets.tsv: No such file" \
+  run_make BUS_DIR=$work/no_nets BUS_TABLE=$work/no_nets.rst BUS_PLAN_TABLE=$work/no_nets_plan.rst \
+  BUS_LONG_NETS=$work/absent_nets.tsv "${spefs[@]}" bus-plan
+must_fail cut_nets "cut_nets.tsv: unparsed line" \
+  run_make BUS_DIR=$work/cut_nets BUS_TABLE=$work/cut_nets.rst BUS_PLAN_TABLE=$work/cut_nets_plan.rst \
+  BUS_LONG_NETS=$work/cut_nets.tsv "${spefs[@]}" bus-plan
+must_fail empty_nets "long_nets.tsv: lists no net" \
+  run_make BUS_DIR=$work/empty_nets BUS_TABLE=$work/empty_nets.rst BUS_PLAN_TABLE=$work/empty_nets_plan.rst \
+  BUS_LONG_NETS_SCRIPT=$work/empty_nets.tcl "${spefs[@]}" bus-plan
+for name in no_nets cut_nets empty_nets; do
+  if [ -e $work/$name/bus_slow_func.log ]; then
+    echo "FAIL the $name list was read only after the timing sessions"
+    failed=1
+  fi
+done
+
+# Lists that the table must refuse: no header line, a net listed twice for
+# its bus, and only nets of a bus that isn't planned
+tail -n +2 $long_nets > "$work/headless_nets.tsv"
+{ head -n 2 $long_nets; tail -n +2 $long_nets; } > "$work/twice_nets.tsv"
+twice=$(sed -n 2p $long_nets | cut -f1)
+awk -F'\t' 'NR == 1 || $2 == "config"' $long_nets > "$work/unplanned_nets.tsv"
+for bad in "headless_nets:headless_nets.tsv: no header line" "twice_nets:$twice is listed twice" \
+           "unplanned_nets:lookup: no routed net of the bus is in the long-run list"; do
+  name=${bad%%:*}
+  must_fail "$name" "${bad#*:}" python3 scripts/bus_table.py --out "$work/$name.rst" "${table_args[@]}" \
+    --plan $plan --plan-out "$work/${name}_plan.rst" --reports "${reports[@]}" --long-nets "$work/$name.tsv"
+done
+
+# Names with DEF escapes match the traced nets, and a net that the final DEF
+# lacks is counted, not refused
+{ head -n 1 $long_nets; tail -n +2 $long_nets | sed 's/\[/\\[/g; s/\]/\\]/g'
+  printf 'u_config.gone_net1\tconfig\tlong\t120.0\tM4-M7\n'; } > "$work/escaped_nets.tsv"
+if python3 scripts/bus_table.py --out "$work/escaped.rst" "${table_args[@]}" --plan $plan \
+     --plan-out "$work/escaped_plan.rst" --reports "${reports[@]}" --long-nets "$work/escaped_nets.tsv" \
+     > "$work/escaped.log" 2>&1 \
+   && grep -q "1 of [0-9]* long-run nets are not in" "$work/escaped.log" \
+   && cmp -s <(tail -n +2 "$work/plan_table.rst" | sed '/^The list names/d') \
+             <(tail -n +2 "$work/escaped_plan.rst" | sed '/^The list names/d'); then
+  echo "PASS escaped list: same shares, $(grep -o '1 of [0-9]* long-run nets are not in' "$work/escaped.log")"
+else
+  echo "FAIL escaped list: $(grep -m1 'bus_table:' "$work/escaped.log")"
+  failed=1
+fi
+
+for table in cut renamed missing garbled no_plan cut_plan_make off_die over_banks no_repeaters short_repeaters \
+             relabelled_wires cut_repeaters no_nets cut_nets empty_nets headless_nets twice_nets unplanned_nets; do
   for file in "$work/$table.rst" "$work/${table}_plan.rst"; do
     [ -e "$file" ] && { echo "FAIL the $table case wrote $file"; failed=1; }
   done
