@@ -179,12 +179,14 @@ import json, sys
 plan = json.load(open(sys.argv[1]))
 lookup = plan["buses"][0]
 lookup.update(spacing_um=1000.0, layers=[f"M{index}" for index in range(1, 10)])
+bus = next(bus for bus in plan["buses"] if bus["name"] == "return")
+bus.update(spacing_um=50.0)
 json.dump(plan, open(sys.argv[2], "w"), indent=2)
 END
 if python3 scripts/bus_table.py --out "$work/loose.rst" "${table_args[@]}" --plan "$work/loose.json" \
      --plan-out "$work/loose_plan.rst" --reports "${reports[@]}" > "$work/loose.log" 2>&1 \
-   && ! grep -q '^- lookup: ' "$work/loose_plan.rst" && grep -q '^- ' "$work/loose_plan.rst"; then
-  echo "PASS loose plan: no lookup departure, other buses still depart"
+   && ! grep -q '^- lookup: ' "$work/loose_plan.rst" && grep -q '^- return: longest stage' "$work/loose_plan.rst"; then
+  echo "PASS loose plan: no lookup departure, a return spacing of 50 um departs"
 else
   echo "FAIL loose plan: $(grep -m1 '^- lookup: \|bus_table:' "$work/loose_plan.rst" "$work/loose.log")"
   failed=1

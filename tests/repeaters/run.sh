@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The repeater plan must stop on a bus that matches no net, the repeater check on a moved, resized or missing repeater or a trunk over the banks, the long-net list on a group that matches no pin, and the layer check on a list that is cut or names a net that isn't there
+# The repeater plan must stop on a bus that matches no net, the repeater check on a moved, resized or missing repeater or a trunk over the banks, the long-net list on a group that matches no pin, and the layer check on a list that is cut, lacks its header or names a net that isn't there
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -122,5 +122,7 @@ fi
 must_fail cut_list "unparsed line" layers "$work/cut_nets.tsv" cut_list
 { cat "$long_nets"; printf 'net_absent\tlookup\tlong\t50.0\tM4-M7\n'; } > "$work/absent_net.tsv"
 must_fail absent_net "net_absent is not in" layers "$work/absent_net.tsv" absent_net
+tail -n +2 "$long_nets" > "$work/headless_nets.tsv"
+must_fail headless_list "has no header" layers "$work/headless_nets.tsv" headless_list
 
 exit $failed
