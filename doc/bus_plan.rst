@@ -11,9 +11,9 @@ The plan of each long bus, that is its stations, layers, repeaters and feedthrou
 ``flow/cunene_sf/bus_plan.json``. The top's repeater script builds from it, and ``make bus-plan``
 reads it again to set the built figures of the final layouts beside it, in the table of section
 Built against the plan. Figures in the text come from the layouts of release 1.1 (runs
-``top_route_11`` and ``bank_eco_1``) unless marked (release 1.0), except the section Departures and
-their causes, which reads release 1.2's (``top_route_12`` and ``bank_eco_2``). The generated tables
-are read again from each new layout.
+``top_route_11`` and ``bank_eco_1``) unless marked (release 1.0), except the sections Layers and
+Departures and their causes, which read release 1.4's (``top_eco_3`` and ``bank_eco_2``). The
+generated tables are read again from each new layout.
 
 Buses
 -----
@@ -196,12 +196,20 @@ Spine buses
 
 The lookup, return, recall and completion buses, ``init_done`` and the bank reset run vertically
 in the spine.
-Its 35.964 um width holds 999 tracks on M3, 749 on M5 and 562 on M7 (*Floorplan*, section Width).
+Its 35.964 um width holds 999 tracks on M3, 749 on M5 and 562 on M7, and about 679 on M5 and 497
+on M7 are left once the grid's straps are taken off (*Floorplan*, section Width).
 Their long runs are planned on M5 and M7, the layers that *Port budgets* (section Spine wire) timed,
 and their short horizontal runs into the bank pins on M4 and M6, the layers of the pins. The bank
-pins lie in the band at the south edge of each bank, so each pair's lookup and return wires leave
-the spine within the lowest 9 um of that pair. The upper three pairs' M6 pins lie off the top's M6
-tracks and get tracks of their own (*Floorplan*, section Height).
+pins lie in the band at the south edge of each bank, from 0.3 to 8.58 um above the pair's edge, so
+each pair's lookup and return wires leave the spine within that 8.28 um pin band. The band has
+about 172 M4 and 129 M6 tracks, less the M6 straps. The upper three pairs' M6 pins lie off the
+top's M6 tracks and get tracks of their own (*Floorplan*, section Height).
+
+The lowest segment of the spine, beside the lowest pair, is the busiest. It carries about 350 to
+450 long runs rather than one return bus of 102 bits, because the return bus's OR chain has one
+level for banks 0 to 3 and two for banks 4 to 7, and the return registers stand up to y 232.5 um,
+so that bank 0's own return nets run more than 100 um up the spine. That is still well inside the
+free M5 and M7 tracks.
 
 The repeater is ``BUFx12f`` LVT (``BUFx12f_ASAP7_75t_L``) with at most 100 um between stages. With
 four of them, *Port budgets* times a 500 um run at about 390 ps on M5 and 335 ps on M7, inside the
@@ -241,8 +249,8 @@ in the north channel rather than through bank 7, for these reasons:
   that band, beside the 154 that it holds now, and wires across the whole width of the band.
 - Over a bank, the top may only route on M7, which runs vertically, so a horizontal bus can't
   pass over the east column.
-- The channel costs 11.91 um of die height and has about 410 free horizontal tracks on M4 and M6,
-  of which the 131 wires take about a third (*Floorplan*, section Height). It also holds the port
+- The channel costs 11.592 um of die height and has about 241 M4 and 154 free M6 tracks, about
+  395 horizontal tracks, of which the 131 wires take about a third (*Floorplan*, section Height). It also holds the port
   registers of the mesh stop beside their pins, which keeps the 420 ps port budgets for the pins'
   own wires.
 
@@ -254,8 +262,11 @@ bank pin sits on the edge that faces the spine, the mirror moves the pins to the
 bank but keeps each one at the same height, so the pins of both banks of a pair face each other
 across the spine in the same order. The table of bank pairs at the end checks this pin by pin in
 the top's final DEF. A lookup bit therefore reaches both banks of a pair by one horizontal run
-across the spine at that pin's height, and each return bit of the two banks meets at its OR
-without crossing another bit. The order would be reversed only for pins on a north or south edge.
+across the spine at that pin's height, and the two banks' return bits of the same name meet at
+their OR without crossing another bit. The order would be reversed only for pins on a north or
+south edge. The lookup pins of a pair share one net, and so one track, at each pin height. A
+return pin of each bank carries its own net, so the two facing return pins share a track only
+where their turns into the spine don't overlap.
 
 Repeaters
 ~~~~~~~~~
@@ -263,9 +274,12 @@ Repeaters
 ``flow/cunene_sf/repeaters.tcl`` builds the plan on the placed top, after detailed placement and
 before the placement's setup repair. For each bus it finds the nets by name from the pins in the
 table below, walking through buffers and at most the given number of gates, and takes every net
-whose farthest load lies more than 100 um from its driver. Such a net loses the buffers that
-synthesis and placement gave it and gets a tree of LVT ``BUFx12f`` repeaters instead. A net with
-more than 24 loads is left to the repairs, because it is a control net rather than a bus bit.
+whose farthest load lies more than 94 um from its driver, the spacing less the 6 um margin. Such a
+net loses the buffers that synthesis and placement gave it and gets a tree of LVT ``BUFx12f``
+repeaters instead. A net with more than 24 loads is left to the repairs, because it is a control
+net rather than a bus bit. Up to release 1.3 only nets over the full 100 um got a tree, and a
+recall net a little under it was later stretched to 109.7 um by the setup repair and
+legalization.
 
 .. list-table:: Nets of each bus
    :header-rows: 1
@@ -312,19 +326,21 @@ more than 24 loads is left to the repairs, because it is a control net rather th
      - 2
      - north channel
 
-The driver serves the loads within the spacing itself. The other loads are grouped by place, and
+The driver serves the loads within 94 um itself. The other loads are grouped by place, and
 each group is reached from the nearest repeater so far: first onto the trunk, then along it in
-steps of at most 94 um, then across to the group. The trunk of the spine buses runs up the
+steps of at most 91 um, then across to the group. The trunk of the spine buses runs up the
 spine's middle 24 um and that of the channel buses along the middle 8 um of the north channel.
 Each net takes its own lane in that width, so that the repeaters do not pile up in one column. The
-6 um left of the 100 um spacing covers the cell's legal place and the offsets of the pins from the
-cells' corners.
+6 to 9 um left of the 100 um spacing covers the cell's legal place, the offsets of the pins from
+the cells' corners and the moves of the later repairs.
 
 Every repeater is named with its bus's prefix (``spine_lookup_``, ``spine_return_``,
 ``spine_recall_``, ``spine_completion_``, ``channel_snoop_``, ``channel_acknowledge_``,
 ``channel_credit_``) and placed on the nearest free sites, joining the head's or the mesh's region
-if it stands inside one. It is then fixed (FIRM), and the repeaters and the nets of each tree are
-marked dont_touch, so that no later repair moves, resizes or removes them or buffers their wires.
+if it stands inside one. It is then fixed (FIRM) and marked dont_touch, so that no later repair
+moves, resizes or removes it. The nets of the tree are not marked. Up to release 1.3 they were,
+which kept the hold repair off the tree's last nets, so the hold buffers of the recall endpoints
+had to stand further back. A repair may now split a tree's net, which only shortens its stages.
 ``make top-route`` checks this on the routed database against the places that the placement
 recorded (``build/cunene_sf/routed_repeaters.txt``) and lists every stage longer than the
 spacing, and it checks the trunks and corridors again on the routed floorplan.
@@ -333,10 +349,42 @@ check failing on a moved, resized or missing repeater, on a table cut short and 
 pinned over the east column. A pipeline station would cost a cycle of the latency bounds. None is
 planned, and the script refuses a plan that names one.
 
-There is no layer range for a signal net, so the global route takes 80% of the M3 capacity in the
-spine and 80% of the M2 capacity in the north channel between the spine and the mesh fence
-(``flow/cunene_sf/global_route.tcl``), which moves the long runs up to M5 and M7 in the spine and
-to M4 and M6 in the channel.
+Layers
+~~~~~~
+
+The long runs are held to their planned layers net by net. ``flow/cunene_sf/long_nets.tcl`` finds
+them by query on the database and writes a list of them with each net's bus, reach and range:
+
+- every net into or out of a planned repeater, whatever its length;
+- every other net of the seven buses whose driver reaches its farthest load over 20 um, found by
+  the repeater script's walk with the planned repeaters passed through;
+- over the same 20 um, the nets of the groups in the plan file's ``long_nets`` entry: the return
+  registers' outputs to the result registers (``result``), the completion registers' outputs,
+  the configuration's settings (``config``), ``init_done``, the bank resets and the scan joins
+  into and out of the banks.
+
+The range of a net is its bus's ``layers`` and ``entry_layers``, from the lowest to the highest
+(M4 to M7 for every bus and group). The short nets beside the pins and the mesh registers are
+left out. The acknowledge pins run through ten nets under 23 um each (pin, port buffer and eight
+hold buffers) into their mesh registers, the slice's thinnest path in flat timing, where a
+forced range would only add cuts and landing shapes.
+
+The layout tool applies the range through a hook named in ``NET_LAYERS_TCL`` (see ``tools/``).
+The list is written and applied at the end of placement, so that the range is kept with the nets
+in the database and passed on to the buffers of every later repair, and again at the start of
+the global route, the detailed route and the ECO, on the nets that the earlier stages left
+(``build/cunene_sf/long_nets_<stage>.tsv``). The router may leave the range only on the way into
+a pin. After the detailed route and after the ECO, ``flow/cunene_sf/layer_check.tcl`` lists the
+ranged nets that still have wire under their range more than 1 um from their pins
+(``routed_layers.txt`` and ``eco_layers.txt``).
+
+With the ranges in place the corridors cut nothing, so M2 and M3 over the spine and the channel
+carry the local wiring at full capacity. Where ``NET_LAYERS_TCL`` is empty, as under a tool
+without a range for one net, the global route falls back on the corridors below and takes 80% of
+the M3 capacity in the spine (from the second pair up) and 80% of the M2 capacity in the north
+channel between the spine and the mesh fence. That was the only steering up to release 1.3. It
+acted on every net in those boxes, left the buses the remaining fifth, and ended the first global
+route 327 tracks over the cut capacity.
 
 Trunks and corridors
 ~~~~~~~~~~~~~~~~~~~~
@@ -365,7 +413,9 @@ widths, layers and capacity cuts are typed.
      - from the spine's east edge to 2 um west of the ``mesh`` region, and from the north pair's
        top to the die's top edge
 
-The channel corridor stops short of the mesh fence because a cut that reached into the fence
+Since release 1.4 the corridors are only the fallback for a flow without a layer range for one net
+(section Layers). They are still placed and checked on every floorplan, so that the fallback
+stays ready. The channel corridor stops short of the mesh fence because a cut that reached into the fence
 also took M2 from the port registers' own wiring (*Spine and channel repeaters by plan*). A
 corridor along the spine may start at a higher pair (``from_pair``, pairs counted from 0 at the
 south). Since release 1.3 the spine corridor starts at the second pair, because the foot's region
@@ -415,23 +465,39 @@ Built against the plan
 
 The table below is written by ``make bus-plan``. Its plan columns are copied from the plan file,
 and its built columns are measured on the bus's segments at the top level, the same segments as in
-the slack table. A net shared by several segments of a bus (the lookup tree, the return OR chain)
-counts once. The wires inside the bank belong to the bank's own layout and are listed in the wire
-table at the end.
+the slack table. A planned tree can also feed loads off its bus, such as a scan input or a gate of
+the foot next to the tree's driver. These branches are measured with the bus as one more segment,
+"planned branches off the bus", which is listed in the wire table but is not timed. A net shared
+by several segments of a bus (the lookup tree, the return OR chain) counts once. The wires inside
+the bank belong to the bank's own layout and are listed in the wire table at the end.
 
 - The longest stage is the longest net of the bus, from its driver to its farthest load on the
   segment, measured between the cells' placed corners (lower left).
-- The share on planned layers is the routed length on ``layers`` and ``entry_layers`` together,
-  over the bus's whole routed length.
+- The layer shares cover the bus's long-run nets only. These are the traced nets of the bus that
+  the flow's list of long-run nets also names, so a short net inside the head's or the foot's
+  logic does not count. The table gives how many nets that is and their routed length. The first
+  share is the routed length on ``layers`` and ``entry_layers`` together, the second the length on
+  ``layers`` alone, each over the whole routed length of those nets. The second has no limit and
+  shows how much of the bus stays on its long-run layers.
 - Planned repeaters are the buffers and inverters whose names start with the bus's prefix, given
   with their masters. Every other buffer and inverter on the bus is counted in the next column.
+  The count must equal the bus's rows in the repeater table that the placement wrote
+  (``build/cunene_sf/repeaters.tsv``).
 - The slack columns give the worst segment of the bus, setup at the slow corner and hold at the
   fast corner.
+
+A second table, under the departures, compares the list with the traced nets of each planned bus.
+It gives the number of nets that the list names for the bus, the number of traced nets that it
+names and their routed length, and how many of those the list gives to another bus. A line under
+it counts the listed nets that are missing from the top's final DEF. The list of the final
+database names none, but a list written at an earlier stage of the flow can name a few nets that a
+later repair renamed or removed.
 
 A built figure departs from the plan when:
 
 - a stage is longer than ``spacing_um``,
-- less than 90% of the routed length lies on the planned layers (``BUS_LAYER_SHARE``),
+- less than 90% of the routed length of the long-run nets lies on ``layers`` and ``entry_layers``
+  (``BUS_LAYER_SHARE``),
 - a planned repeater has another master than ``cell``, or the bus has a prefix that no repeater
   carries,
 - a station is missing from the top's DEF, or
@@ -441,40 +507,43 @@ The 90% leaves room for pin access. A stage of 100 um needs only a few um of M2 
 of its driver and its loads, and the nets between a register and its first repeater are short. A
 bus built to the plan should therefore stay well above 90%, and a bus routed freely falls below
 it. A departure is printed in bold and listed under the table, but it does not fail ``make
-bus-plan``, which fails only on negative slack or on inputs that it can't read.
+bus-plan``. The target fails only on negative slack, on planned repeaters that do not match the
+repeater table, or on inputs that it can't read.
 
 .. include:: bus_plan_table.rst
 
 Departures and their causes
 ---------------------------
 
-On the layouts of release 1.2 (``top_route_12`` with ``bank_eco_2``) every planned repeater is in
-place with its planned cell (the repeater check of ``make top-route``). The table above lists
-seven departures, and the repeater check two more, with these causes:
+On the layouts of release 1.4 (``top_eco_3`` with ``bank_eco_2``) no built figure departs from the
+plan. Every bus has all of its traced long-run length on its run and entry layers, every planned
+repeater is in place with its planned cell, the longest stage of any bus is 97.9 um (snoop), and
+every segment meets setup and hold at both corners. The thinnest segment is the acknowledge pins
+into their mesh registers, +29.5 ps of setup at the slow corner (``ack_id[3]``), and the recall
+from the foot to the head keeps +46.1 ps of hold at the fast corner with 93 hold buffers on its
+segments (release 1.3: +34.9 ps with 70).
 
-- Recall, a stage of 113.3 um (115.7 um in release 1.1). It is driven by a buffer of the setup
-  repair (``rebuffer2316``) on a recall net that was under 100 um when the plan was built, and so
-  had no planned tree. The repair and the legalization after it lengthened the net. The repeater
-  script plans only nets longer than the spacing, and nothing bounds the later repairs.
-- Snoop, two planned stages of 101.6 and 100.2 um, from gates of the head's snoop logic to the
-  first repeaters of two snoop trees (the repeater check's "stage over the spacing"). The trees
-  were planned on the placement before the setup repair, which moved those gates about 2 um
-  further from the channel. Release 1.1 had every planned stage within 100 um.
-- Too little on the planned layers, on every bus but lookup. The corridors cut the lower layers'
-  capacity by 80% but do not close them, and no layer range can be set for one net. The return
-  bus keeps about a quarter of its length on M3 on the nets from the bank pins to its OR gates,
-  which are under 100 um and keep their placement buffers. The channel buses' vertical runs out
-  of the head and into the mesh registers lie on M3, M5 and M7, which the plan does not count for
-  them, and their local wires use M2 beside the mesh fence, where the corridor stops.
-- The snoop segment of the table ends at the gates beside the mesh registers, so it counts only 2
-  of the snoop's 210 planned repeaters. The repeater check counts all of them.
+Release 1.3 (``top_eco_1``) listed eight departures. This is how each went:
 
-Every segment still meets setup and hold at both corners. The thinnest is the acknowledge pins
-into their mesh registers, with +21.2 ps of setup at the slow corner (+32.1 ps in release 1.1).
-Release 1.2 adds two recall segments at the register files, whose clocks are now gated: the
-recall's write enable into the write clock gates, whose clock pins stand on an earlier net of the
-tree (+187.6 ps setup, +223.8 ps hold), and the register files' read data into the head
-(+47.4 ps setup, the tightest path into the snoop count, and +251.9 ps hold).
+- Every bus but lookup had less than 90% of its length on the planned layers (return 72%, recall
+  83%, completion 76%, snoop 59%, acknowledge 56%, credit 54%), because the corridors' capacity
+  cuts left the lower layers a fifth of their capacity and acted on every net. The long runs now
+  carry a layer range of their own (section Layers). After the ECO, 2 of the 3,257 ranged nets
+  have wire under their range beyond pin access, 0.2 um in all (release 1.3's layout, read
+  against the same list: 1,785 nets and 33,683 um). The channel buses' vertical runs count since
+  their ``entry_layers`` are M5 and M7.
+- A recall stage of 109.7 um behind a repair buffer on a net that was under 100 um when the plan
+  was built. Trees are now planned for nets over 94 um, and the ECO's length step puts a repeater
+  on any net of the seven buses whose driver still reaches a load over 98 um. In ``top_eco_3`` it
+  added 36, mostly on control nets with more than 24 loads that the plan leaves to the repairs
+  (one of them, a snoop net, had a stage of 184.5 um after the setup repair).
+- The snoop segment counted none of the snoop's planned repeaters. The snoop is now traced back
+  from its output registers, and its row counts all 210.
+
+Up to release 1.3, the repeater script also marked the nets of each tree dont_touch, which kept
+the hold repair off the tree's last nets, so the recall endpoints' hold buffers stood further
+back. The nets are now open to the repairs, which may split them but can't lengthen a stage
+beyond what the ECO's length step then checks.
 
 The foot's bus registers have no region of their own and are free to stand up the spine, as in
 release 1.0, because a region for them failed global route beside the planned repeaters
@@ -493,15 +562,43 @@ if a slack is negative, or if more than 1% of the drivers have no parasitics. Bu
 only paths into data inputs and scan segments only paths into scan inputs.
 
 In the slow session the script also traces each segment's nets from its pins through buffers and
-gates to the registers at its ends. For the buses into and out of the head and the request pins
-the trace stops at the first gate, so the figures cover the wires to and from the head's logic
-rather than that logic. ``scripts/bus_table.py`` takes the traced nets and measures their routed
-length by layer in the final DEFs, counts the buffers and inverters on them, and writes the plan
-table above and the tables below. A stage is one net, from its driver to the farthest of its loads
+gates to the registers at its ends. The snoop is traced backward from the D pins of the snoop
+output registers (``u_head.u_snoop.snp_*``) through the head's logic to each of its sources, which
+are the recall register (``u_head.recall_*``), the read data of the two context register files
+(``u_head.u_context_*.u_macro``) and the node ID register of the configuration at the foot
+(``u_config.cfg_node_id``, which becomes ``snp_node``). Each source is a segment of its own and
+keeps only the nets downstream of it. The register files' read data therefore counts on the snoop
+and no longer on the recall. From the acknowledge and credit registers into the head and from the
+request pins, the trace stops at the first gate, so the figures cover the wires to and from the
+head's logic rather than that logic. Once every segment is traced, the planned trees are followed
+from the bus's nets into their branches off the bus. ``scripts/bus_table.py`` takes the traced
+nets and measures their routed length by layer in the final DEFs, counts the buffers and
+inverters on them, and writes the plan table above and the tables below. A stage is one net, from its driver to the farthest of its loads
 on the segment, measured between the cells' placed corners (lower left). The reach is the longest
 chain of stages from one end of the segment to the other, so it can exceed the straight distance.
 Per-bank rows of the lookup and return buses share the tree and the OR chain, so their lengths
 can't be added up.
+
+The layer shares are measured on the flow's list of long-run nets. Before the parasitics are
+extracted, ``make bus-plan`` runs ``flow/cunene_sf/long_nets.tcl`` on the top's final database and
+writes the list to ``build/bus_plan/long_nets.tsv``, or it reads the list that ``BUS_LONG_NETS``
+names instead. The list has a header line and one line for each net, with the net, its bus, its
+kind (``tree`` for a net of a planned repeater tree, ``long`` for another net over the length
+floor), its reach in um and the range of layers that the flow gave it, for example:
+
+.. code-block:: text
+
+   spine_recall_1_4_net8374	recall	tree	26.2	M4-M7
+
+A net of the list counts on every bus on which the measurement traced it, whatever bus the list
+gives it. Names are compared without the DEF's escapes (``\[`` is read as ``[``). The target fails
+if the script fails or lists no net, if the list is missing, lacks its header, has a line that
+can't be read or names a net twice for one bus, or if a planned bus has no traced net in the list.
+
+The planned repeaters found on each bus are counted against the repeater table of the placement
+(``BUS_REPEATERS``, by default ``build/cunene_sf/repeaters.tsv``). The target fails if the table is
+missing or can't be read, if a bus has more or fewer planned repeaters on its segments than rows in
+the table, or if a bus carries another bus's planned repeaters.
 
 The plan file is read strictly. ``make bus-plan`` fails if the file is missing, if it isn't valid
 JSON, if it lacks the description, the trunks, the corridors or a key of a bus other than
@@ -518,11 +615,19 @@ with no place. Two more plans must stop the target before the parasitics: one wi
 trunk and corridor of release 1.2 pinned 15 um above the top edge of the die in use (read from
 the database's DEF), and one with the spine corridor pinned over the whole die, across the banks.
 The test also checks that the lookup bus's departures are listed, and that they go when a plan
-allows its built figures.
+allows its built figures. For the repeater table, the target must fail on a table that is
+missing, cut in a line or a snoop repeater short, and on wires that also count the register
+files' read data on the recall, as the measurement of release 1.2 did. For the long-run list, it
+must fail on a list that is missing, cut in the middle of a line or empty, before the
+parasitics, and on one without its header line, with a net listed twice for its bus, or with only
+nets of a bus that is not planned. A list whose names carry DEF escapes and that names one net
+the DEF lacks must give the same plan table, with that net counted as missing.
 
 Not measured here: the shift and capture modes (scan segments are timed at the functional period,
 which is stricter than shift), setup of ``scan_en`` (it is false at the functional period in impl
-and constant in every sign-off mode), the typical corner, and the latency bench.
+and constant in every sign-off mode), the paths into the snoop output registers from the head's
+own snoop state (queue fill, credits, read index), which are not part of the bus, the typical
+corner, and the latency bench.
 
 Measured figures
 ----------------

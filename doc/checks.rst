@@ -486,3 +486,19 @@ sf_foot's centroid lies 51 um above the spine foot, and 2,026 of its 4,745 um2 s
 spine than both zones. The tightest classes at setup are ``request`` (+38.0 ps),
 ``issue_in`` (+47.3 ps) and ``check_port`` (+47.8 ps, over 226 um between its ends), and at hold
 ``axi_inputs`` (+17.2 ps).
+
+Layer ranges
+------------
+
+The long runs of the top carry a range of routing layers of their own (bus plan document, section
+Layers). ``flow/cunene_sf/layer_check.tcl`` reads the list of ranged nets that a routing session
+wrote and the database that it saved, and lists every ranged net with wire under its range more
+than 1 um from the net's pins. ``make top-route`` runs it on the routed top
+(``build/cunene_sf/routed_layers.txt``) and ``make top-eco`` after the ECO (``eco_layers.txt``).
+It stops on a list without its header, on a line that it can't read and on a net that the
+database lacks, and ``tests/repeaters/run.sh`` shows all three (cases ``headless_list``,
+``cut_list`` and ``absent_net``). The same test stops the list script on a group of the plan that
+matches no pin (``no_group``).
+On ``top_eco_3`` it finds 2 of 3,257 ranged nets with 0.2 um under their range. The check lists
+and does not fail on such nets, since pin access may leave the range; the figure is reported in
+the bus plan's departures instead.

@@ -295,3 +295,76 @@ findings, with the runs that now cover them.
      - minor
      - The floorplan document states the row-rounded figure.
      - none needed
+   * - 26
+     - A layer range on every net that the bus measurement traces takes in the acknowledge pins'
+       segment, 325 nets of 1.4 um on average with 63% of their wire on M2 and M3. ``ack_node[3]``
+       into its mesh register, at +0.8 ps in flat timing, runs through ten of them (pin, port
+       buffer, eight hold buffers) driven mostly by RVT ``BUFx2`` at about 3.7 ps/fF. Four more
+       cuts and two landing shapes on each net cost about 1 ps, so the path would end near -0.1 to
+       -0.7 ps, where sign-off reads +18.1 ps and would not catch it.
+     - serious
+     - Only long runs get the range: the planned trees, the nets into and out of them, and the
+       other nets of the buses whose driver reaches its farthest load over 20 um. The port
+       segments' short nets stay free, and the share is measured over the same long-run nets.
+     - ``make flat-timing`` (``ack_node[3]`` at the slow corner); ``make bus-plan``; the stage
+       lists ``long_nets_<stage>.tsv`` with each net's reach
+   * - 27
+     - Traced from the recall register and the register files, the snoop bus misses ``snp_node``
+       (the configuration's node ID at the foot) and the queued ``snp_id``. Of the 210 planned
+       snoop repeaters of release 1.2, 148 count as recall's other buffers in the register files'
+       segment, 2 in the snoop segment and 60 in neither.
+     - minor
+     - The snoop bus is traced backwards from the snoop output registers to every register that
+       feeds it, and the register files' read data into the head counts as snoop.
+     - ``make bus-plan``: the snoop's planned repeaters found equal the repeater table, and recall
+       has no ``channel_snoop_`` cell
+   * - 28
+     - With the corridors' cuts gone, long nets outside the seven buses go unsteered onto M3
+       (36.3 ohm/um against 19.3 on M5 and 12.5 on M7): the return registers' outputs to the
+       result registers, the completion registers' outputs, the configuration's nets to the head,
+       ``init_done``, the bank resets and the scan joins.
+     - minor
+     - Those nets over the 20 um floor get the range too, as groups of the plan file.
+     - the layer check after the detailed route and the ECO; ``make foot-report`` classes
+   * - 29
+     - The range is set before the global route, but the detailed route and the slew ECO run in
+       sessions of their own, and the layout tool keeps a range only as far as it can. A share
+       measured on the range itself only shows that it was obeyed.
+     - minor
+     - The range is set at placement, kept with the nets in the database, and set again in every
+       session that routes or repairs the top. A check after the detailed route and after the ECO
+       lists the ranged nets with wire under their range beyond pin access. The share on the run
+       layers alone is reported as well.
+     - ``routed_layers.txt`` and ``eco_layers.txt`` of ``make top-final``; ``make bus-plan``
+   * - 30
+     - With the cuts removed, a flow run under another layout tool, with the hook variable empty,
+       would route the buses freely, and the net query, which is the project's own logic, would
+       sit with the tool's settings.
+     - minor
+     - The flow finds and writes the list of ranged nets, and the hook only applies the range.
+       With the hook variable empty the global route keeps the corridors' cuts.
+     - the stage logs' ``long_nets:`` lines by bus; the global route's fallback branch, taken with
+       ``NET_LAYERS_TCL`` empty
+   * - 31
+     - The plan's capacity figures were off. The return bus is not 102 nets a segment, since the
+       OR chain is one level deep for banks 0 to 3 and two for banks 4 to 7 and bank 0's own
+       return nets run over 100 um up the spine, so the lowest segment carries about 350 to 450
+       long runs. The pin band is 8.28 um, not 9 um, and mirrored return pins carry different
+       nets, so they share a track only where their turns don't overlap.
+     - minor
+     - The floorplan and bus plan documents give the corrected figures: about 679 free M5 and
+       497 free M7 tracks in the spine, 172 M4 and 129 M6 in a pin band and 241 M4 and 154 M6 in
+       the channel, so capacity still holds.
+     - the first global route's overflow in the lower spine, each pin band and the channel
+       (``runs/top_layer_trials.rst``)
+   * - 32
+     - Trees are planned before the setup repair and legalization, which moved two planned snoop
+       stages to 101.6 and 100.2 um in release 1.2, and a recall net just under the spacing had no
+       tree and reached 109.7 um in release 1.3. The repeater script also marked each tree's nets
+       dont_touch, which would shut the hold repair out of the recall endpoints, where 70 hold
+       buffers stand.
+     - minor
+     - Trees are planned for nets over 94 um, with 94 um stages and 91 um steps, and their nets
+       are left open to the repairs. Only the repeaters are kept.
+     - the repeater check (no stage over 100 um); recall hold at the fast corner with its hold
+       buffer count

@@ -50,8 +50,12 @@ the columns is planned at 36 um for three reasons:
   their pins facing each other. With the 2 um row halo around each, 15.2 um of rows are left
   between them, above the 14 um below which a row would need taps of its own.
 - The spine buses (lookup 51 bits at the foot, return 102, recall 88, completion 7, as built)
-  need about 248 vertical wires. The spine has 999 tracks on M3, 749 on M5 and 562 on M7, so the buses use about
-  a tenth of them, and the rest is left for the head, the stations and the return bus OR.
+  need about 248 vertical wires at the foot. The spine has 999 tracks on M3, 749 on M5 and 562
+  on M7, of which about 679 on M5 and 497 on M7 are free of the grid's straps. The busiest
+  segment, beside the lowest pair, carries about 350 to 450 long runs, because the return OR
+  chain is one level deep for banks 0 to 3 and two for banks 4 to 7 and bank 0's own return nets
+  run more than 100 um up to the return registers. That leaves most of M5 and M7 for the head,
+  the stations and the return bus OR.
 - The placed spine holds about 4,900 um2 of cells in its 13,360 um2.
 
 Two banks and the spine make 464.112 um, which is cut to 8,594 whole sites of 0.054 um. The die is

@@ -190,25 +190,26 @@ tree allows, at every corner. A neighbour clocked near the pin's time instead wo
 the slice's outputs and hold on its inputs, and nothing in the slice's own sign-off would show it.
 
 The arrivals below are measured from the edge at the slice's ``clk`` pin by ``make port-clock`` on
-the final top of ``top_eco_1`` (release 1.3), with its extracted wires and each bank as its
-timing view of the corner. Release 1.2 (``top_route_12``) gave 559.8, 430.3 and 356.8 ps for
-``clk``, and release 1.1 (``top_route_11``) 568.0, 437.2 and 362.6 ps.
+the final top of ``top_eco_3`` (release 1.4), with its extracted wires and each bank as its
+timing view of the corner. Release 1.3 (``top_eco_1``) gave 542.3, 417.5 and 346.4 ps for
+``clk``, release 1.2 (``top_route_12``) 559.8, 430.3 and 356.8 ps, and release 1.1
+(``top_route_11``) 568.0, 437.2 and 362.6 ps.
 
-.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_eco_1``)
+.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_eco_3``)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``clk_axi``
    * - slow
-     - 542.3 ps
-     - 520.5 ps
+     - 554.0 ps
+     - 539.6 ps
    * - typical
-     - 417.5 ps
-     - 400.1 ps
+     - 424.6 ps
+     - 412.8 ps
    * - fast
-     - 346.4 ps
-     - 331.1 ps
+     - 350.7 ps
+     - 340.6 ps
 
 The figures change with every layout of the slice, and those of the released layout are the ones
 that count.

@@ -111,3 +111,9 @@ top_route_14,2026-12-25,cunene_sf,route,18.1,0.0,4.9,327,0,8392.2,54055,87.5,"ke
 top_grt_17,2026-12-25,cunene_sf,grt,5.9,0.0,10.3,,,,,,"top_place_18 with a 5% slew margin in the repair after the global route; the bank pins' nets into the planned return repeaters were left as they were"
 top_route_15,2026-12-25,cunene_sf,route,16.9,0.0,4.4,,0,8429.7,53880,87.6,"on top_grt_17; the worst of those nets read 323.8 ps of slew (spine_return_145_18283/A), worse than top_route_14; not kept"
 top_eco_1,2026-12-25,cunene_sf,eco,18.1,0.0,4.9,,0,8392.8,54060,87.5,"slew ECO on top_route_14: five BUFx4f beside bank 0's return pins in two rounds, no load over 300 ps after it; same database at 4 and 8 threads; final DEF a471de6a2cb7; sign-off electrical, slack, power, routing, ir pass (+18.1 / +5.7 ps, 279.89 mW, IR 0.91% / 1.02%); kept for release 1.3"
+top_place_19,2026-12-25,cunene_sf,place,-25.4,-223.3,0.0,,,8182.6,52635,87.4,"release 1.4: layer range for each long run set at placement (3,237 nets, M4 to M7), trees for nets over 94 um with their nets open to the repairs; 1,167 planned repeaters (release 1.3: 933), longest planned stage 98.5 um; runs/top_layer_trials.rst"
+top_cts_13,2026-12-25,cunene_sf,cts,-1.5,-1.5,2.9,,,8308.5,53702,87.5,"on top_place_19; the tree's repair buffers took over the nets' ranges (3,292 nets ranged in the saved database)"
+top_grt_18,2026-12-25,cunene_sf,grt,9.9,0.0,10.1,68,,,,,"ranges instead of corridor cuts; 68 tracks over the adjusted capacity (M4 47, M6 14, M2 6, M3 1), all in the foot band below y 12 um and on edges with free tracks; none in the spine, pin bands or channel (release 1.3: 327 over the cut capacity); fallback run on the same database with the hook empty: corridors cut, 388 over"
+top_route_16,2026-12-25,cunene_sf,route,34.9,0.0,-3.1,68,0,8460.1,54544,87.6,"on top_grt_18; hold -3.1 ps at axi_wdata[10] into its AXI register (fast); 2 of 3,257 ranged nets with 0.2 um under their range beyond pin access (release 1.3's layout: 1,785 nets, 33,683 um); no pin over the slew ECO's target"
+top_eco_2,2026-12-25,cunene_sf,eco,34.9,0.0,6.8,,0,,,,"on top_route_16: slew step adds nothing, hold step two BUFx2 ahead of w_data[10] and w_data[15]; flat timing +3.6 / +7.3 ps; not kept, 60 long-run nets over 100 um behind repair buffers (snoop net3581 184.5 um)"
+top_eco_3,2026-12-25,cunene_sf,eco,34.9,0.0,6.9,,0,,54582,,"on top_route_16: slew step nothing, length step 36 repeaters on bus nets over 98 um in two rounds, hold step two BUFx2; flat timing +3.6 / +7.5 ps; bus plan 0 departures, shares 100%, longest stage 97.9 um, acknowledge pins +29.5 ps; SLVT 14.3%, hold buffers 0.96%; final DEF 21fdd405bb5f; kept for release 1.4"
