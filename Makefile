@@ -75,10 +75,10 @@ early: $(BANK_DIR)/placed.def $(TOP_DIR)/placed_report.txt
 	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_DIR)/placed.def --out build/signoff_early_top
 
 # Negative slack in a stage report stops the build unless signoff/pending lists it
-slack-gate: $(BANK_DIR)/eco_report.txt $(TOP_DIR)/routed_report.txt
+slack-gate: $(BANK_DIR)/eco_report.txt $(TOP_DIR)/eco_report.txt
 	tests/slack_gate/run.sh
 	python3 scripts/slack_gate.py sf_bank $(BANK_DIR)/eco_report.txt signoff/pending
-	python3 scripts/slack_gate.py cunene_sf $(TOP_DIR)/routed_report.txt signoff/pending
+	python3 scripts/slack_gate.py cunene_sf $(TOP_DIR)/eco_report.txt signoff/pending
 
 # Lock, design description, bench, mutants and coverage of both levels
 QUICK_JOBS ?= 8

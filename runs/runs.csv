@@ -116,4 +116,4 @@ top_cts_13,2026-12-25,cunene_sf,cts,-1.5,-1.5,2.9,,,8308.5,53702,87.5,"on top_pl
 top_grt_18,2026-12-25,cunene_sf,grt,9.9,0.0,10.1,68,,,,,"ranges instead of corridor cuts; 68 tracks over the adjusted capacity (M4 47, M6 14, M2 6, M3 1), all in the foot band below y 12 um and on edges with free tracks; none in the spine, pin bands or channel (release 1.3: 327 over the cut capacity); fallback run on the same database with the hook empty: corridors cut, 388 over"
 top_route_16,2026-12-25,cunene_sf,route,34.9,0.0,-3.1,68,0,8460.1,54544,87.6,"on top_grt_18; hold -3.1 ps at axi_wdata[10] into its AXI register (fast); 2 of 3,257 ranged nets with 0.2 um under their range beyond pin access (release 1.3's layout: 1,785 nets, 33,683 um); no pin over the slew ECO's target"
 top_eco_2,2026-12-25,cunene_sf,eco,34.9,0.0,6.8,,0,,,,"on top_route_16: slew step adds nothing, hold step two BUFx2 ahead of w_data[10] and w_data[15]; flat timing +3.6 / +7.3 ps; not kept, 60 long-run nets over 100 um behind repair buffers (snoop net3581 184.5 um)"
-top_eco_3,2026-12-25,cunene_sf,eco,34.9,0.0,6.9,,0,,54582,,"on top_route_16: slew step nothing, length step 36 repeaters on bus nets over 98 um in two rounds, hold step two BUFx2; flat timing +3.6 / +7.5 ps; bus plan 0 departures, shares 100%, longest stage 97.9 um, acknowledge pins +29.5 ps; SLVT 14.3%, hold buffers 0.96%; final DEF 21fdd405bb5f; kept for release 1.4"
+top_eco_3,2026-12-25,cunene_sf,eco,34.9,0.0,6.9,,0,8469.7,54582,87.6,"on top_route_16: slew step nothing, length step 36 repeaters on bus nets over 98 um in two rounds, hold step two BUFx2; flat timing +3.6 / +7.5 ps; bus plan 0 departures, shares 100%, longest stage 97.9 um, acknowledge pins +29.5 ps; SLVT 14.3%, hold buffers 0.96%; final DEF 21fdd405bb5f; kept for release 1.4"

@@ -255,7 +255,7 @@ TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_SETTINGS = $(TOP_ECO_SLEW_TARGET) $(TOP_ECO_BUFFER) $(TOP_ECO_STAGE_LIMIT) $(TOP_ECO_STAGE_STEP) $(TOP_ECO_BUFFER_LENGTH) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_SETUP_FLOOR) $(TOP_ECO_HOLD_BUFFER)
 $(eval $(call content_stamp,$(TOP_DIR)/eco.hash,$(TOP_DIR)/routed.odb $(TOP_CONFIG) flow/cunene_sf/slew_eco.tcl flow/cunene_sf/length_eco.tcl flow/cunene_sf/hold_eco.tcl flow/extract_wires.tcl $(TOP_SDC) flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json $(TOP_LAYER_RANGES),$(TOP_ECO_SETTINGS)))
 
-top-eco: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_layers.txt
+top-eco: $(TOP_DIR)/eco_report.txt $(TOP_DIR)/eco_layers.txt
 
 TOP_ECO_ENV = SDC_MODE=func SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' SDC_IN=$(TOP_SDC) \
   BUS_PLAN=flow/cunene_sf/bus_plan.json LONG_NETS_DIR=$(TOP_DIR) \
@@ -276,13 +276,20 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash
 	$(PNR_CMD) flow/cunene_sf/hold_eco.tcl > $(TOP_DIR)/eco_hold.log 2>&1 || { tail -20 $(TOP_DIR)/eco_hold.log; exit 1; }
 	@cat $(TOP_DIR)/eco_hold.txt
 
+# Timing of the top after the ECO, on extracted wires, which the slack gate reads
+$(TOP_DIR)/eco_report.txt: $(TOP_DIR)/eco.odb
+	SDC_MODE=func EXTRACT=1 CLOCK_TREE_BUILT=1 SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' \
+	ODB_IN=$< SDC_IN=$(TOP_SDC) REPORT_OUT=$@ \
+	$(PNR_CMD) flow/report_stage.tcl > $(TOP_DIR)/eco_report.log 2>&1 || { tail -20 $(TOP_DIR)/eco_report.log; exit 1; }
+	@sed -n '/^summary/,/^end summary/p' $@
+
 # Final stage: filler, final database, DEF and netlist, and the GDS with the
 # cells' and the banks' layouts merged. The kit has no layout of the register
 # files, so their cells stay empty (GDS_ALLOW_EMPTY).
 TOP_FINAL_SOURCE ?= $(TOP_DIR)/eco.odb
 $(eval $(call content_stamp,$(TOP_DIR)/final.hash,$(TOP_FINAL_SOURCE) $(TOP_CONFIG) $(TOP_LATE_CONFIG),$(FLOW_DONT_USE) $(TOP_BANK_GDS)))
 
-top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png $(TOP_DIR)/routed_repeaters.txt $(TOP_DIR)/routed_layers.txt $(TOP_DIR)/eco_layers.txt
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png $(TOP_DIR)/routed_repeaters.txt $(TOP_DIR)/routed_layers.txt $(TOP_DIR)/eco_layers.txt $(TOP_DIR)/eco_report.txt
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.hash $(TOP_BANK_GDS)
 	mkdir -p $(TOP_RESULTS)
