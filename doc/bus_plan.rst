@@ -365,9 +365,10 @@ them by query on the database and writes a list of them with each net's bus, rea
 
 The range of a net is its bus's ``layers`` and ``entry_layers``, from the lowest to the highest
 (M4 to M7 for every bus and group). The short nets beside the pins and the mesh registers are
-left out. The acknowledge pins run through ten nets under 23 um each (pin, port buffer and eight
-hold buffers) into their mesh registers, the slice's thinnest path in flat timing, where a
-forced range would only add cuts and landing shapes.
+left out. The acknowledge pins reach their mesh registers through a port buffer and a row of hold
+buffers on nets of a few um (ten nets under 23 um on ``ack_node[3]`` in release 1.3, then the
+slice's thinnest path in flat timing), where a forced range would only add cuts and landing
+shapes.
 
 The layout tool applies the range through a hook named in ``NET_LAYERS_TCL`` (see ``tools/``).
 The list is written and applied at the end of placement, so that the range is kept with the nets
@@ -466,8 +467,9 @@ Built against the plan
 The table below is written by ``make bus-plan``. Its plan columns are copied from the plan file,
 and its built columns are measured on the bus's segments at the top level, the same segments as in
 the slack table. A planned tree can also feed loads off its bus, such as a scan input or a gate of
-the foot next to the tree's driver. These branches are measured with the bus as one more segment,
-"planned branches off the bus", which is listed in the wire table but is not timed. A net shared
+the foot next to the tree's driver, and a repair can put a buffer or two ahead of a planned
+repeater. These branches are measured with the bus as one more segment, "planned branches off the
+bus", which is listed in the wire table but is not timed. A net shared
 by several segments of a bus (the lookup tree, the return OR chain) counts once. The wires inside
 the bank belong to the bank's own layout and are listed in the wire table at the end.
 

@@ -7,14 +7,15 @@ north end, and the AXI4-Lite master, the resets and the tester on its west edge.
 does at its ports is in the interface document (*Cunene-SF interface*), and how it is built is in
 the design plan (*Cunene-SF design plan*) and the floorplan document (*Floorplan*).
 
-Every figure here belongs to the layout of release 1.3, which is the top of run ``top_eco_1`` (the
-slew ECO on ``top_route_14``) with the banks of run ``bank_eco_2``, unless an earlier release's figure is named (release 1.2:
-top ``top_route_12``; release 1.1: top ``top_route_11``, banks ``bank_eco_1``; release 1.0: top
-``top_route_4``). Release 1.3 lowers the top's foot band from 49.92 to 30.528 um, which takes the
-slice from 201,107 to 191,960 um2, with the same RTL and the same bank as release 1.2. The west and
-east pins moved with the new outline, the south pins kept their places, and the bump array lost
-its top row (tables below). Release 1.2 gated the clocks of the banks' macros and of the head's
-register files, which took the slice from 469.6 mW to 279.5 mW at the workload (see `Power`_).
+Every figure here belongs to the layout of release 1.4, which is the top of run ``top_eco_3`` (the
+ECO on ``top_route_16``) with the banks of run ``bank_eco_2``, unless an earlier release's figure
+is named (release 1.3: top ``top_eco_1``; release 1.2: top ``top_route_12``; release 1.1: top
+``top_route_11``, banks ``bank_eco_1``; release 1.0: top ``top_route_4``). Release 1.4 changes
+only how the top's long buses are routed (bus plan document, section Layers): the outline, the
+pins, the bumps and the bank are those of release 1.3, which lowered the foot band from 49.92 to
+30.528 um and took the slice from 201,107 to 191,960 um2. Release 1.2 gated the clocks of the
+banks' macros and of the head's register files, which took the slice from 469.6 mW to 279.5 mW at
+the workload (see `Power`_).
 
 Outline and pins
 ----------------
@@ -37,7 +38,7 @@ The table is measured from the final DEF of the top, the one that sign-off read,
 
 .. code-block:: text
 
-   python3 scripts/pin_table.py build/cunene_sf/final.def top_eco_1 doc/integration_pins.rst
+   python3 scripts/pin_table.py build/cunene_sf/final.def top_eco_3 doc/integration_pins.rst
 
 A range is the extent of the group's pin shapes along the edge, in um from the southwest corner.
 The script stops on a DEF that it cannot read in full, on a pin that no group takes and on a
@@ -228,7 +229,7 @@ net and feeds it at its centre and 6 um to either side, under its 16 um pad.
 ``flow/cunene_sf/bumps.tcl`` (``make top-bumps``) writes these feed points into the top's
 sign-off configuration, and the drop analysis feeds the grid at them and nowhere else.
 
-.. list-table:: Bumps (sign-off configuration of the top, written on the floorplan of ``top_eco_1``)
+.. list-table:: Bumps (sign-off configuration of the top, written on the floorplan of ``top_eco_1``, which release 1.4 keeps)
    :header-rows: 1
 
    * - rail
@@ -262,7 +263,7 @@ banks' terminals. The locked limits give the bank 1.0% and the top 2.0%. Both an
 static, with ideal supplies at the bank's M6 supply stripes and at the top's bump feed points, so
 any drop in the package and in the chip's grid above the bumps is not in these figures.
 
-.. list-table:: Static IR drop against each level's share (sign-off runs of release 1.3)
+.. list-table:: Static IR drop against each level's share (sign-off runs of release 1.4)
    :header-rows: 1
 
    * - level
@@ -283,7 +284,7 @@ any drop in the package and in the chip's grid above the bumps is not in these f
      - 1.02% (7.12 mV)
      - a terminal of ``u_bank4`` (VDD) and of ``u_bank0`` (VSS), both at x = 107.0 um in the
        banks' middle
-     - ``top_eco_1``
+     - ``top_eco_3``
    * - both
      - 3%
      - 1.29%
@@ -468,17 +469,21 @@ whose power stands for all eight; their writes are not visible at the top and we
      - release 1.1
      - release 1.2
      - release 1.3
+     - release 1.4
    * - one bank
      - 52.82 mW
+     - 30.63 mW
      - 30.63 mW
      - 30.63 mW
    * - one slice (eight banks and the top's own logic)
      - 469.6 mW
      - 279.5 mW
      - 279.9 mW
+     - 280.0 mW
    * - 32 slices
      - 15.03 W
      - 8.95 W
+     - 8.96 W
      - 8.96 W
 
 The activity comes from a simulation without cell delays, so glitch power is left out. The kit's

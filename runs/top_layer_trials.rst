@@ -67,10 +67,10 @@ Runs
      - 2 of 3,257, 0.2 um
    * - share on run and entry layers: lookup, return, recall, completion, snoop, acknowledge,
        credit
-     - 94, 72, 83, 76, 59, 56, 54%
+     - 95, 72, 86, 76, 80, 83, 83% (94, 72, 83, 76, 59, 56, 54% as release 1.3 measured it)
      - 100% each
    * - share on run layers alone, same order
-     - not measured
+     - 55, 52, 71, 50, 59, 57, 54%
      - 59, 73, 85, 72, 74, 70, 69%
    * - longest stage of any bus
      - 109.7 um (recall)
@@ -100,7 +100,9 @@ Runs
      - 5
      - 0
 
-"Lower spine" is the spine beside the lowest pair above its pin band, "pin band" the spine's
+Release 1.3's shares in the first column were measured again with release 1.4's measurement
+(long-run nets only, the channel buses' entry layers M5 and M7, the snoop traced back) on the
+layout of ``top_eco_1``. "Lower spine" is the spine beside the lowest pair above its pin band, "pin band" the spine's
 8.58 um above each pair's south edge, and "upper spine" the rest of the spine up to the north
 pair's top (``scripts/congestion_map.py --pin-band 8.58`` on the first route's congestion report).
 Release 1.3's regions here are read from its report the same way, so they differ from the

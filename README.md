@@ -7,68 +7,68 @@ recalls victim lines with back-invalidation snoops to the mesh stop. Each bank i
 partition with eight 256x128 SRAM macros, instanced eight times in four mirrored pairs along a
 north-south spine that holds the in-flight table, the recall buffer and the snoop issue.
 
-![Routed top, run top_eco_1](doc/images/cunene_sf_routed.png)
+![Routed top, run top_eco_3](doc/images/cunene_sf_routed.png)
 
-*The routed top (run `top_eco_1`, the slew ECO on `top_route_14`): the eight banks in two columns
-of four, the spine between them with the head and its two register files at the north end, the
-foot band along the south edge with the foot's cells around the spine foot, and the north channel
-to the mesh stop's pins at the northeast corner. The spine's long buses run on M5 (red) between
-their planned repeaters. The routed bank is in `doc/images/sf_bank_routed.png` (`bank_route_21`,
-which the ECO `bank_eco_2` kept unchanged).*
+*The routed top (run `top_eco_3`, the ECO on `top_route_16`): the eight banks in two columns of
+four, the spine between them with the head and its two register files at the north end, the foot
+band along the south edge with the foot's cells around the spine foot, and the north channel to
+the mesh stop's pins at the northeast corner. The spine's long buses run on M5 (red) between their
+planned repeaters. The routed bank is in `doc/images/sf_bank_routed.png` (`bank_route_21`, which
+the ECO `bank_eco_2` kept unchanged).*
 
-**Release 1.3: commit `cb4baac` (tag `v1.3`), signed off at both levels.** A fresh clone of that
-commit beside the locked limits and bench, with an empty build folder, ran
-`make signoff SIGNOFF_FLAGS=--release` in 97 minutes: SIGNOFF PASS under the release bars for the
-bank (29 checks, record 17 of 17) and for the top (30 checks, record 18 of 18), with every locked
-goal met, the top's die area of 191,960 um2 (at most 192,000) and 279.9 mW (at most 330) among them
-(`runs/release_1_3.rst`). The rebuilt final DEFs have the same digests as the working copy's.
-Commits after `cb4baac` record the release; one of them fixes a must-fail case of `tests/checks`
-that stopped `make check-tests` in the clone (see Open).
+**Release 1.3: commit `cb4baac` (tag `v1.3`), signed off at both levels.** The working copy
+holds release 1.4's changes (below), which are not released yet.
 
-Release 1.3 lowers the top's foot band from 49.92 to 30.528 um, which takes the slice from
-201,107 to 191,960 um2 (464.076 x 413.64 um), under the locked goal of 192,000 um2. The RTL and
-the bank are those of release 1.2. The band's height comes from the foot's placed area, measured
-by unit with `make foot-report` (floorplan document, section Height): the foot now sits in a
-region of its own around the spine foot, which takes the band's rows and the spine's lowest rows
-together at a density of 0.55 and leaves lanes along the banks for the bus registers, which stay
-free. The request and result pins keep their release 1.2 places on the south edge, the west and
-east pins moved with the outline, and the bus plan's trunks and corridors now follow the
-floorplan instead of typed figures. A slew ECO on the routed top (`make top-eco`) buffers five of
-bank 0's return pins, whose wires into their repeaters read just over the limit in sign-off. The
-trials are recorded in `runs/top_foot_trials.rst`.
+Release 1.4 holds the top's long buses to their planned layers by a range of routing layers for
+each long-run net, in place of the capacity cuts over the spine and the north channel that
+release 1.3 used. The RTL, the bank, the outline, the pins and the locked limits and bench are
+those of release 1.3. The flow lists the long runs on the database at placement and again in every
+session that routes or repairs the top (every net of a planned tree, and the other nets of the
+buses, the result and completion outputs, the configuration's settings, `init_done`, the bank
+resets and the scan joins over 20 um) and the layout tool's hook gives them M4 to M7; the short
+nets at the pins and the mesh registers stay free. Trees are now planned for nets over 94 um, and
+their nets are open to the hold repair. The routed ECO gains a length step, which puts a repeater on
+any bus net whose driver still reaches a load over 98 um (36 repeaters), and a hold step (two buffers on
+AXI inputs). The slew step adds nothing on this layout. `make bus-plan` now traces the snoop back
+from its output registers and measures the share on the planned layers over the same long-run
+nets. The runs are recorded in `runs/top_layer_trials.rst`.
 
+Release 1.3 (tag `v1.3`, `runs/release_1_3.rst`) lowered the foot band from 49.92 to 30.528 um,
+which took the die to 191,960 um2 under the locked goal of 192,000 (`runs/top_foot_trials.rst`).
 Release 1.2 is commit `79be4bc` (tag `v1.2`, `runs/release_1_2.rst`), release 1.1 commit
 `5e02e03` (tag `v1.1`) and release 1.0 commit `01f39b2` (tag `v1.0`). All stay buildable from
-their tags: release 1.2's top, rebuilt from `v1.2`, gives its released final DEF again. `signoff/pending` is empty.
+their tags. `signoff/pending` is empty.
 
 The hand-off views of both levels come from `make handoff` (integration notes, section Hand-off
 views), the long buses are planned and measured in `doc/bus_plan.rst`, and the block's users
 should start from `doc/integration.rst`.
 
-### Moved since release 1.2
+### Moved since release 1.3
 
-| figure | release 1.2 (`top_route_12`) | release 1.3 (`top_eco_1`) | where |
+| figure | release 1.3 (`top_eco_1`) | working copy (`top_eco_3`) | where |
 |---|---|---|---|
-| die area | 201,107.3 um2 (464.076 x 433.35 um) | 191,960.4 um2 (464.076 x 413.64 um) | sign-off `goals` |
-| foot band / north channel | 49.92 / 11.91 um | 30.528 / 11.592 um | floorplan |
-| top utilization at the final stage (cells, taps and macros over the core) | 83.6% | 87.5% | stage reports |
-| sf_foot placed area / its centroid from the spine foot | 4,744.8 um2 / 51.4 um | 4,796.4 um2 / 11.3 um | `make foot-report` on the routed tops |
-| band's cells / their share of the band | 2,917.8 um2 / 13% | 3,823.0 um2 / 27% | `make foot-report` |
-| first global route, tracks over the adjusted capacity: lower spine / band / all | 1,199 / 3 / 1,445 | 217 / 5 / 327 | final congestion report (`runs/top_foot_trials.rst`) |
-| in-flight check, routed setup, slow | +47.8 ps | +75.0 ps | `make foot-report` |
-| request pins / result pins, routed setup, slow | +38.0 / +102.2 ps | +55.1 / +112.0 ps | `make foot-report` |
-| top sign-off setup / hold | +14.5 / +2.1 ps | +18.1 / +5.7 ps | sign-off `slack` |
-| flat timing setup / hold | +3.6 / +4.0 ps | +0.8 / +5.1 ps | `make flat-timing` |
-| insertion / skew over both levels' registers, slow | 581.1 / 49.7 ps | 571.5 / 50.6 ps | `make flat-timing` |
-| top IR drop VDD / VSS, bumps | 1.11% / 1.25%, 210 bumps | 0.91% / 1.02%, 200 bumps | sign-off `ir` |
-| top power | 279.5 mW | 279.9 mW | sign-off `power` |
-| top cells / SLVT share / hold buffers | 53,153 / 15.6% / 1.10% | 54,060 / 15.9% / 0.90% | final database, `make vt-share` |
-| bus plan: tightest segment / departures | +21.2 ps (acknowledge pins) / 7 | +0.8 ps (acknowledge pins) / 8 | `make bus-plan` |
+| share of each bus's long-run length on its run and entry layers: lookup, return, recall, completion, snoop, acknowledge, credit | 95, 72, 86, 76, 80, 83, 83% (94, 72, 83, 76, 59, 56, 54% as release 1.3 measured it) | 100% each | `make bus-plan` |
+| share on the run layers alone, same order | 55, 52, 71, 50, 59, 57, 54% | 59, 73, 85, 72, 74, 70, 69% | `make bus-plan` |
+| ranged nets with wire under their range beyond 1 um of their pins | 1,785 nets, 33,683 um (no range; same kind of list) | 2 of 3,257 nets, 0.2 um | layer check after the ECO |
+| longest stage of any bus / bus plan departures | 109.7 um (recall) / 8 | 97.9 um (snoop) / 0 | `make bus-plan` |
+| planned snoop repeaters counted on the snoop | 0 of 199 | 210 of 210 | `make bus-plan` |
+| planned repeaters / ECO length repeaters | 933 / none | 1,167 / 36 | repeater table, ECO report |
+| first global route, tracks over the adjusted capacity: foot band / lower spine / pin bands / upper spine / north channel / all | 5 / 0 / 178 / 144 / 0 / 327 (cut capacity) | 68 / 0 / 0 / 0 / 0 / 68 | congestion report (`runs/top_layer_trials.rst`) |
+| first global route by layer | M3 319, M4 5, M6 2, M7 1 | M2 6, M3 1, M4 47, M6 14 | router's final congestion table |
+| bus plan tightest segment | +0.8 ps (acknowledge pins, `ack_node[3]`) | +29.5 ps (acknowledge pins, `ack_id[3]`) | `make bus-plan` |
+| recall hold, foot to head, fast / hold buffers on the recall segments | +34.9 ps / 70 | +46.1 ps / 93 | `make bus-plan` |
+| top sign-off setup / hold | +18.1 / +5.7 ps | +34.4 / +9.1 ps | sign-off `slack` |
+| flat timing setup / hold | +0.8 / +5.1 ps | +3.6 / +7.5 ps | `make flat-timing` |
+| insertion / skew over both levels' registers, slow | 571.5 / 50.6 ps | 576.0 / 51.9 ps | `make flat-timing` |
+| top IR drop VDD / VSS, 200 bumps | 0.91% / 1.02% | 0.91% / 1.02% (6.40 / 7.12 mV) | sign-off `ir` |
+| top power | 279.9 mW | 279.98 mW | sign-off `power` |
+| top cells / SLVT share / hold buffers | 54,060 / 15.9% / 0.90% | 54,582 / 14.3% / 0.96% | final database, `make vt-share` |
+| slew ECO | 5 buffers at bank 0's return pins | none needed | ECO report |
 
-The top's hold margin in sign-off moved from a scan input into the foot (+2.1 ps in release 1.2)
-to short paths inside the foot's table (`entry_core[253]` into `entry_txn[497]`, +5.7 ps at the
-fast corner, where the stage report read +4.9 ps). No scan path is among the ten worst hold paths
-of this run.
+The acknowledge pins moved from +0.8 to +29.5 ps because `ack_node[3]` now passes seven hold
+buffers instead of eight, and the worst of the segment is `ack_id[3]`; none of the acknowledge
+pins' nets carries a range, as planned. Flat timing's setup is bank 5's victim select, +3.6 ps,
+as in release 1.2.
 
 ### Power by group (release 1.2)
 
@@ -138,10 +138,11 @@ Grouped by `scripts/power_groups.py` from the sign-off runs' `power/instances.ts
 
 Figures come from the runs named; `runs/runs.csv` has every run. "Sign-off" is the installed
 `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed off. The
-layouts are `bank_eco_2` and `top_eco_1`. The sign-off figures are those of release 1.3's release
-run on commit `cb4baac` (`runs/release_1_3_sf_bank.txt`, `runs/release_1_3_cunene_sf.txt`), which
-equal the working copy's record runs. The stage, check and bus figures come from the working copy
-on the same layouts, whose final DEFs have the same digests.
+layouts are `bank_eco_2` and `top_eco_3`. The bank's sign-off figures are those of release 1.3's
+release run on commit `cb4baac` (`runs/release_1_3_sf_bank.txt`), since the bank is unchanged. The
+top's sign-off figures come from the working copy's record run on `top_eco_3`
+(`runs/signoff_cunene_sf.txt`), and the stage, check and bus figures from the working copy on the
+same layout.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -149,24 +150,26 @@ on the same layouts, whose final DEFs have the same digests.
 | bank setup / hold | >= 0 | +16.0 ps / +9.9 ps | same run (`slack`) |
 | bank IR drop | <= 1.0% | 0.38% VDD, 0.36% VSS (2.66 mV) | same run (`ir`) |
 | bank power (locked goal) | <= 36 mW | 30.63 mW | same run (`power`, `goals`) |
-| top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | release run on `cb4baac`, `runs/release_1_3_cunene_sf.txt` |
-| top setup / hold, every mode | >= 0 | +18.1 ps (`ack_src[3]` into its mesh register, slow) / +5.7 ps (inside the foot's table, fast) | same run (`slack`) |
+| top sign-off, every check | SIGNOFF PASS | PASS (29 checks; record N/A in the run that wrote it) | record run on `top_eco_3`, `runs/signoff_cunene_sf.txt` |
+| top setup / hold, every mode | >= 0 | +34.4 ps (`ack_id[3]` into its mesh register, slow) / +9.1 ps (a scan input inside the foot's CAM, fast) | same run (`slack`) |
 | top IR drop | <= 2.0% | 0.91% VDD, 1.02% VSS (7.1 mV), 200 bumps | same run (`ir`) |
 | top DRC | no marker beyond a stock block's | no judged marker on the 395 windows checked | same run (`drc`) |
-| top power (locked goal) | <= 330 mW | 279.9 mW | same run (`power`, `goals`), banks at 30.63 mW each from their own run |
+| top power (locked goal) | <= 330 mW | 279.98 mW | same run (`power`, `goals`), banks at 30.63 mW each from their own run |
 | top die area (locked goal) | <= 192,000 um2 | 191,960.4 um2 (464.076 x 413.64 um) | sign-off `goals` |
-| flat timing across both levels, slow and fast | >= 0 | setup +0.8 ps (`ack_node[3]` into its mesh register), hold +5.1 ps (fast) | `make flat-timing` on `top_route_14` |
-| clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 571.5 ps / 50.6 ps (slow) | `make flat-timing` on `top_route_14` |
+| flat timing across both levels, slow and fast | >= 0 | setup +3.6 ps (bank 5's victim select), hold +7.5 ps (fast) | `make flat-timing` on `top_eco_3` |
+| clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 576.0 ps / 51.9 ps (slow) | `make flat-timing` on `top_eco_3` |
 | bank macro clock lead over the bank's registers, slow / fast | about 60 ps (`MACRO_CLOCK_LEAD`) | 71.9 / 25.8 ps, behind the gates | bank stage report of `bank_route_21` |
-| long buses, every segment, setup and hold at slow and fast | >= 0 | all 72 segments positive; tightest the acknowledge pins, +0.8 ps setup | `make bus-plan` on `top_eco_1`, `doc/bus_plan.rst` |
-| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` on `top_route_14` |
-| mean clock arrival of the port budgets | reported | clk 542.3 / 417.5 / 346.4 ps (slow / typical / fast) | `make port-clock` on `top_eco_1` |
+| long buses, every segment, setup and hold at slow and fast | >= 0 | all 72 segments positive; tightest the acknowledge pins, +29.5 ps setup | `make bus-plan` on `top_eco_3`, `doc/bus_plan.rst` |
+| long buses on their planned layers (run and entry layers) | >= 90% of each bus's long-run length | 100% on every bus; on the run layers alone 59 to 85% | `make bus-plan` on `top_eco_3` |
+| longest stage of a planned bus | <= 100 um | 97.9 um (snoop); no departure from the plan | `make bus-plan` on `top_eco_3` |
+| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` on `top_route_14` (release 1.3) |
+| mean clock arrival of the port budgets | reported | clk 554.0 / 424.6 / 350.7 ps (slow / typical / fast) | `make port-clock` on `top_eco_3` |
 | request latency, farthest bank, no contention | <= 12 cycles | 9 | bench `test=latency` |
 | recall latency, victim to first snoop | <= 8 cycles | 4 | bench `test=latency` |
 | throughput at uniform addresses | >= 990 per 1,000 cycles | 995 | bench `test=workload` |
-| SLVT share of cells | <= 28% | bank 0%, top 15.9% | `make vt-share` on the final databases |
-| hold buffers, share of cell area | < 7% | bank 1.99%, top 0.90% | `make vt-share` |
-| size, cells as placed, and macros | about 260,000 cells and 66 macros at `WAYS` = 16; the planned size corrected to the count (design plan, section Sizes) | bank 11,533, top 54,060, all 146,324 (eight banks and the top); 66 macros (64 SRAMs and 2 register files) | final databases of `bank_eco_2` and `top_eco_1` |
+| SLVT share of cells | <= 28% | bank 0%, top 14.3% | `make vt-share` on the final databases |
+| hold buffers, share of cell area | < 7% | bank 1.99%, top 0.96% | `make vt-share` |
+| size, cells as placed, and macros | about 260,000 cells and 66 macros at `WAYS` = 16; the planned size corrected to the count (design plan, section Sizes) | bank 11,533, top 54,582, all 146,846 (eight banks and the top); 66 macros (64 SRAMs and 2 register files) | final databases of `bank_eco_2` and `top_eco_3` |
 | outline | bank 19,820 to 19,940 um2, top <= 192,000 um2 | bank 214.056 x 92.88 um (19,881.5 um2), top 464.076 x 413.64 um (191,960.4 um2) | sign-off `goals` |
 | bank starting utilization | 62% | 62.49% at the new cell count | `make utilization` |
 | top plain channel | <= 12 um | 11.624 um | `make utilization` |
@@ -187,25 +190,26 @@ on the same layouts, whose final DEFs have the same digests.
   placement to take a fixed pin order (`runs/bank_congestion.rst`, section Pin places).
 - The victim select is still the bank's tightest path: +3.6 ps in the stage report and in flat
   timing, +16.0 ps in sign-off, which reads it about 12 ps looser.
-- Flat timing's setup is +0.8 ps, on `ack_node[3]` into its mesh register, which stands behind
-  eight hold buffers; the bus plan gives the acknowledge pins the same +0.8 ps. Sign-off reads the
-  acknowledge inputs at +18.1 ps from its own port reference. Release 1.2 had +3.6 ps flat (the
-  bank's victim select) and +21.2 ps on the acknowledge pins.
-- Top hold in sign-off is +5.7 ps (inside the foot's table, fast corner) and flat hold +5.1 ps,
-  against +8.8 and +8.9 ps in release 1.1.
-- The bus plan lists departures: a recall stage of 109.7 um on a net that the plan did not take,
-  every bus but lookup under 90% of its routed length on the planned layers, and no planned snoop
-  repeater in the snoop segment that the table measures, which ends at the gates beside the mesh
-  registers (`doc/bus_plan.rst`, Departures and their causes).
-- The top's first global route ends 327 tracks over the corridors' reduced capacity in its final
-  report (release 1.2: 1,445), all on edges with free tracks; detailed routing ended with no
-  violation.
+- Flat timing's setup is +3.6 ps, on bank 5's victim select, and its hold +7.5 ps (fast). The
+  acknowledge pins, the thinnest path of release 1.3 (+0.8 ps), read +29.5 ps.
+- The top's first global route ends 68 tracks over the router's adjusted capacity, all in the
+  foot band under the south pins and the clock trunk and all on edges with free tracks (M4 47,
+  M6 14, M2 6, M3 1); the spine, the pin bands and the north channel have none. Of the 1,053 nets
+  through those edges, 6 carry a layer range. Detailed routing ended with no violation. The band's
+  overflow was not worked down (`runs/top_layer_trials.rst`).
+- The routed top needs two ECO steps that release 1.3 did not: a length step, 36 repeaters on bus
+  nets whose driver reached a load over 98 um, most of them control nets with more than 24 loads
+  that the plan leaves to the repairs (the setup repair had left a snoop stage of 184.5 um), and a
+  hold step, two buffers on AXI write-data inputs (`axi_wdata[10]` read -3.1 ps at the fast
+  corner after routing). The plan's own trees could take those control nets; that was not tried.
+- On the run layers alone (M5 and M7 in the spine, M4 and M6 in the channel), without the entry
+  layers, the buses keep 59 to 85% of their long-run length; the bar of the plan is on both
+  together. 2 ranged nets keep 0.2 um under their range beyond pin access.
+- `make bus-plan` no longer times the paths into the snoop registers from the head's own snoop
+  state (queue fill, credits, read index), which the old segment "head to the mesh registers"
+  covered; sign-off and flat timing still time them.
 - The east part of the foot band (x 340 to 464 um) stays empty, as in release 1.2; the band's
   height is set by the foot region's reach and the die goal, not by its width.
-- The top needs a slew ECO after routing (five buffers at bank 0's return pins), because the
-  planned return repeaters are kept out of the repair that would have buffered those nets. A
-  plan that starts the return bus nearer the lowest pair's pins would not need it; that was not
-  tried in this release.
 - The foot's issue, return and completion registers stay free, beside the foot region in its
   lanes. A region of their own under the spine failed global route beside the planned repeaters
   (`top_grt_9`, `runs/spine_repeaters.rst`).
@@ -255,7 +259,9 @@ test. These followed:
   locked testbench passes unchanged.
 
 Release 1.3 changes no RTL at either level: it is a change of the top's floorplan, pins, bus plan
-scripts and a slew ECO after routing.
+scripts and a slew ECO after routing. Release 1.4 changes none either: it is a change of the top's
+routing plan (layer ranges for the long runs, trees within 94 um) and of the ECO steps after
+routing.
 
 ## Layout of the repository
 
