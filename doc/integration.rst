@@ -576,14 +576,15 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into ``build/handoff/<level>/`` from the final
-layouts (``bank_eco_2`` and ``top_eco_1`` in release 1.3): ``<level>.gds`` and ``<level>.v``, copies of the
+layouts (``bank_eco_2`` and ``top_eco_3`` in release 1.4): ``<level>.gds`` and ``<level>.v``, copies of the
 final GDS and netlist; ``<level>.lef``, the abstract; ``<level>_slow.lib``, ``_typical.lib`` and
 ``_fast.lib``, each written in a session with that corner's libraries alone, the top's with the
 bank's view of the same corner; ``<level>_slow.spef``, ``_typical.spef`` and ``_fast.spef``; and
 ``<level>_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``. The bank's Liberty files are the ones
 that the top was built against. With the kit's one set of extraction rules the bank's three SPEFs
-are the same, and the top's differ only where a pin splits a wire (87 and 510 of 3,530,553 lines
-at typical and fast on ``top_route_14``), with the same capacitance on every net. The top's abstract
+are the same, and the top's differ only where a pin splits a wire (245 and 493 of 3,569,087 lines
+at typical and fast on ``top_eco_3``, in the release clone of release 1.4), with the same
+capacitance on every net. The top's abstract
 is 464.076 by 413.64 um (``SIZE 464.076 BY 413.64`` in its LEF), and its pins stand as in the
 table above. The SDCs stand alone: each port budget counts from the clock
 pin of the register nearest the mean arrival at the slow corner (``-reference_pin``), which is

@@ -93,6 +93,11 @@ Runs
    * - recall hold, foot to head, fast / hold buffers on the recall segments
      - +34.9 ps / 70
      - +46.1 ps / 93
+   * - foot classes, setup at slow after the ECO: in-flight check (port), request pins, result
+       pins, AXI registers, return outputs, completion outputs
+     - +75.0, +55.1, +112.0, +131.8, +83.4, +95.2 ps
+     - +49.4, +109.0, +104.7, +97.5, +58.4, +36.3 ps (completion outputs +62.5 ps before the
+       ECO's length step)
    * - top cells / SLVT / hold buffers
      - 54,060 / 15.9% / 0.90%
      - 54,582 / 14.3% / 0.96%

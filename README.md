@@ -16,8 +16,13 @@ the mesh stop's pins at the northeast corner. The spine's long buses run on M5 (
 planned repeaters. The routed bank is in `doc/images/sf_bank_routed.png` (`bank_route_21`, which
 the ECO `bank_eco_2` kept unchanged).*
 
-**Release 1.3: commit `cb4baac` (tag `v1.3`), signed off at both levels.** The working copy
-holds release 1.4's changes (below), which are not released yet.
+**Release 1.4: commit `7c7e4a6` (tag `v1.4`), signed off at both levels.** A fresh clone of that
+commit beside the locked limits and bench, with an empty build folder, ran
+`make signoff SIGNOFF_FLAGS=--release` in 93 minutes: SIGNOFF PASS under the release bars for the
+bank (29 checks, record 17 of 17) and for the top (30 checks, record 18 of 18), with every locked
+goal met, the top's die area of 191,960 um2 (at most 192,000) and 279.98 mW (at most 330) among
+them (`runs/release_1_4.rst`). The rebuilt final DEFs have the same digests as the working copy's
+(top `21fdd405bb5f`, bank `fac46e431e04`). Commits after `7c7e4a6` record the release.
 
 Release 1.4 holds the top's long buses to their planned layers by a range of routing layers for
 each long-run net, in place of the capacity cuts over the spine and the north channel that
@@ -33,8 +38,10 @@ AXI inputs). The slew step adds nothing on this layout. `make bus-plan` now trac
 from its output registers and measures the share on the planned layers over the same long-run
 nets. The runs are recorded in `runs/top_layer_trials.rst`.
 
-Release 1.3 (tag `v1.3`, `runs/release_1_3.rst`) lowered the foot band from 49.92 to 30.528 um,
-which took the die to 191,960 um2 under the locked goal of 192,000 (`runs/top_foot_trials.rst`).
+Release 1.3 is commit `cb4baac` (tag `v1.3`, `runs/release_1_3.rst`). It lowered the foot band
+from 49.92 to 30.528 um, which took the die to 191,960 um2 under the locked goal of 192,000
+(`runs/top_foot_trials.rst`). Its top, rebuilt from its tag during release 1.4, gave its released
+final DEF again (`a471de6a2cb7`).
 Release 1.2 is commit `79be4bc` (tag `v1.2`, `runs/release_1_2.rst`), release 1.1 commit
 `5e02e03` (tag `v1.1`) and release 1.0 commit `01f39b2` (tag `v1.0`). All stay buildable from
 their tags. `signoff/pending` is empty.
@@ -45,7 +52,7 @@ should start from `doc/integration.rst`.
 
 ### Moved since release 1.3
 
-| figure | release 1.3 (`top_eco_1`) | working copy (`top_eco_3`) | where |
+| figure | release 1.3 (`top_eco_1`) | release 1.4 (`top_eco_3`) | where |
 |---|---|---|---|
 | share of each bus's long-run length on its run and entry layers: lookup, return, recall, completion, snoop, acknowledge, credit | 95, 72, 86, 76, 80, 83, 83% (94, 72, 83, 76, 59, 56, 54% as release 1.3 measured it) | 100% each | `make bus-plan` |
 | share on the run layers alone, same order | 55, 52, 71, 50, 59, 57, 54% | 59, 73, 85, 72, 74, 70, 69% | `make bus-plan` |
@@ -57,6 +64,7 @@ should start from `doc/integration.rst`.
 | first global route by layer | M3 319, M4 5, M6 2, M7 1 | M2 6, M3 1, M4 47, M6 14 | router's final congestion table |
 | bus plan tightest segment | +0.8 ps (acknowledge pins, `ack_node[3]`) | +29.5 ps (acknowledge pins, `ack_id[3]`) | `make bus-plan` |
 | recall hold, foot to head, fast / hold buffers on the recall segments | +34.9 ps / 70 | +46.1 ps / 93 | `make bus-plan` |
+| foot timing by class, routed setup at slow: in-flight check (port), request pins, result pins, AXI registers, return outputs, completion outputs | +75.0, +55.1, +112.0, +131.8, +83.4, +95.2 ps | +49.4, +109.0, +104.7, +97.5, +58.4, +36.3 ps | `make foot-report` on the ECO databases |
 | top sign-off setup / hold | +18.1 / +5.7 ps | +34.4 / +9.1 ps | sign-off `slack` |
 | flat timing setup / hold | +0.8 / +5.1 ps | +3.6 / +7.5 ps | `make flat-timing` |
 | insertion / skew over both levels' registers, slow | 571.5 / 50.6 ps | 576.0 / 51.9 ps | `make flat-timing` |
@@ -65,7 +73,10 @@ should start from `doc/integration.rst`.
 | top cells / SLVT share / hold buffers | 54,060 / 15.9% / 0.90% | 54,582 / 14.3% / 0.96% | final database, `make vt-share` |
 | slew ECO | 5 buffers at bank 0's return pins | none needed | ECO report |
 
-The acknowledge pins moved from +0.8 to +29.5 ps because `ack_node[3]` now passes seven hold
+Among the foot's classes, the completion registers' outputs lost most: +62.5 ps on the routed
+top and +36.3 ps after the ECO, whose length step repeats their 344 um control net
+(`completion_valid` into the replay pick) halfway towards the centre of its far loads. The
+acknowledge pins moved from +0.8 to +29.5 ps because `ack_node[3]` now passes seven hold
 buffers instead of eight, and the worst of the segment is `ack_id[3]`; none of the acknowledge
 pins' nets carries a range, as planned. Flat timing's setup is bank 5's victim select, +3.6 ps,
 as in release 1.2.
@@ -138,19 +149,18 @@ Grouped by `scripts/power_groups.py` from the sign-off runs' `power/instances.ts
 
 Figures come from the runs named; `runs/runs.csv` has every run. "Sign-off" is the installed
 `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed off. The
-layouts are `bank_eco_2` and `top_eco_3`. The bank's sign-off figures are those of release 1.3's
-release run on commit `cb4baac` (`runs/release_1_3_sf_bank.txt`), since the bank is unchanged. The
-top's sign-off figures come from the working copy's record run on `top_eco_3`
-(`runs/signoff_cunene_sf.txt`), and the stage, check and bus figures from the working copy on the
-same layout.
+layouts are `bank_eco_2` and `top_eco_3`. The sign-off figures are those of release 1.4's release
+run on commit `7c7e4a6` (`runs/release_1_4_sf_bank.txt`, `runs/release_1_4_cunene_sf.txt`), which
+equal the working copy's record run. The stage, check and bus figures come from the working copy
+on the same layouts, whose final DEFs have the same digests.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `cb4baac`, `runs/release_1_3_sf_bank.txt` |
+| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `7c7e4a6`, `runs/release_1_4_sf_bank.txt` |
 | bank setup / hold | >= 0 | +16.0 ps / +9.9 ps | same run (`slack`) |
 | bank IR drop | <= 1.0% | 0.38% VDD, 0.36% VSS (2.66 mV) | same run (`ir`) |
 | bank power (locked goal) | <= 36 mW | 30.63 mW | same run (`power`, `goals`) |
-| top sign-off, every check | SIGNOFF PASS | PASS (29 checks; record N/A in the run that wrote it) | record run on `top_eco_3`, `runs/signoff_cunene_sf.txt` |
+| top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | release run on `7c7e4a6`, `runs/release_1_4_cunene_sf.txt` |
 | top setup / hold, every mode | >= 0 | +34.4 ps (`ack_id[3]` into its mesh register, slow) / +9.1 ps (a scan input inside the foot's CAM, fast) | same run (`slack`) |
 | top IR drop | <= 2.0% | 0.91% VDD, 1.02% VSS (7.1 mV), 200 bumps | same run (`ir`) |
 | top DRC | no marker beyond a stock block's | no judged marker on the 395 windows checked | same run (`drc`) |
@@ -162,7 +172,7 @@ same layout.
 | long buses, every segment, setup and hold at slow and fast | >= 0 | all 72 segments positive; tightest the acknowledge pins, +29.5 ps setup | `make bus-plan` on `top_eco_3`, `doc/bus_plan.rst` |
 | long buses on their planned layers (run and entry layers) | >= 90% of each bus's long-run length | 100% on every bus; on the run layers alone 59 to 85% | `make bus-plan` on `top_eco_3` |
 | longest stage of a planned bus | <= 100 um | 97.9 um (snoop); no departure from the plan | `make bus-plan` on `top_eco_3` |
-| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` on `top_route_14` (release 1.3) |
+| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` in release 1.4's clone, on `top_eco_3` |
 | mean clock arrival of the port budgets | reported | clk 554.0 / 424.6 / 350.7 ps (slow / typical / fast) | `make port-clock` on `top_eco_3` |
 | request latency, farthest bank, no contention | <= 12 cycles | 9 | bench `test=latency` |
 | recall latency, victim to first snoop | <= 8 cycles | 4 | bench `test=latency` |
@@ -179,7 +189,8 @@ same layout.
 | gated clock edges | one edge per enabled cycle, none otherwise | pass, 7 broken copies caught | `tests/clock_edges` (`make units`) |
 | scan shift, every chain, both routed netlists | pass | pass, no wrong bit | `make scan-sim` in CI, `doc/gate_sims.rst` |
 | control outputs known after reset, four-state | pass | pass on RTL, synthesized and routed top | `make reset-sim` in CI |
-| protocol models | pass | both pass in the release clone of `cb4baac` | `make model`, `doc/models.rst` |
+| protocol models | pass | both pass in the release clone of `7c7e4a6` | `make model`, `doc/models.rst` |
+| must-fail tests of the project's checks | every case caught, real layouts pass | all eight scripts pass in the release clone of `7c7e4a6` | `make check-tests`, `runs/release_1_4.rst` |
 
 ## Open
 
@@ -217,12 +228,6 @@ same layout.
   the sign-off command does for a die of this size. Release 1.2's draw with seed 11 was stopped
   after 170 of 414 windows with no verdict. Release 1.3's draw with seed 13 in its clone passed
   on its 395 windows (`runs/release_1_3.rst`); the rest of the die's windows were not checked.
-- In the release clone of `cb4baac`, `make check-tests` stopped in its first script: the tall-die
-  case of `tests/checks` still edited release 1.2's die height into the DEF, so it changed nothing
-  (`FAIL the die area was not changed`). The other seven scripts passed there one by one,
-  `tests/handoff`'s read-back of the real views included, and the fixed `tests/checks` (commit
-  `8f6818a`, which reads the die from the DEF) passed every case in the same clone on the release's
-  layouts. The release commit itself still holds the stale case.
 - Each bank counts at the top with the power of bank 6's own run. The lookup duty of all eight
   banks is measured at the top (0.107 to 0.118), but the other banks' macro writes are not.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
