@@ -73,8 +73,13 @@ In the same clone, once its layouts and checks were built and while its sign-off
   tall-die case of ``tests/checks``, which stopped its clone's run, passed here.
 - A DRC draw of the top with a seed not used before (7, 11 and 13 were),
   ``signoff run signoff/cunene_sf.toml -j 12 --only drc --seed 17 --out build/drc_seed_17``, run
-  once the sign-off had ended: still running when this record was first written (236 of its 395
-  windows done after 34 minutes).
+  once the sign-off had ended. It ended in 2,788 s with a verdict on its 395 windows (of the
+  die's 1,974), the markers in the 14 rules that stock blocks break too not judged, as the check
+  does:
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 2783 s
 
 Release 1.3 stays buildable from its tag: its top, rebuilt from ``v1.3`` in a clone at the same
 path as its release clone and on that clone's bank build (the bank was not rebuilt in that run),

@@ -226,8 +226,9 @@ on the same layouts, whose final DEFs have the same digests.
   (`top_grt_9`, `runs/spine_repeaters.rst`).
 - The top's `drc` check runs the deck on a fifth of the die's 10 um windows (395 of 1,974), as
   the sign-off command does for a die of this size. Release 1.2's draw with seed 11 was stopped
-  after 170 of 414 windows with no verdict. Release 1.3's draw with seed 13 in its clone passed
-  on its 395 windows (`runs/release_1_3.rst`); the rest of the die's windows were not checked.
+  after 170 of 414 windows with no verdict. Release 1.3's draw with seed 13 and release 1.4's
+  with seed 17, each in its release clone, passed on their 395 windows (`runs/release_1_3.rst`,
+  `runs/release_1_4.rst`); the rest of the die's windows were not checked.
 - Each bank counts at the top with the power of bank 6's own run. The lookup duty of all eight
   banks is measured at the top (0.107 to 0.118), but the other banks' macro writes are not.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
