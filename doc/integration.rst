@@ -540,9 +540,9 @@ Clocks and resets) gives their minimum lengths:
      - 8 ``clk`` cycles (4 ``clk_axi`` cycles)
      - the AXI4-Lite interface only, while the registers and all traffic go on
 
-From the fourth rising edge of ``clk`` after ``rst_n`` falls, ``req_ready``, ``rsp_valid`` and
-``snp_valid`` are low. After ``rst_n`` rises, every bank writes its 256 sets to invalid, and
-``STATUS.INIT_DONE`` is set about 262 cycles after the release. The slice ignores ``snp_credit``
+``req_ready``, ``rsp_valid`` and ``snp_valid`` are low in every cycle after the fourth rising edge
+of ``clk`` after ``rst_n`` falls. After ``rst_n`` rises, every bank writes its 256 sets to invalid,
+and ``STATUS.INIT_DONE`` is set 262 or 263 cycles after ``rst_n`` rises, never sooner. The slice ignores ``snp_credit``
 and ``ack_valid`` until then. Software then writes the configuration and sets ``CTRL.ENABLE``.
 
 Rules for the cores and the home node

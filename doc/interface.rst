@@ -301,15 +301,17 @@ a bad way counts one parity error and is offered to the error capture.
 ``PARITY_INJECT`` makes such errors for tests. The next lookup issued to any bank after the write
 carries the injection, and the register returns to 0 in that cycle. If that lookup writes the way
 that it hit or allocated, the way's parity bit is inverted as it is written (bit 60 for type 1,
-bit 62 for type 2). A lookup that writes no such way (a QUERY, a miss of EVICT, or a lookup that
+bit 62 for type 2). An EVICT that removes the last sharer writes the inverted bit into the zero
+entry too, so the next lookup of the set finds a bad way. A lookup that writes no such way (a QUERY, a miss of EVICT, or a lookup that
 finds a bad way) drops the injection.
 
 Recalls
 -------
 
 A recall starts when an allocation evicts a valid line, or when a lookup finds a bad state or
-sharer parity. It holds one recall index, which is ``snp_id``, until it completes. Its snoop is
-one cycle of ``snp_valid``:
+sharer parity. It holds one recall index, which is ``snp_id``, until it completes. ``snp_id`` is
+any index that no active recall holds; which one is not specified. Its snoop is one cycle of
+``snp_valid``:
 
 .. list-table:: Snoop opcodes
    :header-rows: 1
@@ -379,7 +381,7 @@ each case is:
        request accepted while that lookup is still in flight waits too.
    * - a request to a line whose lookup found a state or sharer parity error
      - the erroneous request is answered after its recall and replay; later requests to the
-       same line are answered after it
+       same line or set are looked up after its replay
    * - a replayed request and a new one at the check in one cycle
      - the replay goes first; ``req_ready`` was low in that cycle, so the new request waits at
        the port
@@ -412,7 +414,9 @@ and an empty snoop queue, is sampled by the mesh stop 4 cycles later (bound 8). 
 completion frees its line, and a request that waited on it is answered, without other traffic,
 at most 16 cycles after the last acknowledge. With a
 request offered in every cycle at uniform addresses and no recalls waiting for credits, at least
-990 requests are accepted in every 1,000 cycles.
+990 requests are accepted per 1,000 cycles on average. A request that waits on a lookup of its
+set costs one cycle at the port when it replays, so a single window of 1,000 cycles can take
+fewer.
 
 Registers
 ---------
@@ -568,12 +572,13 @@ each, followed by a reset register. Their minimum lengths are:
 A reset of the main domain alone (``rst_n``) clears the table, the CAM, the queues, the recall
 buffer, the credit count and every register, ``CTRL.ENABLE`` included. Requests in flight get no
 result, recalls in flight are dropped, and acknowledges and ``snp_credit`` are ignored. The mesh
-stop's snoop port shares ``rst_n``. From the fourth rising edge of ``clk`` after ``rst_n`` falls,
-``req_ready``, ``rsp_valid`` and ``snp_valid`` are low, and ``axi_awready``, ``axi_wready`` and
-``axi_arready`` are low until the main domain has left reset. A transfer that the AXI4-Lite slave
+stop's snoop port shares ``rst_n``. ``req_ready``, ``rsp_valid`` and ``snp_valid`` are low in
+every cycle after the fourth rising edge of ``clk`` after ``rst_n`` falls. ``axi_awready``,
+``axi_wready`` and ``axi_arready`` are low from then until the main domain has left reset, and
+rise within 4 ``clk`` cycles (2 ``clk_axi`` cycles) after ``rst_n`` rises. A transfer that the AXI4-Lite slave
 accepted before gets its response, but its effect is not defined. After ``rst_n`` rises, every bank
 writes its 256 sets to invalid, one set a cycle, and ``STATUS.INIT_DONE`` is set when all eight are
-done, about 262 cycles after the release. ``snp_credit`` and ``ack_valid`` are ignored until then.
+done. ``STATUS.INIT_DONE`` is set 262 or 263 cycles after ``rst_n`` rises, never sooner. ``snp_credit`` and ``ack_valid`` are ignored until then.
 Software then writes the configuration and sets ``ENABLE``. Every acknowledge and ``snp_credit``
 for a snoop sent before ``rst_n`` fell must reach the slice before ``STATUS.INIT_DONE`` is set, and
 the mesh stop drops those that it holds when it is reset. Otherwise a late acknowledge could be
@@ -581,7 +586,9 @@ taken by a new recall that reuses its ``snp_id``.
 
 A reset of the AXI4-Lite interface alone (``rst_axi_n``) clears only that interface: transfers in
 progress are dropped without a response, and ``axi_bvalid`` and ``axi_rvalid`` are low from the
-third ``clk_axi`` edge after ``rst_axi_n`` falls. The registers and all traffic go on unchanged. The
+third ``clk_axi`` edge after ``rst_axi_n`` falls. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are low from the third ``clk_axi`` edge after ``rst_axi_n`` falls until the slave
+accepts transfers again. The registers and all traffic go on unchanged. The
 slave accepts new transfers again within 4 ``clk_axi`` cycles after ``rst_axi_n`` rises. A master
 may hold a valid from the first cycle after the reset, and it is accepted when the slave is ready.
 
