@@ -6,18 +6,30 @@ EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 600
 EQUIV_CMD = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv_job.sh
 
-# Netlists under check, the last of each level's flow
+# Netlists under check: each level after synthesis, and the last of its flow
 EQUIV_BANK_NETLIST ?= $(BANK_DIR)/synth.v
 EQUIV_BANK_STAGES ?= $(dir $(EQUIV_BANK_NETLIST))stages
 EQUIV_BANK_DB ?= $(BANK_DIR)/routed.odb
+EQUIV_BANK_FINAL_NETLIST ?= $(EQUIV_DIR)/sf_bank_final.v
 EQUIV_TOP_NETLIST ?= $(TOP_DIR)/synth.v
 EQUIV_TOP_STAGES ?= $(dir $(EQUIV_TOP_NETLIST))stages
+EQUIV_TOP_FINAL_NETLIST ?= $(EQUIV_DIR)/cunene_sf_final.v
 
-.PHONY: equiv equiv-bank equiv-bank-synth equiv-bank-routed equiv-top
+# Functional mode of the laid-out netlists. scan_en is held low, since the
+# scan flops and chains come in after synthesis. scan_out is taken off both
+# sides: the bank's RTL ties it to zero, and the top's RTL takes it from the
+# banks' chains, where the layout ends each chain on a top flop instead.
+# scan_mode stays free, because the reset bypass that it selects is RTL and
+# the layout adds nothing behind it, so the top is proved for both values.
+EQUIV_SCAN_SETTINGS = EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS='scan_en: 0'
 
-equiv: equiv-bank equiv-top
+.PHONY: equiv equiv-synth equiv-final equiv-bank-synth equiv-bank-routed equiv-bank-final equiv-top equiv-top-final
 
-equiv-bank: equiv-bank-synth equiv-bank-routed
+equiv: equiv-synth equiv-final
+
+equiv-synth: equiv-bank-synth equiv-top
+
+equiv-final: equiv-bank-final equiv-top-final
 
 # Bank after synthesis, every port compared
 equiv-bank-synth: $(EQUIV_BANK_NETLIST)
@@ -26,20 +38,30 @@ equiv-bank-synth: $(EQUIV_BANK_NETLIST)
 	EQUIV_RTL='$(BANK_RTL)' EQUIV_LIBS='$(BANK_SLOW_LIBS)' EQUIV_CLOCKS=clk \
 	$(EQUIV_CMD)
 
-# Bank after routing. Scan flops come in at the floorplan and their chains are
-# stitched at placement, so we compare in functional mode: scan_en is held low
-# and scan_out, which the RTL ties to zero, is taken off both sides.
+# Netlists of the laid-out databases
 $(EQUIV_DIR)/sf_bank_routed.v: $(EQUIV_BANK_DB) tools/equiv_netlist.tcl
-	mkdir -p $(@D)
-	ODB_IN=$(EQUIV_BANK_DB) VERILOG_OUT=$@ $(PNR_CMD) tools/equiv_netlist.tcl > $(EQUIV_DIR)/sf_bank_routed_netlist.log 2>&1 \
-	  || { tail -20 $(EQUIV_DIR)/sf_bank_routed_netlist.log; exit 1; }
+$(EQUIV_DIR)/sf_bank_final.v: $(BANK_DIR)/final.odb tools/equiv_netlist.tcl
+$(EQUIV_DIR)/cunene_sf_final.v: $(TOP_DIR)/final.odb tools/equiv_netlist.tcl
 
+$(EQUIV_DIR)/sf_bank_routed.v $(EQUIV_DIR)/sf_bank_final.v $(EQUIV_DIR)/cunene_sf_final.v:
+	mkdir -p $(@D)
+	ODB_IN=$< VERILOG_OUT=$@ $(PNR_CMD) tools/equiv_netlist.tcl > $(@:.v=_netlist.log) 2>&1 \
+	  || { tail -20 $(@:.v=_netlist.log); exit 1; }
+
+# Bank after routing, outside CI: the final proof covers it, and this one
+# tells a fault of the ECO from one of the layout before it
 equiv-bank-routed: $(EQUIV_DIR)/sf_bank_routed.v $(EQUIV_BANK_NETLIST)
 	EQUIV_TOP=sf_bank EQUIV_DIR=$(EQUIV_DIR)/sf_bank_routed \
 	EQUIV_NETLIST=$(EQUIV_DIR)/sf_bank_routed.v EQUIV_STAGES=$(EQUIV_BANK_STAGES) \
 	EQUIV_RTL='$(BANK_RTL)' EQUIV_LIBS='$(BANK_SLOW_LIBS)' EQUIV_CLOCKS=clk \
-	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS='scan_en: 0' \
-	$(EQUIV_CMD)
+	$(EQUIV_SCAN_SETTINGS) $(EQUIV_CMD)
+
+# Bank's final database, the ECO's with filler
+equiv-bank-final: $(EQUIV_BANK_FINAL_NETLIST) $(EQUIV_BANK_NETLIST)
+	EQUIV_TOP=sf_bank EQUIV_DIR=$(EQUIV_DIR)/sf_bank_final \
+	EQUIV_NETLIST=$(EQUIV_BANK_FINAL_NETLIST) EQUIV_STAGES=$(EQUIV_BANK_STAGES) \
+	EQUIV_RTL='$(BANK_RTL)' EQUIV_LIBS='$(BANK_SLOW_LIBS)' EQUIV_CLOCKS=clk \
+	$(EQUIV_SCAN_SETTINGS) $(EQUIV_CMD)
 
 # Top after synthesis, with the banks and register files compared at their pins.
 # clk_axi is made inside from clk by the RTL's own clock gate, which is compared
@@ -51,3 +73,12 @@ equiv-top: $(EQUIV_TOP_NETLIST)
 	EQUIV_NETLIST=$(EQUIV_TOP_NETLIST) EQUIV_STAGES=$(EQUIV_TOP_STAGES) \
 	EQUIV_RTL='$(TOP_RTL)' EQUIV_LIBS='$(TOP_SLOW_LIBS)' EQUIV_CLOCKS=clk \
 	$(EQUIV_CMD)
+
+# Top's final database, after the scan swap and stitch, the port buffers, the
+# planned repeaters, the repairs and the routed ECO's buffers, with the same
+# boxes and clocks as after synthesis
+equiv-top-final: $(EQUIV_TOP_FINAL_NETLIST) $(EQUIV_TOP_NETLIST)
+	EQUIV_TOP=cunene_sf EQUIV_DIR=$(EQUIV_DIR)/cunene_sf_final \
+	EQUIV_NETLIST=$(EQUIV_TOP_FINAL_NETLIST) EQUIV_STAGES=$(EQUIV_TOP_STAGES) \
+	EQUIV_RTL='$(TOP_RTL)' EQUIV_LIBS='$(TOP_SLOW_LIBS)' EQUIV_CLOCKS=clk \
+	$(EQUIV_SCAN_SETTINGS) $(EQUIV_CMD)

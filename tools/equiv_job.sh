@@ -10,6 +10,8 @@ EQUIV_CONSTANTS=${EQUIV_CONSTANTS:-}
 EQUIV_THREADS=${EQUIV_THREADS:-4}
 EQUIV_BUDGET_S=${EQUIV_BUDGET_S:-600}
 
+job_start=$SECONDS
+
 # Inputs, resolved before we leave the repository
 netlist=$(realpath -e "$EQUIV_NETLIST")
 rtl=()
@@ -123,7 +125,7 @@ fi
   echo "design: $EQUIV_TOP"
   echo "netlist: $EQUIV_NETLIST"
   echo "exit: $status"
-  echo "wall: ${elapsed} s"
+  echo "wall: ${elapsed} s, $((SECONDS - job_start)) s with the reference"
   echo "$verdict"
 } | tee verdict.txt
 if [[ $status -ne 0 ]]; then
