@@ -23,7 +23,7 @@ help:
 	@echo "make model            protocol models (outside CI)"
 	@echo "make synth|floorplan|place|cts|route|eco|final|views   the bank"
 	@echo "make top-synth|top-floorplan|top-place              the top, from the bank's views"
-	@echo "make equiv            netlists of both levels against the RTL"
+	@echo "make equiv            synthesized and final netlists of both levels against the RTL"
 	@echo "make check-floorplan  floorplan and pin rules of both placed levels"
 	@echo "make early            sign-off constraint checks on both placed levels"
 	@echo "make slack-gate       stop on negative slack in the latest stage reports unless pending"

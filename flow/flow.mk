@@ -120,10 +120,13 @@ $(BANK_DIR)/cts.odb: $(BANK_DIR)/cts.hash
 # Global and detailed routing
 $(eval $(call content_stamp,$(BANK_DIR)/route.hash,$(BANK_DIR)/cts.odb $(BANK_CONFIG),$(FLOW_DONT_USE)))
 
-route: $(BANK_DIR)/routed_report.txt build/flow/sf_bank/routed.png
+route: $(BANK_DIR)/routed_drc.txt $(BANK_DIR)/routed_report.txt build/flow/sf_bank/routed.png
+
+BANK_ROUTE_DRC := $(BANK_ORFS_DIR)/reports/asap7/sf_bank/base/5_route_drc.rpt
 
 $(BANK_DIR)/routed.odb: $(BANK_DIR)/route.hash
 	mkdir -p $(BANK_RESULTS)
+	rm -f $(BANK_ROUTE_DRC)
 	cp $(BANK_DIR)/cts.odb $(BANK_RESULTS)/4_cts.odb
 	cp $(BANK_DIR)/cts.sdc $(BANK_RESULTS)/4_cts.sdc
 	$(BANK_ORFS) do-route
@@ -137,6 +140,13 @@ $(BANK_DIR)/routed_report.txt: $(BANK_DIR)/routed.odb
 	ODB_IN=$(BANK_DIR)/routed.odb SDC_IN=constraints/sf_bank.sdc REPORT_OUT=$@ \
 	$(PNR_CMD) flow/report_stage.tcl > $(BANK_DIR)/routed_report.log 2>&1 || { tail -20 $(BANK_DIR)/routed_report.log; exit 1; }
 	@sed -n '/^summary/,/^end summary/p' $@
+
+# Router markers of the route stage. The ECO waits for this count, as an
+# order-only prerequisite, so that a new count never reruns the layout.
+$(BANK_DIR)/routed_drc.txt: $(BANK_DIR)/routed.odb scripts/drc_markers.py signoff/pending
+	python3 scripts/drc_markers.py sf_bank signoff/pending $(BANK_ROUTE_DRC) > $@.new 2>&1 || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
 
 build/flow/sf_bank/routed.png: $(BANK_DIR)/routed.odb
 	mkdir -p $(@D)
@@ -160,14 +170,15 @@ channel-cells: $(BANK_DIR)/routed.odb
 	  grep -v '^\[' $(BANK_DIR)/channel_cells.txt; exit $$status
 
 # ECO on the routed database: cells of the last failing setup paths move from
-# RVT to LVT, which share their footprint, so no wire moves (flow/vt_swap.tcl)
+# RVT to LVT, which share their footprint, so no wire moves (flow/vt_swap.tcl).
+# Nothing is routed again, so the ECO has no DRC report to count.
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 20
 $(eval $(call content_stamp,$(BANK_DIR)/eco.hash,$(BANK_DIR)/routed.odb flow/vt_swap.tcl flow/extract_wires.tcl constraints/sf_bank.sdc,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
 
 eco: $(BANK_DIR)/eco_report.txt
 
-$(BANK_DIR)/eco.odb: $(BANK_DIR)/eco.hash
+$(BANK_DIR)/eco.odb: $(BANK_DIR)/eco.hash | $(BANK_DIR)/routed_drc.txt
 	SDC_MODE=func SLOW_LIBS='$(BANK_SLOW_LIBS)' FAST_LIBS='$(BANK_FAST_LIBS)' \
 	ODB_IN=$(BANK_DIR)/routed.odb SDC_IN=constraints/sf_bank.sdc ODB_OUT=$@ \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPORT=$(BANK_DIR)/eco_swaps.txt \

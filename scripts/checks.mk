@@ -21,6 +21,8 @@ check-tests:
 	tests/power_groups/run.sh
 	tests/channel_cells/run.sh
 	tests/foot_report/run.sh
+	tests/drc_markers/run.sh
+	tests/equiv_final/run.sh
 
 # Pin table of the integration notes, from the top's final DEF
 PIN_TABLE_RUN ?= top_eco_3

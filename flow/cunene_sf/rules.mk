@@ -191,11 +191,12 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.hash
 # Detailed routing of the global routes
 $(eval $(call content_stamp,$(TOP_DIR)/route.hash,$(TOP_DIR)/grt.odb $(TOP_CONFIG) $(TOP_LATE_CONFIG) flow/cunene_sf/detail_route.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json $(TOP_LAYER_RANGES),$(FLOW_DONT_USE)))
 
-top-route: $(TOP_DIR)/routed_report.txt $(TOP_DIR)/routed_repeaters.txt $(TOP_DIR)/routed_layers.txt
+top-route: $(TOP_DIR)/routed_drc.txt $(TOP_DIR)/routed_report.txt $(TOP_DIR)/routed_repeaters.txt $(TOP_DIR)/routed_layers.txt
 
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.hash
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	rm -f $(TOP_REPORTS)/5_route_drc.rpt $(TOP_DIR)/routed_drc.rpt
 	cp $(TOP_DIR)/grt.odb $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_DIR)/grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
 	cp $(TOP_DIR)/grt.guide $(TOP_RESULTS)/route.guide
@@ -204,6 +205,13 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.hash
 	cp $(TOP_DIR)/grt.sdc $(TOP_DIR)/routed.sdc
 	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_DIR)/routed_drc.rpt
 	ODB_IN=$@ DEF_OUT=$(TOP_DIR)/routed.def $(PNR_CMD) flow/write_def.tcl > $(TOP_DIR)/routed_def.log 2>&1
+
+# Router markers of the route stage. The ECO waits for this count, as an
+# order-only prerequisite, so that a new count never reruns the layout.
+$(TOP_DIR)/routed_drc.txt: $(TOP_DIR)/routed.odb scripts/drc_markers.py signoff/pending
+	python3 scripts/drc_markers.py cunene_sf signoff/pending $(TOP_DIR)/routed_drc.rpt > $@.new 2>&1 || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
 
 # Timing of the routed top on extracted wires, with the tree built
 $(TOP_DIR)/routed_report.txt: $(TOP_DIR)/routed.odb
@@ -255,14 +263,17 @@ TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_SETTINGS = $(TOP_ECO_SLEW_TARGET) $(TOP_ECO_BUFFER) $(TOP_ECO_STAGE_LIMIT) $(TOP_ECO_STAGE_STEP) $(TOP_ECO_BUFFER_LENGTH) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_SETUP_FLOOR) $(TOP_ECO_HOLD_BUFFER)
 $(eval $(call content_stamp,$(TOP_DIR)/eco.hash,$(TOP_DIR)/routed.odb $(TOP_CONFIG) flow/cunene_sf/slew_eco.tcl flow/cunene_sf/length_eco.tcl flow/cunene_sf/hold_eco.tcl flow/extract_wires.tcl $(TOP_SDC) flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json $(TOP_LAYER_RANGES),$(TOP_ECO_SETTINGS)))
 
-top-eco: $(TOP_DIR)/eco_report.txt $(TOP_DIR)/eco_layers.txt
+top-eco: $(TOP_DIR)/eco_drc.txt $(TOP_DIR)/eco_report.txt $(TOP_DIR)/eco_layers.txt
 
 TOP_ECO_ENV = SDC_MODE=func SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' SDC_IN=$(TOP_SDC) \
   BUS_PLAN=flow/cunene_sf/bus_plan.json LONG_NETS_DIR=$(TOP_DIR) \
   MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(TOP_CONFIG)) \
   MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_CONFIG))
 
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash
+TOP_ECO_STEPS := eco eco_length eco_hold
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash | $(TOP_DIR)/routed_drc.txt
+	rm -f $(foreach step,$(TOP_ECO_STEPS),$(TOP_DIR)/$(step).txt.drc.rpt)
 	$(TOP_ECO_ENV) ODB_IN=$(TOP_DIR)/routed.odb ODB_OUT=$(TOP_DIR)/eco_slew.odb ECO_REPORT=$(TOP_DIR)/eco.txt \
 	ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) ECO_SLEW_LIMIT=320 ECO_BUFFER=$(TOP_ECO_BUFFER) \
 	$(PNR_CMD) flow/cunene_sf/slew_eco.tcl > $(TOP_DIR)/eco.log 2>&1 || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
@@ -276,6 +287,24 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash
 	$(PNR_CMD) flow/cunene_sf/hold_eco.tcl > $(TOP_DIR)/eco_hold.log 2>&1 || { tail -20 $(TOP_DIR)/eco_hold.log; exit 1; }
 	@cat $(TOP_DIR)/eco_hold.txt
 
+# Router markers of each ECO step. A step routes only when it adds cells, so
+# one that added none has no report, and the count says so. A step that routes
+# in several rounds keeps the report of its last round.
+$(TOP_DIR)/eco_drc.txt: $(TOP_DIR)/eco.odb scripts/drc_markers.py signoff/pending
+	@rm -f $@.new; reports=""; \
+	for step in $(TOP_ECO_STEPS); do \
+	  if grep -q '^after: .*, 0 [a-z]* added$$' $(TOP_DIR)/$$step.txt; then \
+	    echo "drc cunene_sf: $(TOP_DIR)/$$step.txt adds no cell, so that step routed nothing" >> $@.new; \
+	  else \
+	    reports="$$reports $(TOP_DIR)/$$step.txt.drc.rpt"; \
+	  fi; \
+	done; \
+	if [ -n "$$reports" ]; then \
+	  python3 scripts/drc_markers.py cunene_sf signoff/pending $$reports >> $@.new 2>&1 || { cat $@.new; rm -f $@.new; exit 1; }; \
+	fi
+	mv $@.new $@
+	@cat $@
+
 # Timing of the top after the ECO, on extracted wires, which the slack gate reads
 $(TOP_DIR)/eco_report.txt: $(TOP_DIR)/eco.odb
 	SDC_MODE=func EXTRACT=1 CLOCK_TREE_BUILT=1 SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' \
@@ -285,13 +314,14 @@ $(TOP_DIR)/eco_report.txt: $(TOP_DIR)/eco.odb
 
 # Final stage: filler, final database, DEF and netlist, and the GDS with the
 # cells' and the banks' layouts merged. The kit has no layout of the register
-# files, so their cells stay empty (GDS_ALLOW_EMPTY).
+# files, so their cells stay empty (GDS_ALLOW_EMPTY). The stage waits for the
+# marker count of its source database.
 TOP_FINAL_SOURCE ?= $(TOP_DIR)/eco.odb
 $(eval $(call content_stamp,$(TOP_DIR)/final.hash,$(TOP_FINAL_SOURCE) $(TOP_CONFIG) $(TOP_LATE_CONFIG),$(FLOW_DONT_USE) $(TOP_BANK_GDS)))
 
 top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png $(TOP_DIR)/routed_repeaters.txt $(TOP_DIR)/routed_layers.txt $(TOP_DIR)/eco_layers.txt $(TOP_DIR)/eco_report.txt
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.hash $(TOP_BANK_GDS)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.hash $(TOP_BANK_GDS) | $(TOP_FINAL_SOURCE:.odb=_drc.txt)
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	cp $(TOP_FINAL_SOURCE) $(TOP_RESULTS)/5_2_route.odb

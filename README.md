@@ -188,6 +188,8 @@ on the same layouts, whose final DEFs have the same digests.
 | coverage, lines and branches | >= 90% | bank 100% / 100%, top 99.8% / 99.5% | same runs |
 | gated clock edges | one edge per enabled cycle, none otherwise | pass, 7 broken copies caught | `tests/clock_edges` (`make units`) |
 | scan shift, every chain, both routed netlists | pass | pass, no wrong bit | `make scan-sim` in CI, `doc/gate_sims.rst` |
+| equivalence with the RTL, both levels after synthesis and their final netlists in functional mode | proved | proved, all four (top's final netlist in 11 s) | `make equiv` in CI on `bank_eco_2` and `top_eco_3` |
+| router DRC markers after each stage that routes | none, unless `signoff/pending` lists them | none after the route of both levels and the top's length and hold ECO steps | marker count in `make final top-final` |
 | control outputs known after reset, four-state | pass | pass on RTL, synthesized and routed top | `make reset-sim` in CI |
 | protocol models | pass | both pass in the release clone of `7c7e4a6` | `make model`, `doc/models.rst` |
 | must-fail tests of the project's checks | every case caught, real layouts pass | all eight scripts pass in the release clone of `7c7e4a6` | `make check-tests`, `runs/release_1_4.rst` |
@@ -302,7 +304,12 @@ protocol models need Debian's `rumur` and run outside CI (`make model`). `build/
 checkout, and then the unit benches, the early sign-off of both placed levels, the floorplan
 rules, equivalence, the gate-level simulations, the project's checks and the slack gate, and aims at
 half an hour. A failing check or negative stage slack stops it unless `signoff/pending`
-lists that miss. `make signoff` builds both levels, runs the gate-level simulations and the
+lists that miss. Equivalence proves each level's netlist after synthesis and its final netlist
+against the RTL, the final ones in functional mode (`make equiv`). After each stage that runs the
+detailed router (the route stage of both levels and the top's ECO steps), the router's DRC markers
+are counted, and any marker stops the flow before the next stage unless `signoff/pending` has a
+row `LEVEL:drc` for it (`scripts/drc_markers.py`). The bank's ECO swaps cells in place and routes
+nothing. `make signoff` builds both levels, runs the gate-level simulations and the
 project's checks, and then the whole sign-off of the bank and of the top, one after the other
 (about 17 and 63 minutes at 6 and 12 cores). `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` after a change that moves the figures, and `SIGNOFF_FLAGS=--release` applies
