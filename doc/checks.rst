@@ -441,7 +441,10 @@ data pin or an output port, never on a scan input or scan enable.
      - the port register (``u_foot.u_port.port_*``) to the table, CAM and age registers
        (``u_foot.u_table.*``, ``u_foot.u_cam.*``, ``u_foot.u_age.*``)
    * - ``check_replay``
-     - the replay source (``u_foot.u_table.replay_pick*``, ``u_foot.u_table.entry_key*``) to the same
+     - the table's states and entry keys and the age matrix (``u_foot.u_table.*``, ``u_foot.u_age.*``)
+       to the port register
+   * - ``ready``
+     - to ``req_ready``
    * - ``request``, ``result``
      - from the ``req_*`` inputs, to the ``rsp_*`` outputs
    * - ``axi_inputs``, ``axi_outputs``
@@ -454,8 +457,10 @@ data pin or an output port, never on a scan input or scan enable.
      - from the return registers, from ``u_foot.completion_*``
 
 The check compares the port register, a new request or a replay, with the table's entries and the
-CAM's victims in one cycle and writes its outcome into the table. A replay loads the port register
-from the table's replay pick and entry keys, which is why they are the check's second source.
+CAM's victims in one cycle and writes its outcome into the table. The entry that is replay-ready at
+the next edge loads the port register at that edge, picked from the table's states, the wake-ups
+and the check's outcome, and ``req_ready`` is low in that cycle, so both paths start at the check's
+sources and end in the same cycle.
 
 The report fails on a missing input, an unparsed line of the repeater table, a unit rule or class
 that matches nothing and a class without a timed path. ``tests/foot_report/run.sh`` (in ``make

@@ -2,7 +2,8 @@
 //
 // Every accepted request takes a table entry and is checked in the next cycle against the
 // entries whose lookups have not returned and the victims under recall. A request that
-// conflicts waits on its predecessor and replays through the port register. One that passes
+// conflicts waits on its predecessor. It loads the port register again at the edge at which it
+// becomes replay-ready and is checked in the next cycle. One that passes
 // takes a recall index, is queued for its bank and is issued when the slot scheduler picks it.
 // The fixed bank latency gives each issue its own return slot, where the result is built and
 // a victim's recall starts.
@@ -91,6 +92,8 @@ module sf_foot import sf_pkg::*; (
   logic [KEY_BITS-1:0]                    port_key;
   logic [KEY_COPIES-1:0][KEY_BITS-1:0]    port_key_copy;
   logic [PLACE_COPIES-1:0][PLACE_BITS-1:0] port_place_copy;
+  logic [PLACE_BITS-1:0]                  new_place;
+  logic [PLACE_BITS-1:0]                  port_wake_place;
   logic [1:0]          port_op;
   logic [7:0]          port_core;
   logic [15:0]         port_txn;
@@ -102,7 +105,13 @@ module sf_foot import sf_pkg::*; (
   logic [ENTRIES-1:0]                  waiting;
   logic [ENTRIES-1:0]                  ready;
   logic                                ready_any;
+  logic                                ready_soon;
+  logic                                hit_ahead;
   logic                                ready_any_next;
+  logic                                index_next;
+  logic                                checked_first;
+  logic [ENTRIES-1:0]                  kept_oldest;
+  logic [KEY_BITS-1:0]                 kept_key;
   logic [ENTRIES-1:0]                  queued;
   logic [ENTRIES-1:0]                  inflight;
   logic [ENTRIES-1:0]                  malformed;
@@ -126,22 +135,21 @@ module sf_foot import sf_pkg::*; (
   logic                   check_take;
   logic                   check_wait;
   logic                   check_ready;
+  logic                   check_woken;
   logic                   entry_hit;
   logic [ENTRIES-1:0]     entry_match;
+  logic [ENTRIES-1:0]     place_equal;
   logic [RECALL_BITS-1:0] recall_id;
   logic [RECALLS-1:0]     cam_match;
   logic                   victim_match;
 
   // Replays
   logic                replay_go;
-  logic [ENTRIES-1:0]  replay_pick;
-  logic [KEY_BITS-1:0] replay_key;
 
   // Recall indexes and CAM
   logic [RECALL_BITS-1:0]           take_index;
   logic                             index_any;
   logic                             index_spare;
-  logic                             replay_room;
   logic                             room_next;
   logic [RECALLS-1:0]               recall_free;
   logic [RECALLS-1:0]               cam_valid;
@@ -157,6 +165,8 @@ module sf_foot import sf_pkg::*; (
   logic [BANK_BITS-1:0]   delay_bank;
   logic                   return_valid;
   logic                   return_lookup;
+  logic                   return_wakes;
+  logic [PLACE_BITS-1:0]  return_place;
   logic [ENTRIES-1:0]     return_entry;
   logic [ENTRY_BITS-1:0]  return_number;
   logic                   return_result;
@@ -185,9 +195,8 @@ module sf_foot import sf_pkg::*; (
 
   always_ff @(posedge clk) begin
     completion_index <= cp_index;
+    completion_hot <= RECALLS'(1) << cp_index;
   end
-
-  assign completion_hot = RECALLS'(1) << completion_index;
 
   // Local copy of SLICE_ID, which is fixed while requests are let in. It keeps the
   // configuration register off the recall bus, which the head registers.
@@ -219,11 +228,13 @@ module sf_foot import sf_pkg::*; (
     .banks_ready  (banks_ready),
     .busy         (busy),
     .leaving      (leaving),
-    .ready_any_next (ready_any_next),
+    .ready_soon   (ready_soon),
+    .check_woken  (check_woken),
     .room_next    (room_next),
     .replay_go    (replay_go),
-    .replay_pick  (replay_pick),
-    .replay_key   (replay_key),
+    .checked_first (checked_first),
+    .kept_oldest  (kept_oldest),
+    .kept_key     (kept_key),
     .accept       (accept),
     .free_pick    (free_pick),
     .allocate     (allocate),
@@ -233,6 +244,8 @@ module sf_foot import sf_pkg::*; (
     .port_key     (port_key),
     .port_key_copy   (port_key_copy),
     .port_place_copy (port_place_copy),
+    .port_wake_place (port_wake_place),
+    .new_place    (new_place),
     .port_op      (port_op),
     .port_core    (port_core),
     .port_txn     (port_txn),
@@ -241,14 +254,9 @@ module sf_foot import sf_pkg::*; (
     .ev_replay    (ev_replay)
   );
 
-  // Oldest replay-ready entry, taken while a recall index is left for it
-  assign replay_go = ready_any & replay_room;
-
-  sf_foot_select #(.WIDTH(KEY_BITS)) u_replay_key (
-    .select (replay_pick),
-    .data   (entry_key),
-    .result (replay_key)
-  );
+  // The oldest entry that is replay-ready at the next edge loads the port register, while a
+  // recall index is left for its check
+  assign replay_go = ready_any_next & index_next;
 
   sf_foot_age u_age (
     .clk      (clk),
@@ -259,12 +267,10 @@ module sf_foot import sf_pkg::*; (
 
   assign returning = (return_valid && return_result) ? return_entry : '0;
 
-  // Row of the age matrix for the returning entry, ready ahead of the check
-  sf_foot_select #(.WIDTH(ENTRIES)) u_returning_younger (
-    .select (return_entry),
-    .data   (younger),
-    .result (returning_younger)
-  );
+  // Row of the age matrix for the returning entry, which the table registers ahead of the check
+  logic [ENTRIES-1:0] return_younger;
+
+  assign returning_younger = return_younger;
 
   sf_foot_check #(
     .KEY_COPIES   (KEY_COPIES),
@@ -275,11 +281,15 @@ module sf_foot import sf_pkg::*; (
     .port_error     (port_error),
     .port_key_copy   (port_key_copy),
     .port_place_copy (port_place_copy),
+    .port_wake_place (port_wake_place),
     .compare_new    ((waiting | ready | queued | inflight) & ~malformed),
     .compare_replay ((queued | inflight) & ~malformed),
     .entry_place    (entry_place),
     .returning      (returning),
     .returning_younger (returning_younger),
+    .return_wakes   (return_wakes),
+    .return_place   (return_place),
+    .hit_ahead      (hit_ahead),
     .cam_valid      (cam_valid),
     .cam_key        (cam_key),
     .victim_valid   (return_recall),
@@ -293,8 +303,10 @@ module sf_foot import sf_pkg::*; (
     .check_take     (check_take),
     .check_wait     (check_wait),
     .check_ready    (check_ready),
+    .check_woken    (check_woken),
     .entry_hit      (entry_hit),
     .entry_match    (entry_match),
+    .place_equal    (place_equal),
     .recall_id      (recall_id),
     .cam_match      (cam_match),
     .victim_match   (victim_match)
@@ -314,6 +326,11 @@ module sf_foot import sf_pkg::*; (
     .port_error        (port_error),
     .check_queue       (check_queue),
     .check_wait        (check_wait),
+    .cam_match         (cam_match),
+    .victim_match      (victim_match),
+    .victim_index      (return_index),
+    .place_equal       (place_equal),
+    .return_lookup     (return_lookup),
     .check_ready       (check_ready),
     .entry_hit         (entry_hit),
     .entry_match       (entry_match),
@@ -333,13 +350,23 @@ module sf_foot import sf_pkg::*; (
     .return_index      (return_index),
     .cp_valid          (completion_valid),
     .cp_index          (completion_index),
+    .delay_valid       (delay_valid),
+    .delay_entry       (delay_entry),
+    .cp_next_valid     (cp_valid),
+    .cp_next_index     (cp_index),
+    .new_place         (new_place),
     .busy              (busy),
     .leaving           (leaving),
     .waiting           (waiting),
     .ready             (ready),
     .ready_any         (ready_any),
+    .ready_soon        (ready_soon),
+    .hit_ahead         (hit_ahead),
+    .return_younger    (return_younger),
     .ready_any_next    (ready_any_next),
-    .replay_pick       (replay_pick),
+    .checked_first     (checked_first),
+    .kept_oldest       (kept_oldest),
+    .kept_key          (kept_key),
     .queued            (queued),
     .inflight          (inflight),
     .malformed         (malformed),
@@ -368,7 +395,7 @@ module sf_foot import sf_pkg::*; (
     .port_valid_next (accept | replay_go),
     .index_any       (index_any),
     .index_spare     (index_spare),
-    .replay_room     (replay_room),
+    .index_next      (index_next),
     .room_next       (room_next),
     .free            (recall_free),
     .free_count      (status_free_recalls)
@@ -440,6 +467,8 @@ module sf_foot import sf_pkg::*; (
     .rt_vic_opcode    (rt_vic_opcode),
     .return_valid     (return_valid),
     .return_lookup    (return_lookup),
+    .return_wakes     (return_wakes),
+    .return_place     (return_place),
     .return_entry     (return_entry),
     .return_number    (return_number),
     .return_result    (return_result),
@@ -534,7 +563,8 @@ module sf_foot import sf_pkg::*; (
 
   // An accepted request is checked at the next edge, and its entry is written at the one after
   a_check_follows: assert property (accept |=> port_valid && !port_replay && port_entry == $past(free_pick));
-  a_check_one_cycle: assert property (port_valid |=> |($past(port_entry) & (waiting | ready | queued)));
+  a_check_one_cycle: assert property (port_valid |=> |($past(port_entry) & (waiting | ready | queued
+                                                                       | (port_replay ? port_entry : '0))));
 
   a_bank_spacing: assert property ((lk_valid & ($past(lk_valid, 1) | $past(lk_valid, 3))) == '0);
   a_lookup_one_hot: assert property ($onehot0(lk_valid));
@@ -564,31 +594,47 @@ module sf_foot import sf_pkg::*; (
       (entry_pred_recall[i] ? cam_valid[entry_pred_id[i]] : busy[entry_pred_id[i][ENTRY_BITS-1:0]]));
   end
 
-  // Registered picks against the plain forms
-  logic [ENTRIES-1:0]  plain_replay;
+  // Picks against their plain forms. A replay in the port register is older than every entry
+  // left replay-ready, and a replay-ready entry with an index left for it is never passed over.
   logic [ENTRIES-1:0]  bank_blocked;
-
-  sf_foot_pick u_plain_replay (
-    .candidates (ready),
-    .ahead      (older),
-    .pick       (plain_replay)
-  );
+  logic [ENTRIES-1:0]  port_older;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_blocked
     assign bank_blocked[i] = |(entry_banks[i] & (lk_valid | $past(lk_valid, 2)));
   end
 
-  a_replay_pick: assert property (replay_pick == plain_replay);
+  sf_foot_select #(.WIDTH(ENTRIES)) u_port_older (
+    .select (port_entry),
+    .data   (older),
+    .result (port_older)
+  );
+
+  a_replay_oldest: assert property (port_valid && port_replay |-> (ready & port_older) == '0);
+  a_replay_taken: assert property (|ready && index_any |-> port_valid && port_replay);
   a_bank_free: assert property ((queued & (u_sched.bank_free ^ ~bank_blocked)) == '0);
   a_port_single: assert property (!(accept && replay_go));
+  a_ready_fast: assert property (u_port.room_ready |-> req_ready == !ready_any_next);
+  a_hit_ahead: assert property (port_valid |-> hit_ahead == entry_hit);
 
-  // req_ready against its plain form, with the configuration of the cycle before
+  logic [ENTRIES-1:0] younger_plain;
+
+  sf_foot_select #(.WIDTH(ENTRIES)) u_younger_plain (
+    .select (return_entry),
+    .data   (younger),
+    .result (younger_plain)
+  );
+
+  a_return_younger: assert property (return_valid |-> ((return_younger ^ younger_plain) & busy) == '0);
+
+  // req_ready against its plain form, with the configuration of the cycle before. The replay
+  // term is read one edge later: an entry replay-ready at that edge is in the port register or
+  // still in the replay-ready set.
   logic                 reset_last;
   logic                 enable_last;
   logic                 banks_last;
   logic [5:0]           reserve_last;
   logic [RECALL_BITS:0] recall_available;
-  logic                 ready_plain;
+  logic                 room_plain;
 
   always_ff @(posedge clk) begin
     reset_last <= rst_n;
@@ -598,10 +644,10 @@ module sf_foot import sf_pkg::*; (
   end
 
   assign recall_available = status_free_recalls - (RECALL_BITS+1)'(port_valid && status_free_recalls != '0);
-  assign ready_plain = enable_last && banks_last && |(~busy & ~allocate)
-                    && recall_available > {1'b0, reserve_last} && !(|ready && recall_available != '0);
+  assign room_plain = enable_last && banks_last && |(~busy & ~allocate) && recall_available > {1'b0, reserve_last};
 
-  a_ready_form: assert property (reset_last |-> req_ready == ready_plain);
+  a_ready_form: assert property (reset_last && rst_n |=>
+    $past(req_ready) == ($past(room_plain) && !((port_valid && port_replay) || |ready)));
   a_ready_any: assert property (ready_any == |ready);
 
   // Every busy entry is in at most one state

@@ -6,6 +6,8 @@
 // equal lines always have equal banks and sets. A conflict goes straight to replay-ready when
 // its predecessor, the youngest matching entry or else the matching recall, returns or
 // completes in this cycle. The table picks that predecessor from the compares in the next one.
+// check_woken repeats that wake-up outcome on compares of its own, for req_ready, which leaves
+// the slice in the same cycle.
 module sf_foot_check import sf_pkg::*; #(
   parameter int KEY_BITS = TAG_BITS + SET_BITS + BANK_BITS,
   parameter int PLACE_BITS = SET_BITS + BANK_BITS,
@@ -17,12 +19,16 @@ module sf_foot_check import sf_pkg::*; #(
   input  logic [1:0]                       port_error,
   input  logic [KEY_COPIES-1:0][KEY_BITS-1:0]     port_key_copy,
   input  logic [PLACE_COPIES-1:0][PLACE_BITS-1:0] port_place_copy,
+  input  logic [PLACE_BITS-1:0]            port_wake_place,
 
   input  logic [ENTRIES-1:0]               compare_new,
   input  logic [ENTRIES-1:0]               compare_replay,
   input  logic [ENTRIES-1:0][PLACE_BITS-1:0] entry_place,
   input  logic [ENTRIES-1:0]               returning,
   input  logic [ENTRIES-1:0]               returning_younger,
+  input  logic                             return_wakes,
+  input  logic [PLACE_BITS-1:0]            return_place,
+  input  logic                             hit_ahead,
 
   input  logic [RECALLS-1:0]               cam_valid,
   input  logic [RECALLS-1:0][KEY_BITS-1:0] cam_key,
@@ -39,8 +45,10 @@ module sf_foot_check import sf_pkg::*; #(
   output logic                             check_take,
   output logic                             check_wait,
   output logic                             check_ready,
+  output logic                             check_woken,
   output logic                             entry_hit,
   output logic [ENTRIES-1:0]               entry_match,
+  output logic [ENTRIES-1:0]               place_equal,
   output logic [RECALL_BITS-1:0]           recall_id,
   output logic [RECALLS-1:0]               cam_match,
   output logic                             victim_match
@@ -48,7 +56,6 @@ module sf_foot_check import sf_pkg::*; #(
 
   // Entry compares, a group of entries on each copy of the set and bank
   logic [ENTRIES-1:0] compare;
-  logic [ENTRIES-1:0] place_equal;
 
   assign compare = port_replay ? compare_replay : compare_new;
 
@@ -108,5 +115,16 @@ module sf_foot_check import sf_pkg::*; #(
   assign check_take = port_valid & ~malformed & ~conflict & index_ok;
   assign check_wait = port_valid & conflict & ~woken;
   assign check_ready = port_valid & ~malformed & ((conflict & woken) | (~conflict & ~index_ok));
+
+  // Wake-up in the check cycle for req_ready, from compares that the table made in the cycle
+  // before where it can. A check on the return's set is woken by it
+  // unless a younger entry on that set matches too. Such an entry waits on the return, or on
+  // one that does, so the return wakes an entry in any case, and req_ready is low either way.
+  logic wake_return;
+  logic wake_done;
+
+  assign wake_return = return_wakes & (return_place == port_wake_place);
+  assign wake_done = |(cam_match & cp_hot) & ~hit_ahead;
+  assign check_woken = port_valid & ~malformed & (wake_return | wake_done);
 
 endmodule

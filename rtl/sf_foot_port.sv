@@ -1,11 +1,12 @@
 // Request port register, shared with replays, and the request handshake
 //
 // A new request gets a free table entry when it is accepted and takes it at the next edge, with
-// its check. Its bank, set, lookup opcode and error code are worked out on the way
-// in, so that the check starts from flip-flops. req_ready is a flip-flop loaded from the next
-// state: the port is open, an entry and a recall index above the reserve are left, and no
-// replay-ready entry will take the check. The late handshake and check outcome only select
-// among terms formed ahead of them, so a change of the configuration counts one cycle later.
+// its check. A replay loads the register at the edge at which its entry becomes replay-ready.
+// Bank, set, lookup opcode and error code are worked out on the way in, so that the check
+// starts from flip-flops. req_ready is low when a replay loads the register at the next edge,
+// which the table predicts from this cycle's check and wake-ups. The rest of req_ready (port
+// open, an entry and a recall index above the reserve left) is a flip-flop loaded from the next
+// state, so a change of the configuration counts one cycle later.
 module sf_foot_port import sf_pkg::*; #(
   parameter int KEY_BITS = TAG_BITS + SET_BITS + BANK_BITS,
   parameter int PLACE_BITS = SET_BITS + BANK_BITS,
@@ -30,11 +31,13 @@ module sf_foot_port import sf_pkg::*; #(
 
   input  logic [ENTRIES-1:0]      busy,
   input  logic [ENTRIES-1:0]      leaving,
-  input  logic                    ready_any_next,
+  input  logic                    ready_soon,
+  input  logic                    check_woken,
   input  logic                    room_next,
   input  logic                    replay_go,
-  input  logic [ENTRIES-1:0]      replay_pick,
-  input  logic [KEY_BITS-1:0]     replay_key,
+  input  logic                    checked_first,
+  input  logic [ENTRIES-1:0]      kept_oldest,
+  input  logic [KEY_BITS-1:0]     kept_key,
 
   output logic                    accept,
   output logic [ENTRIES-1:0]      free_pick,
@@ -45,6 +48,8 @@ module sf_foot_port import sf_pkg::*; #(
   output logic [KEY_BITS-1:0]     port_key,
   output logic [KEY_COPIES-1:0][KEY_BITS-1:0] port_key_copy,
   output logic [PLACE_COPIES-1:0][PLACE_BITS-1:0] port_place_copy,
+  output logic [PLACE_BITS-1:0]   port_wake_place,
+  output logic [PLACE_BITS-1:0]   new_place,
   output logic [1:0]              port_op,
   output logic [7:0]              port_core,
   output logic [15:0]             port_txn,
@@ -101,23 +106,26 @@ module sf_foot_port import sf_pkg::*; #(
     end
   end
 
-  // req_ready at the next edge. After an accept the next request needs a second free entry.
+  // Port, entry and index terms of req_ready at the next edge. After an accept the next request
+  // needs a second free entry.
   logic open;
   logic entries_next;
-  logic ready_next;
+  logic room_ready;
 
   assign open = cfg_enable & banks_ready;
   assign entries_next = free_count_next >= (accept ? COUNT_BITS'(2) : COUNT_BITS'(1));
-  assign ready_next = open & entries_next & room_next & ~ready_any_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_ready <= 1'b0;
+      room_ready <= 1'b0;
     end else begin
-      req_ready <= ready_next;
+      room_ready <= open & entries_next & room_next;
     end
   end
 
+  // A replay-ready entry at the next edge takes the check. With room_ready high, the check can
+  // only make one by a wake-up in the check cycle, which check_woken gives on its own compares.
+  assign req_ready = room_ready & ~ready_soon & ~check_woken;
   assign accept = req_valid & req_ready;
 
 `ifndef SYNTHESIS
@@ -162,6 +170,7 @@ module sf_foot_port import sf_pkg::*; #(
   assign line = req_addr[47:6];
   assign bank = line[7:5] ^ line[18:16] ^ line[21:19];
   assign new_key = {line[41:16], line[15:8], bank};
+  assign new_place = new_key[PLACE_BITS-1:0];
 
   assign misrouted = line[SLICE_BITS-1:0] != cfg_slice_id;
   assign bad_opcode = (req_opcode == 8'h00) | (req_opcode > OPCODE_QUERY);
@@ -189,17 +198,23 @@ module sf_foot_port import sf_pkg::*; #(
   end
 
   // The copies of the key split its fan-out over the compares. Synthesis must keep them apart.
+  // The checked entry goes again when checked_first, late in the cycle, so that select comes
+  // last, ahead of the register. Otherwise a replay comes from the entries that stay
+  // replay-ready, and a new request only when there are none.
   logic [KEY_BITS-1:0] key;
+  logic [ENTRIES-1:0]  entry;
 
-  assign key = replay_go ? replay_key : new_key;
+  assign key = checked_first ? port_key : ready_soon ? kept_key : new_key;
+  assign entry = checked_first ? port_entry : ready_soon ? kept_oldest : free_pick;
 
   always_ff @(posedge clk) begin
     port_replay <= replay_go;
-    port_entry <= replay_go ? replay_pick : free_pick;
+    port_entry <= entry;
     port_key <= key;
     port_key_copy <= {KEY_COPIES{key}};
     port_place_copy <= {PLACE_COPIES{key[PLACE_BITS-1:0]}};
-    port_error <= replay_go ? ERROR_NONE[1:0] : error;
+    port_wake_place <= key[PLACE_BITS-1:0];
+    port_error <= (checked_first | ready_soon) ? ERROR_NONE[1:0] : error;
   end
 
   // Lookup opcode
@@ -215,7 +230,7 @@ module sf_foot_port import sf_pkg::*; #(
   end
 
   always_ff @(posedge clk) begin
-    if (!replay_go) begin
+    if (accept) begin
       port_op <= op;
       port_core <= req_core;
       port_txn <= req_txn;

@@ -3,7 +3,8 @@
 // A lookup takes the registered pick when it passes the check, and gives its index back with
 // its result unless it made a recall, in which case the completion frees it. Every flag that the
 // port and the check read about the count is registered, formed from the next count and the
-// reserve as it is now. The take and the next port register come late, so they only select
+// reserve as it is now, and a replay loads the port register when index_next says that an index
+// is left for its check. The take and the next port register come late, so they only select
 // among compares made ahead of them, and cfg_reserve meets nothing but those compares.
 module sf_foot_recall import sf_pkg::*; (
   input  logic                   clk,
@@ -20,7 +21,7 @@ module sf_foot_recall import sf_pkg::*; (
 
   output logic                   index_any,
   output logic                   index_spare,
-  output logic                   replay_room,
+  output logic                   index_next,
   output logic                   room_next,
   output logic [RECALLS-1:0]     free,
   output logic [RECALL_BITS:0]   free_count
@@ -138,27 +139,26 @@ module sf_foot_recall import sf_pkg::*; (
   end
 
   // left[k]: the next count without the take is at least k
-  logic [3:0] left;
+  logic [2:0] left;
 
-  assign left = {count_kept >= COUNT_BITS'(3), count_kept >= COUNT_BITS'(2), count_kept >= COUNT_BITS'(1), 1'b1};
+  assign left = {count_kept >= COUNT_BITS'(2), count_kept >= COUNT_BITS'(1), 1'b1};
 
   // Late selects
   logic [1:0] late;
 
   assign late = 2'(take) + 2'(port_valid_next);
   assign room_next = beyond[late];
+  assign index_next = left[1 + int'(take)];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= COUNT_BITS'(RECALLS);
       index_any <= 1'b1;
       index_spare <= 1'b1;
-      replay_room <= 1'b1;
     end else begin
       free_count <= take ? count_taken : count_kept;
-      index_any <= left[1 + int'(take)];
+      index_any <= index_next;
       index_spare <= beyond[int'(take)];
-      replay_room <= left[1 + int'(late)];
     end
   end
 

@@ -34,6 +34,8 @@ module sf_foot_result import sf_pkg::*; #(
 
   output logic                                return_valid,
   output logic                                return_lookup,
+  output logic                                return_wakes,
+  output logic [SET_BITS+BANK_BITS-1:0]       return_place,
   output logic [ENTRIES-1:0]                  return_entry,
   output logic [ENTRY_BITS-1:0]               return_number,
   output logic                                return_result,
@@ -151,6 +153,8 @@ module sf_foot_result import sf_pkg::*; #(
   assign return_lookup = return_valid & ~foot_answer;
   assign return_recall = return_lookup & bus_vic_valid;
   assign return_result = foot_answer | ~bus_err_row;
+  assign return_wakes = return_lookup & ~bus_err_row;
+  assign return_place = {return_set, return_bank};
   assign release_valid = return_lookup & return_result & ~bus_vic_valid;
   assign parity_error = bus_err_tag | bus_err_row;
   assign victim_key = {bus_vic_tag, return_set, return_bank};

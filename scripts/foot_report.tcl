@@ -522,14 +522,15 @@ set all_ends [concat [data_ends $own_registers] [get_ports -filter "direction ==
 
 # The check compares the port register, a new request or a replay, with the
 # table's entries and the CAM's victims in one cycle, and its outcome is
-# written into the table's states, its staged compares and the replay pick. A
-# replay loads the port register from the table's replay pick and entry keys,
-# so those are timed as the check's second source.
+# written into the table's states and its staged compares. The same outcome
+# picks the replay that loads the port register at the next edge, from the
+# table's states and entry keys, and gives req_ready.
 set check_ends [data_ends [registers_named {u_foot.u_table.* u_foot.u_cam.* u_foot.u_age.*}]]
 class check_port "u_foot.u_port.port_* to u_foot.u_table.*, u_foot.u_cam.* and u_foot.u_age.*" \
   [list -from [sta_of [registers_named u_foot.u_port.port_*]] -to $check_ends]
-class check_replay "u_foot.u_table.replay_pick* and entry_key* to the same" \
-  [list -from [sta_of [registers_named {u_foot.u_table.replay_pick* u_foot.u_table.entry_key*}]] -to $check_ends]
+class check_replay "u_foot.u_table.* and u_foot.u_age.* to u_foot.u_port.port_*" \
+  [list -from [sta_of [registers_named {u_foot.u_table.* u_foot.u_age.*}]] -to [data_ends [registers_named u_foot.u_port.port_*]]]
+class ready "any start to req_ready" [list -to [ports_of req_ready output]]
 
 class request "req_* inputs to any register or output" [list -from [ports_of req_* input] -to $all_ends]
 class result "any start to the rsp_* outputs" [list -to [ports_of rsp_* output]]

@@ -849,6 +849,115 @@ module sf_foot_unit_tb;
     return book[txn].answered;
   endfunction
 
+  // Edge-exact cases. Edges are counted from the acceptance of a case's first request.
+  localparam logic [7:0] RESULT_HIT = 8'h01;
+  localparam logic [7:0] RESULT_ALLOCATED = 8'h02;
+  localparam logic [7:0] RESULT_RECALL = 8'h04;
+  localparam logic [7:0] RESULT_MISS = 8'h00;
+
+  bit          ready_seen [int];
+  logic [7:0]  result_status [int];
+  logic [31:0] result_sharers [int];
+
+  always @(posedge clk) begin
+    ready_seen[cycle] = req_ready;
+    if (rst_n && rsp_valid) begin
+      result_status[int'(rsp_txn)] = rsp_status;
+      result_sharers[int'(rsp_txn)] = rsp_sharers;
+    end
+  end
+
+  function automatic logic [47:0] line_at(input int k, input logic [7:0] set);
+    return address_of(26'(64 * k), set, 3'd0);
+  endfunction
+
+  task automatic clear_set(input logic [7:0] set);
+    for (int w = 0; w < MODEL_WAYS; w++) begin
+      filter[0][set][w] = '0;
+    end
+  endtask
+
+  task automatic wait_until(input int at_edge);
+    while (cycle < at_edge) begin
+      step();
+    end
+  endtask
+
+  task automatic send_at(input int at_edge, input logic [47:0] address, input logic [7:0] opcode,
+                         input logic [7:0] core, output int txn);
+    if (cycle > at_edge) begin
+      fail($sformatf("request offered after edge %0d", at_edge));
+    end
+    wait_until(at_edge);
+    txn = next_txn;
+    send(address, opcode, core);
+    if (book[txn].accepted != at_edge) begin
+      fail($sformatf("transaction %0d accepted at edge %0d, expected %0d", txn, book[txn].accepted, at_edge));
+    end
+  endtask
+
+  task automatic expect_result(input string label, input int txn, input int base, input int offset,
+                               input logic [7:0] status, input logic [31:0] sharers);
+    if (result_edge(txn) < 0) begin
+      fail($sformatf("%s not answered", label));
+      return;
+    end
+    if (result_edge(txn) - base != offset) begin
+      fail($sformatf("%s result at edge %0d, expected %0d", label, result_edge(txn) - base, offset));
+    end
+    if (result_status[txn] != status || result_sharers[txn] != sharers) begin
+      fail($sformatf("%s status %h sharers %h, expected %h %h", label, result_status[txn], result_sharers[txn],
+                     status, sharers));
+    end
+  endtask
+
+  // req_ready is expected low in the listed cycles of the window and high in the others
+  task automatic expect_ready(input int base, input int first, input int last, input int low [$]);
+    for (int e = first; e <= last; e++) begin
+      bit expected;
+      expected = 1'b1;
+      foreach (low[i]) begin
+        if (low[i] == e) begin
+          expected = 1'b0;
+        end
+      end
+      if (!ready_seen.exists(base + e)) begin
+        fail($sformatf("no req_ready sample for edge %0d", e));
+      end else if (ready_seen[base + e] != expected) begin
+        fail($sformatf("req_ready %0d in the cycle that ends at edge %0d, expected %0d", ready_seen[base + e], e,
+                       expected));
+      end
+    end
+  endtask
+
+  function automatic int recall_of(input logic [47:0] address);
+    for (int k = 0; k < RECALLS; k++) begin
+      if (active[k] && active_line[k] == address[47:6]) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The head model drives cp_valid in the cycle after the edge at which a test releases the recall
+  task automatic expect_completion(input logic [47:0] address, input int at_edge);
+    logic [41:0] line;
+    line = address[47:6];
+    if (!last_completion_edge.exists(line) || last_completion_edge[line] != at_edge) begin
+      fail($sformatf("completion of line %h not seen at edge %0d", line, at_edge));
+    end
+  endtask
+
+  // Fill the set so that L1 (core 1) is in way 0 and the victim of the next allocation
+  task automatic fill_set(input logic [7:0] set);
+    clear_set(set);
+    send(line_at(1, set), OPCODE_READ_SHARED, 8'd1);
+    for (int k = 2; k <= MODEL_WAYS; k++) begin
+      send(line_at(k, set), OPCODE_READ_SHARED, 8'd0);
+    end
+    drain();
+  endtask
+
   // Directed tests
   task automatic test_latency();
     int first;
@@ -1159,6 +1268,217 @@ module sf_foot_unit_tb;
     end_test();
   endtask
 
+  task automatic test_waiters_one_set();
+    int base;
+    int first;
+    int second;
+    int third;
+    int low [$];
+    begin_test("waiters on one set");
+    clear_set(8'd210);
+    base = cycle;
+    send_at(base, line_at(1, 8'd210), OPCODE_READ_SHARED, 8'd1, first);
+    send_at(base + 1, line_at(1, 8'd210), OPCODE_READ_SHARED, 8'd0, second);
+    send_at(base + 7, line_at(2, 8'd210), OPCODE_READ_SHARED, 8'd1, third);
+    drain();
+    expect_result("X", first, base, 9, RESULT_ALLOCATED, '0);
+    expect_result("Y", second, base, 17, RESULT_HIT, 32'h2);
+    expect_result("Z", third, base, 25, RESULT_ALLOCATED, '0);
+    low = '{8, 16};
+    expect_ready(base, 0, 26, low);
+    end_test();
+  endtask
+
+  // The second request is checked while the first is in flight (5, 6), in the return register
+  // (7), or after it has left the table (8, 9)
+  task automatic test_wake_in_check();
+    begin_test("wake-up in the check cycle");
+    for (int at = 5; at <= 9; at++) begin
+      int          base;
+      int          first;
+      int          second;
+      int          low [$];
+      logic [7:0]  set;
+      set = 8'(211 + at - 5);
+      clear_set(set);
+      base = cycle;
+      send_at(base, line_at(1, set), OPCODE_READ_SHARED, 8'd0, first);
+      send_at(base + at, line_at(1, set), OPCODE_READ_SHARED, 8'd1, second);
+      drain();
+      expect_result($sformatf("first of run %0d", at), first, base, 9, RESULT_ALLOCATED, '0);
+      expect_result($sformatf("second of run %0d", at), second, base, at <= 8 ? 17 : at + 9, RESULT_HIT, 32'h1);
+      low.delete();
+      if (at <= 7) begin
+        low.push_back(8);
+      end
+      expect_ready(base, 0, 19, low);
+    end
+    end_test();
+  endtask
+
+  task automatic test_set_in_flight();
+    int base;
+    int first;
+    int second;
+    int query_first;
+    int query_second;
+    int low [$];
+    begin_test("set compare in flight");
+    clear_set(8'd216);
+    base = cycle;
+    send_at(base, line_at(1, 8'd216), OPCODE_READ_SHARED, 8'd0, first);
+    send_at(base + 2, line_at(2, 8'd216), OPCODE_READ_SHARED, 8'd1, second);
+    drain();
+    expect_result("first", first, base, 9, RESULT_ALLOCATED, '0);
+    expect_result("second", second, base, 17, RESULT_ALLOCATED, '0);
+    low = '{8};
+    expect_ready(base, 0, 18, low);
+    query_first = next_txn;
+    send(line_at(1, 8'd216), OPCODE_QUERY, 8'd2, 12);
+    query_second = next_txn;
+    send(line_at(2, 8'd216), OPCODE_QUERY, 8'd2, 12);
+    drain();
+    expect_result("query of L1", query_first, book[query_first].accepted, 9, RESULT_HIT, 32'h1);
+    expect_result("query of L2", query_second, book[query_second].accepted, 9, RESULT_HIT, 32'h2);
+    end_test();
+  endtask
+
+  // The recall of L1 is released at edge 30, so the foot sees cp_valid in the cycle that ends at
+  // edge 31 and wakes the waiter at edge 32.
+  task automatic test_waiters_recalled_line();
+    int base;
+    int evicting;
+    int waiter;
+    int follower;
+    int index;
+    int low [$];
+    begin_test("waiters on a recalled line");
+    fill_set(8'd220);
+    hold_all = 1'b1;
+    base = cycle;
+    send_at(base, line_at(3, 8'd220), OPCODE_READ_SHARED, 8'd0, evicting);
+    send_at(base + 12, line_at(1, 8'd220), OPCODE_READ_SHARED, 8'd0, waiter);
+    send_at(base + 13, line_at(4, 8'd220), OPCODE_READ_SHARED, 8'd1, follower);
+    wait_until(base + 30);
+    index = recall_of(line_at(1, 8'd220));
+    if (index < 0) begin
+      fail("no recall of L1");
+    end else begin
+      release_recall(index);
+    end
+    if (result_edge(waiter) >= 0 || result_edge(follower) >= 0) begin
+      fail("waiters answered before the completion");
+    end
+    wait_until(base + 35);
+    expect_completion(line_at(1, 8'd220), base + 31);
+    wait_until(base + 52);
+    hold_all = 1'b0;
+    drain();
+    expect_result("evicting request", evicting, base, 9, RESULT_ALLOCATED | RESULT_RECALL, '0);
+    expect_result("waiter on the recall", waiter, base, 41, RESULT_ALLOCATED | RESULT_RECALL, '0);
+    expect_result("waiter on the waiter", follower, base, 49, RESULT_ALLOCATED | RESULT_RECALL, '0);
+    low = '{32, 40};
+    expect_ready(base, 0, 50, low);
+    end_test();
+  endtask
+
+  // The recall is released at edge 30, which stands for the head's edge that takes the last
+  // acknowledge, and a request for the recalled line is accepted at each edge from 28 to 32. The
+  // edge at which the line leaves the CAM is not given, so a request accepted at edge 31 may pass
+  // at once (result at 40) or go straight to replay-ready (result at 41, req_ready low in the
+  // cycle that ends at edge 32).
+  task automatic test_wake_at_completion();
+    begin_test("wake-up at a completion");
+    for (int offset = -3; offset <= 1; offset++) begin
+      int          base;
+      int          evicting;
+      int          request;
+      int          index;
+      int          at;
+      int          low [$];
+      logic [7:0]  set;
+      set = 8'(222 + offset + 3);
+      at = 31 + offset;
+      fill_set(set);
+      hold_all = 1'b1;
+      base = cycle;
+      send_at(base, line_at(3, set), OPCODE_READ_SHARED, 8'd0, evicting);
+      if (at < 30) begin
+        send_at(base + at, line_at(1, set), OPCODE_READ_SHARED, 8'd0, request);
+      end
+      wait_until(base + 30);
+      index = recall_of(line_at(1, set));
+      if (index < 0) begin
+        fail("no recall of L1");
+      end else begin
+        release_recall(index);
+      end
+      if (at >= 30) begin
+        send_at(base + at, line_at(1, set), OPCODE_READ_SHARED, 8'd0, request);
+      end
+      wait_until(base + 35);
+      expect_completion(line_at(1, set), base + 31);
+      wait_until(base + 45);
+      hold_all = 1'b0;
+      drain();
+      expect_result($sformatf("evicting request of run %0d", at), evicting, base, 9,
+                    RESULT_ALLOCATED | RESULT_RECALL, '0);
+      low.delete();
+      if (at == 31 && result_edge(request) - base == 40) begin
+        expect_result($sformatf("request of run %0d", at), request, base, 40, RESULT_ALLOCATED | RESULT_RECALL, '0);
+      end else begin
+        expect_result($sformatf("request of run %0d", at), request, base, 41, RESULT_ALLOCATED | RESULT_RECALL, '0);
+        if (at <= 31) begin
+          low.push_back(32);
+        end
+      end
+      expect_ready(base, 0, 42, low);
+    end
+    end_test();
+  endtask
+
+  // The EVICT finds a bad sharer parity, so its entry is in the return register without a result
+  // in the cycle that ends at edge 8, when the younger request to L2 is checked.
+  task automatic test_parity_return();
+    int base;
+    int evict;
+    int younger;
+    int index;
+    int low [$];
+    begin_test("parity return cycle");
+    clear_set(8'd228);
+    write_inject(INJECT_SHARERS);
+    send(line_at(1, 8'd228), OPCODE_READ_SHARED, 8'd0);
+    drain();
+    if (!filter[0][228][0].bad_row) begin
+      fail("injection not written into L1");
+    end
+    hold_all = 1'b1;
+    base = cycle;
+    send_at(base, line_at(1, 8'd228), OPCODE_EVICT, 8'd1, evict);
+    send_at(base + 7, line_at(2, 8'd228), OPCODE_READ_SHARED, 8'd0, younger);
+    wait_until(base + 30);
+    index = recall_of(line_at(1, 8'd228));
+    if (index < 0) begin
+      fail("no parity recall of L1");
+    end else begin
+      release_recall(index);
+    end
+    if (result_edge(evict) >= 0 || result_edge(younger) >= 0) begin
+      fail("answered before the parity recall completed");
+    end
+    wait_until(base + 35);
+    expect_completion(line_at(1, 8'd228), base + 31);
+    wait_until(base + 52);
+    hold_all = 1'b0;
+    drain();
+    expect_result("EVICT replay", evict, base, 41, RESULT_MISS, '0);
+    expect_result("younger request", younger, base, 49, RESULT_ALLOCATED, '0);
+    low = '{32, 40};
+    expect_ready(base, 0, 50, low);
+    end_test();
+  endtask
+
   task automatic test_random(input int requests, input int tags, input int sets, input int idle_percent);
     begin_test($sformatf("random %0d tags %0d sets", tags, sets));
     head_delay_min = 1;
@@ -1290,6 +1610,12 @@ module sf_foot_unit_tb;
     test_recall_blocking();
     test_reserve();
     test_parity();
+    test_waiters_one_set();
+    test_wake_in_check();
+    test_set_in_flight();
+    test_waiters_recalled_line();
+    test_wake_at_completion();
+    test_parity_return();
     test_random(6000, 16, 4, 30);
     test_random(6000, 64, 2, 0);
     test_random(4000, 4, 1, 10);
