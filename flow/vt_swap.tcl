@@ -1,7 +1,8 @@
 # Threshold swap on a routed level: the last setup misses of the stage report
-# are closed by moving cells of the failing paths from RVT to LVT. The two
-# flavours share one footprint and one pin layout, so placement and wires stay
-# as they are, and only the final stage and the GDS are made again.
+# are closed by moving cells of the failing paths from RVT to LVT, and where
+# ECO_VT_STEPS allows it from LVT to SLVT. The flavours share one footprint and
+# one pin layout, so placement and wires stay as they are, and only the final
+# stage and the GDS are made again.
 #
 # The session is the stage report's: both corners, extracted wires, the tree
 # built. Each failing path gives up its slowest RVT logic cell first, until it
@@ -30,10 +31,23 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts $report [format "before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# The LVT twin of an RVT cell, if it has the same footprint
+# The faster twin of a cell, if it has the same footprint. ECO_VT_STEPS lists
+# the flavour suffixes in pairs, from and to.
+set vt_steps {R L}
+if {[info exists ::env(ECO_VT_STEPS)]} {
+  set vt_steps $::env(ECO_VT_STEPS)
+}
+
 proc twin {master} {
   set name [$master getName]
-  if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} other]} {
+  set other ""
+  foreach {from to} $::vt_steps {
+    if {[regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" other]} {
+      break
+    }
+    set other ""
+  }
+  if {$other eq ""} {
     return ""
   }
   set faster [$::db findMaster $other]

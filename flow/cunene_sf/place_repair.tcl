@@ -11,7 +11,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
-check_placement
+check_placement -verbose
 estimate_parasitics -placement
 
 # Layer ranges of the long runs, kept with the nets in the database, so that

@@ -239,19 +239,22 @@ $(TOP_DIR)/routed_layers.txt: $(TOP_DIR)/routed.odb flow/cunene_sf/layer_check.t
 	@head -2 $@
 
 $(TOP_DIR)/eco_layers.txt: $(TOP_DIR)/eco.odb flow/cunene_sf/layer_check.tcl
-	ODB_IN=$< LONG_NETS=$(TOP_DIR)/long_nets_hold.tsv ACCESS_UM=$(TOP_ACCESS_UM) REPORT_OUT=$@.new \
+	ODB_IN=$< LONG_NETS=$(TOP_DIR)/long_nets_setup.tsv ACCESS_UM=$(TOP_ACCESS_UM) REPORT_OUT=$@.new \
 	$(PNR_CMD) flow/cunene_sf/layer_check.tcl > $(TOP_DIR)/eco_layers.log 2>&1 || { tail -3 $(TOP_DIR)/eco_layers.log; exit 1; }
 	mv $@.new $@
 	@head -2 $@
 
-# ECO on the routed top, in three sessions. The slew step puts a small buffer
+# ECO on the routed top, in five sessions. The slew step puts a small buffer
 # beside each bank pin whose long wire into a planned repeater reads over the
 # target at the slow corner, 20 ps under the constraints' 320 ps, since the
 # routed wires read a little slower than the global route's estimate that the
 # last repair saw. The length step puts a repeater on each net of the seven
 # buses whose driver reaches a load over 98 um away, which the plan left to
 # the repairs. The hold step puts a delay buffer ahead of each endpoint under
-# 5 ps at the fast corner whose setup slack is over 30 ps.
+# 5 ps at the fast corner whose setup slack is over 30 ps. The threshold step
+# moves cells of paths under 10 ps of setup slack to a faster flavour of the
+# same footprint, RVT to LVT and LVT to SLVT, so that no wire moves, and the
+# setup step sizes up the cells of what is left and routes their nets again.
 TOP_ECO_SLEW_TARGET ?= 300
 TOP_ECO_BUFFER ?= BUFx4f_ASAP7_75t_L
 TOP_ECO_STAGE_LIMIT ?= 98
@@ -260,8 +263,11 @@ TOP_ECO_BUFFER_LENGTH ?= BUFx12f_ASAP7_75t_L
 TOP_ECO_HOLD_TARGET ?= 5
 TOP_ECO_SETUP_FLOOR ?= 30
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
-TOP_ECO_SETTINGS = $(TOP_ECO_SLEW_TARGET) $(TOP_ECO_BUFFER) $(TOP_ECO_STAGE_LIMIT) $(TOP_ECO_STAGE_STEP) $(TOP_ECO_BUFFER_LENGTH) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_SETUP_FLOOR) $(TOP_ECO_HOLD_BUFFER)
-$(eval $(call content_stamp,$(TOP_DIR)/eco.hash,$(TOP_DIR)/routed.odb $(TOP_CONFIG) flow/cunene_sf/slew_eco.tcl flow/cunene_sf/length_eco.tcl flow/cunene_sf/hold_eco.tcl flow/extract_wires.tcl $(TOP_SDC) flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json $(TOP_LAYER_RANGES),$(TOP_ECO_SETTINGS)))
+TOP_ECO_VT_STEPS ?= R L L SL
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_VT_HOLD_MARGIN ?= 20
+TOP_ECO_SETTINGS = $(TOP_ECO_SLEW_TARGET) $(TOP_ECO_BUFFER) $(TOP_ECO_STAGE_LIMIT) $(TOP_ECO_STAGE_STEP) $(TOP_ECO_BUFFER_LENGTH) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_SETUP_FLOOR) $(TOP_ECO_HOLD_BUFFER) $(TOP_ECO_VT_STEPS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_VT_HOLD_MARGIN)
+$(eval $(call content_stamp,$(TOP_DIR)/eco.hash,$(TOP_DIR)/routed.odb $(TOP_CONFIG) flow/cunene_sf/slew_eco.tcl flow/cunene_sf/length_eco.tcl flow/cunene_sf/hold_eco.tcl flow/vt_swap.tcl flow/cunene_sf/setup_eco.tcl flow/extract_wires.tcl $(TOP_SDC) flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json $(TOP_LAYER_RANGES),$(TOP_ECO_SETTINGS)))
 
 top-eco: $(TOP_DIR)/eco_drc.txt $(TOP_DIR)/eco_report.txt $(TOP_DIR)/eco_layers.txt
 
@@ -270,7 +276,7 @@ TOP_ECO_ENV = SDC_MODE=func SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_L
   MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(TOP_CONFIG)) \
   MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_CONFIG))
 
-TOP_ECO_STEPS := eco eco_length eco_hold
+TOP_ECO_STEPS := eco eco_length eco_hold eco_setup
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash | $(TOP_DIR)/routed_drc.txt
 	rm -f $(foreach step,$(TOP_ECO_STEPS),$(TOP_DIR)/$(step).txt.drc.rpt)
@@ -282,10 +288,19 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash | $(TOP_DIR)/routed_drc.txt
 	ECO_STAGE_LIMIT=$(TOP_ECO_STAGE_LIMIT) ECO_STAGE_STEP=$(TOP_ECO_STAGE_STEP) ECO_STAGE_BUFFER=$(TOP_ECO_BUFFER_LENGTH) \
 	$(PNR_CMD) flow/cunene_sf/length_eco.tcl > $(TOP_DIR)/eco_length.log 2>&1 || { tail -20 $(TOP_DIR)/eco_length.log; exit 1; }
 	@grep -v '^  ' $(TOP_DIR)/eco_length.txt
-	$(TOP_ECO_ENV) ODB_IN=$(TOP_DIR)/eco_length.odb ODB_OUT=$@ ECO_REPORT=$(TOP_DIR)/eco_hold.txt \
+	$(TOP_ECO_ENV) ODB_IN=$(TOP_DIR)/eco_length.odb ODB_OUT=$(TOP_DIR)/eco_hold.odb ECO_REPORT=$(TOP_DIR)/eco_hold.txt \
 	ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
 	$(PNR_CMD) flow/cunene_sf/hold_eco.tcl > $(TOP_DIR)/eco_hold.log 2>&1 || { tail -20 $(TOP_DIR)/eco_hold.log; exit 1; }
 	@cat $(TOP_DIR)/eco_hold.txt
+	SDC_MODE=func SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' SDC_IN=$(TOP_SDC) \
+	ODB_IN=$(TOP_DIR)/eco_hold.odb ODB_OUT=$(TOP_DIR)/eco_vt.odb ECO_REPORT=$(TOP_DIR)/eco_vt.txt ECO_VT_STEPS='$(TOP_ECO_VT_STEPS)' \
+	ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_VT_HOLD_MARGIN) \
+	$(PNR_CMD) flow/vt_swap.tcl > $(TOP_DIR)/eco_vt.log 2>&1 || { tail -20 $(TOP_DIR)/eco_vt.log; exit 1; }
+	@cat $(TOP_DIR)/eco_vt.txt
+	$(TOP_ECO_ENV) ODB_IN=$(TOP_DIR)/eco_vt.odb ODB_OUT=$@ ECO_REPORT=$(TOP_DIR)/eco_setup.txt \
+	ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(PNR_CMD) flow/cunene_sf/setup_eco.tcl > $(TOP_DIR)/eco_setup.log 2>&1 || { tail -20 $(TOP_DIR)/eco_setup.log; exit 1; }
+	@cat $(TOP_DIR)/eco_setup.txt
 
 # Router markers of each ECO step. A step routes only when it adds cells, so
 # one that added none has no report, and the count says so. A step that routes
@@ -293,7 +308,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash | $(TOP_DIR)/routed_drc.txt
 $(TOP_DIR)/eco_drc.txt: $(TOP_DIR)/eco.odb scripts/drc_markers.py signoff/pending
 	@rm -f $@.new; reports=""; \
 	for step in $(TOP_ECO_STEPS); do \
-	  if grep -q '^after: .*, 0 [a-z]* added$$' $(TOP_DIR)/$$step.txt; then \
+	  if grep -Eq '^after: .*, 0 [a-z]* (added|changed)$$' $(TOP_DIR)/$$step.txt; then \
 	    echo "drc cunene_sf: $(TOP_DIR)/$$step.txt adds no cell, so that step routed nothing" >> $@.new; \
 	  else \
 	    reports="$$reports $(TOP_DIR)/$$step.txt.drc.rpt"; \

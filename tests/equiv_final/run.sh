@@ -21,9 +21,9 @@ import sys
 source, target, case = sys.argv[1:]
 text = open(source).read()
 if case == "swapped":
-    text, count = re.subn(r"^ BUFx2_ASAP7_75t_R (\w+) (\(\.A\([^)]+\),\n\s+\.Y\(req_ready\)\);)", r" INVx2_ASAP7_75t_R \1 \2", text, count=1, flags=re.M)
+    text, count = re.subn(r"^ BUFx\w+_ASAP7_75t_(\w+) (\w+) (\(\.A\([^)]+\),\n\s+\.Y\(req_ready\)\);)", r" INVx2_ASAP7_75t_\1 \2 \3", text, count=1, flags=re.M)
     if count != 1:
-        sys.exit("no BUFx2 port buffer drives req_ready")
+        sys.exit("no port buffer drives req_ready")
 elif case == "moved":
     repeaters = re.findall(r"^ BUFx12f_ASAP7_75t_L (eco_stage_\w+) \(\.A\(([^)]+)\)", text, re.M)
     if len(repeaters) < 2 or repeaters[0][1] == repeaters[1][1]:
