@@ -252,9 +252,13 @@ $(TOP_DIR)/eco_layers.txt: $(TOP_DIR)/eco.odb flow/cunene_sf/layer_check.tcl
 # buses whose driver reaches a load over 98 um away, which the plan left to
 # the repairs. The hold step puts a delay buffer ahead of each endpoint under
 # 5 ps at the fast corner whose setup slack is over 30 ps. The threshold step
-# moves cells of paths under 10 ps of setup slack to a faster flavour of the
-# same footprint, RVT to LVT and LVT to SLVT, so that no wire moves, and the
-# setup step sizes up the cells of what is left and routes their nets again.
+# moves cells of paths under 25 ps of setup slack to a faster flavour of the
+# same footprint, RVT to LVT and LVT to SLVT, so that no wire moves. The setup
+# step takes hold buffers off what is left where the fast hold keeps 20 ps,
+# sizes up its cells, puts a buffer ahead of the clock pin of a register that
+# an input still reaches too late, and routes the changed nets again. The 25 ps cover the
+# port budgets' reference pin, which flat timing finds about 16 ps later than
+# the top's own sessions do.
 TOP_ECO_SLEW_TARGET ?= 300
 TOP_ECO_BUFFER ?= BUFx4f_ASAP7_75t_L
 TOP_ECO_STAGE_LIMIT ?= 98
@@ -264,9 +268,12 @@ TOP_ECO_HOLD_TARGET ?= 5
 TOP_ECO_SETUP_FLOOR ?= 30
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_VT_STEPS ?= R L L SL
-TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_SETUP_MARGIN ?= 25
 TOP_ECO_VT_HOLD_MARGIN ?= 20
-TOP_ECO_SETTINGS = $(TOP_ECO_SLEW_TARGET) $(TOP_ECO_BUFFER) $(TOP_ECO_STAGE_LIMIT) $(TOP_ECO_STAGE_STEP) $(TOP_ECO_BUFFER_LENGTH) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_SETUP_FLOOR) $(TOP_ECO_HOLD_BUFFER) $(TOP_ECO_VT_STEPS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_VT_HOLD_MARGIN)
+TOP_ECO_HOLD_FLOOR ?= 20
+TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_R
+TOP_ECO_SKEW_ROOM ?= 30
+TOP_ECO_SETTINGS = $(TOP_ECO_SLEW_TARGET) $(TOP_ECO_BUFFER) $(TOP_ECO_STAGE_LIMIT) $(TOP_ECO_STAGE_STEP) $(TOP_ECO_BUFFER_LENGTH) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_SETUP_FLOOR) $(TOP_ECO_HOLD_BUFFER) $(TOP_ECO_VT_STEPS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_VT_HOLD_MARGIN) $(TOP_ECO_HOLD_FLOOR) $(TOP_ECO_SKEW_BUFFER) $(TOP_ECO_SKEW_ROOM)
 $(eval $(call content_stamp,$(TOP_DIR)/eco.hash,$(TOP_DIR)/routed.odb $(TOP_CONFIG) flow/cunene_sf/slew_eco.tcl flow/cunene_sf/length_eco.tcl flow/cunene_sf/hold_eco.tcl flow/vt_swap.tcl flow/cunene_sf/setup_eco.tcl flow/extract_wires.tcl $(TOP_SDC) flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json $(TOP_LAYER_RANGES),$(TOP_ECO_SETTINGS)))
 
 top-eco: $(TOP_DIR)/eco_drc.txt $(TOP_DIR)/eco_report.txt $(TOP_DIR)/eco_layers.txt
@@ -298,7 +305,8 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash | $(TOP_DIR)/routed_drc.txt
 	$(PNR_CMD) flow/vt_swap.tcl > $(TOP_DIR)/eco_vt.log 2>&1 || { tail -20 $(TOP_DIR)/eco_vt.log; exit 1; }
 	@cat $(TOP_DIR)/eco_vt.txt
 	$(TOP_ECO_ENV) ODB_IN=$(TOP_DIR)/eco_vt.odb ODB_OUT=$@ ECO_REPORT=$(TOP_DIR)/eco_setup.txt \
-	ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) ECO_SKEW_ROOM=$(TOP_ECO_SKEW_ROOM) \
 	$(PNR_CMD) flow/cunene_sf/setup_eco.tcl > $(TOP_DIR)/eco_setup.log 2>&1 || { tail -20 $(TOP_DIR)/eco_setup.log; exit 1; }
 	@cat $(TOP_DIR)/eco_setup.txt
 
