@@ -383,7 +383,8 @@ if {$mode eq "func"} {
     {backward logic} [data_pins $completion_ends] {u_head.u_recall.cp_*} {setup hold}
 
   # The snoop is built from the recall register or from the register files'
-  # read data, and its node field comes from the configuration at the foot.
+  # read data, its node field comes from the configuration at the foot, and the
+  # head's own snoop state (queue, credits, read pending) selects among them.
   # Each source is traced back from the snoop output registers on its own.
   set snoop_registers [registers {u_head.u_snoop.snp_*}]
   set snoop_data [data_pins $snoop_registers]
@@ -396,6 +397,10 @@ if {$mode eq "func"} {
     {u_head.recall_*} {setup hold}
   segment snoop "register files to the mesh registers" [list -from $regfiles -to $snoop_registers] \
     {backward logic} $snoop_data {u_head.u_context_*.u_macro} {setup hold}
+  set snoop_state {u_head.u_snoop.credits* u_head.u_snoop.read_index* u_head.u_snoop.read_pending* u_head.u_snoop.u_queue.*}
+  segment snoop "snoop state to the mesh registers" \
+    [list -from [registers $snoop_state] -to $snoop_registers] {backward logic} $snoop_data \
+    $snoop_state {setup hold}
   segment snoop "node ID to the mesh registers" \
     [list -from [registers {u_config.cfg_node_id*}] -to $snoop_registers] {backward logic} $snoop_data \
     {u_config.cfg_node_id*} {setup hold}
