@@ -12,7 +12,7 @@ The plan of each long bus, that is its stations, layers, repeaters and feedthrou
 reads it again to set the built figures of the final layouts beside it, in the table of section
 Built against the plan. Figures in the text come from the layouts of release 1.1 (runs
 ``top_route_11`` and ``bank_eco_1``) unless marked (release 1.0), except the sections Layers and
-Departures and their causes, which read release 1.4's (``top_eco_3`` and ``bank_eco_2``). The
+Departures and their causes, which read release 1.5's (``top_eco_6`` and ``bank_eco_2``). The
 generated tables are read again from each new layout.
 
 Buses
@@ -517,30 +517,34 @@ repeater table, or on inputs that it can't read.
 Departures and their causes
 ---------------------------
 
-On the layouts of release 1.4 (``top_eco_3`` with ``bank_eco_2``) no built figure departs from the
-plan. Every bus has all of its traced long-run length on its run and entry layers, every planned
-repeater is in place with its planned cell, the longest stage of any bus is 97.9 um (snoop), and
-every segment meets setup and hold at both corners. The thinnest segment is the acknowledge pins
-into their mesh registers, +29.5 ps of setup at the slow corner (``ack_id[3]``), and the recall
-from the foot to the head keeps +46.1 ps of hold at the fast corner with 93 hold buffers on its
-segments (release 1.3: +34.9 ps with 70).
+On the layouts of release 1.5 (``top_eco_6`` with ``bank_eco_2``) one built figure departs from the
+plan: a snoop stage of 102.6 um, from a register file's read data to its first repeater. The
+length step of the ECO, which works from the long-run list's reach of each net, did not take this
+net; why was not traced. Every bus has all of its traced long-run length on its run and entry layers, every
+planned repeater is in place with its planned cell, and every segment meets setup and hold at both
+corners. The thinnest segments are the acknowledge pins into their mesh registers and the credit
+pin, +8.5 ps of setup at the slow corner (``ack_id[3]``, release 1.4: +29.5 ps); their inputs keep
+seven to nine hold buffers, which the threshold step of the ECO moved from RVT to LVT. The head's
+own snoop state (queue, credits, read index, read pending) is a segment of the snoop of its own,
++25.4 ps, because the placement planned two of the snoop's repeaters on ``read_pending``'s fan-out.
+Release 1.4's layout (``top_eco_3``) had no departure, with a longest stage of 97.9 um.
 
 Release 1.3 (``top_eco_1``) listed eight departures. This is how each went:
 
 - Every bus but lookup had less than 90% of its length on the planned layers (return 72%, recall
   83%, completion 76%, snoop 59%, acknowledge 56%, credit 54%), because the corridors' capacity
   cuts left the lower layers a fifth of their capacity and acted on every net. The long runs now
-  carry a layer range of their own (section Layers). After the ECO, 2 of the 3,257 ranged nets
-  have wire under their range beyond pin access, 0.2 um in all (release 1.3's layout, read
-  against the same list: 1,785 nets and 33,683 um). The channel buses' vertical runs count since
+  carry a layer range of their own (section Layers). After the ECO of release 1.5, none of the
+  3,577 ranged nets has wire under its range beyond pin access (release 1.4: 2 of 3,257, 0.2 um;
+  release 1.3's layout, read against the same list: 1,785 nets and 33,683 um). The channel buses' vertical runs count since
   their ``entry_layers`` are M5 and M7.
 - A recall stage of 109.7 um behind a repair buffer on a net that was under 100 um when the plan
   was built. Trees are now planned for nets over 94 um, and the ECO's length step puts a repeater
-  on any net of the seven buses whose driver still reaches a load over 98 um. In ``top_eco_3`` it
-  added 36, mostly on control nets with more than 24 loads that the plan leaves to the repairs
+  on any net of the seven buses whose driver still reaches a load over 98 um. In ``top_eco_6`` it
+  added 42 (``top_eco_3``: 36), mostly on control nets with more than 24 loads that the plan leaves to the repairs
   (one of them, a snoop net, had a stage of 184.5 um after the setup repair).
 - The snoop segment counted none of the snoop's planned repeaters. The snoop is now traced back
-  from its output registers, and its row counts all 210.
+  from its output registers, and its row counts all 248.
 
 Up to release 1.3, the repeater script also marked the nets of each tree dont_touch, which kept
 the hold repair off the tree's last nets, so the recall endpoints' hold buffers stood further

@@ -504,6 +504,7 @@ It stops on a list without its header, on a line that it can't read and on a net
 database lacks, and ``tests/repeaters/run.sh`` shows all three (cases ``headless_list``,
 ``cut_list`` and ``absent_net``). The same test stops the list script on a group of the plan that
 matches no pin (``no_group``).
-On ``top_eco_3`` it finds 2 of 3,257 ranged nets with 0.2 um under their range. The check lists
+On ``top_eco_6`` it finds none of 3,577 ranged nets under their range after the ECO (release 1.4's
+``top_eco_3``: 2 of 3,257, with 0.2 um). The check lists
 and does not fail on such nets, since pin access may leave the range; the figure is reported in
 the bus plan's departures instead.

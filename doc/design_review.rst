@@ -368,3 +368,15 @@ findings, with the runs that now cover them.
        are left open to the repairs. Only the repeaters are kept.
      - the repeater check (no stage over 100 um); recall hold at the fast corner with its hold
        buffer count
+   * - 33
+     - A replay loaded the port register one edge after its entry became replay-ready, so it was
+       checked one cycle later than the plan's pipeline and the protocol models have it. In the
+       models' case "Waiters on one set" Y left at edge 18 and Z at 27 instead of 17 and 25, and a
+       chain of waiters on one set gave results 9 cycles apart.
+     - major
+     - The entry that is replay-ready at the next edge loads the port register at that edge, and
+       ``req_ready`` is low in the cycle before. The wake-ups and the compares that decide a
+       wake-up in the check cycle are formed a cycle ahead, so that ``req_ready`` keeps its port
+       budget. The plan and the models are unchanged.
+     - the foot's unit bench, six cases at the foot's ports (verification plan, section Replay
+       timing at the foot); the foot's assertions on ``req_ready``; ``runs/top_foot_replay.rst``

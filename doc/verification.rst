@@ -244,6 +244,44 @@ on the design's own assertions, which fired on the random power-up state while b
 held: a random state can pulse the reset pipeline for a single edge. The assertions of the foot
 and the top now wait until the reset has been held for four edges in a row, and the run passes.
 
+Replay timing at the foot
+-------------------------
+
+The locked bench checks latencies without contention and the order of results, but not the edge
+at which a replay's result leaves. The foot's unit bench (``tests/foot``, ``make units``) checks
+those edges at the foot's ports for the models' cases (*Cunene-SF protocol models*, section
+Testbench cases), adapted to its own slice number and two-way bank model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - case
+     - checked
+   * - waiters on one set
+     - X at edge 9, Y (a HIT) at 17, Z at 25, ``req_ready`` low exactly in the cycles that end at
+       edges 8 and 16
+   * - wake-up in the check cycle
+     - the second request accepted at each edge from 5 to 9 gets its HIT at 17, 17, 17, 17 and 18,
+       and ``req_ready`` is low in the cycle that ends at edge 8 only where a replay follows
+   * - set compare in flight
+     - the second line of the set at 17, both then found by a QUERY
+   * - waiters on a recalled line
+     - with the completion at the foot's input in the cycle that ends at edge 31, the waiter on
+       the recall at 41 and the one behind it at 49, nothing before
+   * - wake-up at a completion
+     - a request for the recalled line accepted at each edge from 28 to 32 leaves at 41, and
+       ``req_ready`` agrees with whether it replays
+   * - parity return cycle
+     - the parity request's replay at 41 and a younger request to its set at 49
+
+A replay is checked in the cycle after the edge at which it became replay-ready, and its result
+leaves 8 edges after its check. All six cases failed by one cycle per replay on release 1.4's RTL,
+which loaded a replay into the port register one edge later (Y at 18, Z at 27). The foot's
+assertions also hold ``req_ready`` in every cycle to the set of entries that are replay-ready at
+the next edge, and the terms that the foot forms a cycle ahead (the next wake-ups, the next check's
+compares, the returning entry's row of the age matrix) to their plain forms.
+
 Mutants
 -------
 

@@ -117,3 +117,18 @@ top_grt_18,2026-12-25,cunene_sf,grt,9.9,0.0,10.1,68,,,,,"ranges instead of corri
 top_route_16,2026-12-25,cunene_sf,route,34.9,0.0,-3.1,68,0,8460.1,54544,87.6,"on top_grt_18; hold -3.1 ps at axi_wdata[10] into its AXI register (fast); 2 of 3,257 ranged nets with 0.2 um under their range beyond pin access (release 1.3's layout: 1,785 nets, 33,683 um); no pin over the slew ECO's target"
 top_eco_2,2026-12-25,cunene_sf,eco,34.9,0.0,6.8,,0,,,,"on top_route_16: slew step adds nothing, hold step two BUFx2 ahead of w_data[10] and w_data[15]; flat timing +3.6 / +7.3 ps; not kept, 60 long-run nets over 100 um behind repair buffers (snoop net3581 184.5 um)"
 top_eco_3,2026-12-25,cunene_sf,eco,34.9,0.0,6.9,,0,8469.7,54582,87.6,"on top_route_16: slew step nothing, length step 36 repeaters on bus nets over 98 um in two rounds, hold step two BUFx2; flat timing +3.6 / +7.5 ps; bus plan 0 departures, shares 100%, longest stage 97.9 um, acknowledge pins +29.5 ps; SLVT 14.3%, hold buffers 0.96%; final DEF 21fdd405bb5f; kept for release 1.4"
+top_place_20,2026-12-26,cunene_sf,place,-116.5,-9276.1,0.9,,,8308.1,53569,87.5,"foot: replay loads the port register at the edge it becomes replay-ready; req_ready formed in the cycle from the check; req_ready -116.5 ps, replay key -77 ps; not kept"
+top_place_21,2026-12-26,cunene_sf,place,-133.4,-11240.0,1.2,,,8416.5,54316,87.6,"dedicated compares for the wake-up in the check cycle; completion register through the predecessor compares into req_ready; not kept"
+top_place_22,2026-12-26,cunene_sf,place,-64.4,-3797.7,0.1,,,9032.5,60276,87.9,"next cycle's wake-ups a cycle ahead, completing victim read out of the CAM; replay key select -64.4 ps, req_ready -51.7 ps; not kept"
+top_place_23,2026-12-26,cunene_sf,place,,,,,,,,,"wake-ups from the predicted flip-flops; stopped by the placement check (one cell outside its region, DPL-0033); not kept"
+top_grt_19,2026-12-26,cunene_sf,grt,,,,23392,,,,,"set's lookup in flight per entry; tree +13.4 ps; first global route 23,392 tracks over the adjusted capacity, x 160 to 200 um of the foot band over the table's keys; stopped"
+top_grt_20,2026-12-26,cunene_sf,grt,,,,3385,,,,,"two of the table's place compares shared or registered; 3,385 tracks over at x 200 to 220 um; stopped"
+top_grt_21,2026-12-26,cunene_sf,grt,,,,6665,,,,,"younger compares dropped, blockers as entry numbers; tree -4.7 ps; 6,665 tracks over at x 260 to 280 um over the age matrix; stopped"
+top_grt_22,2026-12-26,cunene_sf,grt,,,,2255,,,,,"as top_grt_21 at a foot density of 0.50 (worktree trial); tree +1.3 ps; 2,255 tracks over; stopped"
+top_place_24,2026-12-26,cunene_sf,place,-35.8,-194.1,0.2,,,8798.9,56201,87.8,"CAM match of the completing index in place of the CAM read-out (3,066 generic gates added to the foot, 6,900 fewer than top_grt_21); tree -26.7 ps / +10.0 ps (top_cts_14)"
+top_cts_14,2026-12-26,cunene_sf,cts,-26.7,-35.8,10.0,,,8904.3,57306,87.8,"on top_place_24"
+top_grt_23,2026-12-26,cunene_sf,grt,-15.4,-15.4,10.1,219,,,,,"on top_cts_14; first global route 219 tracks over the adjusted capacity, all in the foot band (M2 42, M3 3, M4 100, M5 1, M6 73); setup -15.4 ps from req_addr into hit_ahead"
+top_route_17,2026-12-26,cunene_sf,route,-0.3,-0.3,8.8,219,0,9061.8,58818,87.9,"on top_grt_23; no router marker"
+top_eco_4,2026-12-26,cunene_sf,eco,-0.5,-0.5,8.7,,0,,,,"on top_route_17: slew none, length 42 repeaters, hold none; req_ready -1.6 ps; threshold step (RVT to LVT, LVT to SLVT) 13 cells, -0.5 ps; not kept"
+top_eco_5,2026-12-26,cunene_sf,eco,7.4,0.0,8.6,,0,,,,"as top_eco_4 with a setup step sizing 68 cells; sign-off slack alone +2.7 / +9.5 ps; flat timing -6.5 ps (req_addr into hit_ahead) and -5.6 ps (acknowledge inputs); not kept"
+top_eco_6,2026-12-26,cunene_sf,eco,5.7,0.0,5.3,,0,9074.1,58861,87.9,"threshold and setup steps to 25 ps: 60 threshold swaps (48 acknowledge hold buffers to LVT), 15 cells sized, a clock delay ahead of hit_ahead; flat timing +3.6 / +5.3 ps; final DEF ccf665ff915e"
