@@ -160,5 +160,11 @@ mutant row_ahead_of_tag sf_bank_reduce.sv \
   "assign pick_row = valid \&\& !any_tag_error \&\& any_row_error;" \
   "assign pick_row = valid \&\& any_row_error;"
 
+# Bit 2 of a way's sharer count stuck at 0, which makes a way of four to seven sharers look like
+# one of none to three
+mutant count_bit2 sf_bank_slice.sv \
+  "entry_key\[h\] = 6'(\$countones(entry\[h\]\[SHARERS_LSB +: CORES\]));" \
+  "entry_key[h] = 6'(\$countones(entry[h][SHARERS_LSB +: CORES])) \& 6'b111011;"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
