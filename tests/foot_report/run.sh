@@ -36,13 +36,13 @@ must_fail() {
   fi
 }
 
-# Real placed top: eleven classes at each corner
+# Real placed top: twelve classes at each corner
 if report placed; then
   rows=$(grep -c '^[a-z_]* *\(setup\|hold\) *-\?[0-9]' "$work/placed/foot_report.txt")
-  if [ "$rows" -eq 22 ]; then
+  if [ "$rows" -eq 24 ]; then
     echo "PASS placed: $(grep -m1 '^unattributed' "$work/placed/foot_report.txt"), $rows path rows"
   else
-    echo "FAIL placed: $rows path rows, expected 22"
+    echo "FAIL placed: $rows path rows, expected 24"
     failed=1
   fi
 else
