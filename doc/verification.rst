@@ -327,6 +327,23 @@ The mutation tool set aside, without proof, the mutants that hold a macro's cloc
   lasts at least eight and the result registers behind it are reset. A main reset with lookups in
   every stage does not reach it; only a reset shorter than the interface document allows would.
 
+Release 1.5 changed the foot's RTL. Its release run (``make signoff SIGNOFF_FLAGS=--release`` on
+commit ``b3eb5d7``) passed the mutation check at both levels. The bank's survivor is the one
+above (``sf_bank_reduce.sv`` line 159, control). The top's survivors are the AXI write flag and
+the delay line's reset above, and one more that this draw took from a bank:
+
+* Bank, ``sf_bank_slice.sv`` line 89, in ``u_bank6``: bit 2 of a way's sharer count stuck at 0,
+  which makes a way of four to seven sharers look like one of none to three when the fewest is
+  chosen. The locked bench's workload rarely fills a set with such ways. The bank's unit bench
+  builds this mutant by hand in a copy of the RTL and catches it (``FAIL cycle 1958``).
+
+None of the top's survivors lies in the foot's new logic. An earlier quick run on an intermediate
+form of that logic left two there (the set compares of the checked entry and of a new request
+for ``req_ready``). The first compare is gone; the second stays, and the foot's assertions
+(``a_hit_ahead``, ``a_ready_fast``) tie it to the check's own compares in the foot's unit bench,
+which the sign-off's mutation run does not use. Those two mutants were not built against the
+foot's unit bench.
+
 The first version of the two-level reduce (commit ``dda16de``) left a second bank survivor, bit 0
 of channel 3's candidate state stuck at 1, which changed the state written on a hit in channel 3.
 That field no longer exists: the hit's state now comes from each channel's own hit fields.
@@ -351,13 +368,13 @@ low. All seven fail, and the run fails if any passes.
 Coverage
 --------
 
-The same runs on the RTL of release 1.2 (``build/q12_top`` and ``build/q12_bank``): the top
-covers 99.8% of lines (1,000 of 1,002) and 99.5% of branches (404 of 406), against 90%, and the
-bank 100% of its 249 lines and 58 branches. What is left is assertion bookkeeping outside
-synthesis, which no input reaches:
+Release 1.5's release run (commit ``b3eb5d7``): the top covers 99.8% of lines (1,042 of 1,044)
+and 99.5% of branches (425 of 427), against 90%, and the bank 100% of its 249 lines and 58
+branches (release 1.2's RTL: the top 1,000 of 1,002 and 404 of 406). What is left is assertion
+bookkeeping outside synthesis, which no input reaches:
 
-* ``sf_foot.sv`` 487 and 488, the pair compare behind the foot's assertion that no two issued
-  lookups share a bank and set, which the design never lets happen.
+* ``sf_foot.sv`` 516 and 517 (487 and 488 before release 1.5), the pair compare behind the foot's
+  assertion that no two issued lookups share a bank and set, which the design never lets happen.
 * ``cunene_sf.sv`` 571, the else arm that restarts the count of reset edges when the banks leave
   reset before four edges have been seen, which only a random power-up state does (the random
   start of ``tb/run.sh``, not a sign-off run).

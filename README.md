@@ -7,79 +7,75 @@ recalls victim lines with back-invalidation snoops to the mesh stop. Each bank i
 partition with eight 256x128 SRAM macros, instanced eight times in four mirrored pairs along a
 north-south spine that holds the in-flight table, the recall buffer and the snoop issue.
 
-![Routed top, run top_eco_3](doc/images/cunene_sf_routed.png)
+![Routed top, run top_eco_6](doc/images/cunene_sf_routed.png)
 
-*The routed top (run `top_eco_3`, the ECO on `top_route_16`): the eight banks in two columns of
+*The routed top (run `top_eco_6`, the ECO on `top_route_17`): the eight banks in two columns of
 four, the spine between them with the head and its two register files at the north end, the foot
 band along the south edge with the foot's cells around the spine foot, and the north channel to
 the mesh stop's pins at the northeast corner. The spine's long buses run on M5 (red) between their
 planned repeaters. The routed bank is in `doc/images/sf_bank_routed.png` (`bank_route_21`, which
 the ECO `bank_eco_2` kept unchanged).*
 
-**Release 1.4: commit `7c7e4a6` (tag `v1.4`), signed off at both levels.** A fresh clone of that
-commit beside the locked limits and bench, with an empty build folder, ran
-`make signoff SIGNOFF_FLAGS=--release` in 93 minutes: SIGNOFF PASS under the release bars for the
-bank (29 checks, record 17 of 17) and for the top (30 checks, record 18 of 18), with every locked
-goal met, the top's die area of 191,960 um2 (at most 192,000) and 279.98 mW (at most 330) among
-them (`runs/release_1_4.rst`). The rebuilt final DEFs have the same digests as the working copy's
-(top `21fdd405bb5f`, bank `fac46e431e04`). Commits after `7c7e4a6` record the release.
+**Release 1.5 is not signed off yet: the top fails only `record`.** A fresh clone of commit
+`b3eb5d7` beside the locked limits and bench, with an empty build folder, ran
+`make signoff SIGNOFF_FLAGS=--release` in 61 minutes. The bank gave SIGNOFF PASS under the release
+bars (29 checks). The top passed 29 checks, every locked goal among them (191,960 um2, at most
+192,000; 281.8 mW, at most 330), and failed `record`, because `runs/signoff.csv` still held
+release 1.4's figures, which the new foot moved (setup slack, cell area, wire length, synthesized
+cells, timed endpoints). A `--record` run of the moved checks on the same layouts is under way, and
+the top's sign-off is then to run again on it (`runs/release_1_5.rst`). The rebuilt final DEFs
+have the same digests as the working copy's (top `ccf665ff915e`, bank `fac46e431e04`). The last
+signed-off release is 1.4 (below).
 
-Release 1.4 holds the top's long buses to their planned layers by a range of routing layers for
-each long-run net, in place of the capacity cuts over the spine and the north channel that
-release 1.3 used. The RTL, the bank, the outline, the pins and the locked limits and bench are
-those of release 1.3. The flow lists the long runs on the database at placement and again in every
-session that routes or repairs the top (every net of a planned tree, and the other nets of the
-buses, the result and completion outputs, the configuration's settings, `init_done`, the bank
-resets and the scan joins over 20 um) and the layout tool's hook gives them M4 to M7; the short
-nets at the pins and the mesh registers stay free. Trees are now planned for nets over 94 um, and
-their nets are open to the hold repair. The routed ECO gains a length step, which puts a repeater on
-any bus net whose driver still reaches a load over 98 um (36 repeaters), and a hold step (two buffers on
-AXI inputs). The slew step adds nothing on this layout. `make bus-plan` now traces the snoop back
-from its output registers and measures the share on the planned layers over the same long-run
-nets. The runs are recorded in `runs/top_layer_trials.rst`.
+Release 1.5 changes the foot's RTL and nothing else of the design. A replay-ready entry now loads
+the port register at the edge at which it becomes replay-ready and is checked in the next cycle,
+as the design plan's pipeline and the protocol models have it; before, every replay took one cycle
+more (section RTL freeze). `req_ready` is low in the cycle before such a check, so it now depends
+on that cycle's wake-ups and check. The foot forms those terms a cycle ahead (the next cycle's
+wake-ups from the delay line and the completion bus, and the compares that decide a wake-up in the
+check cycle), so that `req_ready` keeps its 300 ps budget. The routed top gains two ECO steps: a
+threshold step (RVT to LVT, LVT to SLVT, same footprint) and a setup step that takes spare hold
+buffers off late paths, sizes up cells and delays the clock of one register that an input reaches
+late. CI now proves both levels' final netlists equal to the RTL and stops on any router marker
+after each step that routes. The runs are recorded in `runs/top_foot_replay.rst`.
 
-Release 1.3 is commit `cb4baac` (tag `v1.3`, `runs/release_1_3.rst`). It lowered the foot band
-from 49.92 to 30.528 um, which took the die to 191,960 um2 under the locked goal of 192,000
-(`runs/top_foot_trials.rst`). Its top, rebuilt from its tag during release 1.4, gave its released
-final DEF again (`a471de6a2cb7`).
-Release 1.2 is commit `79be4bc` (tag `v1.2`, `runs/release_1_2.rst`), release 1.1 commit
-`5e02e03` (tag `v1.1`) and release 1.0 commit `01f39b2` (tag `v1.0`). All stay buildable from
-their tags. `signoff/pending` is empty.
+Release 1.4 is commit `7c7e4a6` (tag `v1.4`, `runs/release_1_4.rst`). It held the top's long
+buses to their planned layers by a range of routing layers for each long-run net
+(`runs/top_layer_trials.rst`). Release 1.3 is commit `cb4baac` (tag `v1.3`, `runs/release_1_3.rst`),
+which lowered the foot band to 30.528 um and took the die under 192,000 um2
+(`runs/top_foot_trials.rst`). Release 1.2 is commit `79be4bc` (tag `v1.2`, `runs/release_1_2.rst`),
+release 1.1 commit `5e02e03` (tag `v1.1`) and release 1.0 commit `01f39b2` (tag `v1.0`). All stay
+buildable from their tags. `signoff/pending` is empty.
 
 The hand-off views of both levels come from `make handoff` (integration notes, section Hand-off
 views), the long buses are planned and measured in `doc/bus_plan.rst`, and the block's users
 should start from `doc/integration.rst`.
 
-### Moved since release 1.3
+### Moved since release 1.4
 
-| figure | release 1.3 (`top_eco_1`) | release 1.4 (`top_eco_3`) | where |
+| figure | release 1.4 (`top_eco_3`) | release 1.5 (`top_eco_6`) | where |
 |---|---|---|---|
-| share of each bus's long-run length on its run and entry layers: lookup, return, recall, completion, snoop, acknowledge, credit | 95, 72, 86, 76, 80, 83, 83% (94, 72, 83, 76, 59, 56, 54% as release 1.3 measured it) | 100% each | `make bus-plan` |
-| share on the run layers alone, same order | 55, 52, 71, 50, 59, 57, 54% | 59, 73, 85, 72, 74, 70, 69% | `make bus-plan` |
-| ranged nets with wire under their range beyond 1 um of their pins | 1,785 nets, 33,683 um (no range; same kind of list) | 2 of 3,257 nets, 0.2 um | layer check after the ECO |
-| longest stage of any bus / bus plan departures | 109.7 um (recall) / 8 | 97.9 um (snoop) / 0 | `make bus-plan` |
-| planned snoop repeaters counted on the snoop | 0 of 199 | 210 of 210 | `make bus-plan` |
-| planned repeaters / ECO length repeaters | 933 / none | 1,167 / 36 | repeater table, ECO report |
-| first global route, tracks over the adjusted capacity: foot band / lower spine / pin bands / upper spine / north channel / all | 5 / 0 / 178 / 144 / 0 / 327 (cut capacity) | 68 / 0 / 0 / 0 / 0 / 68 | congestion report (`runs/top_layer_trials.rst`) |
-| first global route by layer | M3 319, M4 5, M6 2, M7 1 | M2 6, M3 1, M4 47, M6 14 | router's final congestion table |
-| bus plan tightest segment | +0.8 ps (acknowledge pins, `ack_node[3]`) | +29.5 ps (acknowledge pins, `ack_id[3]`) | `make bus-plan` |
-| recall hold, foot to head, fast / hold buffers on the recall segments | +34.9 ps / 70 | +46.1 ps / 93 | `make bus-plan` |
-| foot timing by class, routed setup at slow: in-flight check (port), request pins, result pins, AXI registers, return outputs, completion outputs | +75.0, +55.1, +112.0, +131.8, +83.4, +95.2 ps | +49.4, +109.0, +104.7, +97.5, +58.4, +36.3 ps | `make foot-report` on the ECO databases |
-| top sign-off setup / hold | +18.1 / +5.7 ps | +34.4 / +9.1 ps | sign-off `slack` |
-| flat timing setup / hold | +0.8 / +5.1 ps | +3.6 / +7.5 ps | `make flat-timing` |
-| insertion / skew over both levels' registers, slow | 571.5 / 50.6 ps | 576.0 / 51.9 ps | `make flat-timing` |
-| top IR drop VDD / VSS, 200 bumps | 0.91% / 1.02% | 0.91% / 1.02% (6.40 / 7.12 mV) | sign-off `ir` |
-| top power | 279.9 mW | 279.98 mW | sign-off `power` |
-| top cells / SLVT share / hold buffers | 54,060 / 15.9% / 0.90% | 54,582 / 14.3% / 0.96% | final database, `make vt-share` |
-| slew ECO | 5 buffers at bank 0's return pins | none needed | ECO report |
+| "Waiters on one set": Y and Z at edge | 18 and 27 | 17 and 25 | foot unit bench (`make units`) |
+| requests accepted per 1,000 cycles, workload run (mean) | 995 | 994 (fewest in a window 990) | bench `test=workload` |
+| top cells synthesized / after the ECO | 46,708 / 54,582 | 48,819 / 58,861 | synthesis report, final database |
+| foot region at the floorplan | 4,912 um2 | 5,251 um2 | floorplan log |
+| first global route, tracks over the adjusted capacity | 68, all in the foot band (M2 6, M3 1, M4 47, M6 14) | 219, all in the foot band (M2 42, M3 3, M4 100, M5 1, M6 73) | congestion report, router's final table |
+| ECO: length repeaters / hold buffers / threshold swaps / sized cells / clock delays | 36 / 2 / none / none / none | 42 / 0 / 60 / 15 / 1 | ECO reports |
+| top stage report setup / hold, after the ECO | +34.9 / +6.9 ps | +5.7 / +5.3 ps | `eco_report.txt` |
+| top sign-off setup / hold | +34.4 / +9.1 ps | +11.3 / +5.3 ps | sign-off `slack` |
+| flat timing setup / hold | +3.6 / +7.5 ps | +3.6 / +5.3 ps | `make flat-timing` |
+| insertion / skew over both levels' registers, slow | 576.0 / 51.9 ps | 577.8 / 51.4 ps | `make flat-timing` |
+| bus plan tightest segment | +29.5 ps (acknowledge pins) | +8.5 ps (acknowledge pins, and the credit pin) | `make bus-plan` |
+| longest stage of a planned bus | 97.9 um (snoop) | 102.6 um (snoop, from a register file's output), a departure | `make bus-plan` |
+| top SLVT share / hold buffers | 14.3% / 0.96% | 21.1% / 1.05% | `make vt-share` |
+| top power / IR drop VDD, VSS | 279.98 mW / 0.91%, 1.02% | 281.8 mW / 0.91% VDD, 1.02% VSS (7.1 mV) | sign-off `power`, `ir` |
+| mean clock arrival of the port budgets, slow / typical / fast | 554.0 / 424.6 / 350.7 ps | 541.5 / 416.0 / 344.6 ps | `make port-clock` |
 
-Among the foot's classes, the completion registers' outputs lost most: +62.5 ps on the routed
-top and +36.3 ps after the ECO, whose length step repeats their 344 um control net
-(`completion_valid` into the replay pick) halfway towards the centre of its far loads. The
-acknowledge pins moved from +0.8 to +29.5 ps because `ack_node[3]` now passes seven hold
-buffers instead of eight, and the worst of the segment is `ack_id[3]`; none of the acknowledge
-pins' nets carries a range, as planned. Flat timing's setup is bank 5's victim select, +3.6 ps,
-as in release 1.2.
+The acknowledge pins lost most: their inputs carry seven to nine hold buffers, which the repairs
+before routing put in against another reference pin than the routed top's, and the threshold step
+moved them from RVT to LVT. The foot's new terms leave `req_ready` and `hit_ahead` (the compare of a
+new request's set) with the last few picoseconds, which the ECO's threshold, sizing and clock steps
+give them.
 
 ### Power by group (release 1.2)
 
@@ -149,53 +145,56 @@ Grouped by `scripts/power_groups.py` from the sign-off runs' `power/instances.ts
 
 Figures come from the runs named; `runs/runs.csv` has every run. "Sign-off" is the installed
 `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed off. The
-layouts are `bank_eco_2` and `top_eco_3`. The sign-off figures are those of release 1.4's release
-run on commit `7c7e4a6` (`runs/release_1_4_sf_bank.txt`, `runs/release_1_4_cunene_sf.txt`), which
-equal the working copy's record run. The stage, check and bus figures come from the working copy
-on the same layouts, whose final DEFs have the same digests.
+layouts are `bank_eco_2` and `top_eco_6`. The sign-off figures are those of release 1.5's release
+run on commit `b3eb5d7` (`runs/release_1_5_sf_bank.txt`, `runs/release_1_5_cunene_sf.txt`). The
+stage, check and bus figures come from the working copy on the same layouts, whose final DEFs have
+the same digests.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `7c7e4a6`, `runs/release_1_4_sf_bank.txt` |
+| bank sign-off, every check, func/shift/capture, slow/typical/fast | SIGNOFF PASS | PASS (29 checks, release bars) | release run on `b3eb5d7`, `runs/release_1_5_sf_bank.txt` |
 | bank setup / hold | >= 0 | +16.0 ps / +9.9 ps | same run (`slack`) |
 | bank IR drop | <= 1.0% | 0.38% VDD, 0.36% VSS (2.66 mV) | same run (`ir`) |
-| bank power (locked goal) | <= 36 mW | 30.63 mW | same run (`power`, `goals`) |
-| top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | release run on `7c7e4a6`, `runs/release_1_4_cunene_sf.txt` |
-| top setup / hold, every mode | >= 0 | +34.4 ps (`ack_id[3]` into its mesh register, slow) / +9.1 ps (a scan input inside the foot's CAM, fast) | same run (`slack`) |
+| bank power (locked goal) | <= 36 mW | 30.51 mW | same run (`power`, `goals`) |
+| top sign-off, every check | SIGNOFF PASS | **not yet**: 29 of 30 checks pass; `record` fails on figures not yet recorded | release run on `b3eb5d7`, `runs/release_1_5_cunene_sf.txt` |
+| top setup / hold, every mode | >= 0 | +11.3 ps / +5.3 ps | same run (`slack`) |
 | top IR drop | <= 2.0% | 0.91% VDD, 1.02% VSS (7.1 mV), 200 bumps | same run (`ir`) |
 | top DRC | no marker beyond a stock block's | no judged marker on the 395 windows checked | same run (`drc`) |
-| top power (locked goal) | <= 330 mW | 279.98 mW | same run (`power`, `goals`), banks at 30.63 mW each from their own run |
+| top power (locked goal) | <= 330 mW | 281.8 mW | same run (`power`, `goals`), banks at 30.51 mW each from their own run |
 | top die area (locked goal) | <= 192,000 um2 | 191,960.4 um2 (464.076 x 413.64 um) | sign-off `goals` |
-| flat timing across both levels, slow and fast | >= 0 | setup +3.6 ps (bank 5's victim select), hold +7.5 ps (fast) | `make flat-timing` on `top_eco_3` |
-| clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 576.0 ps / 51.9 ps (slow) | `make flat-timing` on `top_eco_3` |
+| flat timing across both levels, slow and fast | >= 0 | setup +3.6 ps (bank 5's victim select), hold +5.3 ps (fast) | `make flat-timing` on `top_eco_6` |
+| clock insertion / skew over both levels' registers | <= 650 ps / <= 120 ps | 577.8 ps / 51.4 ps (slow) | `make flat-timing` on `top_eco_6` |
 | bank macro clock lead over the bank's registers, slow / fast | about 60 ps (`MACRO_CLOCK_LEAD`) | 71.9 / 25.8 ps, behind the gates | bank stage report of `bank_route_21` |
-| long buses, every segment, setup and hold at slow and fast | >= 0 | all 72 segments positive; tightest the acknowledge pins, +29.5 ps setup | `make bus-plan` on `top_eco_3`, `doc/bus_plan.rst` |
-| long buses on their planned layers (run and entry layers) | >= 90% of each bus's long-run length | 100% on every bus; on the run layers alone 59 to 85% | `make bus-plan` on `top_eco_3` |
-| longest stage of a planned bus | <= 100 um | 97.9 um (snoop); no departure from the plan | `make bus-plan` on `top_eco_3` |
-| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` in release 1.4's clone, on `top_eco_3` |
-| mean clock arrival of the port budgets | reported | clk 554.0 / 424.6 / 350.7 ps (slow / typical / fast) | `make port-clock` on `top_eco_3` |
+| long buses, every segment, setup and hold at slow and fast | >= 0 | all 73 segments positive; tightest the acknowledge pins and the credit pin, +8.5 ps setup | `make bus-plan` on `top_eco_6` at `52edf4d`, `doc/bus_plan.rst` |
+| long buses on their planned layers (run and entry layers) | >= 90% of each bus's long-run length | 100% on every bus; on the run layers alone 57 to 86% | `make bus-plan` on `top_eco_6` |
+| longest stage of a planned bus | <= 100 um | **missed**: 102.6 um (snoop, a register file's read data to its first repeater), one departure from the plan | `make bus-plan` on `top_eco_6` |
+| hand-off views read back in OpenROAD, both levels, every corner and mode | pass | 18 of 18 sessions pass | `make check-handoff` in release 1.5's clone, on `top_eco_6` |
+| mean clock arrival of the port budgets | reported | clk 541.5 / 416.0 / 344.6 ps (slow / typical / fast) | `make port-clock` on `top_eco_6` |
 | request latency, farthest bank, no contention | <= 12 cycles | 9 | bench `test=latency` |
 | recall latency, victim to first snoop | <= 8 cycles | 4 | bench `test=latency` |
-| throughput at uniform addresses | >= 990 per 1,000 cycles | 995 | bench `test=workload` |
-| SLVT share of cells | <= 28% | bank 0%, top 14.3% | `make vt-share` on the final databases |
-| hold buffers, share of cell area | < 7% | bank 1.99%, top 0.96% | `make vt-share` |
-| size, cells as placed, and macros | about 260,000 cells and 66 macros at `WAYS` = 16; the planned size corrected to the count (design plan, section Sizes) | bank 11,533, top 54,582, all 146,846 (eight banks and the top); 66 macros (64 SRAMs and 2 register files) | final databases of `bank_eco_2` and `top_eco_3` |
+| throughput at uniform addresses | >= 990 per 1,000 cycles on average | 994 (fewest in any 1,000-cycle window 990) | bench `test=workload` |
+| SLVT share of cells | <= 28% | bank 0%, top 21.1% | `make vt-share` on the final databases |
+| hold buffers, share of cell area | < 7% | bank 1.99%, top 1.05% | `make vt-share` |
+| size, cells as placed, and macros | about 260,000 cells and 66 macros at `WAYS` = 16; the planned size corrected to the count (design plan, section Sizes) | bank 11,533, top 58,861, all 151,125 (eight banks and the top); 66 macros (64 SRAMs and 2 register files) | final databases of `bank_eco_2` and `top_eco_6` |
 | outline | bank 19,820 to 19,940 um2, top <= 192,000 um2 | bank 214.056 x 92.88 um (19,881.5 um2), top 464.076 x 413.64 um (191,960.4 um2) | sign-off `goals` |
 | bank starting utilization | 62% | 62.49% at the new cell count | `make utilization` |
 | top plain channel | <= 12 um | 11.624 um | `make utilization` |
 | first-level reduce within its channel's pair | >= 90% of its area | 100.0% | `make channel-cells` on `bank_route_21` |
-| mutants | 26 of 30, 14 of 20 control | bank 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | runs on the release 1.2 RTL before layout, and the sign-off runs; survivors in `doc/verification.rst` |
-| coverage, lines and branches | >= 90% | bank 100% / 100%, top 99.8% / 99.5% | same runs |
+| mutants | 26 of 30, 14 of 20 control | bank 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | release run on `b3eb5d7`; survivors in `doc/verification.rst` |
+| coverage, lines and branches | >= 90% | bank 100% / 100%, top 99.8% / 99.5% | same run |
 | gated clock edges | one edge per enabled cycle, none otherwise | pass, 7 broken copies caught | `tests/clock_edges` (`make units`) |
 | scan shift, every chain, both routed netlists | pass | pass, no wrong bit | `make scan-sim` in CI, `doc/gate_sims.rst` |
-| equivalence with the RTL, both levels after synthesis and their final netlists in functional mode | proved | proved, all four (top's final netlist in 11 s) | `make equiv` in CI on `bank_eco_2` and `top_eco_3` |
-| router DRC markers after each stage that routes | none, unless `signoff/pending` lists them | none after the route of both levels and the top's length and hold ECO steps | marker count in `make final top-final` |
+| equivalence with the RTL, both levels after synthesis and their final netlists in functional mode | proved | proved, all four (top's final netlist in 15 s) | `make equiv` on `bank_eco_2` and `top_eco_6`, in the working copy and in release 1.5's clone |
+| router DRC markers after each stage that routes | none, unless `signoff/pending` lists them | none after the route of both levels and the top's length and setup ECO steps | marker count in `make final top-final` |
 | control outputs known after reset, four-state | pass | pass on RTL, synthesized and routed top | `make reset-sim` in CI |
-| protocol models | pass | both pass in the release clone of `7c7e4a6` | `make model`, `doc/models.rst` |
-| must-fail tests of the project's checks | every case caught, real layouts pass | all eight scripts pass in the release clone of `7c7e4a6` | `make check-tests`, `runs/release_1_4.rst` |
+| protocol models | pass | both pass (248 s and 181 s) | `make model` in the working copy, `doc/models.rst` |
+| must-fail tests of the project's checks | every case caught, real layouts pass | 87 cases passed in release 1.5's clone before `tests/foot_report` failed on its own row count (the new `ready` class, now expected); that script, `tests/drc_markers` and `tests/equiv_final` were then run in the working copy | `make check-tests`, `runs/release_1_5.rst` |
 
 ## Open
 
+- Release 1.5's top is not signed off: in the release run every check passed but `record`, whose
+  figures were release 1.4's. The record run of the moved checks and the top's second sign-off
+  run had not ended when this was written (`runs/release_1_5.rst`).
 - The bank's pins moved along their band on the east edge against release 1.1 (110 of 154, up to
   4.03 um, 43 changed between M4 and M6); the outline is unchanged and the top was rebuilt on
   them. Fixing them at release 1.1's places missed setup in six of seven runs
@@ -203,24 +202,35 @@ on the same layouts, whose final DEFs have the same digests.
   placement to take a fixed pin order (`runs/bank_congestion.rst`, section Pin places).
 - The victim select is still the bank's tightest path: +3.6 ps in the stage report and in flat
   timing, +16.0 ps in sign-off, which reads it about 12 ps looser.
-- Flat timing's setup is +3.6 ps, on bank 5's victim select, and its hold +7.5 ps (fast). The
-  acknowledge pins, the thinnest path of release 1.3 (+0.8 ps), read +29.5 ps.
-- The top's first global route ends 68 tracks over the router's adjusted capacity, all in the
-  foot band under the south pins and the clock trunk and all on edges with free tracks (M4 47,
-  M6 14, M2 6, M3 1); the spine, the pin bands and the north channel have none. Of the 1,053 nets
-  through those edges, 6 carry a layer range. Detailed routing ended with no violation. The band's
-  overflow was not worked down (`runs/top_layer_trials.rst`).
-- The routed top needs two ECO steps that release 1.3 did not: a length step, 36 repeaters on bus
-  nets whose driver reached a load over 98 um, most of them control nets with more than 24 loads
-  that the plan leaves to the repairs (the setup repair had left a snoop stage of 184.5 um), and a
-  hold step, two buffers on AXI write-data inputs (`axi_wdata[10]` read -3.1 ps at the fast
-  corner after routing). The plan's own trees could take those control nets; that was not tried.
+- Flat timing's setup is +3.6 ps, on bank 5's victim select, and its hold +5.3 ps (fast). The
+  acknowledge pins and the credit pin read +8.5 ps, against +29.5 ps in release 1.4.
+- The new foot's timing has no margin of its own: `req_ready` (+5.7 ps in the stage report) and
+  `hit_ahead` from the request pins (+16.4 ps flat) get their last picoseconds from the ECO's
+  threshold, sizing and clock steps. A shorter form of `hit_ahead` was not tried
+  (`runs/top_foot_replay.rst`).
+- Flat timing takes the port budgets' reference pin about 16 ps later than the top's own
+  sessions, so the ECO works to 25 ps on those paths. The acknowledge inputs keep seven to nine
+  hold buffers that the repairs before routing put in against the earlier reference; their fast
+  hold is 45 to 56 ps in the routed top.
+- One snoop stage departs from the plan: a register file's read data drives 102.6 um to its first
+  repeater, against 100 um. The length step of the ECO did not take that net, and why was not
+  traced.
+- The top's first global route ends 219 tracks over the router's adjusted capacity (68 in
+  release 1.4), all in the foot band (M2 42, M3 3, M4 100, M5 1, M6 73); the spine, the pin bands
+  and the north channel have none. Detailed routing ended with no marker. The band's overflow was
+  not worked down. Earlier forms of the new foot, with more compares on the table's keys or a
+  read-out of the CAM, put 2,255 to 23,392 tracks there (`runs/top_foot_replay.rst`).
+- The routed top runs five ECO steps. The length step put 42 repeaters on bus nets whose driver
+  reached a load over 98 um, most of them control nets with more than 24 loads that the plan
+  leaves to the repairs; the plan's own trees could take those nets, which was not tried. The hold
+  step adds nothing on this layout, and the slew step nothing since release 1.4.
 - On the run layers alone (M5 and M7 in the spine, M4 and M6 in the channel), without the entry
   layers, the buses keep 59 to 85% of their long-run length; the bar of the plan is on both
   together. 2 ranged nets keep 0.2 um under their range beyond pin access.
-- `make bus-plan` no longer times the paths into the snoop registers from the head's own snoop
-  state (queue fill, credits, read index), which the old segment "head to the mesh registers"
-  covered; sign-off and flat timing still time them.
+- At the release commit `b3eb5d7`, `make bus-plan` did not trace the head's snoop state into the
+  snoop registers, and failed on the new top, where the placement planned two snoop repeaters on
+  `read_pending`'s fan-out (246 of 248 found). Commit `52edf4d` adds that segment (+25.4 ps, 248
+  of 248); the release run's own checks do not include `make bus-plan`.
 - The east part of the foot band (x 340 to 464 um) stays empty, as in release 1.2; the band's
   height is set by the foot region's reach and the die goal, not by its width.
 - The foot's issue, return and completion registers stay free, beside the foot region in its
@@ -230,7 +240,8 @@ on the same layouts, whose final DEFs have the same digests.
   the sign-off command does for a die of this size. Release 1.2's draw with seed 11 was stopped
   after 170 of 414 windows with no verdict. Release 1.3's draw with seed 13 and release 1.4's
   with seed 17, each in its release clone, passed on their 395 windows (`runs/release_1_3.rst`,
-  `runs/release_1_4.rst`); the rest of the die's windows were not checked.
+  `runs/release_1_4.rst`); release 1.5's layout was checked only by the release run's own draw,
+  and the rest of the die's windows were not checked.
 - Each bank counts at the top with the power of bank 6's own run. The lookup duty of all eight
   banks is measured at the top (0.107 to 0.118), but the other banks' macro writes are not.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
@@ -270,6 +281,14 @@ Release 1.3 changes no RTL at either level: it is a change of the top's floorpla
 scripts and a slew ECO after routing. Release 1.4 changes none either: it is a change of the top's
 routing plan (layer ranges for the long runs, trees within 94 um) and of the ECO steps after
 routing.
+
+Release 1.5 changes the foot (`sf_foot`, `sf_foot_port`, `sf_foot_table`, `sf_foot_check`,
+`sf_foot_recall`, `sf_foot_result`, `sf_foot_cam`). The reason is a failing case at the foot's
+ports: a replay was checked one cycle after the design plan's cycle, because it loaded the port
+register one edge after its entry became replay-ready, so the protocol models' case "Waiters on
+one set" gave Y's result at edge 18 and Z's at 27 instead of 17 and 25. No register or cycle was
+added to any request's path; the foot's added registers hold terms a cycle ahead for `req_ready`.
+The bank, the top's other units and the locked bench are unchanged, and the locked bench passes.
 
 ## Layout of the repository
 
