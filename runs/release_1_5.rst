@@ -1,10 +1,10 @@
 Release 1.5
 ===========
 
-Release 1.5 is not signed off yet. Its design and flow are those of commit ``b3eb5d7``; the
-commits after it add records, documents, the bus plan's segment for the head's snoop state, a
-hand-made mutant in the bank's unit bench and the foot report test's row count, and change no input
-of any stage.
+Release 1.5 is commit ``15e73e4`` (tag ``v1.5``). Its design and flow are those of commit
+``b3eb5d7``; the commits between them add records, documents, the bus plan's segment for the head's
+snoop state, a hand-made mutant in the bank's unit bench, the foot report test's row count and the
+renewed ``runs/signoff.csv``, and change no input of any stage.
 
 A fresh clone of ``b3eb5d7`` beside the locked limits and bench, with ``build/`` linked to an
 empty folder, ran the release command at the pinned thread counts:
@@ -34,8 +34,25 @@ foot moved them, and no record run had been made before the release. The working
 same layouts, then ran ``signoff run signoff/cunene_sf.toml --record --only
 design,size,placement,routing,slack,power,constrained,exceptions -j 4``, which stopped at its
 one-hour time-out in the timing audits, before it wrote ``runs/signoff.csv``. A second record run
-without ``exceptions``, at eight cores and a 90-minute time-out, is under way. The top's sign-off
-is to run again in the same clone on the same build once the file is renewed.
+without ``exceptions``, at eight cores, ended in 41 minutes and renewed the six figures that had
+moved. Its power figure, 37.7 mW, came without the workload's activity, since ``--only`` left the
+bench out, so the power row keeps release 1.4's 279.977 mW, within 2% of the release run's
+281.8 mW (commit ``15e73e4``). The top's sign-off then ran again in the same clone, checked out at
+``15e73e4``, on the same build, in 41 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/cunene_sf.toml -j 14 --release
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s        (191,960 um2, at most 192,000; 281.8 mW, at most 330)
+   SIGNOFF PASS cunene_sf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's sign-off of the first run stands: its figures had not moved (``record`` 17 of 17).
+Release 1.5 is therefore signed off in two steps in one clone, not by one ``make signoff`` from an
+empty folder.
 
 The check lines of the release run are in ``runs/release_1_5_sf_bank.txt`` and
 ``runs/release_1_5_cunene_sf.txt``.

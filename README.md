@@ -16,16 +16,16 @@ the mesh stop's pins at the northeast corner. The spine's long buses run on M5 (
 planned repeaters. The routed bank is in `doc/images/sf_bank_routed.png` (`bank_route_21`, which
 the ECO `bank_eco_2` kept unchanged).*
 
-**Release 1.5 is not signed off yet: the top fails only `record`.** A fresh clone of commit
-`b3eb5d7` beside the locked limits and bench, with an empty build folder, ran
-`make signoff SIGNOFF_FLAGS=--release` in 61 minutes. The bank gave SIGNOFF PASS under the release
-bars (29 checks). The top passed 29 checks, every locked goal among them (191,960 um2, at most
-192,000; 281.8 mW, at most 330), and failed `record`, because `runs/signoff.csv` still held
-release 1.4's figures, which the new foot moved (setup slack, cell area, wire length, synthesized
-cells, timed endpoints). A `--record` run of the moved checks on the same layouts is under way, and
-the top's sign-off is then to run again on it (`runs/release_1_5.rst`). The rebuilt final DEFs
-have the same digests as the working copy's (top `ccf665ff915e`, bank `fac46e431e04`). The last
-signed-off release is 1.4 (below).
+**Release 1.5: commit `15e73e4` (tag `v1.5`), signed off at both levels.** A fresh clone of
+commit `b3eb5d7` beside the locked limits and bench, with an empty build folder, ran
+`make signoff SIGNOFF_FLAGS=--release` in 61 minutes: SIGNOFF PASS for the bank (29 checks), and
+for the top every check but `record`, whose figures were still release 1.4's. A record run of the
+moved checks on the same layouts renewed `runs/signoff.csv` (commit `15e73e4`, which changes no
+input of any stage), and the top's `signoff run --release` in the same clone at `15e73e4`, on the
+same build, gave SIGNOFF PASS (30 checks, 41 minutes), every locked goal met, the die area of
+191,960 um2 (at most 192,000) and 281.8 mW (at most 330) among them (`runs/release_1_5.rst`).
+The rebuilt final DEFs have the same digests as the working copy's (top `ccf665ff915e`, bank
+`fac46e431e04`). Commits after `15e73e4` record the release.
 
 Release 1.5 changes the foot's RTL and nothing else of the design. A replay-ready entry now loads
 the port register at the edge at which it becomes replay-ready and is checked in the next cycle,
@@ -146,7 +146,7 @@ Grouped by `scripts/power_groups.py` from the sign-off runs' `power/instances.ts
 Figures come from the runs named; `runs/runs.csv` has every run. "Sign-off" is the installed
 `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts as signed off. The
 layouts are `bank_eco_2` and `top_eco_6`. The sign-off figures are those of release 1.5's release
-run on commit `b3eb5d7` (`runs/release_1_5_sf_bank.txt`, `runs/release_1_5_cunene_sf.txt`). The
+runs (`runs/release_1_5_sf_bank.txt`, `runs/release_1_5_cunene_sf.txt`). The
 stage, check and bus figures come from the working copy on the same layouts, whose final DEFs have
 the same digests.
 
@@ -156,7 +156,7 @@ the same digests.
 | bank setup / hold | >= 0 | +16.0 ps / +9.9 ps | same run (`slack`) |
 | bank IR drop | <= 1.0% | 0.38% VDD, 0.36% VSS (2.66 mV) | same run (`ir`) |
 | bank power (locked goal) | <= 36 mW | 30.51 mW | same run (`power`, `goals`) |
-| top sign-off, every check | SIGNOFF PASS | **not yet**: 29 of 30 checks pass; `record` fails on figures not yet recorded | release run on `b3eb5d7`, `runs/release_1_5_cunene_sf.txt` |
+| top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | the top's release run at `15e73e4` in the clone of `b3eb5d7`, `runs/release_1_5_cunene_sf.txt` |
 | top setup / hold, every mode | >= 0 | +11.3 ps / +5.3 ps | same run (`slack`) |
 | top IR drop | <= 2.0% | 0.91% VDD, 1.02% VSS (7.1 mV), 200 bumps | same run (`ir`) |
 | top DRC | no marker beyond a stock block's | no judged marker on the 395 windows checked | same run (`drc`) |
@@ -192,9 +192,10 @@ the same digests.
 
 ## Open
 
-- Release 1.5's top is not signed off: in the release run every check passed but `record`, whose
-  figures were release 1.4's. The record run of the moved checks and the top's second sign-off
-  run had not ended when this was written (`runs/release_1_5.rst`).
+- Release 1.5 was signed off in two steps in one clone: `make signoff` at `b3eb5d7` (the top
+  failing only `record`), then the top's sign-off again at `15e73e4` on the same build, not one
+  `make signoff` from an empty folder. The power row of `runs/signoff.csv` keeps release 1.4's
+  279.977 mW, since the record run measured power without the workload's activity.
 - The bank's pins moved along their band on the east edge against release 1.1 (110 of 154, up to
   4.03 um, 43 changed between M4 and M6); the outline is unchanged and the top was rebuilt on
   them. Fixing them at release 1.1's places missed setup in six of seven runs
