@@ -12,7 +12,7 @@ The plan of each long bus, that is its stations, layers, repeaters and feedthrou
 reads it again to set the built figures of the final layouts beside it, in the table of section
 Built against the plan. Figures in the text come from the layouts of release 1.1 (runs
 ``top_route_11`` and ``bank_eco_1``) unless marked (release 1.0), except the sections Layers and
-Departures and their causes, which read release 1.5's (``top_eco_6`` and ``bank_eco_2``). The
+Departures and their causes, which read release 1.6's (``top_eco_7`` and ``bank_eco_2``). The
 generated tables are read again from each new layout.
 
 Buses
@@ -473,8 +473,9 @@ bus", which is listed in the wire table but is not timed. A net shared
 by several segments of a bus (the lookup tree, the return OR chain) counts once. The wires inside
 the bank belong to the bank's own layout and are listed in the wire table at the end.
 
-- The longest stage is the longest net of the bus, from its driver to its farthest load on the
-  segment, measured between the cells' placed corners (lower left).
+- The longest stage is the longest net of the bus, from its driver's output pin to the input pin
+  of its farthest load on the segment, at the places that the ECO's length step measures
+  (section Measurement).
 - The layer shares cover the bus's long-run nets only. These are the traced nets of the bus that
   the flow's list of long-run nets also names, so a short net inside the head's or the foot's
   logic does not count. The table gives how many nets that is and their routed length. The first
@@ -517,39 +518,39 @@ repeater table, or on inputs that it can't read.
 Departures and their causes
 ---------------------------
 
-On the layouts of release 1.5 (``top_eco_6`` with ``bank_eco_2``) one built figure departs from the
-plan: a snoop stage of 102.6 um, from a register file's read data to its first repeater. The
-length step of the ECO, which works from the long-run list's reach of each net, did not take this
-net; why was not traced. Every bus has all of its traced long-run length on its run and entry layers, every
-planned repeater is in place with its planned cell, and every segment meets setup and hold at both
-corners. The thinnest segments are the acknowledge pins into their mesh registers and the credit
-pin, +8.5 ps of setup at the slow corner (``ack_id[3]``, release 1.4: +29.5 ps); their inputs keep
-seven to nine hold buffers, which the threshold step of the ECO moved from RVT to LVT. The head's
-own snoop state (queue, credits, read index, read pending) is a segment of the snoop of its own,
-+25.4 ps, because the placement planned two of the snoop's repeaters on ``read_pending``'s fan-out.
-Release 1.4's layout (``top_eco_3``) had no departure, with a longest stage of 97.9 um.
+On the layouts of release 1.6 (``top_eco_7`` with ``bank_eco_2``) no built figure departs from the
+plan. The longest stage is 98.0 um (snoop), every bus has all of its traced long-run length on its
+run and entry layers, every planned repeater is in place with its planned cell, and every segment
+meets setup and hold at both corners. Every traced net of a planned bus is on the ECO length
+step's stage list. The thinnest segments are the acknowledge pins into their mesh registers and
+the credit pin, +8.4 and +8.6 ps of setup at the slow corner (``ack_id[3]``, ``snp_credit``); the
+acknowledge inputs keep seven to nine hold buffers, which the threshold step of the ECO moved from
+RVT to LVT. The head's own snoop state (queue, credits, read index, read pending) is a segment of
+the snoop of its own, +24.4 ps, because the placement planned two of the snoop's repeaters on
+``read_pending``'s fan-out.
 
 Release 1.3 (``top_eco_1``) listed eight departures. This is how each went:
 
 - Every bus but lookup had less than 90% of its length on the planned layers (return 72%, recall
   83%, completion 76%, snoop 59%, acknowledge 56%, credit 54%), because the corridors' capacity
   cuts left the lower layers a fifth of their capacity and acted on every net. The long runs now
-  carry a layer range of their own (section Layers). After the ECO of release 1.5, none of the
-  3,577 ranged nets has wire under its range beyond pin access (release 1.4: 2 of 3,257, 0.2 um;
-  release 1.3's layout, read against the same list: 1,785 nets and 33,683 um). The channel buses' vertical runs count since
+  carry a layer range of their own (section Layers). After the ECO of release 1.6, none of the
+  3,577 ranged nets has wire under its range beyond pin access (release 1.3's layout, read
+  against the same list: 1,785 nets and 33,683 um). The channel buses' vertical runs count since
   their ``entry_layers`` are M5 and M7.
 - A recall stage of 109.7 um behind a repair buffer on a net that was under 100 um when the plan
   was built. Trees are now planned for nets over 94 um, and the ECO's length step puts a repeater
-  on any net of the seven buses whose driver still reaches a load over 98 um. In ``top_eco_6`` it
-  added 42 (``top_eco_3``: 36), mostly on control nets with more than 24 loads that the plan leaves to the repairs
-  (one of them, a snoop net, had a stage of 184.5 um after the setup repair).
+  on any net of the seven buses' stage list whose driver's pin still reaches a load's pin over
+  98 um away. In ``top_eco_7`` it added 46, mostly on control nets with more than 24 loads that
+  the plan leaves to the repairs. A check after the ECO's last step lists the stages again and
+  stops the build on any net over 98 um.
 - The snoop segment counted none of the snoop's planned repeaters. The snoop is now traced back
   from its output registers, and its row counts all 248.
 
 Up to release 1.3, the repeater script also marked the nets of each tree dont_touch, which kept
 the hold repair off the tree's last nets, so the recall endpoints' hold buffers stood further
 back. The nets are now open to the repairs, which may split them but can't lengthen a stage
-beyond what the ECO's length step then checks.
+beyond what the ECO's length step and the check after the ECO then measure.
 
 The foot's bus registers have no region of their own and are free to stand up the spine, as in
 release 1.0, because a region for them failed global route beside the planned repeaters
@@ -579,11 +580,27 @@ request pins, the trace stops at the first gate, so the figures cover the wires 
 head's logic rather than that logic. Once every segment is traced, the planned trees are followed
 from the bus's nets into their branches off the bus. ``scripts/bus_table.py`` takes the traced
 nets and measures their routed length by layer in the final DEFs, counts the buffers and
-inverters on them, and writes the plan table above and the tables below. A stage is one net, from its driver to the farthest of its loads
-on the segment, measured between the cells' placed corners (lower left). The reach is the longest
-chain of stages from one end of the segment to the other, so it can exceed the straight distance.
+inverters on them, and writes the plan table above and the tables below. A stage is one net, from
+its driver's output pin to the input pin of the farthest of its loads on the segment, as the
+Manhattan distance between the pins' places. ``scripts/stage_pins.tcl`` writes those places from
+both final databases (``build/bus_plan/pins_top.tsv`` and ``pins_bank.tsv``) with the procedures
+that the ECO's length step measures with: the mean of a pin's shapes, and the middle of a port's
+box. A hardened bank's pin is the pin of its abstract in the top. The reach is the longest chain
+of stages from one end of the segment to the other, so it can exceed the straight distance.
 Per-bank rows of the lookup and return buses share the tree and the OR chain, so their lengths
 can't be added up.
+
+The measurement and the ECO's length step see the same nets. ``make bus-plan`` writes the length
+step's stage list again from the top's final database (``flow/cunene_sf/stage_nets.tcl``, into
+``build/bus_plan/stage_nets.tsv``, or reads the list that ``BUS_STAGE_NETS`` names). The list
+holds the nets into and out of the planned repeaters, every net that a walk from a bus's pins
+meets through buffers and gates up to registers, macros, clock gates and ports, the wires
+between the bus's registers and the block's ports, and the long-run group that bears the bus's
+name (the foot's completion fan-out), each with its reach from the driver's pin to the farthest
+load's pin. A traced net of a planned bus that the list lacks is a departure, and a stage that
+measures longer than the list's reach of its net stops the target, since the two would then
+measure differently. The list is a superset: it also holds nets of the buses' logic that no
+segment traces.
 
 The layer shares are measured on the flow's list of long-run nets. Before the parasitics are
 extracted, ``make bus-plan`` runs ``flow/cunene_sf/long_nets.tcl`` on the top's final database and
@@ -627,13 +644,16 @@ files' read data on the recall, as the measurement of release 1.2 did. For the l
 must fail on a list that is missing, cut in the middle of a line or empty, before the
 parasitics, and on one without its header line, with a net listed twice for its bus, or with only
 nets of a bus that is not planned. A list whose names carry DEF escapes and that names one net
-the DEF lacks must give the same plan table, with that net counted as missing.
+the DEF lacks must give the same plan table, with that net counted as missing. The table must
+fail on a pin table that is missing, cut in a line or lacks the output pin of a traced net's
+driver, and on a stage list that gives a traced net a reach of 0.0 um; a stage list without the
+snoop's nets must mark the traced nets that it misses as a departure. Last, the flow's stage
+check must stop on the top's database before the ECO's length step (``eco_slew.odb``) and pass
+on the ECO's last database.
 
 Not measured here: the shift and capture modes (scan segments are timed at the functional period,
 which is stricter than shift), setup of ``scan_en`` (it is false at the functional period in impl
-and constant in every sign-off mode), the paths into the snoop output registers from the head's
-own snoop state (queue fill, credits, read index), which are not part of the bus, the typical
-corner, and the latency bench.
+and constant in every sign-off mode), the typical corner, and the latency bench.
 
 Measured figures
 ----------------

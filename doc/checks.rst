@@ -504,7 +504,23 @@ It stops on a list without its header, on a line that it can't read and on a net
 database lacks, and ``tests/repeaters/run.sh`` shows all three (cases ``headless_list``,
 ``cut_list`` and ``absent_net``). The same test stops the list script on a group of the plan that
 matches no pin (``no_group``).
-On ``top_eco_6`` it finds none of 3,577 ranged nets under their range after the ECO (release 1.4's
-``top_eco_3``: 2 of 3,257, with 0.2 um). The check lists
-and does not fail on such nets, since pin access may leave the range; the figure is reported in
-the bus plan's departures instead.
+On ``top_eco_7`` it finds none of 3,577 ranged nets under their range after the ECO. The check
+lists and does not fail on such nets, since pin access may leave the range; the figure is
+reported in the bus plan's departures instead.
+
+Stage lengths
+-------------
+
+The ECO's length step puts a repeater on every net of the planned buses whose driver's pin
+reaches a load's pin over 98 um away (``TOP_ECO_STAGE_LIMIT``). It takes its nets from the stage
+list of ``flow/cunene_sf/stage_nets.tcl``: the nets into and out of the planned repeaters, every
+net that a walk from a bus's pins meets through buffers and gates up to registers, macros, clock
+gates and ports, the wires between the bus's registers and the block's ports, and the long-run
+group of the bus's name. The steps after it take hold buffers off, size cells and route nets
+again, so ``make top-eco`` writes the list again from the ECO's last database and stops on any
+net over the limit (``build/cunene_sf/eco_stages.txt``). ``make bus-plan`` measures the same
+stages between the same pin places (bus plan document, section Measurement). On ``top_eco_7``
+the list holds 6,798 nets and none reaches over 98 um; the longest reach is 98.0 um (a snoop
+net). ``tests/bus_plan/run.sh`` runs the check on the top's database before the length step
+(``eco_slew.odb``), where it must stop (case ``stages_before_length``), and on the ECO's last
+database, where it must pass.

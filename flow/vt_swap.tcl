@@ -100,7 +100,10 @@ for {set round 1} {$round <= 50} {incr round} {
         error "vt_swap: no instance $name in the database"
       }
       set master [$inst getMaster]
-      if {[$master isSequential] || [string match "clk*" $name] || [string match "*ICG*" [$master getName]]} continue
+      # A cell marked dont_touch, such as a planned repeater of the top's
+      # buses, keeps the cell that its plan names
+      if {[$master isSequential] || [string match "clk*" $name] || [string match "*ICG*" [$master getName]]
+          || [$inst isDoNotTouch]} continue
       set faster [twin $master]
       if {$faster eq ""} continue
       if {[hold_room $name] < $hold_margin} continue

@@ -9,13 +9,19 @@
 # The layer shares cover the flow's long-run nets, listed again from the
 # top's final database unless BUS_LONG_NETS names a list, and the planned
 # repeaters found on each bus must match the placement's repeater table.
+# A stage is measured between the places of its driver's output pin and of
+# its loads' input pins, which scripts/stage_pins.tcl writes from both final
+# databases with the procedures of the ECO's length step, unless
+# BUS_TOP_PINS and BUS_BANK_PINS name other tables. Every traced net of a
+# planned bus must be on the length step's stage list, written again from the
+# top's final database unless BUS_STAGE_NETS names a list.
 
 BUS_DIR ?= build/bus_plan
 BUS_TABLE ?= doc/bus_plan_slack.rst
 BUS_PLAN ?= flow/cunene_sf/bus_plan.json
 BUS_PLAN_TABLE ?= doc/bus_plan_table.rst
 BUS_LAYER_SHARE ?= 90
-BUS_TOP_RUN ?= top_eco_6
+BUS_TOP_RUN ?= top_eco_7
 BUS_BANK_RUN ?= bank_eco_2
 BUS_TOP_NETLIST ?= $(TOP_DIR)/final.v
 BUS_BANK_SPEF ?= $(BUS_DIR)/sf_bank.spef
@@ -23,6 +29,9 @@ BUS_TOP_SPEF ?= $(BUS_DIR)/cunene_sf.spef
 BUS_REPEATERS ?= $(TOP_DIR)/repeaters.tsv
 BUS_LONG_NETS_SCRIPT ?= flow/cunene_sf/long_nets.tcl
 BUS_LONG_NETS ?= $(BUS_DIR)/long_nets.tsv
+BUS_STAGE_NETS ?= $(BUS_DIR)/stage_nets.tsv
+BUS_TOP_PINS ?= $(BUS_DIR)/pins_top.tsv
+BUS_BANK_PINS ?= $(BUS_DIR)/pins_bank.tsv
 
 # scan_en is timed only in impl, where it is free; every other bus in func.
 BUS_SESSIONS := slow:func fast:func slow:impl fast:impl
@@ -51,6 +60,21 @@ bus-plan:
 	  grep '^long_nets:' $(BUS_DIR)/long_nets.log || true; \
 	fi
 	@python3 scripts/bus_table.py --plan $(BUS_PLAN) --check-plan --long-nets $(BUS_LONG_NETS)
+	@if [ "$(BUS_STAGE_NETS)" = "$(BUS_DIR)/stage_nets.tsv" ]; then \
+	  rm -f $(BUS_STAGE_NETS); \
+	  LIBS='$(TOP_SLOW_LIBS)' STAGE_NETS_ODB=$(TOP_DIR)/final.odb BUS_PLAN=$(BUS_PLAN) STAGE_NETS_OUT=$(BUS_STAGE_NETS) \
+	  $(PNR_CMD) flow/cunene_sf/stage_nets.tcl > $(BUS_DIR)/stage_nets.log 2>&1 \
+	  || { tail -5 $(BUS_DIR)/stage_nets.log; echo "bus-plan: FAIL, flow/cunene_sf/stage_nets.tcl did not list the stages"; exit 1; }; \
+	  grep '^stage_nets:' $(BUS_DIR)/stage_nets.log; \
+	fi
+	@for level in top bank; do \
+	  if [ $$level = top ]; then odb=$(TOP_DIR)/final.odb; out=$(BUS_TOP_PINS); else odb=$(BANK_DIR)/final.odb; out=$(BUS_BANK_PINS); fi; \
+	  [ "$$out" = "$(BUS_DIR)/pins_$$level.tsv" ] || continue; \
+	  rm -f $$out; \
+	  ODB_IN=$$odb PINS_OUT=$$out $(PNR_CMD) scripts/stage_pins.tcl > $(BUS_DIR)/pins_$$level.log 2>&1 \
+	  || { tail -5 $(BUS_DIR)/pins_$$level.log; echo "bus-plan: FAIL, scripts/stage_pins.tcl wrote no pin places of $$odb"; exit 1; }; \
+	  grep '^stage_pins:' $(BUS_DIR)/pins_$$level.log; \
+	done
 	@if [ "$(BUS_BANK_SPEF)" = "$(BUS_DIR)/sf_bank.spef" ]; then \
 	  ODB_IN=$(BANK_DIR)/final.odb PARASITICS=extracted RCX_RULES=$(RCX_RULES) SPEF_OUT=$(BUS_BANK_SPEF) \
 	  $(PNR_CMD) scripts/level_parasitics.tcl > $(BUS_DIR)/sf_bank_spef.log 2>&1 \
@@ -83,6 +107,7 @@ bus-plan:
 	  --reports $(foreach session,$(BUS_SESSIONS),$(BUS_DIR)/bus_$(subst :,_,$(session)).txt) \
 	  --wires $(BUS_DIR)/wires_func.tsv $(BUS_DIR)/wires_impl.tsv \
 	  --top-def $(TOP_DIR)/final.def --bank-def $(BANK_DIR)/final.def \
+	  --top-pins $(BUS_TOP_PINS) --bank-pins $(BUS_BANK_PINS) \
 	  --plan $(BUS_PLAN) --plan-out $(BUS_PLAN_TABLE) --layer-share $(BUS_LAYER_SHARE) \
-	  --repeaters $(BUS_REPEATERS) --long-nets $(BUS_LONG_NETS)
+	  --repeaters $(BUS_REPEATERS) --long-nets $(BUS_LONG_NETS) --stage-nets $(BUS_STAGE_NETS)
 	@echo "bus-plan: PASS, tables in $(BUS_TABLE) and $(BUS_PLAN_TABLE)"

@@ -248,6 +248,29 @@ def read_long_nets(path):
     return buses, listed
 
 
+# Stage list of the ECO's length step (flow/cunene_sf/stage_nets.tcl): net,
+# bus and reach in um
+STAGE_COLUMNS = ["net", "bus", "reach_um"]
+
+
+def read_stage_nets(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise TableError(f"{path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != STAGE_COLUMNS:
+        raise TableError(f"{path}: no header line ({' '.join(STAGE_COLUMNS)})")
+    nets = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(STAGE_COLUMNS) or not fields[0] or not re.fullmatch(r"\d+\.\d", fields[2]):
+            raise TableError(f"{path}: unparsed line: {line}")
+        nets[plain(fields[0])] = (fields[1], float(fields[2]))
+    if not nets:
+        raise TableError(f"{path}: lists no net")
+    return nets
+
+
 # DEF: placement, pins and routed length by layer of the wanted nets
 def plain(name):
     return name.replace("\\", "")
@@ -382,13 +405,61 @@ def origin(design, element):
     return (x, y)
 
 
-def segment_figures(key, net_list, cell_list, top, bank, bank_orients):
+# Pin places of a level from scripts/stage_pins.tcl, in um, by net and
+# element: a cell by its name, a pin of a hardened block by block/pin and a
+# port of the level by port:name
+PIN_COLUMNS = ["net", "instance", "pin", "direction", "x_um", "y_um"]
+
+
+def read_pins(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise TableError(f"{path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != PIN_COLUMNS:
+        raise TableError(f"{path}: no header line ({' '.join(PIN_COLUMNS)})")
+    by_net = defaultdict(list)
+    by_element = defaultdict(list)
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if (len(fields) != len(PIN_COLUMNS) or not all(fields[:3]) or fields[3] not in ("input", "output")
+                or not all(re.fullmatch(r"-?\d+\.\d+", value) for value in fields[4:])):
+            raise TableError(f"{path}: unparsed line: {line}")
+        net, instance, pin, direction = (plain(field) for field in fields[:4])
+        place = (direction, float(fields[4]), float(fields[5]))
+        if instance == "port":
+            elements = [f"port:{pin}"]
+        else:
+            elements = [instance, f"{instance}/{pin}"]
+        for element in elements:
+            by_net[(net, element)].append(place)
+            by_element[element].append((pin,) + place)
+    if not by_net:
+        raise TableError(f"{path}: lists no pin")
+    return {"path": path, "by_net": by_net, "by_element": by_element}
+
+
+def pin_place(pins, net, element, direction):
+    """Places of an element's pins on a net, the output pin of a driver or the input pins of a load.
+    A port is an input of its level where it drives the net."""
+    found = pins["by_net"].get((plain(net), plain(element)))
+    if not found:
+        raise TableError(f"{pins['path']}: no pin of {element} on net {net}")
+    if element.startswith("port:"):
+        return [(x, y) for _, x, y in found]
+    chosen = [(x, y) for pin_direction, x, y in found if pin_direction == direction]
+    if not chosen:
+        raise TableError(f"{pins['path']}: {element} has no {direction} pin on net {net}")
+    return chosen
+
+
+def segment_figures(key, net_list, cell_list, top, bank, places):
     level = key[2]
     design = top if level == "top" else bank
-    scale = design["scale"]
     layers = Counter()
     edges = defaultdict(list)
     stages = []
+    net_stages = {}
     longest_stage = (0.0, "")
     for name, driver, loads in net_list:
         local = name.split("/", 1)[1] if level == "bank" else name
@@ -399,15 +470,17 @@ def segment_figures(key, net_list, cell_list, top, bank, bank_orients):
             loads = [load.split("/", 1)[1] for load in loads] or ["port:" + local]
         if not driver:
             raise TableError(f"{' '.join(key)}: net {name} has no driver")
-        start = locate(driver, level, top, bank, bank_orients)
+        pins = places[level]
+        start = pin_place(pins, local, driver, "output")[0]
         longest = 0.0
         for load in loads:
-            end = locate(load, level, top, bank, bank_orients)
-            distance = (abs(end[0] - start[0]) + abs(end[1] - start[1])) * scale
+            distance = max(abs(end[0] - start[0]) + abs(end[1] - start[1])
+                           for end in pin_place(pins, local, load, "input"))
             edges[driver].append((load, distance))
             longest = max(longest, distance)
         if loads:
             stages.append(longest)
+            net_stages[name] = max(longest, net_stages.get(name, 0.0))
             longest_stage = max(longest_stage, (longest, driver))
 
     # Longest placed path through the segment's stages
@@ -445,6 +518,7 @@ def segment_figures(key, net_list, cell_list, top, bank, bank_orients):
         "stages": stages,
         "longest_stage": longest_stage,
         "reach": longest_path,
+        "net_stages": net_stages,
     }
 
 
@@ -506,16 +580,20 @@ def station_rows(top):
     return rows
 
 
-def reset_stage_rows(top, bank):
+def reset_stage_rows(top, pins):
     rows = []
     for index in range(8):
         name = f"u_clock_reset.bank_rst_n[{index}]"
         found = [cell for cell in top["components"] if cell.startswith(name)]
         if len(found) != 1:
             raise TableError(f"{len(found)} registers named {name} in the top DEF")
-        x, y = origin(top, found[0])
-        pin_x, pin_y = locate(f"u_bank{index}/rst_n", "top", top, bank, {})
-        rows.append((f"u_bank{index}", (abs(x - pin_x) + abs(y - pin_y)) * top["scale"]))
+        outputs = [(x, y) for _, direction, x, y in pins["by_element"].get(found[0], []) if direction == "output"]
+        bank_pin = [(x, y) for _, _, x, y in pins["by_element"].get(f"u_bank{index}/rst_n", [])]
+        if len(outputs) != 1 or len(bank_pin) != 1:
+            raise TableError(f"{pins['path']}: {len(outputs)} output pins of {found[0]} and "
+                             f"{len(bank_pin)} places of u_bank{index}/rst_n")
+        (x, y), (pin_x, pin_y) = outputs[0], bank_pin[0]
+        rows.append((f"u_bank{index}", abs(x - pin_x) + abs(y - pin_y)))
     return rows
 
 
@@ -689,6 +767,8 @@ def main():
     parser.add_argument("--wires", nargs="+")
     parser.add_argument("--top-def")
     parser.add_argument("--bank-def")
+    parser.add_argument("--top-pins", help="pin places of the top, from scripts/stage_pins.tcl")
+    parser.add_argument("--bank-pins", help="pin places of the bank, from scripts/stage_pins.tcl")
     parser.add_argument("--source", help="layout runs and commit, for the first line")
     parser.add_argument("--out")
     parser.add_argument("--plan-out", help="plan against built figures")
@@ -696,6 +776,7 @@ def main():
                         help="least share of a bus's routed length on its planned layers, percent")
     parser.add_argument("--repeaters", help="repeater table of the placement")
     parser.add_argument("--long-nets", help="long-run nets of the flow, with their buses and layer ranges")
+    parser.add_argument("--stage-nets", help="stage list of the ECO's length step, from the final database")
     arguments = parser.parse_args()
     plan = read_plan(arguments.plan)
     if arguments.check_plan:
@@ -705,12 +786,13 @@ def main():
             print(f"bus_table: {sum(listed.values())} long-run nets in {arguments.long_nets}, "
                   + ", ".join(f"{bus} {count}" for bus, count in sorted(listed.items())))
         return
-    for option in ("reports", "wires", "top_def", "bank_def", "source", "out", "plan_out", "layer_share",
-                   "repeaters", "long_nets"):
+    for option in ("reports", "wires", "top_def", "bank_def", "top_pins", "bank_pins", "source", "out", "plan_out", "layer_share",
+                   "repeaters", "long_nets", "stage_nets"):
         if getattr(arguments, option) is None:
             parser.error(f"--{option.replace('_', '-')} is required")
     table_counts = read_repeater_table(arguments.repeaters, plan)
     long_nets, listed = read_long_nets(arguments.long_nets)
+    stage_nets = read_stage_nets(arguments.stage_nets)
 
     # Slack by segment, corner and mode
     slacks = defaultdict(dict)
@@ -747,12 +829,12 @@ def main():
     top = read_def(arguments.top_def, top_wanted)
     bank = read_def(arguments.bank_def, bank_wanted)
 
-    bank_orients = {}
-    figures = {key: segment_figures(key, nets[key], cells[key], top, bank, bank_orients) for key in segments}
+    places = {"top": read_pins(arguments.top_pins), "bank": read_pins(arguments.bank_pins)}
+    figures = {key: segment_figures(key, nets[key], cells[key], top, bank, places) for key in segments}
 
     out = []
-    out.append(f".. Generated by scripts/bus_table.py (make bus-plan) from the reports of scripts/bus_slack.tcl "
-               f"and the final DEFs, {arguments.source}. Do not edit.")
+    out.append(f".. Generated by scripts/bus_table.py (make bus-plan) from the reports of scripts/bus_slack.tcl, "
+               f"the final DEFs and the pin places of the final databases, {arguments.source}. Do not edit.")
     out.append("")
     out.append(".. list-table:: Routed slack per segment in ps, flat over both levels with extracted wires, "
                "func mode (scan_en in impl)")
@@ -847,12 +929,13 @@ def main():
         out.append(f"     - {x_low:.1f} to {x_high:.1f}")
         out.append(f"     - {y_low:.1f} to {y_high:.1f}")
     out.append("")
-    out.append(".. list-table:: Distance from each bank's last reset stage to its ``rst_n`` pin, um")
+    out.append(".. list-table:: Distance from the output pin of each bank's last reset stage to the bank's ``rst_n`` "
+               "pin, um")
     out.append("   :header-rows: 1")
     out.append("")
     out.append("   * - bank")
     out.append("     - distance")
-    for bank_name, distance in reset_stage_rows(top, bank):
+    for bank_name, distance in reset_stage_rows(top, places["top"]):
         out.append(f"   * - {bank_name}")
         out.append(f"     - {distance:.1f}")
     out.append("")
@@ -865,7 +948,8 @@ def main():
     # Plan against the built figures
     plan_out = []
     plan_out.append(f".. Generated by scripts/bus_table.py (make bus-plan) from {arguments.plan}, the reports of "
-                    f"scripts/bus_slack.tcl and the final DEFs, {arguments.source}. Do not edit.")
+                    f"scripts/bus_slack.tcl, the final DEFs and the pin places of the final databases, {arguments.source}. "
+                    f"Do not edit.")
     plan_out.append("")
     plan_out.append(".. list-table:: Plan and built figures of each long bus, top level, departures in bold")
     plan_out.append("   :header-rows: 1")
@@ -888,6 +972,24 @@ def main():
         plan_out.append(f"   * - {result['row'][0]}")
         plan_out.extend(f"     - {cell}" for cell in result["row"][1:])
         departures.extend(f"{bus}: {text}" for text in result["departures"])
+    # The nets that the ECO's length step kept within its limit against the
+    # measured ones: every traced net of a planned bus must be on its list,
+    # and no measured stage may be longer than the list's reach of its net
+    unlisted = []
+    for key in keys:
+        if key[2] != "top" or key[0] not in plan:
+            continue
+        for name, stage in figures[key]["net_stages"].items():
+            entry = stage_nets.get(plain(name))
+            if entry is None:
+                unlisted.append((stage, name, key[0]))
+            elif stage > entry[1] + 0.05:
+                raise TableError(f"{arguments.stage_nets}: {name} reaches {entry[1]:.1f} um there and its "
+                                 f"stage on {key[0]} {key[1]} measures {stage:.1f} um here")
+    if unlisted:
+        stage, name, bus = max(unlisted)
+        departures.append(f"stages: {len(set(item[1] for item in unlisted))} traced nets of the planned buses are "
+                          f"not on the length step's stage list, the longest {name} ({bus}, {stage:.1f} um)")
     if through and any(planned["feedthrough"] == "none" for planned in plan.values()):
         departures.append(f"bank: {through} nets of the bank's final DEF join two of its pins")
     plan_out.append("")
@@ -915,6 +1017,13 @@ def main():
         plan_out.append(f"     - {result['measured']}")
         plan_out.append(f"     - {result['elsewhere']}")
         plan_out.append(f"     - {number(result['length'])}")
+    plan_out.append("")
+    reach, widest = max((entry[1], name) for name, entry in stage_nets.items())
+    missing = len(set(item[1] for item in unlisted))
+    coverage = "every traced net of a planned bus is on it" if not missing else f"{missing} traced nets are not on it"
+    plan_out.append(f"The length step's stage list, written again from the top's final database, names "
+                    f"{len(stage_nets)} nets of the planned buses; {coverage}. Its longest reach is "
+                    f"{reach:.1f} um (``{widest}``, {stage_nets[widest][0]}).")
     plan_out.append("")
     plan_out.append(f"The list names {len(long_nets)} nets, of which {len(absent) or 'none'} "
                     f"{'is' if len(absent) == 1 else 'are'} missing from the top's final DEF.")

@@ -4,11 +4,12 @@
 # repairs buffer the long control nets that the plan leaves to them (more
 # than 24 loads) and the nets beyond the plan's gates with small buffers,
 # and some of those stages reach 150 to 200 um (top_route_16: net3581 of the
-# snoop, 184.5 um). Each long-run net of the seven buses whose driver reaches
-# a load more than ECO_STAGE_LIMIT um away gets a repeater on the way to
-# those loads, halfway or at most ECO_STAGE_STEP um from its driver, for up
-# to four rounds. Only the new repeaters are placed, and only the changed
-# nets are routed again.
+# snoop, 184.5 um). Each net of the seven buses' stage list (stage_nets.tcl,
+# the nets that make bus-plan measures and the rest of the buses' logic)
+# whose driver reaches a load more than ECO_STAGE_LIMIT um away gets a
+# repeater on the way to those loads, halfway or at most ECO_STAGE_STEP um
+# from its driver, for up to four rounds. Only the new repeaters are placed,
+# and only the changed nets are routed again.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -32,25 +33,15 @@ set report [open $::env(ECO_REPORT) w]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source [file join [file dirname [info script]] long_nets.tcl]
+source [file join [file dirname [info script]] stage_nets.tcl]
 
-# Listed nets of the planned buses over the limit, from the stage's own list
-set buses [lmap bus [dict get [read_bus_plan $::env(BUS_PLAN)] buses] {dict get $bus name}]
-
+# Nets of the planned buses over the limit, from the stage list. Each round
+# also lists the long-run nets, whose layer ranges the router takes.
 proc long_stages {stage limit} {
-  global buses
   range_long_nets $stage
-  set channel [open $::env(LONG_NETS_OUT)]
-  set lines [lrange [split [string trim [read $channel]] \n] 1 end]
-  close $channel
-  set found {}
-  foreach line $lines {
-    lassign [split $line \t] name bus kind reach
-    if {$reach > $limit && $bus in $buses} {
-      lappend found [list $name $bus $reach]
-    }
-  }
-  return $found
+  set nets [write_stage_nets [ord::get_db_block] $::env(BUS_PLAN) \
+    [file join $::env(LONG_NETS_DIR) stage_nets_$stage.tsv]]
+  return [stages_over $nets $limit]
 }
 
 set index 0

@@ -249,16 +249,18 @@ $(TOP_DIR)/eco_layers.txt: $(TOP_DIR)/eco.odb flow/cunene_sf/layer_check.tcl
 # target at the slow corner, 20 ps under the constraints' 320 ps, since the
 # routed wires read a little slower than the global route's estimate that the
 # last repair saw. The length step puts a repeater on each net of the seven
-# buses whose driver reaches a load over 98 um away, which the plan left to
-# the repairs. The hold step puts a delay buffer ahead of each endpoint under
-# 5 ps at the fast corner whose setup slack is over 30 ps. The threshold step
-# moves cells of paths under 25 ps of setup slack to a faster flavour of the
-# same footprint, RVT to LVT and LVT to SLVT, so that no wire moves. The setup
-# step takes hold buffers off what is left where the fast hold keeps 20 ps,
-# sizes up its cells, puts a buffer ahead of the clock pin of a register that
-# an input still reaches too late, and routes the changed nets again. The 25 ps cover the
-# port budgets' reference pin, which flat timing finds about 16 ps later than
-# the top's own sessions do.
+# buses' stage list (flow/cunene_sf/stage_nets.tcl) whose driver's pin reaches
+# a load's pin over 98 um away, which the plan left to the repairs. The hold
+# step puts a delay buffer ahead of each endpoint under 5 ps at the fast
+# corner whose setup slack is over 30 ps. The threshold step moves cells of
+# paths under 25 ps of setup slack to a faster flavour of the same footprint,
+# RVT to LVT and LVT to SLVT, so that no wire moves, and passes by the planned
+# repeaters, which keep their plan's cell. The setup step takes hold buffers
+# off what is left where the fast hold keeps 20 ps, sizes up its cells, puts a
+# buffer ahead of the clock pin of a register that an input still reaches too
+# late, and routes the changed nets again. The 25 ps cover the port budgets'
+# reference pin, which flat timing finds about 16 ps later than the top's own
+# sessions do.
 TOP_ECO_SLEW_TARGET ?= 300
 TOP_ECO_BUFFER ?= BUFx4f_ASAP7_75t_L
 TOP_ECO_STAGE_LIMIT ?= 98
@@ -274,9 +276,9 @@ TOP_ECO_HOLD_FLOOR ?= 20
 TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_SKEW_ROOM ?= 30
 TOP_ECO_SETTINGS = $(TOP_ECO_SLEW_TARGET) $(TOP_ECO_BUFFER) $(TOP_ECO_STAGE_LIMIT) $(TOP_ECO_STAGE_STEP) $(TOP_ECO_BUFFER_LENGTH) $(TOP_ECO_HOLD_TARGET) $(TOP_ECO_SETUP_FLOOR) $(TOP_ECO_HOLD_BUFFER) $(TOP_ECO_VT_STEPS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_VT_HOLD_MARGIN) $(TOP_ECO_HOLD_FLOOR) $(TOP_ECO_SKEW_BUFFER) $(TOP_ECO_SKEW_ROOM)
-$(eval $(call content_stamp,$(TOP_DIR)/eco.hash,$(TOP_DIR)/routed.odb $(TOP_CONFIG) flow/cunene_sf/slew_eco.tcl flow/cunene_sf/length_eco.tcl flow/cunene_sf/hold_eco.tcl flow/vt_swap.tcl flow/cunene_sf/setup_eco.tcl flow/extract_wires.tcl $(TOP_SDC) flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json $(TOP_LAYER_RANGES),$(TOP_ECO_SETTINGS)))
+$(eval $(call content_stamp,$(TOP_DIR)/eco.hash,$(TOP_DIR)/routed.odb $(TOP_CONFIG) flow/cunene_sf/slew_eco.tcl flow/cunene_sf/length_eco.tcl flow/cunene_sf/stage_nets.tcl flow/cunene_sf/hold_eco.tcl flow/vt_swap.tcl flow/cunene_sf/setup_eco.tcl flow/extract_wires.tcl $(TOP_SDC) flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json $(TOP_LAYER_RANGES),$(TOP_ECO_SETTINGS)))
 
-top-eco: $(TOP_DIR)/eco_drc.txt $(TOP_DIR)/eco_report.txt $(TOP_DIR)/eco_layers.txt
+top-eco: $(TOP_DIR)/eco_drc.txt $(TOP_DIR)/eco_report.txt $(TOP_DIR)/eco_layers.txt $(TOP_DIR)/eco_stages.txt
 
 TOP_ECO_ENV = SDC_MODE=func SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' SDC_IN=$(TOP_SDC) \
   BUS_PLAN=flow/cunene_sf/bus_plan.json LONG_NETS_DIR=$(TOP_DIR) \
@@ -328,6 +330,18 @@ $(TOP_DIR)/eco_drc.txt: $(TOP_DIR)/eco.odb scripts/drc_markers.py signoff/pendin
 	mv $@.new $@
 	@cat $@
 
+# Stages of the planned buses after the ECO's last step. The steps after the
+# length step take hold buffers off, size cells and route nets again, so the
+# stage list of the final ECO database is measured again against the length
+# step's limit, and a net over it stops the build.
+$(TOP_DIR)/eco_stages.txt: $(TOP_DIR)/eco.odb flow/cunene_sf/stage_nets.tcl flow/cunene_sf/long_nets.tcl flow/cunene_sf/bus_plan.tcl flow/cunene_sf/bus_plan.json
+	@rm -f $@ $@.log
+	LIBS='$(TOP_SLOW_LIBS)' STAGE_NETS_ODB=$< BUS_PLAN=flow/cunene_sf/bus_plan.json STAGE_NETS_OUT=$(TOP_DIR)/stage_nets_eco.tsv \
+	STAGE_LIMIT=$(TOP_ECO_STAGE_LIMIT) $(PNR_CMD) flow/cunene_sf/stage_nets.tcl > $@.log 2>&1 \
+	  || { grep '^stage_nets:\|rror' $@.log | tail -12; exit 1; }
+	grep '^stage_nets:' $@.log > $@
+	@cat $@
+
 # Timing of the top after the ECO, on extracted wires, which the slack gate reads
 $(TOP_DIR)/eco_report.txt: $(TOP_DIR)/eco.odb
 	SDC_MODE=func EXTRACT=1 CLOCK_TREE_BUILT=1 SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' \
@@ -342,7 +356,7 @@ $(TOP_DIR)/eco_report.txt: $(TOP_DIR)/eco.odb
 TOP_FINAL_SOURCE ?= $(TOP_DIR)/eco.odb
 $(eval $(call content_stamp,$(TOP_DIR)/final.hash,$(TOP_FINAL_SOURCE) $(TOP_CONFIG) $(TOP_LATE_CONFIG),$(FLOW_DONT_USE) $(TOP_BANK_GDS)))
 
-top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png $(TOP_DIR)/routed_repeaters.txt $(TOP_DIR)/routed_layers.txt $(TOP_DIR)/eco_layers.txt $(TOP_DIR)/eco_report.txt
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/routed.png $(TOP_DIR)/routed_repeaters.txt $(TOP_DIR)/routed_layers.txt $(TOP_DIR)/eco_layers.txt $(TOP_DIR)/eco_stages.txt $(TOP_DIR)/eco_report.txt
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.hash $(TOP_BANK_GDS) | $(TOP_FINAL_SOURCE:.odb=_drc.txt)
 	mkdir -p $(TOP_RESULTS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The bus plan must fail on a bus it can't find, a missing parasitics file, a cut report, a bad plan file, a trunk or corridor off the floorplan, planned repeaters that the repeater table doesn't match and a long-run list that is missing, cut or empty, and pass on the real layouts
+# The bus plan must fail on a bus it can't find, a missing parasitics file, a cut report, a bad plan file, a trunk or corridor off the floorplan, planned repeaters that the repeater table doesn't match, a long-run list that is missing, cut or empty, a pin table that is missing, cut or lacks a driver, and a stage list that gives a net a shorter reach than its measured stage; it must mark the traced nets that the stage list misses, the flow's stage check must stop on the database before the ECO's length step, and the target must pass on the real layouts
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -76,7 +76,8 @@ must_fail no_plan "absent.json is missing" \
 head -n -3 $normal/bus_slow_func.txt > "$work/cut.txt"
 table_args=(--wires $normal/wires_func.tsv $normal/wires_impl.tsv --top-def build/cunene_sf/final.def
             --bank-def build/sf_bank/final.def --source test --layer-share 90
-            --repeaters build/cunene_sf/repeaters.tsv --long-nets $normal/long_nets.tsv)
+            --repeaters build/cunene_sf/repeaters.tsv --long-nets $normal/long_nets.tsv
+            --top-pins $normal/pins_top.tsv --bank-pins $normal/pins_bank.tsv --stage-nets $normal/stage_nets.tsv)
 plan=flow/cunene_sf/bus_plan.json
 reports=($normal/bus_slow_func.txt $normal/bus_fast_func.txt $normal/bus_slow_impl.txt $normal/bus_fast_impl.txt)
 must_fail cut_report "cut short" python3 scripts/bus_table.py --out "$work/cut.rst" "${table_args[@]}" \
@@ -268,8 +269,59 @@ else
   failed=1
 fi
 
+# Pin places: a table that is missing, one cut in the middle of a line, and
+# one without the output pin of the driver of the first traced net
+must_fail no_pins "absent_pins.tsv: No such file" \
+  python3 scripts/bus_table.py --out "$work/no_pins.rst" "${table_args[@]}" --plan $plan \
+  --plan-out "$work/no_pins_plan.rst" --reports "${reports[@]}" --top-pins "$work/absent_pins.tsv"
+{ head -n 5000 $normal/pins_top.tsv; sed -n 5001p $normal/pins_top.tsv | cut -f1-4 | tr -d '\n'; } > "$work/cut_pins.tsv"
+must_fail cut_pins "cut_pins.tsv: unparsed line" \
+  python3 scripts/bus_table.py --out "$work/cut_pins.rst" "${table_args[@]}" --plan $plan \
+  --plan-out "$work/cut_pins_plan.rst" --reports "${reports[@]}" --top-pins "$work/cut_pins.tsv"
+read -r first_net first_driver < <(awk -F'\t' '$1 == "net" && $4 == "top" && $6 !~ /^port:/ { print $5, $6; exit }' \
+  $normal/wires_func.tsv)
+awk -F'\t' -v net="$first_net" -v driver="$first_driver" '!($1 == net && $4 == "output")' $normal/pins_top.tsv \
+  > "$work/driverless_pins.tsv"
+must_fail driverless_pins "no pin of $first_driver on net $first_net" \
+  python3 scripts/bus_table.py --out "$work/driverless_pins.rst" "${table_args[@]}" --plan $plan \
+  --plan-out "$work/driverless_pins_plan.rst" --reports "${reports[@]}" --top-pins "$work/driverless_pins.tsv"
+
+# Stage lists: one without the snoop's nets, whose traced nets are marked,
+# and one that gives the first traced net a reach of 0.0 um
+awk -F'\t' '$2 != "snoop"' $normal/stage_nets.tsv > "$work/no_snoop_stages.tsv"
+if python3 scripts/bus_table.py --out "$work/no_snoop_stages.rst" "${table_args[@]}" --plan $plan \
+     --plan-out "$work/no_snoop_stages_plan.rst" --reports "${reports[@]}" --stage-nets "$work/no_snoop_stages.tsv" \
+     > "$work/no_snoop_stages.log" 2>&1 \
+   && grep -q '^- stages: [0-9]* traced nets of the planned buses are not on the length step' "$work/no_snoop_stages_plan.rst"; then
+  echo "PASS stage list without the snoop: $(grep -o '^- stages: [0-9]* traced nets' "$work/no_snoop_stages_plan.rst")"
+else
+  echo "FAIL stage list without the snoop: no departure marked ($(grep -m1 'bus_table:' "$work/no_snoop_stages.log"))"
+  failed=1
+fi
+awk -F'\t' -v OFS='\t' -v net="$first_net" '$1 == net { $3 = "0.0" } { print }' $normal/stage_nets.tsv \
+  > "$work/short_stages.tsv"
+must_fail short_stages "$first_net reaches 0.0 um there" \
+  python3 scripts/bus_table.py --out "$work/short_stages.rst" "${table_args[@]}" --plan $plan \
+  --plan-out "$work/short_stages_plan.rst" --reports "${reports[@]}" --stage-nets "$work/short_stages.tsv"
+
+# The flow's stage check after the ECO: the database before the length step
+# holds stages over the limit, and the ECO's last database none
+libs=$(run_make -s print-top-slow-libs)
+stage_check() {
+  LIBS="$libs" STAGE_NETS_ODB=$1 BUS_PLAN=$plan STAGE_NETS_OUT="$work/$2.tsv" STAGE_LIMIT=98 \
+    $(run_make -s print-pnr-cmd) flow/cunene_sf/stage_nets.tcl
+}
+must_fail stages_before_length "nets of the planned buses reach over 98 um" stage_check build/cunene_sf/eco_slew.odb before_length
+if stage_check build/cunene_sf/eco.odb after_eco > "$work/after_eco.log" 2>&1; then
+  echo "PASS stage check after the ECO: $(grep -m1 '^stage_nets: no net' "$work/after_eco.log")"
+else
+  echo "FAIL stage check after the ECO: $(grep -m1 'stage_nets:.*over\|rror' "$work/after_eco.log")"
+  failed=1
+fi
+
 for table in cut renamed missing garbled no_plan cut_plan_make off_die over_banks no_repeaters short_repeaters \
-             relabelled_wires cut_repeaters no_nets cut_nets empty_nets headless_nets twice_nets unplanned_nets; do
+             relabelled_wires cut_repeaters no_nets cut_nets empty_nets headless_nets twice_nets unplanned_nets \
+             no_pins cut_pins driverless_pins short_stages; do
   for file in "$work/$table.rst" "$work/${table}_plan.rst"; do
     [ -e "$file" ] && { echo "FAIL the $table case wrote $file"; failed=1; }
   done
