@@ -132,3 +132,4 @@ top_route_17,2026-12-26,cunene_sf,route,-0.3,-0.3,8.8,219,0,9061.8,58818,87.9,"o
 top_eco_4,2026-12-26,cunene_sf,eco,-0.5,-0.5,8.7,,0,,,,"on top_route_17: slew none, length 42 repeaters, hold none; req_ready -1.6 ps; threshold step (RVT to LVT, LVT to SLVT) 13 cells, -0.5 ps; not kept"
 top_eco_5,2026-12-26,cunene_sf,eco,7.4,0.0,8.6,,0,,,,"as top_eco_4 with a setup step sizing 68 cells; sign-off slack alone +2.7 / +9.5 ps; flat timing -6.5 ps (req_addr into hit_ahead) and -5.6 ps (acknowledge inputs); not kept"
 top_eco_6,2026-12-26,cunene_sf,eco,5.7,0.0,5.3,,0,9074.1,58861,87.9,"threshold and setup steps to 25 ps: 60 threshold swaps (48 acknowledge hold buffers to LVT), 15 cells sized, a clock delay ahead of hit_ahead; flat timing +3.6 / +5.3 ps; final DEF ccf665ff915e"
+top_eco_7,2026-12-26,cunene_sf,eco,5.6,0.0,5.3,,0,9075.1,58865,87.9,"as top_eco_6 with the length step on the stage list, measured pin to pin: 46 repeaters, the 4 more on two snoop nets from the recall register (102.4 and 100.5 um) and two completion nets (139.3 and 107.0 um); 61 threshold swaps that pass by the planned repeaters, 15 cells sized, a clock delay ahead of hit_ahead; no stage of the planned buses over 98 um after the ECO; flat timing +3.6 / +5.3 ps; final DEF 94c412e5b3fb"
