@@ -25,7 +25,7 @@ check-tests:
 	tests/equiv_final/run.sh
 
 # Pin table of the integration notes, from the top's final DEF
-PIN_TABLE_RUN ?= top_eco_6
+PIN_TABLE_RUN ?= top_eco_7
 
 pin-table:
 	python3 scripts/pin_table.py $(TOP_DIR)/final.def $(PIN_TABLE_RUN) doc/integration_pins.rst
