@@ -7,15 +7,18 @@ north end, and the AXI4-Lite master, the resets and the tester on its west edge.
 does at its ports is in the interface document (*Cunene-SF interface*), and how it is built is in
 the design plan (*Cunene-SF design plan*) and the floorplan document (*Floorplan*).
 
-Release 1.5 is the top of run ``top_eco_6`` (the ECO on ``top_route_17``) with the banks of run
-``bank_eco_2``. It changes the foot's RTL, so that a replay is checked in the cycle after it
-becomes replay-ready, and not the outline, the bumps or the bank. The flow places the west pins
-and the channel's pins by their registers, so some of them moved by up to 26 um along their edges
-(the pin table below is release 1.5's). The clock arrivals below are release 1.5's too. The other figures belong to the layout of release 1.4, the
+Release 1.6 is the top of run ``top_eco_7`` (the ECO on ``top_route_17``) with the banks of run
+``bank_eco_2``. It changes only the top's ECO, which puts four more repeaters on the long buses
+(bus plan document, section Departures and their causes); the RTL, the pins, the outline, the
+bumps and the bank are those of release 1.5. Release 1.5 changed the foot's RTL, so that a replay
+is checked in the cycle after it becomes replay-ready, and not the outline, the bumps or the bank.
+The flow places the west pins and the channel's pins by their registers, so some of them moved
+in release 1.5 by up to 26 um along their edges (the pin table below is release 1.6's). The clock
+arrivals below are release 1.6's too. The other figures belong to the layout of release 1.4, the
 top of run ``top_eco_3``, unless another release's figure is named (release 1.3: top
 ``top_eco_1``; release 1.2: top ``top_route_12``; release 1.1: top ``top_route_11``, banks
-``bank_eco_1``; release 1.0: top ``top_route_4``), and were not measured again on release 1.5's
-top except where the text says so. Release 1.4 changed only how the top's long buses are routed (bus plan document, section Layers): the outline, the
+``bank_eco_1``; release 1.0: top ``top_route_4``), and were not measured again on the tops of
+releases 1.5 and 1.6 except where the text says so. Release 1.4 changed only how the top's long buses are routed (bus plan document, section Layers): the outline, the
 pins, the bumps and the bank are those of release 1.3, which lowered the foot band from 49.92 to
 30.528 um and took the slice from 201,107 to 191,960 um2. Release 1.2 gated the clocks of the
 banks' macros and of the head's register files, which took the slice from 469.6 mW to 279.5 mW at
@@ -195,26 +198,27 @@ tree allows, at every corner. A neighbour clocked near the pin's time instead wo
 the slice's outputs and hold on its inputs, and nothing in the slice's own sign-off would show it.
 
 The arrivals below are measured from the edge at the slice's ``clk`` pin by ``make port-clock`` on
-the final top of ``top_eco_6`` (release 1.5), with its extracted wires and each bank as its
-timing view of the corner. Release 1.4 (``top_eco_3``) gave 554.0, 424.6 and 350.7 ps for
+the final top of ``top_eco_7`` (release 1.6), with its extracted wires and each bank as its
+timing view of the corner. Release 1.5 (``top_eco_6``) gave 541.5, 416.0 and 344.6 ps for
+``clk``, release 1.4 (``top_eco_3``) 554.0, 424.6 and 350.7 ps for
 ``clk``, release 1.3 (``top_eco_1``) 542.3, 417.5 and 346.4 ps for
 ``clk``, release 1.2 (``top_route_12``) 559.8, 430.3 and 356.8 ps, and release 1.1
 (``top_route_11``) 568.0, 437.2 and 362.6 ps.
 
-.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_eco_6``)
+.. list-table:: Mean clock arrival at the slice's registers (``make port-clock``, run ``top_eco_7``)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``clk_axi``
    * - slow
-     - 541.5 ps
+     - 541.4 ps
      - 530.3 ps
    * - typical
      - 416.0 ps
      - 409.0 ps
    * - fast
-     - 344.6 ps
+     - 344.5 ps
      - 340.6 ps
 
 The figures change with every layout of the slice, and those of the released layout are the ones
@@ -581,14 +585,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into ``build/handoff/<level>/`` from the final
-layouts (``bank_eco_2`` and ``top_eco_6`` in release 1.5): ``<level>.gds`` and ``<level>.v``, copies of the
+layouts (``bank_eco_2`` and ``top_eco_7`` in release 1.6): ``<level>.gds`` and ``<level>.v``, copies of the
 final GDS and netlist; ``<level>.lef``, the abstract; ``<level>_slow.lib``, ``_typical.lib`` and
 ``_fast.lib``, each written in a session with that corner's libraries alone, the top's with the
 bank's view of the same corner; ``<level>_slow.spef``, ``_typical.spef`` and ``_fast.spef``; and
 ``<level>_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``. The bank's Liberty files are the ones
 that the top was built against. With the kit's one set of extraction rules the bank's three SPEFs
-are the same, and the top's differ only where a pin splits a wire (10 and 201 of 3,871,576 lines
-at typical and fast on ``top_eco_6``, in the release clone of release 1.5), with the same
+are the same, and the top's differ only where a pin splits a wire (10 and 203 of 3,871,882 lines
+at typical and fast on ``top_eco_7``, ``make handoff`` in the working copy), with the same
 capacitance on every net. The top's abstract
 is 464.076 by 413.64 um (``SIZE 464.076 BY 413.64`` in its LEF), and its pins stand as in the
 table above. The SDCs stand alone: each port budget counts from the clock
