@@ -106,15 +106,16 @@ checks-listed:
 	$(MAKE) --no-print-directory vt-share utilization port-clock channel-cells
 	$(MAKE) --no-print-directory flat-timing || { grep -q '^flat_timing ' signoff/pending && echo "flat-timing failed, listed in signoff/pending"; }
 
-# Every level from a clean build to GDS, the project's checks, then the whole
-# sign-off of the bank before the top, whose levels check reads the bank's run
+# Every level from a clean build to GDS, the project's checks and the bus
+# plan's measurement (which rewrites its tables in doc/), then the whole
+# sign-off of the bank before the top, whose levels check reads the bank's run.
 # Cores are pinned, so that a run repeats its figures. SIGNOFF_FLAGS passes
 # --record after a change that moves the figures, or --release for a release.
 SIGNOFF_BANK_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 
-signoff: final views top-final slack-gate check-floorplan sims checks
+signoff: final views top-final slack-gate check-floorplan sims checks bus-plan
 	$(SIGNOFF) run $(BANK_SIGNOFF) -j $(SIGNOFF_BANK_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
 
