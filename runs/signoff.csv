@@ -17,7 +17,7 @@ cunene_sf,timed_endpoints,66779
 cunene_sf,wire_length_um,717684
 sf_bank,bench_recall_latency_cycles,4
 sf_bank,bench_request_latency_cycles,9
-sf_bank,bench_requests_per_kcycle,995
+sf_bank,bench_requests_per_kcycle,994
 sf_bank,cell_area_um2,1709.46
 sf_bank,core_area_um2,19881.5
 sf_bank,die_area_um2,19881.5
@@ -25,7 +25,7 @@ sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
 sf_bank,hold_slack_ns,0.009946
 sf_bank,period_ns,0.83333
-sf_bank,power_mw,30.6346
+sf_bank,power_mw,30.5135
 sf_bank,setup_slack_ns,0.016027
 sf_bank,synth_cells,9966
 sf_bank,timed_endpoints,14172
