@@ -74,5 +74,8 @@ The check lines of the release run are in ``runs/release_1_6_sf_bank.txt`` and
 Not run in the release clone: ``make check-tests`` (run in the working copy on the same layouts,
 all ten scripts passing), ``make handoff check-handoff`` (working copy, 18 of 18 sessions),
 ``make equiv`` (working copy, four proofs) and ``make model`` (working copy). The top's ``drc``
-check ran the deck on the sign-off command's own draw of 395 windows; the other windows of the die
-were not checked.
+check ran the deck on the sign-off command's own draw of 395 windows. After the release, the
+working copy on the same layout ran ``signoff run signoff/cunene_sf.toml --only drc --seed 23 -j 12``,
+which passed on another draw of 395 windows (372,647 markers in the 16 rules that stock blocks
+break too, not judged). The draws may share windows, and the rest of the die's windows were not
+checked.

@@ -232,8 +232,10 @@ the same digests, and the release run repeated the project's checks and `make bu
   the sign-off command does for a die of this size. Release 1.2's draw with seed 11 was stopped
   after 170 of 414 windows with no verdict. Release 1.3's draw with seed 13 and release 1.4's
   with seed 17, each in its release clone, passed on their 395 windows (`runs/release_1_3.rst`,
-  `runs/release_1_4.rst`); the layouts of releases 1.5 and 1.6 were checked only by their release
-  runs' own draws, and the rest of the die's windows were not checked.
+  `runs/release_1_4.rst`); release 1.5's layout was checked only by its release run's own draw.
+  Release 1.6's passed on the release run's draw and on a second draw with seed 23 in the working
+  copy (`signoff run --only drc --seed 23`, 1,408 s); the two draws may share windows, so together
+  they cover at most 790 of the 1,974, and the rest were not checked.
 - Each bank counts at the top with the power of bank 6's own run. The lookup duty of all eight
   banks is measured at the top (0.107 to 0.118), but the other banks' macro writes are not.
 - Mutant survivors that no test at the ports reaches are listed in `doc/verification.rst`.
