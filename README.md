@@ -150,7 +150,7 @@ the same digests, and the release run repeated the project's checks and `make bu
 | top sign-off, every check | SIGNOFF PASS | PASS (30 checks, release bars) | the same release run, `runs/release_1_6_cunene_sf.txt` |
 | top setup / hold, every mode | >= 0 | +11.9 ps / +5.3 ps | same run (`slack`) |
 | top IR drop | <= 2.0% | 0.91% VDD, 1.02% VSS (7.1 mV), 200 bumps | same run (`ir`) |
-| top DRC | no marker beyond a stock block's | no judged marker on the 395 windows checked | same run (`drc`) |
+| top DRC | no marker beyond a stock block's | no judged marker on the 395 windows checked, nor on a second draw of 395 (seed 23) | same run (`drc`); `signoff run --only drc --seed 23` in the working copy |
 | top power (locked goal) | <= 330 mW | 281.8 mW | same run (`power`, `goals`), banks at 30.51 mW each from their own run |
 | top die area (locked goal) | <= 192,000 um2 | 191,960.4 um2 (464.076 x 413.64 um) | sign-off `goals` |
 | flat timing across both levels, slow and fast | >= 0 | setup +3.6 ps (bank 5's victim select), hold +5.3 ps (fast) | `make flat-timing` on `top_eco_7` |
