@@ -503,7 +503,9 @@ A built figure departs from the plan when:
   (``BUS_LAYER_SHARE``),
 - a planned repeater has another master than ``cell``, or the bus has a prefix that no repeater
   carries,
-- a station is missing from the top's DEF, or
+- a station is missing from the top's DEF,
+- a traced net of a planned bus is not on the ECO length step's stage list (section
+  Measurement), or
 - a net of the bank's DEF joins two of its pins while the plan has no feedthrough.
 
 The 90% leaves room for pin access. A stage of 100 um needs only a few um of M2 and M3 at the pins
@@ -511,7 +513,8 @@ of its driver and its loads, and the nets between a register and its first repea
 bus built to the plan should therefore stay well above 90%, and a bus routed freely falls below
 it. A departure is printed in bold and listed under the table, but it does not fail ``make
 bus-plan``. The target fails only on negative slack, on planned repeaters that do not match the
-repeater table, or on inputs that it can't read.
+repeater table, on a stage that measures longer than the stage list's reach of its net, or on
+inputs that it can't read.
 
 .. include:: bus_plan_table.rst
 
