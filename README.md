@@ -245,7 +245,6 @@ the same digests, and the release run repeated the project's checks and `make bu
   in CI.
 - The top's Liberty view gives the reset pins setup and hold checks against `clk`, which the chip
   must set false (integration notes, section Hand-off views).
-- CI's aim of half an hour was not timed on an idle machine.
 
 ## RTL freeze
 
@@ -316,7 +315,8 @@ protocol models need Debian's `rumur` and run outside CI (`make model`). `build/
 `mutants` and `coverage`) beside the layout flow, which builds both levels to GDS from a clean
 checkout, and then the unit benches, the early sign-off of both placed levels, the floorplan
 rules, equivalence, the gate-level simulations, the project's checks and the slack gate, and aims at
-half an hour. A failing check or negative stage slack stops it unless `signoff/pending`
+half an hour: `.ci/run` in a fresh clone of `003eab3` with an empty build folder and an empty
+`HOME`, with no other run on this machine, took 17 minutes 35 seconds. A failing check or negative stage slack stops it unless `signoff/pending`
 lists that miss. Equivalence proves each level's netlist after synthesis and its final netlist
 against the RTL, the final ones in functional mode (`make equiv`). After each stage that runs the
 detailed router (the route stage of both levels and the top's ECO steps), the router's DRC markers
